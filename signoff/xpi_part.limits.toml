@@ -44,3 +44,10 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_symbols_per_kcycle"
 min = 1000
+
+# Outline from 53% utilization (cell area over the core less the SRAMs and
+# their halos) at the routed cell area of 359,082 um2, in whole rows:
+# 1,514.40 x 759.78 um = 1,150,611 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 1160000

@@ -76,3 +76,9 @@ min = 4000
 [[goal]]
 figure = "bench_exports_per_kcycle"
 min = 1000
+
+# Outline of the 5:1 strip over four partitions in a row, channels at their
+# 45 um limit and 30.24 um edge margins: 6,253.08 x 1,250.62 um = 7,820,202 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 7830000
