@@ -1,0 +1,526 @@
+.. ===========================================================================
+.. integration.rst
+.. Outlines, pins, clock, supply and budgets for a parent
+.. ===========================================================================
+
+=================================
+Amiensel-XPI integration notes
+=================================
+
+1. Design
+=========
+
+Amiensel-XPI is hardened as two levels. The partition ``xpi_part`` is
+hardened once and placed four times (``u_part0`` to ``u_part3``) in a row
+along the north side of the top die ``xpi_top``. The top's own logic, its four
+carrier-table SRAMs and its host bridge fill a band along the south side. The
+die is a 5:1 strip between the demodulator, which abuts its north edge, and
+the control processor on its south edge.
+
+This document gives what a parent of either level must meet. The parent of
+the partition is the top, and the parent of the top is the chip. Every figure
+below comes from the clean-checkout run final_1 (commit ``a1f2acb``) unless a
+table says otherwise. The ports and registers are specified in
+``doc/interface.rst``.
+
+2. Outlines
+===========
+
+2.1 Levels
+----------
+
+The following table gives the outline of each level as built in run final_1.
+
+==========  ======================  ======================  ==============
+Level       Die (um)                Core (um)               Die area (um2)
+==========  ======================  ======================  ==============
+xpi_part    1,514.40 x 725.76       1,506.72 x 718.20       1,099,091
+xpi_top     6,239.04 x 1,247.40     6,231.36 x 1,239.84     7,782,578
+==========  ======================  ======================  ==============
+
+2.2 Partitions in the top
+-------------------------
+
+The partitions are placed in R0 with a 10 um placement halo. The following
+table gives their origins in the top of run final_1.
+
+==========  ==================  ===========
+Instance    Origin (um)         Orientation
+==========  ==================  ===========
+u_part0     30.24, 491.40       R0
+u_part1     1,584.96, 491.40    R0
+u_part2     3,139.68, 491.40    R0
+u_part3     4,694.40, 491.40    R0
+==========  ==================  ===========
+
+The channels between partitions and the margins at the west and east edges
+are 40.32 um and 30.24 um wide. A strip of 30.24 um separates the partitions
+from the north edge. The band below them holds rows from the core edge up to
+y = 481.40 um, and no rows lie above it, so the channels, the margins beside
+the partitions and the north strip hold no cells.
+
+3. Pins
+=======
+
+3.1 Partition
+-------------
+
+Every signal pin of the partition lies in the 80 um gap between the two tap
+SRAMs of its row, except the clock, which enters on the west edge at the
+height of the logic band's centre line. Signal pins are 0.2 x 0.72 um shapes
+at the edge. The following table gives the pins of the routed partition of
+run final_1 in its own coordinates, read from its abstract
+(``xpi_part.lef``).
+
+===============================  =====  =====  =============  =======================
+Pins                             Count  Edge   Layer          Position (um)
+===============================  =====  =====  =============  =======================
+``sym_*`` (stream)               42     north  Metal2         x 737.66 to 777.22
+``cfg_step``, ``cfg_adapt``      5      south  Metal2         x 717.50 to 721.54
+``exp_*``, ``sym_early``         106    south  Metal2 (78),   x 722.30 to 796.42
+                                               Metal4 (28)
+``rst_smp_n``, ``scan_en``,      3      south  Metal4         x 757.82 to 768.58
+``test_mode``
+``scan_in``, ``scan_out``        8      south  Metal4         x 717.50 to 724.42
+``clk_smp``                      1      west   Metal5         y 363.00 to 363.60
+===============================  =====  =====  =============  =======================
+
+3.2 Top
+-------
+
+The streams enter the top's north edge straight above each partition's
+stream pins, so that they run down the north strip on Metal2. The host port,
+alarm, resets, ``clk_host`` and scan ports leave the south edge at the centre
+of the die. ``clk_smp`` enters the north edge in the channel between
+``u_part1`` and ``u_part2``. The following table gives the pins of the routed
+top of run final_1, read from its DEF (``final.def``).
+
+===============================  =====  =====  =========  =======================
+Pins                             Count  Edge   Layer      Position (um)
+===============================  =====  =====  =========  =======================
+``sym0_*``                       42     north  Metal2     x 767.42 to 807.94
+``sym1_*``                       42     north  Metal2     x 2,322.62 to 2,362.18
+``sym2_*``                       42     north  Metal2     x 3,876.86 to 3,917.38
+``sym3_*``                       42     north  Metal2     x 5,432.06 to 5,471.62
+``clk_smp``                      1      north  TopMetal1  x 3,106.98 to 3,108.62
+``host_*``, ``alarm``            80     south  Metal2     x 2,985.02 to 3,150.34
+``clk_host``                     1      south  Metal2     x 3,126.14 to 3,126.34
+``rst_smp_n``, ``rst_host_n``,   4      south  Metal2     x 3,000.38 to 3,090.82
+``scan_en``, ``test_mode``
+``scan_in``, ``scan_out``        40     south  Metal2     x 2,969.66 to 3,269.38
+===============================  =====  =====  =========  =======================
+
+Signal pins are 0.2 x 0.72 um and the ``clk_smp`` pin is 1.64 x 1.64 um.
+The supply pins are described in section 6.
+
+4. Layers and keep-outs
+=======================
+
+4.1 Layers
+----------
+
+The partition routes signals on Metal2 to Metal5 and carries its supply on
+TopMetal1. The top routes signals on Metal2 to TopMetal1, and TopMetal2
+carries power only. The following table gives the layers by level.
+
+==========  ====================  ======================  ====================
+Level       Signals               Supply pins             Clock trunk
+==========  ====================  ======================  ====================
+xpi_part    Metal2 to Metal5      TopMetal1 straps        Metal5, double width
+xpi_top     Metal2 to TopMetal1   TopMetal2 straps        TopMetal1 vertical,
+                                                          Metal5 horizontal,
+                                                          double width
+==========  ====================  ======================  ====================
+
+4.2 Partition abstract
+----------------------
+
+The partition's abstract obstructs every layer that it uses, so the parent
+may not route across it below TopMetal2. TopMetal2 above a partition is
+left to the parent's supply straps. The following table gives the keep-outs
+that the parent of a partition must respect, from the abstract of run
+final_1.
+
+=====================  ==============================  ====================
+Keep-out               Area in the partition (um)      Layers
+=====================  ==============================  ====================
+Abstract obstruction   x 0 to 1,510.56, full height    Metal1 to TopMetal1
+Placement halo         10 um beyond the outline        cells
+=====================  ==============================  ====================
+
+The obstruction leaves a strip of 3.84 um open along the partition's east
+edge. The top closes it on Metal2 to Metal4 with its channel blockage
+(section 4.3), because the router otherwise ran clock risers up that strip on
+Metal4.
+
+4.3 Top blockages
+-----------------
+
+The top's floorplan and clock scripts (``flow/xpi_top_floorplan.tcl`` and
+``flow/xpi_top_clock.tcl``) place the blockages below, which any change to
+the top must keep. The coordinates are those of run final_1.
+
+=====================  ====================================  ===================
+Blockage               Area (um)                             Layers
+=====================  ====================================  ===================
+Rows and placement     y 481.40 to the north edge, full      cells
+                       width
+Channels and margins   each channel and edge margin, from    Metal2 to Metal4
+                       y 491.40 to the north edge, reaching
+                       4.84 um into each partition
+North strip            over each partition's width, from     TopMetal1
+                       y 1,217.16 to the north edge
+Macro halos            10 um around partitions and tables    cells
+=====================  ====================================  ===================
+
+The channel closure leaves TopMetal1 as the only vertical layer in the
+channels, so the clock risers climb on it. The north strip is closed on
+TopMetal1 to keep the band's supply straps from ending there as loose stubs.
+
+4.4 Top die in a chip
+---------------------
+
+The top's layout occupies Metal1 to TopMetal2 over the whole die, with
+TopMetal2 holding only its supply straps across the full width. The top's own
+abstract was not written in run final_1. It is written by ``make handoff``
+(section 10), and its obstructions should be read there.
+
+5. Clocks
+=========
+
+5.1 Entry and structure
+-----------------------
+
+``clk_smp`` enters the top on TopMetal1 and drops down its channel to a root
+buffer in the band's top row (the spine, at y = 476.28 um in run final_1). A
+balanced tree of ``sg13g2_buf_16`` runs along the spine on Metal5 to one riser
+buffer under each channel (the west margin for ``u_part0``), and each riser
+climbs on TopMetal1 to its partition's ``clk_smp`` pin. Every partition pin is
+five buffer stages from the port. A tap buffer beside the root feeds the top's
+own tree. Inside the partition, a double-width Metal5 trunk runs from the
+west-edge pin across the logic band to the root of its tree.
+
+``clk_host`` enters the south edge on Metal2 and feeds only the host side of
+the bridge and the alarm synchronizer. It is asynchronous to ``clk_smp``.
+
+5.2 Latency window
+------------------
+
+The partition's timing model folds its internal clock latency into its arcs.
+The flow therefore writes that latency beside each model
+(``xpi_part_latency_ROLE.tcl``), and the top centres its own registers on the
+partitions' window (pin arrival plus internal latency) with its tap buffer
+and delay cells.
+
+The following table gives the late and early ``clk_smp`` arrival at the four
+partition pins, the latency inside a partition, and the late arrival at the
+top's own registers, in ns. The top's arrivals were read from the routed top
+of run final_1 (``final.odb`` with its extracted SPEF) with the functional
+constraints and ``sg13g2_buf_2`` driving the clock port, as sign-off drives
+it. The latency inside a partition is that of the partition's views from the
+same run. The four table SRAM clock pins lie inside the top registers'
+range.
+
+=======  ===============  ===============  ===================  ===================  ===============
+Corner   Partition pins,  Partition pins,  Inside a partition   Top registers, late  ``clk_host``
+         late             early            (min, mean, max)     (min, mean, max)     registers, late
+=======  ===============  ===============  ===================  ===================  ===============
+slow     1.459 to 1.486   1.264 to 1.287   1.763, 2.080, 2.322  3.384, 3.698, 4.250  0.948 to 1.018
+typical  0.904 to 0.928   0.800 to 0.821   1.087, 1.281, 1.430  2.058, 2.242, 2.600  0.590 to 0.644
+fast     0.605 to 0.625   0.531 to 0.549   0.743, 0.880, 0.999  1.377, 1.501, 1.760  0.403 to 0.440
+=======  ===============  ===============  ===================  ===================  ===============
+
+A stronger driver on the port moves every arrival by the same amount and
+leaves the window unchanged. At the slow corner the mean of the top's
+registers lies about 0.15 ns after the mean pin arrival plus the mean latency
+inside a partition, and the lane's gated stage 8 registers end the range.
+
+5.3 Skew
+--------
+
+The following table gives the ``clk_smp`` skew across the hierarchy, measured
+by the project's flat timing check over all 11,499 sinks, and the skew of the
+registers on port paths against their mean, measured by sign-off.
+
+=====================================  ==========  ==========  ==========
+Figure (run final_1)                   Slow        Fast        Limit
+=====================================  ==========  ==========  ==========
+``clk_smp`` skew across the hierarchy  0.988 ns    0.397 ns    0.7 ns
+Partition port registers to mean       0.120 ns    0.073 ns    0.5 ns
+Top port registers, ``clk_smp``        0.190 ns    0.084 ns    0.5 ns
+Top port registers, ``clk_host``       0.035 ns    0.018 ns    0.6 ns
+=====================================  ==========  ==========  ==========
+
+The skew across the hierarchy misses its limit at the slow corner. The
+earliest sinks are partition registers at 3.262 ns and the latest the lane's
+stage 8 registers at 4.250 ns. It stands in ``signoff/pending``.
+
+6. Supply
+=========
+
+6.1 Grids and pins
+------------------
+
+Supplies are ``VDD`` and ``VSS``. The partition's grid is Metal1 rails,
+Metal5 straps over each tap SRAM to reach its Metal4 supply pins, and
+TopMetal1 straps, which are its supply pins. The top adds TopMetal1 pairs in
+the band and channels, and TopMetal2 straps across the whole die, which are
+its supply pins. Where a TopMetal2 strap crosses a partition it joins the
+partition's TopMetal1 pins by TopVia2 alone. The following table gives the
+supply pins of run final_1.
+
+==========  ==========  ==========  ==========  ===========  =========  ================================
+Level       Net         Layer       Direction   Width (um)   Count      Centres (um)
+==========  ==========  ==========  ==========  ===========  =========  ================================
+xpi_part    VDD         TopMetal1   vertical    2.2          20         x 55.24 + 75.6 n
+xpi_part    VSS         TopMetal1   vertical    2.2          20         x 17.44 + 75.6 n
+xpi_top     VDD         TopMetal2   horizontal  10.0         16         y 61.58 + 75.6 n
+xpi_top     VSS         TopMetal2   horizontal  10.0         17         y 23.78 + 75.6 n
+==========  ==========  ==========  ==========  ===========  =========  ================================
+
+The partition's straps span nearly its full height (y 3.15 to 722.61 um). The
+top's straps run the full width of the die. Its TopMetal1 pairs are 2.2 um wide and 4 um apart
+on a 64.78 um pitch, which divides the partition pitch so that a pair runs up
+every channel.
+
+6.2 Power, current and IR drop
+------------------------------
+
+The 3% static IR limit is shared as 0.5% inside the partition and 2.5% at the
+top. The top's run draws each partition's power at its TopMetal1 pins, so the
+partition's own drop adds to the top's. The following table gives sign-off's
+power in run final_1 on the testbench's workload run at the typical corner,
+the current per rail at 1.2 V, and the worst static drop of each rail.
+
+==========  ==========  ============  ====================  ====================  ======
+Level       Power (mW)  Current (mA)  Drop, VDD             Drop, VSS             Limit
+==========  ==========  ============  ====================  ====================  ======
+xpi_part    75.4        62.8          2.04 mV (0.17%)       3.07 mV (0.26%)       0.5%
+xpi_top     312.3       260.2         1.64 mV (0.14%)       11.0 mV (0.92%)       2.5%
+==========  ==========  ============  ====================  ====================  ======
+
+The top's power includes its four partitions. Sign-off's IR run holds every
+pin shape at the supply, and the top's pin shapes cover each TopMetal2 strap
+over its full length, so the top's figure leaves out the drop along the
+straps themselves. A chip that feeds the straps only at the east and west
+edges must add that drop, which was not computed in run final_1.
+
+In run final_1 the project's current density script read the worst grid
+segment at 30.2% of the technology LEF's limit in the partition and 75.4% in
+the top, both on Metal1 rails, against a limit of 70%. The top's figure stands in
+``signoff/pending``.
+
+7. Port budgets
+===============
+
+7.1 Reference and drive
+-----------------------
+
+Every port budget counts from the mean clock arrival at the registers of the
+level that owns the port, so it already contains that level's clock latency.
+The constraints drive every input with ``sg13g2_buf_2`` and load every
+output with 10 fF. Setup uncertainty is 3% of each period and hold
+uncertainty 50 ps. The long-life transition limits (0.6 ns on data, 0.3 ns on
+clocks) hold on every net. ``scan_en`` and ``test_mode`` must be held at 0 in
+the functional mode and at 1 in shift.
+
+7.2 Top
+-------
+
+The following table gives the top's budgets, in ns, from
+``constraints/xpi_top/``. For an input the maximum is the time after the
+clock edge that the outside takes to deliver its data, and for an output it is
+the time before the next edge that the outside needs. A minimum of 0 means
+that an input is held until the clock edge and that an output needs no hold
+beyond it.
+
+======================================  ==========  ===============  ===============
+Ports                                   Clock       Functional       Shift (40 ns)
+                                                    (max, min)       (max, min)
+======================================  ==========  ===============  ===============
+``sym*`` in                             clk_smp     3.3, 0.0         10.0, 0.0
+``host_req``, ``host_we``,              clk_host    8.0, 0.0         10.0, 0.0
+``host_addr``, ``host_wdata`` in
+``host_ack``, ``host_rdata``,           clk_host    8.0, 0.0         10.0, 0.0
+``alarm`` out
+``scan_in``, ``scan_out``, chains       clk_smp     2.0, 0.0         10.0, 0.0
+0 to 2 and 4 to 19
+``scan_in[3]``, ``scan_out[3]``         clk_host    2.0, 0.0         10.0, 0.0
+``rst_smp_n``, ``rst_host_n``           own domain  max delay        10.0, 0.0
+                                                    7.407, no hold
+======================================  ==========  ===============  ===============
+
+7.3 Partition
+-------------
+
+The following table gives the partition's own budgets, in ns, from
+``constraints/xpi_part/``. The top's wiring must fit in what the budgets
+leave. The stream inputs keep 0.2 ns of the top's 3.3 ns for the top's wire,
+and the export outputs leave 5.0 ns of the period for the top's run to the
+intake. A reset budget bounds the path from the pin to the synchronizer,
+clock latency aside.
+
+======================================  ===============  ===============
+Ports                                   Functional       Shift (40 ns)
+                                        (max, min)       (max, min)
+======================================  ===============  ===============
+``sym_*`` in                            3.5, 0.0         10.0, 0.0
+``cfg_step``, ``cfg_adapt`` in          5.0, 0.0         10.0, 0.0
+``exp_*``, ``sym_early`` out            5.0, 0.0         10.0, 0.0
+``scan_in`` in, ``scan_out`` out        5.0, 0.0         10.0, 0.0
+``rst_smp_n`` in                        max delay        10.0, 0.0
+                                        7.407, no hold
+======================================  ===============  ===============
+
+7.4 Neighbours
+--------------
+
+The demodulator on the north edge drives the four streams from ``clk_smp``,
+one symbol a cycle while ``symN_valid`` is high, with no back-pressure. Its
+clock-to-output, its own clock skew against this block's mean register
+arrival and the wire to the top's pins must fit in 3.3 ns, and its outputs
+must not change before that mean arrival. The stream pins are wired straight
+to the partitions' pins, where each partition buffers its inputs, with no
+port buffer at the top (section 11). The demodulator's drivers therefore see
+the run down the north strip and the partition's input load.
+
+The control processor on the south edge runs the host port on ``clk_host``
+(50 MHz, asynchronous to ``clk_smp``). Its request, write flag, address and
+data must reach the pins within 8 ns of its clock edge and hold past it, and
+it has 8 ns of the period for its own wire and setup on ``host_ack``,
+``host_rdata`` and ``alarm``. It must follow the four-phase handshake of
+``doc/interface.rst``, section 3. ``alarm`` is a level from a ``clk_host``
+register.
+
+8. Resets and test
+==================
+
+8.1 Resets
+----------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in each domain. The top and each partition have their
+own synchronizer for ``rst_smp_n``. The following table gives the resets.
+
+==============  ==========  ====================================================
+Reset           Domain      Synchronizers
+==============  ==========  ====================================================
+``rst_smp_n``   clk_smp     ``u_reset_smp`` in the top, ``u_reset_sync`` in each
+                            partition
+``rst_host_n``  clk_host    ``u_reset_host`` in the top
+==============  ==========  ====================================================
+
+``rst_smp_n`` should be released synchronously to ``clk_smp``, so that all
+five synchronizers release at the same edge. A release that misses recovery
+at one of them is harmless, and its outcome is given in
+``doc/interface.rst``, section 6.5. In ``test_mode`` each synchronizer is
+bypassed and the pin drives its domain's flops directly.
+
+8.2 Scan
+--------
+
+Full scan uses 20 chains, four in each partition and four at the top, and no
+chain crosses a boundary or changes clock. After global placement the flow
+splits each clock's scan flops into equal shares in x order and gives them to
+the scan inputs in x order (``flow/stitch.tcl``). Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``. The following table gives the chains of
+run final_1.
+
+=========  ==========  ==========  ====================
+Chains     Level       Clock       Flops per chain
+=========  ==========  ==========  ====================
+0 to 2     top         clk_smp     885, 885, 885
+3          top         clk_host    74
+4 to 7     u_part0     clk_smp     550, 551, 550, 551
+8 to 11    u_part1     clk_smp     550, 551, 550, 551
+12 to 15   u_part2     clk_smp     550, 551, 550, 551
+16 to 19   u_part3     clk_smp     550, 551, 550, 551
+=========  ==========  ==========  ====================
+
+Chain c of partition p is bit 4 + 4p + c of the top's scan ports. To shift,
+the tester sets ``scan_en`` and ``test_mode`` to 1, holds both resets high,
+and runs ``clk_smp`` and ``clk_host`` at 40 ns (25 MHz) with the budgets of
+section 7. ``scan_en`` also opens every clock gate through its test enable.
+The longest chain needs 885 shift cycles. Only the functional and shift
+modes are constrained, so capture with ``test_mode`` at 1 is not timed as a
+mode of its own. The project's scan flush simulation passed through all 20
+chains (11,537 flops) on the final netlists of run final_1.
+
+9. Report engine lanes
+======================
+
+The top's parameter ``LANES`` sets the number of report engine lanes. It is
+1 in the RTL, and every run so far, the benches and the reference model use
+1. The following table gives what changes with 2.
+
+==========================  ==================================  ==================================
+Item                        ``LANES`` = 1                       ``LANES`` = 2
+==========================  ==================================  ==================================
+Partitions served           partition p when the turn is p      lane 0 serves partitions 0 and 1,
+                                                                lane 1 partitions 2 and 3, by
+                                                                bit 0 of the turn
+Table SRAM order            engine write, engine read, host     engine write, host, engine read
+Engine read meeting a       never happens                       read not made, export dropped
+write or a waiting host                                         and counted
+Top cells, ports, pins      as built                            ports, pins and registers
+and floorplan                                                   unchanged, cells over the
+                                                                locked ceiling
+Reference model and cases   describe one lane                   do not apply
+==========================  ==================================  ==================================
+
+The cell counts of both choices are given in the specification, section 6.
+The flow reads the RTL default, so two lanes would need the parameter given
+to synthesis (``read_slang -G LANES=2`` in ``flow/synth.tcl``), and the top's
+size limit, model and benches would need to follow. Neither was tried in a
+run.
+
+10. Rebuilding the views
+========================
+
+Every view is rebuilt from the checkout by ``make``, and a stage reruns only
+when the content of its inputs changes. ``THREADS`` sets the tools' thread
+count. The following table gives the targets.
+
+==========================================  ================================================
+Target                                      Result
+==========================================  ================================================
+``make route-part gds-part views-part``     routed partition and the views that the top
+                                            reads (GDS, abstract, Liberty and SPEF for each
+                                            corner, netlist, SDC and clock latency files)
+                                            in ``build/xpi_part/views/``
+``make route-top gds-top``                  routed top and its GDS in ``build/xpi_top/``
+``make handoff``                            GDS, LEF, Liberty for each corner, netlist,
+                                            SPEF for each corner and SDC for each mode of
+                                            both levels, with a manifest of the files
+``make signoff``                            both levels from RTL to GDS, sign-off of each
+                                            and the project's own checks
+==========================================  ================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``, with the tap and table SRAMs at ``fast_1p32V_m55C`` in
+the fast corner. Each partition timing model is written in a session of its
+own corner. The partition's SDC view is written once, from the functional
+mode at the slow corner. The constraint files of both levels source the
+long-life set (``build/longlife/longlife.tcl``) and the sign-off command's
+``sdc.tcl``, so a parent that reads them needs both.
+
+11. Open items at the boundary
+==============================
+
+The design is not signed off. The following table lists the misses of run
+final_1 that bear on integration. Each stands in ``signoff/pending`` with its
+figure.
+
+==================================  ================================================
+Item                                State in run final_1
+==================================  ================================================
+Stream input ports                  168 ports reach the partitions' pins with no
+                                    port buffer, because the north strip has no rows
+Hold at the fast corner             one table SRAM read enable misses by 9 ps
+Clock pin slew, typical             24 pins of the lane's stage 7 and 8 registers
+                                    reach 244.7 ps against 150 ps
+Skew across the hierarchy           section 5.3
+Grid current density                section 6.2
+Riser of ``u_part0``                ``clk_trunk_riser0`` runs 302.8 um on Metal5 in
+                                    the west margin instead of TopMetal1
+==================================  ================================================
