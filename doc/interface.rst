@@ -83,15 +83,19 @@ The host port is synchronous to ``clk_host`` and uses a four-phase handshake.
 The host raises ``host_req`` with ``host_we``, ``host_addr`` and
 ``host_wdata`` stable. The block raises ``host_ack``, with ``host_rdata`` for
 a read. The host then drops ``host_req`` and the block drops ``host_ack``.
-Address and data must stay stable until ``host_ack`` rises. A new request may
-be raised in the cycle after ``host_ack`` falls.
+Address and data must stay stable until ``host_ack`` rises, and
+``host_req`` must not fall before it. A new request may be raised in the
+cycle after ``host_ack`` falls.
 
 The bridge captures address, data and the write flag when it accepts a
 request, and passes a request level to ``clk_smp`` through a two-flop
 synchronizer. The sample side performs the access and raises its acknowledge
 level, which returns through a two-flop synchronizer. The bridge then loads
-the read data, raises ``host_ack`` and drops its request level. It accepts
-the next request only when the returned acknowledge is low again.
+the read data, raises ``host_ack`` and drops its request level.
+``host_ack`` falls at the first ``clk_host`` edge that sees ``host_req`` low.
+The bridge accepts the next request only when the returned acknowledge is low
+again. A host that drops ``host_req`` before ``host_ack`` still has its access
+made, and then sees ``host_ack`` high for one ``clk_host`` cycle.
 
 4. Address map
 ==============
@@ -103,8 +107,9 @@ shows.
 =========  ======  ==========================================================
 Bit 0      Access  Data
 =========  ======  ==========================================================
-0          R/W     reference half in bits 15:0 (bit 15 enable, bits 9:0
-                   signed level in 1/16 dB), bits 31:16 read 0
+0          R/W     reference half in bits 15:0 (bit 15 enable, bits 14:10
+                   stored but unused, bits 9:0 signed level in 1/16 dB),
+                   bits 31:16 read 0
 1          R       result half in bits 31:0, writes ignored
 =========  ======  ==========================================================
 
@@ -136,64 +141,279 @@ CONTROL register directly.
 =======================
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer. The following table gives what a reset of one domain alone does.
+synchronizer in its domain. No port accepts a symbol or acknowledges an
+access while the logic behind it is in reset. The following table gives what
+a reset of one domain alone does.
 
 ==============  =============================================================
 Reset           Effect
 ==============  =============================================================
 ``rst_smp_n``   Partitions, intake, engine, registers, counters and the
                 sample side of the bridge return to their reset values. The
+                table-cleared bit is set, which raises ``alarm``. The
                 first-visit vectors clear, so every carrier restarts from the
-                identity matrix. After release a sweep of 256 ``clk_smp``
-                cycles clears all four carrier-table SRAMs, and the
-                table-cleared bit is set. Exports are dropped and host
-                accesses wait during the reset and the sweep.
+                identity matrix, and the tap SRAMs keep their contents
+                unread. From edge E3 a sweep of 256 ``clk_smp`` edges writes
+                zero to every word of the four carrier-table SRAMs. Symbols
+                are taken from edge E3, their exports are dropped until the
+                sweep ends, and host accesses wait until then.
 ``rst_host_n``  The host side of the bridge and the ``alarm`` synchronizer
-                reset. ``host_ack`` and ``alarm`` are 0 while it is low and
-                for two ``clk_host`` cycles after. The sample domain, the
-                carrier table and the table-cleared bit are unaffected.
+                reset. ``host_ack`` and ``alarm`` are 0 while it is low.
+                ``alarm`` follows its level again from the fourth
+                ``clk_host`` edge after release at the earliest, once the
+                reset synchronizer and the alarm synchronizer have each
+                passed two edges. The sample domain, the carrier table and
+                the table-cleared bit are unaffected.
 ==============  =============================================================
-
-A request is never accepted while either domain is in reset or the sweep runs.
-``host_ack`` stays low and the access completes afterwards. The bridge's
-address, write-data and read-data registers have no reset, so a request that
-reached the sample side completes with the values captured before a reset of
-either domain. A read acknowledged around a reset of the sample domain returns
-the content either before the reset or after the sweep.
 
 After ``rst_host_n`` the bridge keeps its request level low for 16
 ``clk_host`` cycles, which is longer than the slowest granted access and both
 synchronizers, and then until the returned acknowledge is low. Only then does
-it accept a request. The sample side completes an access that it has already
-granted, and discards a request that it has not granted once the request
-level has fallen. A request raised in the first cycle after the wait is
-accepted and completes with its own data.
+it accept a request. The bridge's address, write-data and read-data registers
+have no reset, so a request that reached the sample side completes with the
+values captured before a reset of either domain.
 
 6. Requests that meet
 =====================
 
-The following table gives the outcome wherever requests can meet on one
-address or resource.
+The tables below give the outcome wherever two requests can meet on one
+address or resource, with one report engine lane as built. Section 7 gives
+what changes with two. Each outcome follows from the RTL. The last column
+names the testbench run that exercises the case: a partition case of
+``tests/cases`` or a top run by its ``+test`` name. Edges E1 to E3 are those
+of the specification, section 5, and t is the edge of a take.
 
-==================================  =========================================
-Case                                Outcome
-==================================  =========================================
-Host reference write and engine     The engine reads first and uses the old
-read of the same carrier            reference. The host write follows at the
-                                    next free edge and persists, because the
-                                    result write masks bits 47:32.
-Host result read and engine         The engine write is made first, so the
-result write of the same carrier    host reads the new result.
-Tap read and write of one address   The read is not issued and the write data
-at one edge                         is forwarded (``sym_early`` is raised).
-Carrier returning within 8 slots    Processed with the older state (d = 1 to
-                                    7) or the forwarded state (d = 8). The
-                                    later write-back wins.
-Export arriving at a full holding   The held export is overwritten and counted
-register                            as dropped (latest wins).
-Host write to CONTROL while         The order is free. Each symbol uses the
-symbols flow                        values captured with it at the input
-                                    register.
-ALARM_STATUS write of 1 and a new   The set wins, so the bit stays 1.
-set at the same edge
-==================================  =========================================
+6.1 Carrier table
+-----------------
+
+Each partition's carrier table is one single-port SRAM, which grants one
+access an edge: the sweep, then an engine write, then a take (engine read),
+then the host.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Requests
+     - Outcome
+     - Exercised by
+   * - Engine result write and a take on one SRAM
+     - They never meet. Partition p is taken only when the turn is p, so the
+       takes of one SRAM are 3, 4 or 7 edges apart, and the result of the
+       take at t is written at t + 10, which never falls on a take of that
+       SRAM.
+     - Every top run with traffic. ``workload`` and ``collide`` compare every
+       counter and table word with the model.
+   * - Engine access and a host table access on one SRAM at one edge
+     - The engine access is made and the host access waits. An SRAM is busy
+       on at most two edges in a row, so the host access is granted within
+       three edges.
+     - ``meet`` (host accesses while the same SRAM is taken every 2 and 4
+       cycles). No run measures the wait.
+   * - Host reference write and a take of the same carrier
+     - A take at a later edge than the host write reads the new reference.
+       At one edge the take reads first and uses the old reference, and the
+       host write follows. The result written at t + 10 carries the loss flag
+       computed with the reference read at t. The new reference persists,
+       because the result write masks bits 47:32.
+     - ``meet`` (carrier 333 taken every 4 cycles during 24 reference
+       writes, its flag checked wherever two successive references agree).
+       The edge at which they meet is not singled out.
+   * - Host reference write and engine result write of the same word
+     - They are never made at one edge. Each writes its own half under the
+       bit mask, so both persist.
+     - ``regs`` (result read after a reference write), ``meet``
+   * - Host result read and engine result write of the same carrier
+     - At one edge the engine write is made first and the host reads the new
+       result. A read always returns one whole result, because a result is
+       written in one access.
+     - ``meet`` (carrier 662 read 48 times while rewritten every 2 cycles,
+       each read's flag checked against its own level)
+   * - Host table read and a take on one SRAM at consecutive edges
+     - Both words land in the capture register beside the SRAM. Each reader
+       takes its word one edge after it was captured, at the edge at which
+       the next read can overwrite it, so neither sees the other's word.
+     - ``meet``
+   * - Two takes of the same carrier
+     - Each reads the reference at its own take, and the results are written
+       in take order, so the later take's result remains.
+     - ``collide`` (carrier 7 on stream 1 back to back, table words compared
+       with the model)
+   * - Sweep and any access
+     - The sweep writes zero to both halves of word a of every SRAM at edge
+       E3 + a. No take is made, and host accesses to the registers as well as
+       the table wait until E3 + 256.
+     - ``reset_smp`` (a write raised at the release), ``cleared`` (a
+       register read raised inside the sweep)
+
+6.2 Intake and settings
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Requests
+     - Outcome
+     - Exercised by
+   * - Export arriving while ``H_p`` holds one not yet taken
+     - The held export is overwritten and counted as dropped (latest wins).
+       An export that arrives at the edge at which ``H_p`` is taken is kept,
+       and nothing is dropped.
+     - ``collide`` (counters and table words compared with the model),
+       ``workload`` (take rates checked during full-rate traffic)
+   * - Export arriving during the sweep
+     - It is counted in EXP_ARRIVED and EXP_DROPPED and leaves no result.
+     - ``reset_smp`` (the symbol of E3)
+   * - LOSS_MARGIN write and a take
+     - The margin is sampled at the take, with the reference. A write at an
+       earlier edge applies to the take. The order is free for the host.
+     - None at one edge. ``alarm`` changes the margin between settled
+       symbols.
+   * - CONTROL write and symbols in flight
+     - Each symbol captures ``cfg_step`` and ``cfg_adapt`` with its samples
+       at the partition's input register and keeps them for its whole pass,
+       so a write applies to the symbols captured after it. The order is
+       free for the host.
+     - ``steps`` (partition, ``cfg_adapt`` changed symbol by symbol). None at
+       the top.
+
+6.3 Tap SRAMs
+-------------
+
+Each tap SRAM has a read port (A) and a write port (B). The distance d is
+counted in input edges between two symbols of one carrier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Requests
+     - Outcome
+     - Exercised by
+   * - Read and write-back of one carrier at one edge (d = 8)
+     - The read is not issued and the write data is forwarded.
+       ``sym_early`` is raised with the later export.
+     - ``early`` (a chain at distance 8), ``regs`` (EARLY_STATUS)
+   * - Carrier returning at d = 1 to 7
+     - The later symbol reads the state before the earlier symbol's
+       write-back, ``sym_early`` is raised, and the later write-back wins.
+     - ``early``, ``regs`` (distance 1)
+   * - Read and write-back of different carriers at one edge
+     - The two ports work independently.
+     - ``workload`` (partition)
+   * - First visit after reset, whatever the SRAM holds
+     - The first-visit bit, sampled with the read, replaces the word by the
+       identity matrix until the carrier has been written back.
+     - ``reset``, ``early`` (first visits at d = 1 to 8)
+
+6.4 Registers
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Requests
+     - Outcome
+     - Exercised by
+   * - Write of 1 to ALARM_STATUS bit 0 and a new loss at one edge
+     - The set wins and the bit stays 1. FIRST_LOSS keeps the carrier of the
+       loss that the write meant to clear.
+     - None. ``alarm`` clears and sets the bit at separate times.
+   * - Write of 1 to an EARLY_STATUS bit and a new return at one edge
+     - The set wins.
+     - None. ``regs`` clears the bits at separate times.
+   * - Host read of a register at an edge where it changes
+     - The read returns the value before that edge. A counter is read whole
+       at one edge.
+     - ``workload`` (counters read during traffic)
+   * - ALARM_MASK write and ``alarm``
+     - ``alarm`` follows one ``clk_smp`` edge after the write, through the
+       two-flop synchronizer.
+     - ``regs``, ``alarm``
+
+6.5 Resets and accesses
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Requests
+     - Outcome
+     - Exercised by
+   * - ``rst_smp_n`` during a host access
+     - An access whose acknowledge has not reached the host side is made
+       again after the sweep, and ``host_ack`` rises only then. A read
+       returns the content either before the reset or after the sweep. A
+       write is made either before the reset, and is then cleared by the
+       sweep or the register reset, or after the sweep.
+     - ``reset_smp`` (table and register reads and writes cut at five
+       offsets)
+   * - ``rst_smp_n`` while a write of 1 to ALARM_STATUS bit 1 waits or is
+       in flight
+     - The write is made after the sweep and clears the table-cleared bit
+       that this reset set, so ``alarm`` falls although the host never saw
+       the bit. A host can detect the reset by reading back a reference word
+       that it keeps non-zero, which the sweep clears.
+     - None
+   * - ``rst_smp_n`` during stream traffic
+     - Symbols in flight are lost with no export, and the engine's results
+       in flight are not written. The first symbol taken is that of E3.
+     - ``reset`` (partition, resets of 1, 3 and 5 cycles with symbols
+       during them), ``reset_smp`` (symbols at E1, E2 and E3)
+   * - ``rst_smp_n`` released close to a ``clk_smp`` edge
+     - The top and the four partitions each have their own synchronizer, so
+       a partition can leave reset one edge before or after the top. That
+       moves its first symbol taken by one edge, and the export of that
+       symbol falls in the sweep and is dropped.
+     - None. The benches release the reset half a period from the edge.
+   * - ``rst_host_n`` during a host access
+     - The host side drops its request and ignores ``host_req``. The sample
+       side completes an access that it has granted, and discards one that it
+       has not once the request level has fallen. A read completed before
+       the reset returns its own data.
+     - ``reset_host`` (reads and writes cut at six offsets)
+   * - ``host_req`` kept high across ``rst_host_n``
+     - After the wait the bridge takes it as a new request and makes the
+       access, so a write that the sample side granted before the reset is
+       made twice. That is harmless except for a write of 1 to a W1C bit,
+       which also clears a bit set between the two writes.
+     - None. The bench drops ``host_req`` at the reset.
+   * - Access raised in the first cycle after a reset ends
+     - After ``rst_smp_n`` it waits for the sweep and completes with its own
+       data. After ``rst_host_n`` the bridge takes it once the wait is over,
+       and it completes with its own data.
+     - ``reset_smp``, ``reset_host`` (new access 0 and 15 to 21 cycles after
+       release)
+   * - ``rst_host_n`` alone and the sample domain
+     - The sample domain, the carrier table and the table-cleared bit are
+       unaffected.
+     - ``reset_host``, ``cleared``
+
+7. Two report engine lanes
+==========================
+
+With ``LANES`` = 2, lane 0 serves partitions 0 and 1 and lane 1 partitions 2
+and 3, and each SRAM grants the sweep, then an engine write, then the host,
+then a take. The following table gives the outcomes that differ from
+section 6. No testbench run or model case covers two lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - A take and an engine write of its own lane on one SRAM
+     - The take's read is not made, and its export is consumed and counted
+       as dropped.
+   * - A take and a waiting host table access on one SRAM
+     - The host access is made first, and the take's export is dropped and
+       counted.
+   * - Engine writes of both lanes
+     - They never meet, because each lane writes only the SRAMs of its own
+       two partitions.
+   * - New losses from both lanes at one edge
+     - FIRST_LOSS takes the carrier of lane 0.
