@@ -10,12 +10,12 @@ Amiensel-XPI integration notes
 1. Design
 =========
 
-Amiensel-XPI is hardened as two levels. The partition ``xpi_part`` is
-hardened once and placed four times (``u_part0`` to ``u_part3``) in a row
-along the north side of the top die ``xpi_top``. The top's own logic, its four
-carrier-table SRAMs and its host bridge fill a band along the south side. The
-die is a 5:1 strip between the demodulator, which abuts its north edge, and
-the control processor on its south edge.
+Amiensel-XPI is hardened as two levels. The partition ``xpi_part`` is hardened
+once and placed four times (``u_part0`` to ``u_part3``) in a row along the
+north side of the top die ``xpi_top``. The top's own logic and its four
+carrier-table SRAMs fill a band along the south side. The die is a 5:1 strip
+between the demodulator, which abuts its north edge, and the control processor
+on its south edge.
 
 This document gives what a parent of either level must meet. The parent of
 the partition is the top, and the parent of the top is the chip. Every figure
@@ -56,8 +56,8 @@ u_part3     4,694.40, 491.40    R0
 The channels between partitions and the margins at the west and east edges
 are 40.32 um and 30.24 um wide. A strip of 30.24 um separates the partitions
 from the north edge. The band below them holds rows from the core edge up to
-y = 481.40 um, and no rows lie above it, so the channels, the margins beside
-the partitions and the north strip hold no cells.
+y = 481.40 um. No rows lie above it, and the channels, the margins beside the
+partitions and the north strip hold no cells.
 
 3. Pins
 =======
@@ -135,7 +135,7 @@ xpi_top     Metal2 to TopMetal1   TopMetal2 straps        TopMetal1 vertical,
 4.2 Partition abstract
 ----------------------
 
-The partition's abstract obstructs every layer that it uses, so the parent
+The partition's abstract obstructs every layer that it uses, and the parent
 may not route across it below TopMetal2. TopMetal2 above a partition is
 left to the parent's supply straps. The following table gives the keep-outs
 that the parent of a partition must respect, from the abstract of run
@@ -174,7 +174,7 @@ Macro halos            10 um around partitions and tables    cells
 =====================  ====================================  ===================
 
 The channel closure leaves TopMetal1 as the only vertical layer in the
-channels, so the clock risers climb on it. The north strip is closed on
+channels, for the clock risers. The north strip is closed on
 TopMetal1 to keep the band's supply straps from ending there as loose stubs.
 
 4.4 Top die in a chip
@@ -269,19 +269,19 @@ its supply pins. Where a TopMetal2 strap crosses a partition it joins the
 partition's TopMetal1 pins by TopVia2 alone. The following table gives the
 supply pins of run final_1.
 
-==========  ==========  ==========  ==========  ===========  =========  ================================
-Level       Net         Layer       Direction   Width (um)   Count      Centres (um)
-==========  ==========  ==========  ==========  ===========  =========  ================================
-xpi_part    VDD         TopMetal1   vertical    2.2          20         x 55.24 + 75.6 n
-xpi_part    VSS         TopMetal1   vertical    2.2          20         x 17.44 + 75.6 n
-xpi_top     VDD         TopMetal2   horizontal  10.0         16         y 61.58 + 75.6 n
-xpi_top     VSS         TopMetal2   horizontal  10.0         17         y 23.78 + 75.6 n
-==========  ==========  ==========  ==========  ===========  =========  ================================
+========  ====  =========  ==========  ==========  =====  ==================
+Level     Net   Layer      Direction   Width (um)  Count  Centres (um)
+========  ====  =========  ==========  ==========  =====  ==================
+xpi_part  VDD   TopMetal1  vertical    2.2         20     x 55.24 + 75.6 n
+xpi_part  VSS   TopMetal1  vertical    2.2         20     x 17.44 + 75.6 n
+xpi_top   VDD   TopMetal2  horizontal  10.0        16     y 61.58 + 75.6 n
+xpi_top   VSS   TopMetal2  horizontal  10.0        17     y 23.78 + 75.6 n
+========  ====  =========  ==========  ==========  =====  ==================
 
 The partition's straps span nearly its full height (y 3.15 to 722.61 um). The
-top's straps run the full width of the die. Its TopMetal1 pairs are 2.2 um wide and 4 um apart
-on a 64.78 um pitch, which divides the partition pitch so that a pair runs up
-every channel.
+top's straps run the full width of the die. Its TopMetal1 pairs are 2.2 um
+wide and 4 um apart on a 64.78 um pitch, which divides the partition pitch,
+and a pair runs up every channel.
 
 6.2 Power, current and IR drop
 ------------------------------
@@ -307,8 +307,8 @@ edges must add that drop, which was not computed in run final_1.
 
 In run final_1 the project's current density script read the worst grid
 segment at 30.2% of the technology LEF's limit in the partition and 75.4% in
-the top, both on Metal1 rails, against a limit of 70%. The top's figure stands in
-``signoff/pending``.
+the top, both on Metal1 rails, against a limit of 70%. The top's figure stands
+in ``signoff/pending``.
 
 7. Port budgets
 ===============
@@ -317,7 +317,7 @@ the top, both on Metal1 rails, against a limit of 70%. The top's figure stands i
 -----------------------
 
 Every port budget counts from the mean clock arrival at the registers of the
-level that owns the port, so it already contains that level's clock latency.
+level that owns the port, and therefore contains that level's clock latency.
 The constraints drive every input with ``sg13g2_buf_2`` and load every
 output with 10 fF. Setup uncertainty is 3% of each period and hold
 uncertainty 50 ps. The long-life transition limits (0.6 ns on data, 0.3 ns on
@@ -442,7 +442,7 @@ the tester sets ``scan_en`` and ``test_mode`` to 1, holds both resets high,
 and runs ``clk_smp`` and ``clk_host`` at 40 ns (25 MHz) with the budgets of
 section 7. ``scan_en`` also opens every clock gate through its test enable.
 The longest chain needs 885 shift cycles. Only the functional and shift
-modes are constrained, so capture with ``test_mode`` at 1 is not timed as a
+modes are constrained, and capture with ``test_mode`` at 1 is not timed as a
 mode of its own. The project's scan flush simulation passed through all 20
 chains (11,537 flops) on the final netlists of run final_1.
 
@@ -471,8 +471,8 @@ Reference model and cases   describe one lane                   do not apply
 The cell counts of both choices are given in the specification, section 6.
 The flow reads the RTL default, so two lanes would need the parameter given
 to synthesis (``read_slang -G LANES=2`` in ``flow/synth.tcl``), and the top's
-size limit, model and benches would need to follow. Neither was tried in a
-run.
+size limit, model and benches would need to follow. No run has built two
+lanes.
 
 10. Rebuilding the views
 ========================
@@ -502,7 +502,7 @@ the fast corner. Each partition timing model is written in a session of its
 own corner. The partition's SDC view is written once, from the functional
 mode at the slow corner. The constraint files of both levels source the
 long-life set (``build/longlife/longlife.tcl``) and the sign-off command's
-``sdc.tcl``, so a parent that reads them needs both.
+``sdc.tcl``, and a parent that reads them needs both.
 
 11. Open items at the boundary
 ==============================
