@@ -270,7 +270,7 @@ check-floorplan-selftest: build/$(LEVEL)/place.odb
 # and without the technology LEF. Each must fail, and the clean inputs pass.
 FLOW_SELFTEST := build/flow_selftest
 STREAM_KIT    := $(KIT)/sg13g2_stdcell
-STREAM_PAIR    = $(PYTHON_EXE) flow/stream.py --def tests/flow/stream_pair.def --top stream_pair \
+STREAM_PAIR    = $(PYTHON_EXE) flow/stream.py --def tests/cases/flow/stream_pair.def --top stream_pair \
                  --lyt $(FLOW_SELFTEST)/$(1).lyt --out $(FLOW_SELFTEST)/$(1).gds $(2) > $(FLOW_SELFTEST)/$(1).log 2>&1
 
 .PHONY: check-flow-selftest

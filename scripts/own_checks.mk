@@ -244,14 +244,14 @@ TRUNK_FAULT = if $(call TRUNK_RUN,$(1),$(2),$(TRUNK_TEST)/$(3).log); then \
 
 check-trunks-selftest:
 	@mkdir -p $(TRUNK_TEST)
-	sed 's/ROUTED Metal5/ROUTED Metal4/' tests/flow/trunk_part.def > $(TRUNK_TEST)/metal4.def
-	sed 's/ + NONDEFAULTRULE trunk//' tests/flow/trunk_part.def > $(TRUNK_TEST)/thin.def
-	sed -e '/ROUTED/d' -e '/^ *NEW /d' tests/flow/trunk_part.def > $(TRUNK_TEST)/unrouted.def
-	sed 's/clk_smp/clk_ref/g' tests/flow/trunk_part.def > $(TRUNK_TEST)/renamed.def
-	head -n 30 tests/flow/trunk_part.def > $(TRUNK_TEST)/cut.def
-	sed 's/ROUTED TopMetal1/ROUTED Metal4/' tests/flow/trunk_top.def > $(TRUNK_TEST)/top_metal4.def
-	sed '/- clk_trunk_riser0/s/ + NONDEFAULTRULE trunk//' tests/flow/trunk_top.def > $(TRUNK_TEST)/top_thin.def
-	sed 's/clk_trunk_/clk_branch_/g' tests/flow/trunk_top.def > $(TRUNK_TEST)/top_renamed.def
+	sed 's/ROUTED Metal5/ROUTED Metal4/' tests/cases/flow/trunk_part.def > $(TRUNK_TEST)/metal4.def
+	sed 's/ + NONDEFAULTRULE trunk//' tests/cases/flow/trunk_part.def > $(TRUNK_TEST)/thin.def
+	sed -e '/ROUTED/d' -e '/^ *NEW /d' tests/cases/flow/trunk_part.def > $(TRUNK_TEST)/unrouted.def
+	sed 's/clk_smp/clk_ref/g' tests/cases/flow/trunk_part.def > $(TRUNK_TEST)/renamed.def
+	head -n 30 tests/cases/flow/trunk_part.def > $(TRUNK_TEST)/cut.def
+	sed 's/ROUTED TopMetal1/ROUTED Metal4/' tests/cases/flow/trunk_top.def > $(TRUNK_TEST)/top_metal4.def
+	sed '/- clk_trunk_riser0/s/ + NONDEFAULTRULE trunk//' tests/cases/flow/trunk_top.def > $(TRUNK_TEST)/top_thin.def
+	sed 's/clk_trunk_/clk_branch_/g' tests/cases/flow/trunk_top.def > $(TRUNK_TEST)/top_renamed.def
 	$(call TRUNK_FAULT,xpi_part,$(TRUNK_TEST)/metal4.def,metal4,a trunk on Metal4,.*worst clk_smp [0-9.]* um horizontal on Metal4 )
 	$(call TRUNK_FAULT,xpi_part,$(TRUNK_TEST)/thin.def,thin,a trunk at minimum width,.*worst clk_smp [0-9.]* um horizontal on Metal5 at 0.20 um)
 	$(call TRUNK_FAULT,xpi_part,$(TRUNK_TEST)/unrouted.def,unrouted,an unrouted trunk,clk_smp has no routed wire)
@@ -261,9 +261,9 @@ check-trunks-selftest:
 	$(call TRUNK_FAULT,xpi_top,$(TRUNK_TEST)/top_metal4.def,top_metal4,a top trunk on Metal4,.*worst clk_smp [0-9.]* um vertical on Metal4 )
 	$(call TRUNK_FAULT,xpi_top,$(TRUNK_TEST)/top_thin.def,top_thin,a riser at minimum width,.*worst clk_trunk_riser0 [0-9.]* um vertical on TopMetal1 at 1.64 um)
 	$(call TRUNK_FAULT,xpi_top,$(TRUNK_TEST)/top_renamed.def,top_renamed,a top without clk_trunk_ nets,no clk_trunk_ nets)
-	$(call TRUNK_RUN,xpi_part,tests/flow/trunk_part.def,$(TRUNK_TEST)/part_clean.log)
+	$(call TRUNK_RUN,xpi_part,tests/cases/flow/trunk_part.def,$(TRUNK_TEST)/part_clean.log)
 	grep '^PASS trunks xpi_part' $(TRUNK_TEST)/part_clean.log
-	$(call TRUNK_RUN,xpi_top,tests/flow/trunk_top.def,$(TRUNK_TEST)/top_clean.log)
+	$(call TRUNK_RUN,xpi_top,tests/cases/flow/trunk_top.def,$(TRUNK_TEST)/top_clean.log)
 	grep '^PASS trunks xpi_top' $(TRUNK_TEST)/top_clean.log
 	@echo "selftest: nine faults caught, clean trunks pass at both levels"
 
