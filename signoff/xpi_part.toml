@@ -84,3 +84,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# ---------------------------------------------------------------------------
+# Committed hand-off views
+# ---------------------------------------------------------------------------
+
+# make handoff builds them from the routed database, and make handoff-views
+# copies them to views/
+[[rebuilt]]
+committed = "views/xpi_part/*.lef"
+built     = "build/handoff/xpi_part/*.lef"
+
+[[rebuilt]]
+committed = "views/xpi_part/*.lib"
+built     = "build/handoff/xpi_part/*.lib"
+
+[[rebuilt]]
+committed = "views/xpi_part/*.sdc"
+built     = "build/handoff/xpi_part/*.sdc"

@@ -110,3 +110,21 @@ reason = "scan flops and chains are added after synthesis"
 # routed top, run top_drc_1.
 [decks]
 extra_rules = false
+
+# ---------------------------------------------------------------------------
+# Committed hand-off views
+# ---------------------------------------------------------------------------
+
+# make handoff builds them from the routed database, and make handoff-views
+# copies them to views/
+[[rebuilt]]
+committed = "views/xpi_top/*.lef"
+built     = "build/handoff/xpi_top/*.lef"
+
+[[rebuilt]]
+committed = "views/xpi_top/*.lib"
+built     = "build/handoff/xpi_top/*.lib"
+
+[[rebuilt]]
+committed = "views/xpi_top/*.sdc"
+built     = "build/handoff/xpi_top/*.sdc"
