@@ -29,6 +29,7 @@ build/xpi_top/views_func.done: build/xpi_top/views.inputs $(BLOCK_VIEWS_xpi_top)
 	done
 	@touch $@
 
+# Shift-mode constraints of either level
 build/%/views_shift.done: build/%/views.inputs $$(BLOCK_VIEWS_$$*)
 	@mkdir -p build/$*/views
 	for role in $(HANDOFF_ROLES); do \
@@ -36,6 +37,7 @@ build/%/views_shift.done: build/%/views.inputs $$(BLOCK_VIEWS_$$*)
 	done
 	@touch $@
 
+# Files that the sessions write
 build/xpi_top/views/%: build/xpi_top/views_func.done
 	@test -f $@
 
