@@ -18,11 +18,11 @@ run_step() {
 }
 
 # Partition
-run_step build-part make -j1 route-part gds-part views-part
+run_step build-part make -j1 route-part gds-part views-part handoff-part
 run_step signoff-part signoff run signoff/xpi_part.toml --out build/signoff/xpi_part -j 8
 
 # Top, on the partition's routed views
-run_step build-top make -j1 route-top gds-top
+run_step build-top make -j1 route-top gds-top handoff-top
 run_step signoff-top signoff run signoff/xpi_top.toml --out build/signoff/xpi_top -j 8
 
 # Own checks on the final netlists and sign-off's parasitics and currents
@@ -33,6 +33,8 @@ run_step own-checks make -k -j1 own-checks \
     PART_SPEF_slow=build/signoff/xpi_part/$SPEF_SLOW PART_SPEF_fast=build/signoff/xpi_part/$SPEF_FAST \
     TOP_SPEF_slow=build/signoff/xpi_top/$SPEF_SLOW TOP_SPEF_fast=build/signoff/xpi_top/$SPEF_FAST \
     'GEOMETRY_DB=build/$(LEVEL)/final.odb'
+
+run_step handoff make -j1 handoff
 
 run_step xprop-netlists make -j1 check-xprop-netlist \
     XPROP_NETLISTS="build/xpi_top/final.v build/xpi_part/final.v"
