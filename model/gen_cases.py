@@ -538,8 +538,8 @@ class TopCase:
     def stream(self, cycle, partition, slot, co, xp, psk8):
         self.streams.setdefault(cycle, [None] * xm.PARTITIONS)[partition] = (slot, co, xp, psk8)
 
-    def simulate(self, reads):
-        top = xm.Top()
+    def simulate(self, reads, lanes=1):
+        top = xm.Top(lanes)
         for address, data in self.setup:
             top.host_write(address, data)
         while top.edge < SETUP_EDGE:
@@ -563,6 +563,7 @@ class TopCase:
     def run(self, table_reads):
         self.reads = list(table_reads) + REGISTER_READS
         self.top, self.expect = self.simulate(self.reads)
+        self.top_two_lanes, self.expect_two_lanes = self.simulate(self.reads, lanes=2)
         return self.top
 
     def write(self, purpose):
@@ -583,6 +584,8 @@ class TopCase:
                     ["%03x%08x" % (address, data) for address, data in self.setup])
         write_lines(os.path.join(folder, "expect.hex"),
                     ["%03x%08x" % (address, value) for address, value in self.expect])
+        write_lines(os.path.join(folder, "expect_two_lanes.hex"),
+                    ["%03x%08x" % (address, value) for address, value in self.expect_two_lanes])
 
         first = min(self.streams)
         last = max(self.streams)
@@ -590,14 +593,16 @@ class TopCase:
         lines += ["stream cycles %d to %d (%d listed), %d setup writes, %d reads"
                   % (first, last, len(self.streams), len(self.setup), len(self.expect)),
                   "reads start after cycle %d" % (last + READ_GAP), ""]
-        lines += self.counter_lines() + [""] + self.figure_lines() + [""] + self.notes
+        lines += self.counter_lines(self.top) + [""] + self.figure_lines(self.top) + [""] + self.notes
+        lines += ["", "With LANES = 2 (expect_two_lanes.hex):", ""]
+        lines += self.counter_lines(self.top_two_lanes) + [""] + self.figure_lines(self.top_two_lanes)
         with open(os.path.join(folder, "info.txt"), "w") as handle:
             handle.write("\n".join(lines).rstrip() + "\n")
         return "top_%-9s %5d stream lines %4d writes %4d reads" % (
             self.name, len(self.streams), len(self.setup), len(self.expect))
 
-    def counter_lines(self):
-        top = self.top
+    @staticmethod
+    def counter_lines(top):
         lines = ["partition  arrived  taken  dropped"]
         for p in range(xm.PARTITIONS):
             lines.append("%9d  %7d  %5d  %7d" % (p, top.arrived[p], top.taken[p], top.dropped[p]))
@@ -606,9 +611,10 @@ class TopCase:
             top.early_status))
         return lines
 
-    def figure_lines(self):
+    @staticmethod
+    def figure_lines(top):
         text = io.StringIO()
-        xm.print_throughput(self.top, text)
+        xm.print_throughput(top, text)
         return text.getvalue().splitlines()
 
 
@@ -653,8 +659,11 @@ def case_top_workload():
     top = case.run(all_table_reads())
     first_take = top.take_edges[0]
     valid = top.first_valid
-    if len(valid) != xm.PARTITIONS * xm.SLOTS:
-        raise ValueError("top workload: %d carriers never got a result" % (1024 - len(valid)))
+    for model in (top, case.top_two_lanes):
+        missing = xm.PARTITIONS * xm.SLOTS - len(model.first_valid)
+        if missing:
+            raise ValueError("top workload, %d lanes: %d carriers never got a result"
+                             % (model.lanes, missing))
     last_valid = max(valid.values())
     takes = sum(1 for edge in top.take_edges if edge <= last_valid - xm.RESULT_DELAY)
     case.notes = [

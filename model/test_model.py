@@ -86,6 +86,14 @@ class TimingTest(unittest.TestCase):
             self.assertEqual(top.turn, xm.turn_at(edge), edge)
             top.clock([None] * 4)
 
+    def test_two_lanes_refuse_a_take_at_their_own_write(self):
+        for spacing, taken in ((10, 1), (12, 2)):
+            top = xm.Top(lanes=2)
+            sends = {300: (5, (64, 64), (0, 0), 0), 300 + spacing: (6, (64, 64), (0, 0), 0)}
+            while top.edge < 400:
+                top.clock([sends.get(top.edge)] + [None] * 3)
+            self.assertEqual((top.taken[0], top.dropped[0]), (taken, 2 - taken), spacing)
+
 
 if __name__ == "__main__":
     unittest.main()

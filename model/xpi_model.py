@@ -288,7 +288,10 @@ def turn_at(edge):
 class Top:
     """xpi_top in clk_smp, one call of clock() per edge from E1 (edge 0)."""
 
-    def __init__(self):
+    def __init__(self, lanes=1):
+        if lanes not in (1, 2):
+            raise ValueError("LANES must be 1 or 2, not %r" % lanes)
+        self.lanes = lanes
         self.partitions = [Partition() for _ in range(PARTITIONS)]
         self.sync = ResetSync()
         self.edge = 0
@@ -400,37 +403,54 @@ class Top:
     # Engine
     # -------------------------------------------------------------------------
 
-    def _write_result(self, edge, busy):
-        pending = self.results.pop(edge, None)
-        if pending is None:
-            return False
-        partition, slot, word = pending
-        busy[partition] = True
-        reference = self.table[partition][slot] >> 32
-        self.table[partition][slot] = (reference << 32) | word
-        carrier = partition * SLOTS + slot
-        self.first_valid.setdefault(carrier, edge)
-        if word & (1 << 30):
-            if not self.loss_status:
-                self.first_loss = carrier
-            self.loss_status = 1
-            return True
-        return False
+    def _write_results(self, edge, busy):
+        """Engine writes of this edge, lane 0 first, and whether one set the loss."""
+        loss_set = False
+        for partition, slot, word in self.results.pop(edge, []):
+            busy[partition] = True
+            reference = self.table[partition][slot] >> 32
+            self.table[partition][slot] = (reference << 32) | word
+            carrier = partition * SLOTS + slot
+            self.first_valid.setdefault(carrier, edge)
+            if word & (1 << 30):
+                if not self.loss_status:
+                    self.first_loss = carrier
+                self.loss_status = 1
+                loss_set = True
+        return loss_set
 
-    def _take(self, edge, busy):
-        partition = self.turn
-        export = self.held[partition]
-        if export is None:
+    def _candidates(self):
+        """Partitions whose holding register a lane may take at this edge."""
+        if self.lanes == 1:
+            return [self.turn]
+        return [first + (self.turn & 1) for first in (0, 2)]
+
+    def _take(self, edge, busy, host_partition):
+        """Takes of this edge. Two lanes yield the table to a write or a waiting host."""
+        taken = []
+        for partition in self._candidates():
+            export = self.held[partition]
+            if export is None:
+                continue
+            taken.append(partition)
+            if self.lanes == 2 and (busy[partition] or partition == host_partition):
+                self.dropped[partition] += 1
+                continue
+            busy[partition] = True
+            reference = self.table[partition][export.slot] >> 32
+            result = report(unpack_taps(pack_taps(export.taps)))
+            loss = loss_flag(result, reference, self.margin)
+            self.results.setdefault(edge + RESULT_DELAY, []).append(
+                (partition, export.slot, result_word(result, loss)))
+            self.taken[partition] += 1
+            self.take_edges.append(edge)
+        return taken
+
+    def _host_partition(self):
+        """Carrier-table partition of the waiting host access, or None."""
+        if not self.host_queue or self.host_queue[0][0] >= 0x800:
             return None
-        busy[partition] = True
-        reference = self.table[partition][export.slot] >> 32
-        result = report(unpack_taps(pack_taps(export.taps)))
-        loss = loss_flag(result, reference, self.margin)
-        self.results[edge + RESULT_DELAY] = (partition, export.slot,
-                                             result_word(result, loss))
-        self.taken[partition] += 1
-        self.take_edges.append(edge)
-        return partition
+        return (self.host_queue[0][0] >> 9) & 3
 
     def _advance_turn(self):
         wrap = self.step_count == STEP_PERIOD - 1
@@ -474,17 +494,22 @@ class Top:
             self.held = [None] * PARTITIONS
             self.table_cleared = 1
         else:
-            loss_set = self._write_result(edge, busy)
-            taken = self._take(edge, busy)
+            loss_set = self._write_results(edge, busy)
+            # Two lanes grant the host ahead of the takes, one lane after them
+            host_partition = self._host_partition()
+            if self.lanes == 2:
+                self._grant_host(busy, loss_set)
+            taken = self._take(edge, busy, host_partition)
             for partition in range(PARTITIONS):
                 incoming = self.intake[partition]
                 if incoming is not None:
-                    if self.held[partition] is not None and partition != taken:
+                    if self.held[partition] is not None and partition not in taken:
                         self.dropped[partition] += 1
                     self.held[partition] = incoming
-                elif partition == taken:
+                elif partition in taken:
                     self.held[partition] = None
-            self._grant_host(busy, loss_set)
+            if self.lanes == 1:
+                self._grant_host(busy, loss_set)
 
         # Turn counter
         self._advance_turn()
