@@ -83,7 +83,8 @@
       "+test=meet",
       "+test=alarm",
       "+test=arith",
-      "+test=engine"
+      "+test=engine",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -69,6 +69,7 @@ module xpi_top_tb;
 
   logic        rst_smp_n  = 1'b0;
   logic        rst_host_n = 1'b0;
+  logic        test_mode  = 1'b0;
 
   logic [3:0]  sym_valid  = '0;
   logic [3:0]  sym_psk8   = '0;
@@ -128,7 +129,7 @@ module xpi_top_tb;
     .host_rdata  (host_rdata),
     .alarm       (alarm),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (20'h0),
     .scan_out    (scan_out)
   );
@@ -138,7 +139,9 @@ module xpi_top_tb;
   // ===========================================================================
 
   string test_name;
-  int    errors = 0;
+  string fault_name = "";
+  int    lanes      = 1;
+  int    errors     = 0;
 
   function automatic void error(string message);
     errors++;
@@ -175,9 +178,10 @@ module xpi_top_tb;
     return int'(smp_cycles - release_mark);
   endfunction
 
-  // Symbols count from the first edge that the reset release lets through
+  // Symbols count from the first edge that the reset release lets through,
+  // which test_mode moves from E3 to E1
   always @(posedge clk_smp) begin
-    if (rst_smp_n && int'(smp_cycles - release_mark) >= 2)
+    if (rst_smp_n && int'(smp_cycles - release_mark) >= (test_mode ? 0 : 2))
       for (int p = 0; p < 4; p++)
         if (sym_valid[p]) accepted[p] <= accepted[p] + 1;
     smp_cycles <= smp_cycles + 1;
@@ -238,6 +242,13 @@ module xpi_top_tb;
       sym_xp_q[p]  <= line[7:0];
     end
   end
+
+  // Cycles between the symbols of one partition whose exports must all be
+  // taken. With two lanes a take that meets the lane's own write of ten
+  // edges before is refused, which spacings of 9 to 11 cycles run into.
+  function automatic int spaced(input int cycles);
+    return lanes == 2 && cycles > 8 && cycles < 12 ? 12 : cycles;
+  endfunction
 
   // Schedule one symbol two cycles ahead and return its capture cycle
   task automatic send_symbol(input int stream, input int slot, input logic [31:0] samples,
@@ -519,7 +530,7 @@ module xpi_top_tb;
     foreach (expect_lines[i]) expect_lines[i] = '1;
     $readmemh({folder, "streams.hex"}, stream_lines);
     $readmemh({folder, "setup.hex"},   setup_lines);
-    $readmemh({folder, "expect.hex"},  expect_lines);
+    $readmemh({folder, lanes == 2 ? "expect_two_lanes.hex" : "expect.hex"}, expect_lines);
 
     stream_count = 0;
     while (stream_count < 8192 && stream_lines[stream_count][215:192] != 24'hFFFFFF)
@@ -827,9 +838,9 @@ module xpi_top_tb;
     for (int p = 0; p < 4; p++) begin
       send_symbol(p, 100 + p, $urandom, 1'b0, cycle);
       for (int k = 1; k < 6; k++)
-        schedule(p, cycle + 10 * k, symbol(100 + p + 4 * k, $urandom, 1'($urandom)));
+        schedule(p, cycle + spaced(10) * k, symbol(100 + p + 4 * k, $urandom, 1'($urandom)));
     end
-    wait_cycle(cycle + 100);
+    wait_cycle(cycle + 5 * spaced(10) + 50);
     read_counters("counters after spaced symbols");
     for (int p = 0; p < 4; p++)
       if (taken[p] - taken_start[p] != 6)
@@ -1397,9 +1408,11 @@ module xpi_top_tb;
       tap_im[carrier] = taps_im;
     endfunction
 
-    // Result word of one matrix, and its figures for the stimulus record
+    // Result word of one matrix, and its figures for the stimulus record. The
+    // errors are added to D.im and P22 to see whether the word would show them.
     function logic [31:0] report(input int taps_re [4], input int taps_im [4],
-                                 input logic [15:0] reference_half, input int margin);
+                                 input logic [15:0] reference_half, input int margin,
+                                 input int det_im_error = 0, input int p22_error = 0);
       int s_re [4];
       int s_im [4];
       int power [4];
@@ -1412,10 +1425,12 @@ module xpi_top_tb;
         s_re[k]    = short_tap(taps_re[k]);
         s_im[k]    = short_tap(taps_im[k]);
         power[k]   = s_re[k] * s_re[k] + s_im[k] * s_im[k];
+        if (k == 3) power[k] += p22_error;
         q_power[k] = log_q(power[k]);
       end
       det_re = s_re[0] * s_re[3] - s_im[0] * s_im[3] - (s_re[1] * s_re[2] - s_im[1] * s_im[2]);
-      det_im = s_re[0] * s_im[3] + s_im[0] * s_re[3] - (s_re[1] * s_im[2] + s_im[1] * s_re[2]);
+      det_im = s_re[0] * s_im[3] + s_im[0] * s_re[3] - (s_re[1] * s_im[2] + s_im[1] * s_re[2])
+             + det_im_error;
       shift  = 0;
       while ((det_re >>> shift) < -2048 || (det_re >>> shift) > 2047 ||
              (det_im >>> shift) < -2048 || (det_im >>> shift) > 2047)
@@ -1976,7 +1991,9 @@ module xpi_top_tb;
     end
 
     // The recipes must have reached every shift up to 11 and every exponent
-    // of the cross-tap powers up to 21
+    // of the cross-tap powers up to 21. +fault=ranges forgets shift 11, to
+    // see this check fail.
+    if (fault_name == "ranges") shift_seen[11] = 1'b0;
     for (int n = 0; n < 12; n++)
       if (!shift_seen[n]) error($sformatf("engine: no result shows a determinant shift of %0d", n));
     for (int n = 0; n < 22; n++)
@@ -1986,7 +2003,10 @@ module xpi_top_tb;
     // Six carriers steered at step 0 by two runs of samples, each run on one
     // port (port, I, Q and count). The runs were found with the model so that
     // D.im off by 2 or 4 (first three) or P22 off by 128 (last three) changes
-    // the result word.
+    // the result word. One visit more or less loses that, so the formulas
+    // must show it for each carrier. +fault=steered drops the last visit of
+    // run 0, to see this check fail.
+    if (fault_name == "steered") steered_runs[0][7]--;
     for (int batch = 0; batch < 2; batch++) begin
       base = cycle_now() + 10;
       for (int r = 3 * batch; r < 3 * batch + 3; r++)
@@ -1995,9 +2015,9 @@ module xpi_top_tb;
           first   = visit < steered_runs[r][3] ? 0 : 4;
           samples = {8'(steered_runs[r][first + 1]), 8'(steered_runs[r][first + 2])};
           samples = steered_runs[r][first] == 0 ? {samples[15:0], 16'h0} : {16'h0, samples[15:0]};
-          model_send(r % 3, 200 + batch, base + 9 * visit, samples, 1'b0, 32'h0000_0100);
+          model_send(r % 3, 200 + batch, base + spaced(9) * visit, samples, 1'b0, 32'h0000_0100);
         end
-      wait_cycle(base + 9 * 100);
+      wait_cycle(base + spaced(9) * 100);
     end
     for (int r = 0; r < 6; r++) begin
       int carrier;
@@ -2007,7 +2027,127 @@ module xpi_top_tb;
       if (data != expected)
         error($sformatf("engine: carrier %0d after steered run %0d reads 0x%08h, formulas give 0x%08h",
                         carrier, r, data, expected));
+
+      // Cover of the run
+      for (int k = 0; k < (r < 3 ? 2 : 1); k++) begin
+        int det_im_error, p22_error;
+        det_im_error = r < 3 ? 2 << k : 0;
+        p22_error    = r < 3 ? 0 : 128;
+        if (formulas.report(formulas.tap_re[carrier], formulas.tap_im[carrier], 16'h0, 0,
+                            det_im_error, p22_error) == expected)
+          error($sformatf("engine: steered run %0d no longer shows %s off by %0d in the result word of carrier %0d",
+                          r, r < 3 ? "D.im" : "P22", r < 3 ? det_im_error : p22_error, carrier));
+      end
     end
+    read_counters("counters at the end");
+  endtask
+
+  // ===========================================================================
+  // Test mode
+  // ===========================================================================
+
+  // With test_mode high the reset pins reach the logic directly, so a pulse
+  // that falls between two edges resets the sample domain with no edge
+  task automatic pulse_smp_between_edges();
+    @(posedge clk_smp);
+    #(period_ns * 0.25);
+    rst_smp_n = 1'b0;
+    #(period_ns * 0.1);
+    rst_smp_n     = 1'b1;
+    release_mark  = smp_cycles;
+    accepted_mark = accepted;
+  endtask
+
+  task automatic test_test_mode();
+    logic [11:0] reference_x, reference_y, reference_z;
+    logic [31:0] data, value_x, value_y, ack_data;
+    bit          aborted;
+    int          read_before, read_cut;
+
+    reference_x = table_address(1, 60, 1'b0);
+    reference_y = table_address(1, 61, 1'b0);
+    reference_z = table_address(3, 9, 1'b0);
+
+    test_mode = 1'b1;
+    start_run();
+
+    // Symbols on E1, E2 and E3 are all accepted
+    schedule(0, 0, symbol(7, 32'h0, 1'b0));
+    schedule(1, 1, symbol(7, 32'h0, 1'b0));
+    schedule(2, 2, symbol(7, 32'h0, 1'b0));
+    schedule(3, 2, symbol(7, 32'h0, 1'b1));
+    wait_cycle(SWEEP_END + 2);
+    read_counters("counters after symbols on E1 to E3");
+    for (int p = 0; p < 4; p++)
+      if (arrived[p] != 1 || taken[p] != 0 || dropped[p] != 1)
+        error($sformatf("partition %0d after symbols on E1 to E3 in test mode: %0d arrived, %0d taken, %0d dropped",
+                        p, arrived[p], taken[p], dropped[p]));
+
+    // Registers, table and a carrier's taps before a pulse between two edges
+    host_write(ADDR_CONTROL, 32'h0000_0100);
+    host_write(ADDR_LOSS_MARGIN, 32'h0000_0077);
+    host_write(ADDR_ALARM_STATUS, 32'h2);
+    host_write(reference_x, reference(1'b1, 5));
+    send_and_settle(1, 60, 32'h7F81_7F81);
+    host_read(table_address(1, 60, 1'b1), data);
+    if (data == identity_result(1'b0) || data == identity_result(1'b1))
+      error($sformatf("carrier 316 still reads the identity result 0x%08h after a step 0 update", data));
+
+    pulse_smp_between_edges();
+    wait_cycle(SWEEP_END + 2);
+    check_read(ADDR_CONTROL,      CONTROL_RESET, '1, "CONTROL after a pulse between edges");
+    check_read(ADDR_LOSS_MARGIN,  MARGIN_RESET,  '1, "LOSS_MARGIN after a pulse between edges");
+    check_read(ADDR_ALARM_STATUS, 32'h2,         '1, "ALARM_STATUS after a pulse between edges");
+    check_read(reference_x,       32'h0,         '1, "reference after a pulse between edges");
+    read_counters("counters after a pulse between edges");
+
+    // The first-visit vectors cleared too, although the SRAM keeps the taps
+    host_write(ADDR_CONTROL, 32'h0000_0008);
+    send_and_settle(1, 60, 32'h7F81_7F81);
+    check_read(table_address(1, 60, 1'b1), identity_result(1'b0), '1,
+               "first visit after a pulse between edges");
+
+    // Table reads cut by a pulse after each clk_smp edge from the host edge
+    // that accepts them, then dropped by a host reset. The read data register
+    // loads only on register accesses and table reads, so the table write
+    // that follows acknowledges with the ID or the cut word. The word read
+    // before the cut read means that its capture flag outlived the pulse.
+    read_before = 0;
+    read_cut    = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      value_x = 32'h0000_C3A0 | 32'(offset);
+      value_y = 32'h0000_9A50 | 32'(offset);
+      host_write(reference_x, value_x);
+      host_write(reference_y, value_y);
+      check_read(reference_y, value_y, '1, "reference read before a cut read");
+      check_read(ADDR_ID, ID_VALUE, '1, "ID before a cut read");
+      fork
+        host_access(1'b0, reference_x, '0, data, aborted);
+        begin
+          @(posedge host_req);
+          @(posedge clk_host);
+          repeat (offset) @(posedge clk_smp);
+          pulse_smp_between_edges();
+          #1.3;
+          rst_host_n = 1'b0;
+          repeat (2) @(posedge clk_host);
+          #3.3;
+          rst_host_n = 1'b1;
+        end
+      join
+      if (!aborted && data != value_x)
+        error($sformatf("read of 0x%03h completed before a pulse returned 0x%08h", reference_x, data));
+      wait_cycle(SWEEP_END + 2);
+      host_access(1'b1, reference_z, 32'h0000_8001, ack_data, aborted);
+      if (aborted) error("table write after a cut read was cut by a host reset");
+      if (ack_data == ID_VALUE) read_before++;
+      else if (ack_data == value_x) read_cut++;
+      else error($sformatf("table write after a read cut at edge %0d acknowledged with 0x%08h, not the ID or 0x%08h",
+                           offset, ack_data, value_x));
+    end
+    $display("INFO reads cut by a pulse: %0d left the ID, %0d the cut word", read_before, read_cut);
+    if (read_before == 0 || read_cut == 0)
+      error("the pulses did not fall on both sides of the read data load");
     read_counters("counters at the end");
   endtask
 
@@ -2122,8 +2262,14 @@ module xpi_top_tb;
       accepted[p] = 0;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("lanes=%d", lanes));
+    void'($value$plusargs("fault=%s", fault_name));
+    if (!(lanes inside {1, 2})) fatal($sformatf("LANES of %0d given, the bench knows 1 and 2", lanes));
+    if (fault_name != "" && !(test_name == "engine" && fault_name inside {"steered", "ranges"}))
+      fatal($sformatf("no fault %s in test %s", fault_name, test_name));
     watchdog_ns = test_name inside {"workload", "reset_smp", "arith", "engine"} ? 1500000.0 : 400000.0;
-    $display("INFO test %s", test_name);
+    $display("INFO test %s with %0d lane%s%s", test_name, lanes, lanes == 1 ? "" : "s",
+             fault_name == "" ? "" : {" and fault ", fault_name});
 
     fork
       begin
@@ -2144,6 +2290,7 @@ module xpi_top_tb;
       "alarm":      test_alarm();
       "arith":      test_arith();
       "engine":     test_engine();
+      "test_mode":  test_test_mode();
       default:      fatal($sformatf("unknown test %s", test_name));
     endcase
 
