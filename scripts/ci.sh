@@ -34,6 +34,9 @@ for level in xpi_part xpi_top; do
     run_step "signoff-$level" signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants \
         --out build/ci/$level -j 8
 done
+run_step bench-faults python3 tb/bench_runs.py faults --out build/ci/bench_faults
+run_step bench-lanes python3 tb/bench_runs.py lanes --out build/ci/bench_lanes
+run_step bench-counter python3 tb/bench_runs.py counter --out build/ci/bench_counter
 
 # Partition through placement, top through synthesis
 run_step flow-part make -j1 place-part
