@@ -49,7 +49,8 @@
       "+test=psk",
       "+test=saturate",
       "+test=steps",
-      "+test=reset"
+      "+test=reset",
+      "+test=test_mode +test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -107,11 +107,11 @@ def write_lines(path, lines):
 class PartitionCase:
     """Input lines driven into a live partition model."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, test_mode=False):
         self.name = name
         self.rng = random.Random(seed)
         self.junk = random.Random(seed + 1000)
-        self.model = xm.Partition()
+        self.model = xm.Partition(test_mode)
         self.inputs = []
         self.outputs = []
         self.reset_lines = []
@@ -469,10 +469,18 @@ def traffic_until_reset(case, slots, carriers, cycles, step):
 
 
 def release_with_symbols(case, slots, carriers, step):
-    # Lines n and n + 1 are ignored and line n + 2 is the first accepted
+    # Lines n and n + 1 are ignored and line n + 2 is the first accepted,
+    # except in test mode, which accepts all three
     for offset in range(3):
         slot = slots[offset]
         case.send_carrier(slot, carriers[slot], step, 1)
+
+
+def long_reset_in_traffic(case, slots, carriers, step, frames, cycles):
+    traffic_until_reset(case, slots, carriers, 20 * frames, step)
+    case.reset(cycles, symbols=True)
+    release_with_symbols(case, [slots[4], slots[7], slots[0]], carriers, step)
+    round_robin(case, slots, carriers, 20 * 10 - 1, step, offset=1)
 
 
 def case_reset():
@@ -484,10 +492,7 @@ def case_reset():
     start(case)
 
     # Long low reset in mid-traffic
-    traffic_until_reset(case, slots, carriers, 20 * 25, step)
-    case.reset(5, symbols=True)
-    release_with_symbols(case, [slots[4], slots[7], slots[0]], carriers, step)
-    round_robin(case, slots, carriers, 20 * 10 - 1, step, offset=1)
+    long_reset_in_traffic(case, slots, carriers, step, 25, 5)
 
     # One-cycle reset, then a return at distance 3 after release
     traffic_until_reset(case, slots, carriers, 20 * 5, step)
@@ -502,6 +507,30 @@ def case_reset():
     case.reset(3)
     case.idle(2)
     round_robin(case, slots, carriers, 60, step)
+    case.idle(12)
+    return case.write()
+
+
+def case_test_mode():
+    case = PartitionCase("test_mode", 17, test_mode=True)
+    rng = case.rng
+    carriers = carriers_for(rng, xm.SLOTS, coupling=0.4)
+    step = 2
+    slots = [(11 * index + 3) % xm.SLOTS for index in range(20)]
+    start(case)
+
+    # Long low reset in mid-traffic
+    long_reset_in_traffic(case, slots, carriers, step, 20, 4)
+
+    # One-cycle resets, the second with a return at distance 1 on its release
+    for distance in (3, 1):
+        traffic_until_reset(case, slots, carriers, 20 * 5, step)
+        case.reset(1, symbols=True)
+        case.send_carrier(slots[5], carriers[slots[5]], step, 1)
+        case.idle(distance - 1)
+        case.send_carrier(slots[5], carriers[slots[5]], step, 1)
+        round_robin(case, slots, carriers, 20 * 8, step, offset=6)
+
     case.idle(12)
     return case.write()
 
@@ -854,7 +883,7 @@ def case_top_collide():
 def main():
     os.makedirs(CASES, exist_ok=True)
     for builder in (case_workload, case_early, case_psk, case_saturate, case_steps, case_reset,
-                    case_top_workload, case_top_loss, case_top_collide):
+                    case_test_mode, case_top_workload, case_top_loss, case_top_collide):
         print(builder())
     return 0
 

@@ -208,14 +208,15 @@ def result_word(result, loss):
 # =============================================================================
 
 class ResetSync:
-    """Two-flop synchronizer, asserted asynchronously."""
+    """Two-flop synchronizer, asserted asynchronously, bypassed in test mode."""
 
-    def __init__(self):
+    def __init__(self, test_mode=False):
+        self.test_mode = test_mode
         self.first = 0
         self.second = 0
 
     def clock(self, rst_n):
-        in_reset = not rst_n or not self.second
+        in_reset = not rst_n or not (self.second or self.test_mode)
         self.second = self.first if rst_n else 0
         self.first = 1 if rst_n else 0
         return in_reset
@@ -228,8 +229,8 @@ class ResetSync:
 class Partition:
     """xpi_part, one call of clock() per rising edge of clk_smp."""
 
-    def __init__(self):
-        self.sync = ResetSync()
+    def __init__(self, test_mode=False):
+        self.sync = ResetSync(test_mode)
         self.edge = 0
         self.taps = {}
         self._flush()

@@ -16,7 +16,6 @@ module xpi_part_tb;
   localparam int          SHOWN           = 8;
   localparam int          EXPORT_LATENCY  = 9;
   localparam int          ACCEPT_EDGE     = 3;
-  localparam int          FIRST_EXPORT    = ACCEPT_EDGE + EXPORT_LATENCY;
   localparam int          WINDOW          = 1000;
   localparam logic [95:0] IDENTITY        = {12'h400, 12'h000, 12'h000, 12'h000,
                                              12'h000, 12'h000, 12'h400, 12'h000};
@@ -41,6 +40,7 @@ module xpi_part_tb;
   logic [95:0] exp_taps;
   logic        sym_early;
   logic [3:0]  scan_out;
+  logic        test_mode = 1'b0;
 
   xpi_part dut (
     .clk_smp   (clk_smp),
@@ -59,7 +59,7 @@ module xpi_part_tb;
     .exp_taps  (exp_taps),
     .sym_early (sym_early),
     .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in   (4'h0),
     .scan_out  (scan_out)
   );
@@ -78,6 +78,11 @@ module xpi_part_tb;
   bit    judging         = 1'b0;
   int    reset_edges     = 0;
   int    released_edges  = 0;
+
+  // test_mode bypasses the reset synchronizer, so the first symbol is
+  // accepted at the first edge with the reset high
+  int    accept_edge     = ACCEPT_EDGE;
+  int    first_export    = ACCEPT_EDGE + EXPORT_LATENCY;
 
   int    mismatches      = 0;
   int    rule_failures   = 0;
@@ -168,7 +173,7 @@ module xpi_part_tb;
 
     if (released_edges < 255) released_edges++;
 
-    if (sym_valid && released_edges >= ACCEPT_EDGE) begin
+    if (sym_valid && released_edges >= accept_edge) begin
       slot_index   = int'(sym_slot);
       export_index = (edge_line + EXPORT_LATENCY) % 16;
       pending_valid[export_index]    = 1'b1;
@@ -239,7 +244,7 @@ module xpi_part_tb;
   // Sampled at the falling edge, where inputs and outputs belong to one line
   property quiet_after_reset;
     @(negedge clk_smp) disable iff (!judging)
-      released_edges < FIRST_EXPORT |-> !exp_valid;
+      released_edges < first_export |-> !exp_valid;
   endproperty
 
   property held_while_idle;
@@ -275,6 +280,11 @@ module xpi_part_tb;
     if (!$value$plusargs("test=%s", test_name)) return "no +test=NAME given";
     if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
       return "no valid +period_ns given";
+    if ($test$plusargs("test_mode")) begin
+      test_mode    = 1'b1;
+      accept_edge  = 1;
+      first_export = 1 + EXPORT_LATENCY;
+    end
 
     foreach (in_lines[i])  in_lines[i]  = '1;
     foreach (exp_lines[i]) exp_lines[i] = '1;
