@@ -107,11 +107,11 @@ def write_lines(path, lines):
 class PartitionCase:
     """Input lines driven into a live partition model."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, test_mode=False):
         self.name = name
         self.rng = random.Random(seed)
         self.junk = random.Random(seed + 1000)
-        self.model = xm.Partition()
+        self.model = xm.Partition(test_mode)
         self.inputs = []
         self.outputs = []
         self.reset_lines = []
@@ -469,10 +469,18 @@ def traffic_until_reset(case, slots, carriers, cycles, step):
 
 
 def release_with_symbols(case, slots, carriers, step):
-    # Lines n and n + 1 are ignored and line n + 2 is the first accepted
+    # Lines n and n + 1 are ignored and line n + 2 is the first accepted,
+    # except in test mode, which accepts all three
     for offset in range(3):
         slot = slots[offset]
         case.send_carrier(slot, carriers[slot], step, 1)
+
+
+def long_reset_in_traffic(case, slots, carriers, step, frames, cycles):
+    traffic_until_reset(case, slots, carriers, 20 * frames, step)
+    case.reset(cycles, symbols=True)
+    release_with_symbols(case, [slots[4], slots[7], slots[0]], carriers, step)
+    round_robin(case, slots, carriers, 20 * 10 - 1, step, offset=1)
 
 
 def case_reset():
@@ -484,10 +492,7 @@ def case_reset():
     start(case)
 
     # Long low reset in mid-traffic
-    traffic_until_reset(case, slots, carriers, 20 * 25, step)
-    case.reset(5, symbols=True)
-    release_with_symbols(case, [slots[4], slots[7], slots[0]], carriers, step)
-    round_robin(case, slots, carriers, 20 * 10 - 1, step, offset=1)
+    long_reset_in_traffic(case, slots, carriers, step, 25, 5)
 
     # One-cycle reset, then a return at distance 3 after release
     traffic_until_reset(case, slots, carriers, 20 * 5, step)
@@ -502,6 +507,30 @@ def case_reset():
     case.reset(3)
     case.idle(2)
     round_robin(case, slots, carriers, 60, step)
+    case.idle(12)
+    return case.write()
+
+
+def case_test_mode():
+    case = PartitionCase("test_mode", 17, test_mode=True)
+    rng = case.rng
+    carriers = carriers_for(rng, xm.SLOTS, coupling=0.4)
+    step = 2
+    slots = [(11 * index + 3) % xm.SLOTS for index in range(20)]
+    start(case)
+
+    # Long low reset in mid-traffic
+    long_reset_in_traffic(case, slots, carriers, step, 20, 4)
+
+    # One-cycle resets, the second with a return at distance 1 on its release
+    for distance in (3, 1):
+        traffic_until_reset(case, slots, carriers, 20 * 5, step)
+        case.reset(1, symbols=True)
+        case.send_carrier(slots[5], carriers[slots[5]], step, 1)
+        case.idle(distance - 1)
+        case.send_carrier(slots[5], carriers[slots[5]], step, 1)
+        round_robin(case, slots, carriers, 20 * 8, step, offset=6)
+
     case.idle(12)
     return case.write()
 
@@ -538,8 +567,8 @@ class TopCase:
     def stream(self, cycle, partition, slot, co, xp, psk8):
         self.streams.setdefault(cycle, [None] * xm.PARTITIONS)[partition] = (slot, co, xp, psk8)
 
-    def simulate(self, reads):
-        top = xm.Top()
+    def simulate(self, reads, lanes=1):
+        top = xm.Top(lanes)
         for address, data in self.setup:
             top.host_write(address, data)
         while top.edge < SETUP_EDGE:
@@ -563,6 +592,7 @@ class TopCase:
     def run(self, table_reads):
         self.reads = list(table_reads) + REGISTER_READS
         self.top, self.expect = self.simulate(self.reads)
+        self.top_two_lanes, self.expect_two_lanes = self.simulate(self.reads, lanes=2)
         return self.top
 
     def write(self, purpose):
@@ -583,6 +613,8 @@ class TopCase:
                     ["%03x%08x" % (address, data) for address, data in self.setup])
         write_lines(os.path.join(folder, "expect.hex"),
                     ["%03x%08x" % (address, value) for address, value in self.expect])
+        write_lines(os.path.join(folder, "expect_two_lanes.hex"),
+                    ["%03x%08x" % (address, value) for address, value in self.expect_two_lanes])
 
         first = min(self.streams)
         last = max(self.streams)
@@ -590,14 +622,16 @@ class TopCase:
         lines += ["stream cycles %d to %d (%d listed), %d setup writes, %d reads"
                   % (first, last, len(self.streams), len(self.setup), len(self.expect)),
                   "reads start after cycle %d" % (last + READ_GAP), ""]
-        lines += self.counter_lines() + [""] + self.figure_lines() + [""] + self.notes
+        lines += self.counter_lines(self.top) + [""] + self.figure_lines(self.top) + [""] + self.notes
+        lines += ["", "With LANES = 2 (expect_two_lanes.hex):", ""]
+        lines += self.counter_lines(self.top_two_lanes) + [""] + self.figure_lines(self.top_two_lanes)
         with open(os.path.join(folder, "info.txt"), "w") as handle:
             handle.write("\n".join(lines).rstrip() + "\n")
         return "top_%-9s %5d stream lines %4d writes %4d reads" % (
             self.name, len(self.streams), len(self.setup), len(self.expect))
 
-    def counter_lines(self):
-        top = self.top
+    @staticmethod
+    def counter_lines(top):
         lines = ["partition  arrived  taken  dropped"]
         for p in range(xm.PARTITIONS):
             lines.append("%9d  %7d  %5d  %7d" % (p, top.arrived[p], top.taken[p], top.dropped[p]))
@@ -606,9 +640,10 @@ class TopCase:
             top.early_status))
         return lines
 
-    def figure_lines(self):
+    @staticmethod
+    def figure_lines(top):
         text = io.StringIO()
-        xm.print_throughput(self.top, text)
+        xm.print_throughput(top, text)
         return text.getvalue().splitlines()
 
 
@@ -653,8 +688,11 @@ def case_top_workload():
     top = case.run(all_table_reads())
     first_take = top.take_edges[0]
     valid = top.first_valid
-    if len(valid) != xm.PARTITIONS * xm.SLOTS:
-        raise ValueError("top workload: %d carriers never got a result" % (1024 - len(valid)))
+    for model in (top, case.top_two_lanes):
+        missing = xm.PARTITIONS * xm.SLOTS - len(model.first_valid)
+        if missing:
+            raise ValueError("top workload, %d lanes: %d carriers never got a result"
+                             % (model.lanes, missing))
     last_valid = max(valid.values())
     takes = sum(1 for edge in top.take_edges if edge <= last_valid - xm.RESULT_DELAY)
     case.notes = [
@@ -845,7 +883,7 @@ def case_top_collide():
 def main():
     os.makedirs(CASES, exist_ok=True)
     for builder in (case_workload, case_early, case_psk, case_saturate, case_steps, case_reset,
-                    case_top_workload, case_top_loss, case_top_collide):
+                    case_test_mode, case_top_workload, case_top_loss, case_top_collide):
         print(builder())
     return 0
 
