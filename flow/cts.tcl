@@ -33,6 +33,82 @@ if {$level eq "xpi_top"} {
     }
 }
 
+# A clock gate drives every register of its enable, and at the top such a
+# group can span 1.7 mm of the band, so its gated tree is the deepest and
+# latest of all and its leaf nets miss the clock slew limit. A gate whose
+# registers spread wider than the limit is cloned, one copy for each group
+# that fits, at the group's centre. The copies share their inputs.
+proc split_by_span {iterms limit} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+        lappend ys [list [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    set xs [lsort -integer -index 0 $xs]
+    set ys [lsort -integer -index 0 $ys]
+    set width  [expr {[lindex $xs end 0] - [lindex $xs 0 0]}]
+    set height [expr {[lindex $ys end 0] - [lindex $ys 0 0]}]
+    if {max($width, $height) <= $limit || [llength $iterms] < 16} {
+        return [list $iterms]
+    }
+    set sorted [expr {$width >= $height ? $xs : $ys}]
+    set half [expr {[llength $sorted] / 2}]
+    set low  [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
+    set high [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
+    return [concat [split_by_span $low $limit] [split_by_span $high $limit]]
+}
+
+proc clone_clock_gates {limit} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set gates [lmap inst [$block getInsts] {expr {[string match *lgcp* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    set cloned 0
+    foreach gate $gates {
+        set net [[$gate findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set groups [split_by_span $loads [expr {round($limit * $units)}]]
+        set index 0
+        foreach group $groups {
+            set x 0
+            set y 0
+            foreach iterm $group {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {$x + (([$box xMin] + [$box xMax]) / 2) / double([llength $group])}]
+                set y [expr {$y + (([$box yMin] + [$box yMax]) / 2) / double([llength $group])}]
+            }
+            if {$index == 0} {
+                $gate setLocation [expr {round($x)}] [expr {round($y)}]
+                incr index
+                continue
+            }
+            set name "[$gate getName]_clone$index"
+            set clone [odb::dbInst_create $block [$gate getMaster] $name]
+            $clone setLocation [expr {round($x)}] [expr {round($y)}]
+            $clone setPlacementStatus PLACED
+            foreach pin {CLK GATE SCE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set clone_net [odb::dbNet_create $block "${name}_gclk"]
+            $clone_net setSigType CLOCK
+            [$clone findITerm GCLK] connect $clone_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $clone_net
+            }
+            incr index
+            incr cloned
+        }
+    }
+    global_connect
+    utl::info FLW 65 "$cloned clock gate clone(s) added to keep each gated group within $limit um"
+}
+if {[info exists clock_gate_span]} {
+    clone_clock_gates $clock_gate_span
+}
+
 # The tree gets no rule of its own. Only the trunk below is widened, because
 # repair after the tree has stopped on tree-wide rules (ODB-0445).
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
@@ -163,6 +239,71 @@ if {[info exists clock_leaf_span]} {
     split_clock_span $clock_leaf_span
 }
 
+# The builder balances gated against free branches coarsely. Every leaf
+# whose earliest sink is more than the window ahead of the latest sink gets a
+# clock buffer in front of it, one a round, as long as its latest sink stays
+# inside. A clock gate that drives its registers directly is delayed at its
+# clock input.
+proc leaf_arrivals {} {
+    estimate_parasitics -placement
+    set leaves [dict create]
+    foreach pin [get_pins -of_objects [all_registers -clock $::clock_port] -filter "is_clock==1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set leaf [get_cells -of_objects $driver]
+        set master [get_property $leaf ref_name]
+        if {![string match *buf* $master] && ![string match *lgcp* $master]} continue
+        dict lappend leaves [get_full_name $leaf] $arrival
+        set ::leaf_cell([get_full_name $leaf]) $leaf
+    }
+    return $leaves
+}
+
+proc latest_arrival {leaves} {
+    set latest 0.0
+    dict for {leaf arrivals} $leaves {
+        set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
+    }
+    return $latest
+}
+
+proc balance_clock_leaves {window step rounds} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set_propagated_clock [all_clocks]
+
+    set ceiling [latest_arrival [leaf_arrivals]]
+    set floor [expr {$ceiling - $window}]
+    set added 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set moved 0
+        dict for {leaf arrivals} [leaf_arrivals] {
+            if {[tcl::mathfunc::min {*}$arrivals] >= $floor} continue
+            if {[tcl::mathfunc::max {*}$arrivals] + $step > $ceiling} continue
+            set inst [sta::sta_to_db_inst $::leaf_cell($leaf)]
+            set input [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+            set box [$inst getBBox]
+            insert_buffer -net [[[$inst findITerm $input] getNet] getName] \
+                -load_pins [get_pins -of_objects $::leaf_cell($leaf) -filter "lib_pin_name==$input"] \
+                -buffer_cell $::clock_balance_buffer \
+                -location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]] \
+                -buffer_name [$inst getName]_late$round -net_name [$inst getName]_late$round
+            incr moved
+        }
+        utl::info FLW 66 [format "round %d: %d leaves delayed toward %.3f to %.3f ns" $round $moved $floor $ceiling]
+        incr added $moved
+        if {$moved == 0} break
+    }
+    utl::info FLW 67 "$added clock buffer(s) added ahead of early leaves"
+}
+# The top balances its own tree ahead of the trunk, because the register
+# tap then centres it on the partitions' window
+if {[info exists clock_balance_window] && $level eq "xpi_top"} {
+    balance_clock_leaves $clock_balance_window $clock_balance_step 4
+}
+
 # -----------------------------------------------------------------------------
 # Trunk
 # -----------------------------------------------------------------------------
@@ -214,6 +355,13 @@ foreach net $trunk_nets {
 }
 
 detailed_placement
+
+# The partition balances on its legalized tree, since legalizing the gate
+# copies and the trunk widened its spread by 0.1 ns
+if {[info exists clock_balance_window] && $level ne "xpi_top"} {
+    balance_clock_leaves $clock_balance_window $clock_balance_step 4
+    detailed_placement
+}
 
 # -----------------------------------------------------------------------------
 # Port budgets from the built tree

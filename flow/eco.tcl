@@ -78,6 +78,31 @@ proc violating_nets {pins} {
     return [dict values $nets]
 }
 
+# Fanout on the extracted route, where antenna diodes on a net's gate pins
+# can take it over the limit. Half of its loads, the eastern half, get a
+# buffer of their own.
+proc fanout_violations {report} {
+    utl::teeStringBegin
+    report_check_types -max_fanout -violators
+    set log [utl::teeStringEnd]
+    set file [open $report w]
+    puts -nonewline $file $log
+    close $file
+    set pins {}
+    set count 0
+    foreach line [split $log \n] {
+        if {![regexp {\(VIOLATED\)} $line]} continue
+        incr count
+        if {[regexp {^(\S+)\s+\d+\s+\d+\s+(-?\d+)?\s*\(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] != $count} {
+        utl::error FLW 88 "$report: [llength $pins] of $count fanout violations parsed"
+    }
+    return $pins
+}
+
 set before [limit_violations $out/eco_limits_before.rpt]
 set nets [violating_nets $before]
 utl::info FLW 93 "[llength $before] pins over their limits on [llength $nets] nets before repair"
@@ -86,26 +111,8 @@ utl::info FLW 93 "[llength $before] pins over their limits on [llength $nets] ne
 # Repair
 # -----------------------------------------------------------------------------
 
-# At the top the global router can't keep the trunk rule in the channels
-# (GRT-0273) and later stopped on congestion in an incremental route
-# (GRT-0232). The rule of the nets that climb a channel, to the port or to a
-# partition's pin, is held back from it and given back to the detailed router.
-set held_rules {}
-if {[info exists trunk_rule_detailed_only] && $trunk_rule_detailed_only} {
-    foreach net [[ord::get_db_block] getNets] {
-        set rule [$net getNonDefaultRule]
-        set climbs [expr {[llength [$net getBTerms]] > 0}]
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
-                set climbs 1
-            }
-        }
-        if {$rule ne "NULL" && $climbs} {
-            lappend held_rules $net $rule
-            $net setNonDefaultRule NULL
-        }
-    }
-}
+# Trunk rules on the nets that climb a channel
+set held_rules [hold_trunk_rules]
 
 remove_fillers
 global_route -start_incremental
@@ -114,10 +121,10 @@ foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 
-# A buffer that drives a violating net is resized. Any other driver gets a
-# strong buffer beside it, because flops and gates come in few drive
-# strengths and the flops' larger one is kept out of use.
-set eco_buffer sg13g2_buf_8
+# A buffer that drives a violating net takes the next drive strength, so
+# that a port buffer still fits beside its port. Any other driver gets a
+# buffer beside it, sized by its fanout, because flops and gates come in few
+# drive strengths and the flops' larger one is kept out of use.
 set resized 0
 set inserted 0
 foreach net $nets {
@@ -127,11 +134,12 @@ foreach net $nets {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_buf_(\d+)$} $master -> drive] && $drive < 8} {
-        replace_cell [$inst getName] $eco_buffer
+    if {[regexp {^sg13g2_buf_(\d+)$} $master -> drive] && $drive < 16} {
+        replace_cell [$inst getName] sg13g2_buf_[expr {$drive == 1 ? 2 : 2 * $drive}]
         incr resized
         continue
     }
+    set eco_buffer [expr {[llength [$net getITerms]] > 5 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
     if {![info exists timing_net([$net getName])]} {
         utl::error FLW 92 "net [$net getName] not found in the timing graph"
     }
@@ -144,11 +152,40 @@ foreach net $nets {
 }
 utl::info FLW 95 "$resized drivers resized, $inserted buffers inserted"
 
+set split 0
+foreach name [fanout_violations $out/eco_fanout_before.rpt] {
+    set driver [get_pins [pattern $name]]
+    set net [get_nets -of_objects $driver]
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        lappend loads [list [$box xMin] [$box yMin] $pin]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set half [lrange $loads [expr {[llength $loads] / 2}] end]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 0}]] / double([llength $half])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / double([llength $half])}]
+    set half [lmap load $half {lindex $load 2}]
+    insert_buffer -net $net -load_pins $half -buffer_cell sg13g2_buf_4 \
+        -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+        -buffer_name eco_fanout -net_name eco_fanout_net
+    incr split
+}
+utl::info FLW 87 "$split nets over their fanout limit split"
+
 # Setup on the extracted route, where the top's hold cells from the global
 # route can end up ahead of a whole fanout. Only moves that leave every
 # touched net on a changed cell are allowed, so that each one is rerouted.
 if {[info exists eco_setup_repair] && $eco_setup_repair} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 \
+        -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+}
+
+# Hold on the extracted route. The session times both corners with the slow
+# role's derates, whose later capture clock is the stricter one for hold at
+# the fast corner too, so the margin holds at sign-off's own derates.
+if {[info exists eco_hold_margin]} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit \
         -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 }
 
@@ -204,7 +241,7 @@ foreach net [dict values $rerouted] {
 }
 utl::info FLW 96 "[llength $changed] changed cells, [dict size $rerouted] nets rerouted"
 
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $out/eco_congestion.rpt
 foreach {net rule} $held_rules {
     $net setNonDefaultRule $rule
 }

@@ -99,26 +99,8 @@ check_placement -verbose
 # Global route
 # -----------------------------------------------------------------------------
 
-# At the top the global router can't keep the trunk rule in the channels
-# (GRT-0273) and later stopped on congestion in an incremental route
-# (GRT-0232). The rule of the nets that climb a channel, to the port or to a
-# partition's pin, is held back from it and given back to the detailed router.
-set held_rules {}
-if {[info exists trunk_rule_detailed_only] && $trunk_rule_detailed_only} {
-    foreach net [[ord::get_db_block] getNets] {
-        set rule [$net getNonDefaultRule]
-        set climbs [expr {[llength [$net getBTerms]] > 0}]
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
-                set climbs 1
-            }
-        }
-        if {$rule ne "NULL" && $climbs} {
-            lappend held_rules $net $rule
-            $net setNonDefaultRule NULL
-        }
-    }
-}
+# Trunk rules on the nets that climb a channel
+set held_rules [hold_trunk_rules]
 
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top \
     -clock $clock_layer_bottom-$signal_layer_top
@@ -139,7 +121,7 @@ repair_design -slew_margin $tree_slew_margin -cap_margin $tree_cap_margin -match
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_limit
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $out/grt_congestion_repair.rpt
 
 # -----------------------------------------------------------------------------
 # Antennas

@@ -179,3 +179,34 @@ proc set_parasitic_estimates {} {
     set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
     set_wire_rc -clock  -resistance 2.48603E-03 -capacitance 1.44812E-04
 }
+
+# -----------------------------------------------------------------------------
+# Trunk rules held from the global router
+# -----------------------------------------------------------------------------
+
+# At the top the global router can't keep the trunk rule in the channels
+# (GRT-0273), and an incremental route later stopped on congestion
+# (GRT-0232). The rule of each net that climbs a channel, to the port or to a
+# partition's pin, is taken off and returned as net and rule pairs, to be set
+# again ahead of detailed routing.
+proc hold_trunk_rules {} {
+    global trunk_rule_detailed_only partition_master
+    set held {}
+    if {![info exists trunk_rule_detailed_only] || !$trunk_rule_detailed_only} {
+        return $held
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        set climbs [expr {[llength [$net getBTerms]] > 0}]
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+                set climbs 1
+            }
+        }
+        if {$rule ne "NULL" && $climbs} {
+            lappend held $net $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+    return $held
+}

@@ -87,6 +87,12 @@ set cts_cluster_diameter 60
 set cts_buffer_distance  100
 set clock_layer_bottom   Metal4
 
+# Clock gates are cloned where their registers spread wider than the span,
+# and early leaves are delayed by one buffer a round until the level's
+# window holds every sink
+set clock_balance_buffer sg13g2_buf_4
+set clock_balance_step   0.12
+
 # -----------------------------------------------------------------------------
 # Timing repair after the tree
 # -----------------------------------------------------------------------------
@@ -101,6 +107,7 @@ set hold_margin        0.05
 set route_hold_margin  0.05
 set shift_hold_margin  0.05
 set hold_buffer_limit  30
+set eco_hold_margin    0.03
 set tree_slew_margin   20
 set tree_cap_margin    20
 

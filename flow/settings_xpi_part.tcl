@@ -21,14 +21,24 @@ set sram_halo          10.0
 set sram_gap           80.0
 set sram_masters       [list $tap_sram]
 
-# Area growth from synthesis to placement. Scan is counted per flop from the
-# Liberty areas; the clock tree and repair buffers are taken as 18% on top.
-set growth_tree_repair 1.18
+# Area growth from synthesis to the routed partition. Scan is counted per
+# flop from the Liberty areas, and the tree, hold and repair cells come on
+# top: 280,228 um2 after scan grew to 359,082 um2 routed in run final_1, and
+# 322,306 um2 of it was placed before the tree.
+set growth_tree_repair 1.28
+set routed_growth      1.11
 
 set pin_layers_vertical   {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
 set clock_pin_layer       Metal5
 set clock_port            clk_smp
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set clock_gate_span      300.0
+set clock_balance_window 0.25
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -50,3 +60,7 @@ set strap_pitch      75.6
 
 set signal_layer_bottom Metal2
 set signal_layer_top    Metal5
+
+# Setup is repaired once more on the extracted route, where the tree's
+# balance leaves a capture leaf up to its window early
+set eco_setup_repair 1

@@ -10,21 +10,21 @@
 # Width: two SRAMs, the 80 um gap and a 10 um halo at each outer edge, rounded
 # up to whole sites until both halos survive snapping to the site grid.
 #
-# Height: 53% utilization, taken as placed standard-cell area over the core
-# less the SRAMs and their 10 um halos. The cell area is grown from synthesis:
+# Height: 53% utilization of the routed partition, taken as standard-cell
+# area over the core less the SRAMs and their 10 um halos. The cell area is
+# grown from synthesis by the routed growth of run final_1:
 #
 #   synthesis, no ABC buffers          248,239 um2  (17,060 cells, 2,202 flops)
 #   scan swap, 2,202 x 14.514          +31,960 um2  (sdfrbpq_1 63.504 less dfrbpq_1 48.990)
-#   clock tree and repair, x 1.18      330,635 um2
-#   free core needed at 53%            623,840 um2
+#   tree, hold and repair, x 1.28      358,655 um2
+#   free core needed at 53%            676,708 um2
 #   SRAMs and halos, 4 x 722.83 x 156.97   453,851 um2
-#   core                             1,077,691 um2, 715.4 um high at 1,506.7 um
+#   core                             1,130,559 um2, 750.4 um high at 1,506.7 um
 #
-# The height is rounded up to 190 rows (718.20 um). The figures below are
-# fixed at that first synthesis, and the derivation is repeated in the log
-# with the netlist at hand.
-
-set core_rows 190
+# The height is rounded up to 199 rows (752.22 um). The figures below are
+# fixed at that derivation, and it is repeated in the log with the netlist
+# at hand.
+set core_rows 199
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

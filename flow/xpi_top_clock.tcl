@@ -31,9 +31,23 @@ foreach row [$block getRows] {
     }
 }
 
-# One riser up the channel west of each partition, the west margin for u_part0
+# One riser up the channel west of each partition, the west margin for u_part0.
+# The margin holds the core ring's TopMetal1 pair, so u_part0's riser takes
+# the middle of the gap east of it. Centred on the margin it stood 2.2 um from
+# the ring, short of the double spacing, and was routed on Metal5 instead.
+set margin_west [$core xMin]
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $top_metal1 && [$box xMax] < [$part_box(0) xMin]} {
+                set margin_west [expr {max($margin_west, [$box xMax])}]
+            }
+        }
+    }
+}
 for {set index 0} {$index < $partition_count} {incr index} {
-    set west [expr {$index == 0 ? [$core xMin] : [$part_box([expr {$index - 1}]) xMax]}]
+    set west [expr {$index == 0 ? $margin_west : [$part_box([expr {$index - 1}]) xMax]}]
     set riser_x($index) [expr {($west + [$part_box($index) xMin]) / 2}]
 }
 set west_x [expr {($riser_x(0) + $riser_x(1)) / 2}]
@@ -81,15 +95,20 @@ set pair_west [clock_net clk_trunk_pair_west]
 set pair_east [clock_net clk_trunk_pair_east]
 set top_net   [clock_net ${clock_port}_top]
 
-# The root drives the spine and the top's own tree side by side
+# The root drives the spine and the top's own tree side by side. The root
+# stands 12 um from u_part1's riser buffer, and the tap 40 um, so each takes
+# rows of its own: on one rail the three loaded Metal1 to 75% of its limit.
+set row_step [expr {round($row_height * $units)}]
+set root_y [expr {$spine_y - 2 * $row_step}]
+set tap_y  [expr {$spine_y - 4 * $row_step}]
 set trunk_cells {}
-lappend trunk_cells [clock_cell clk_trunk_root_buffer   $cts_root_buffer $root_x $spine_y $port_net  $spine_net]
+lappend trunk_cells [clock_cell clk_trunk_root_buffer   $cts_root_buffer $root_x $root_y $port_net  $spine_net]
 lappend trunk_cells [clock_cell clk_trunk_node_buffer   $cts_root_buffer $node_x $spine_y $spine_net $node_net]
 lappend trunk_cells [clock_cell clk_trunk_west_repeater $cts_root_buffer [expr {($node_x + $west_x) / 2}] $spine_y $node_net $west_net]
 lappend trunk_cells [clock_cell clk_trunk_east_repeater $cts_root_buffer [expr {($node_x + $east_x) / 2}] $spine_y $node_net $east_net]
 set west_cell [clock_cell clk_trunk_west_buffer $cts_root_buffer $west_x $spine_y $west_net $pair_west]
 set east_cell [clock_cell clk_trunk_east_buffer $cts_root_buffer $east_x $spine_y $east_net $pair_east]
-set tap_cell  [clock_cell clk_trunk_tap_buffer  $cts_root_buffer $tap_x  $spine_y $spine_net $top_net]
+set tap_cell  [clock_cell clk_trunk_tap_buffer  $cts_root_buffer $tap_x  $tap_y $spine_net $top_net]
 lappend trunk_cells $west_cell $east_cell $tap_cell
 
 for {set index 0} {$index < $partition_count} {incr index} {
@@ -185,14 +204,13 @@ proc tap_offset {} {
 # both pair buffers when they are late. Coarse cells come first, then fine
 # ones, each only while it shortens the gap.
 proc add_delay {feeds name master} {
-    global spine_y
     set added {}
     foreach inst $feeds {
         set input [$inst findITerm A]
         set net [$input getNet]
         set next [clock_net $name[llength $added]_[$inst getName]]
         set box [$inst getBBox]
-        lappend added [clock_cell ${name}_cell[llength $added]_[$inst getName] $master [$box xMin] $spine_y $net $next]
+        lappend added [clock_cell ${name}_cell[llength $added]_[$inst getName] $master [$box xMin] [$box yMin] $net $next]
         $input disconnect
         $input connect $next
     }

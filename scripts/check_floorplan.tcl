@@ -40,10 +40,10 @@ proc um {value} {
 # Targets
 # -----------------------------------------------------------------------------
 
-# Utilization is judged at 53% within 3 points. Placement still lacks the
-# clock tree and hold buffers (3 to 5% of cell area), and 3 points are 6% of
-# it, so a placed figure outside that band means the outline must be derived
-# again.
+# Utilization is judged at 53% within 3 points on the routed partition. A
+# placed partition still lacks the tree, hold and repair cells, so it is
+# judged at 53% less that growth, and a figure outside the band means the
+# outline must be derived again.
 set target(utilization) 0.53
 set target(tolerance)   0.03
 set target(halo)        10.0
@@ -170,9 +170,18 @@ foreach zone $keep_out {
 set free [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $blocked}]
 set utilization [expr {$cell_area / $free}]
 set detail [format "%.1f%% (%.0f um2 of cells over %.0f um2)" [expr {100 * $utilization}] $cell_area $free]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
 if {$level eq "xpi_part"} {
-    verdict utilization [expr {abs($utilization - $target(utilization)) <= $target(tolerance)}] \
-        "$detail, target [expr {100 * $target(utilization)}] +/- [expr {100 * $target(tolerance)}] points"
+    set expected [expr {$routed ? $target(utilization) : $target(utilization) / $routed_growth}]
+    verdict utilization [expr {abs($utilization - $expected) <= $target(tolerance)}] \
+        [format "%s, target %.1f +/- %.1f points %s" $detail [expr {100 * $expected}] \
+            [expr {100 * $target(tolerance)}] [expr {$routed ? "routed" : "placed"}]]
 } else {
     puts "INFO utilization: $detail"
 }
