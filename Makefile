@@ -53,13 +53,13 @@ STAGE_INPUTS_synth     = flow/synth.tcl $(call SETTINGS,$(1)) $(RTL_$(1)) $(LONG
 STAGE_INPUTS_floorplan = flow/floorplan.tcl flow/$(1)_floorplan.tcl $(call OPENROAD_FLOW,$(1)) \
                          build/$(1)/synth.v $(BLOCK_VIEWS_$(1))
 STAGE_INPUTS_scan      = flow/scan.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/floorplan.odb
-STAGE_INPUTS_pdn       = flow/pdn.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/scan.odb
+STAGE_INPUTS_pdn       = flow/pdn.tcl flow/$(1)_pdn.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/scan.odb
 STAGE_INPUTS_place     = flow/place.tcl flow/stitch.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/pdn.odb
 STAGE_INPUTS_report    = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/place.odb
 STAGE_INPUTS_image     = flow/image.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/place.odb
-STAGE_INPUTS_cts       = flow/cts.tcl $(wildcard flow/$(1)_clock.tcl) $(call OPENROAD_FLOW,$(1)) \
+STAGE_INPUTS_cts       = flow/cts.tcl flow/$(1)_clock.tcl $(call OPENROAD_FLOW,$(1)) \
                          build/$(1)/place.odb $(CLOCK_VIEWS_$(1))
-STAGE_INPUTS_grt       = flow/grt.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/cts.odb
+STAGE_INPUTS_grt       = flow/grt.tcl $(wildcard flow/$(1)_grt.tcl) $(call OPENROAD_FLOW,$(1)) build/$(1)/cts.odb
 STAGE_INPUTS_drt       = flow/drt.tcl flow/extract.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/grt.odb
 STAGE_INPUTS_eco       = flow/eco.tcl flow/extract.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/route.odb
 STAGE_INPUTS_report_cts   = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/cts.odb

@@ -398,7 +398,9 @@ counted in input edges between two symbols of one carrier.
 With ``LANES`` = 2, lane 0 serves partitions 0 and 1 and lane 1 partitions 2
 and 3, and each SRAM grants the sweep, then an engine write, then the host,
 then a take. The following table gives the outcomes that differ from
-section 6. No testbench run or model case covers two lanes.
+section 6. Every top testbench run is repeated on a copy of the top with
+``LANES`` = 2 against the reference model's two-lane results
+(``tb/bench_runs.py lanes``, in CI).
 
 .. list-table::
    :header-rows: 1

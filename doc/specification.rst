@@ -334,7 +334,7 @@ estimate of up to 12,000, and the intake, counters, register file and bridge
 add the rest. A second lane would exceed the locked ceiling of 26,000 cells.
 It would also take few more exports, because with the result written ten edges
 after the take a second lane meets its own writes on about half of its takes
-(the top workload case takes 5,202 exports with two lanes against 5,123 with
+(the top workload case takes 5,196 exports with two lanes against 5,123 with
 one). The planned size of the top is therefore corrected to about 16,500 cells
 of its own before scan and repair. The partition's count leaves room for
 scan, the clock tree and repair within its planned 18,000.
@@ -359,18 +359,22 @@ partition holds 24,345 placed cells and the top 31,167, or 128,547 in all.
 
 The partition's width is set by its two rows of tap SRAMs, the 80 um gap
 between them and a 10 um halo at each outer edge. Its height follows from 53%
-utilization, taken as placed standard-cell area over the core less the SRAMs
-and their halos. The cell area of the first full synthesis (248,239 um2) is
-grown by the scan flops (31,960 um2) and by 18% for the clock tree and
-repair, which needs a core of 1,077,691 um2, or 190 rows. Placement then
-measured 51.3% (run P1).
+utilization of the routed partition, taken as standard-cell area over the
+core less the SRAMs and their halos. The outline is derived at floorplan
+from the synthesized netlist: its cell area (248,239 um2 at the first full
+synthesis) is grown by the scan flops (31,960 um2) and then by 1.28 for the
+clock tree, hold and repair cells, the growth from scan insertion to the
+routed partition in run final_1. That needs a core of 1,130,559 um2, or 199
+rows. The placed partition is judged at 53% less the growth from placement
+to routing (1.11 in run final_1), and the routed one at 53%, each within 3
+points. Run final_2 measured 47.5% placed and 54.1% routed.
 
 The top's width is four partitions, three channels and an edge margin at each
 side, and its height is a fifth of its width in whole rows. The channels are
 40.32 um wide and the margins 30.24 um, so that a double-width TopMetal1 riser
 fits beside each channel's supply pair (30 um channels left room for one
 track a side, and the global router dropped the trunk rule there). The band
-below the partitions is 477.62 um high, far more than the top's own cells
+below the partitions is 443.60 um high, far more than the top's own cells
 need, so the band's ends hold only export-bus repeaters.
 
 The following table gives the outlines.
@@ -378,7 +382,7 @@ The following table gives the outlines.
 ==========  ======================  =====================  ==============
 Level       Die (um)                Core (um)              Aspect
 ==========  ======================  =====================  ==============
-xpi_part    1,514.40 x 725.76       1,506.72 x 718.20      2.09:1
+xpi_part    1,514.40 x 759.78       1,506.72 x 752.22      1.99:1
 xpi_top     6,239.04 x 1,247.40     6,231.36 x 1,239.84    5.002:1
 ==========  ======================  =====================  ==============
 
@@ -397,7 +401,34 @@ registers are centred on the partitions' clock latency window at the slow
 corner, which each partition's hand-off views give. In the partition the
 trunk runs on Metal5 from the west-edge pin to the root of its tree.
 
-7.3 RTL freeze
+7.3 Clock skew budget
+---------------------
+
+The skew of ``clk_smp`` across the hierarchy is held to 0.7 ns at each corner,
+taken as the spread of late arrivals over every register and SRAM clock pin
+of both levels. The spread is budgeted as follows.
+
+==================================  ========  ===================================
+Part                                Budget    Means
+==================================  ========  ===================================
+Partition, all its sinks            0.30 ns   Gates cloned per 300 um, leaves
+                                              balanced into 0.25 ns
+Spine, the four partition pins      0.05 ns   Balanced spine of five stages
+Top registers beyond either edge    0.10 ns   Gates cloned per 200 um, leaves
+of the partitions' window                     balanced into 0.30 ns, tap centred
+Total, with 0.15 ns left for the    0.55 ns
+route
+==================================  ========  ===================================
+
+A clock gate is cloned where its registers spread wider than the span, one
+copy for each group at the group's centre, so that no gated branch crosses
+the band. A leaf whose earliest sink is more than the window ahead of the
+latest sink gets a clock buffer in front of it, as long as its latest sink
+stays inside the window. At the top a leaf whose registers launch paths with
+less than 0.62 ns of setup slack at the placement estimate is left alone,
+because the global route reads such paths up to 0.7 ns worse.
+
+7.4 RTL freeze
 --------------
 
 The RTL is frozen at commit ``d6d3f73``, the last change to ``rtl/``. After the

@@ -60,6 +60,25 @@ proc split_by_span {iterms limit} {
     return [concat [split_by_span $low $limit] [split_by_span $high $limit]]
 }
 
+# A copy of a clock driver at x y, on the driver's input nets, that takes
+# over the given loads on a net of its own
+proc copy_clock_driver {driver name inputs output net_name x y loads} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    $copy setLocation [expr {round($x)}] [expr {round($y)}]
+    $copy setPlacementStatus PLACED
+    foreach pin $inputs {
+        [$copy findITerm $pin] connect [[$driver findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$copy findITerm $output] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
 proc clone_clock_gates {limit} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -85,19 +104,7 @@ proc clone_clock_gates {limit} {
                 continue
             }
             set name "[$gate getName]_clone$index"
-            set clone [odb::dbInst_create $block [$gate getMaster] $name]
-            $clone setLocation [expr {round($x)}] [expr {round($y)}]
-            $clone setPlacementStatus PLACED
-            foreach pin {CLK GATE SCE} {
-                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set clone_net [odb::dbNet_create $block "${name}_gclk"]
-            $clone_net setSigType CLOCK
-            [$clone findITerm GCLK] connect $clone_net
-            foreach iterm $group {
-                $iterm disconnect
-                $iterm connect $clone_net
-            }
+            copy_clock_driver $gate $name {CLK GATE SCE} GCLK ${name}_gclk $x $y $group
             incr index
             incr cloned
         }
@@ -207,7 +214,6 @@ proc split_clock_span {limit} {
             set groups [lreplace $groups $wide $wide [lrange $group 0 [expr {$cut - 1}]] [lrange $group $cut end]]
         }
         if {[llength $groups] < 2} continue
-        set input [[$inst findITerm A] getNet]
         for {set index 1} {$index < [llength $groups]} {incr index} {
             set group [lindex $groups $index]
             set x 0
@@ -218,17 +224,7 @@ proc split_clock_span {limit} {
                 set y [expr {$y + [$box yMin] / double([llength $group])}]
             }
             set name "[$inst getName]_span$index"
-            set clone [odb::dbInst_create $block [$inst getMaster] $name]
-            $clone setLocation [expr {round($x)}] [expr {round($y)}]
-            $clone setPlacementStatus PLACED
-            [$clone findITerm A] connect $input
-            set clone_net [odb::dbNet_create $block "${name}_net"]
-            $clone_net setSigType CLOCK
-            [$clone findITerm X] connect $clone_net
-            foreach iterm $group {
-                $iterm disconnect
-                $iterm connect $clone_net
-            }
+            copy_clock_driver $inst $name A X ${name}_net $x $y $group
             incr split
         }
     }
@@ -243,7 +239,9 @@ if {[info exists clock_leaf_span]} {
 # whose earliest sink is more than the window ahead of the latest sink gets a
 # clock buffer in front of it, one a round, as long as its latest sink stays
 # inside. A clock gate that drives its registers directly is delayed at its
-# clock input.
+# clock input. With a setup guard, a leaf whose registers launch paths with
+# less slack than a step and the guard is left alone, because the placement
+# estimate reads such paths up to 0.7 ns kinder than the global route.
 proc leaf_arrivals {} {
     estimate_parasitics -placement
     set leaves [dict create]
@@ -255,10 +253,25 @@ proc leaf_arrivals {} {
         set leaf [get_cells -of_objects $driver]
         set master [get_property $leaf ref_name]
         if {![string match *buf* $master] && ![string match *lgcp* $master]} continue
+        if {[string match clk_trunk_* [get_full_name $leaf]]} continue
         dict lappend leaves [get_full_name $leaf] $arrival
         set ::leaf_cell([get_full_name $leaf]) $leaf
     }
     return $leaves
+}
+
+# Worst setup slack of the paths that a leaf's registers launch
+proc launch_slack {leaf} {
+    set worst 1e9
+    foreach sink [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $::leaf_cell($leaf) -filter "direction==output"]] -filter "direction==input"] {
+        foreach output [get_pins -of_objects [get_cells -of_objects $sink] -filter "direction==output"] {
+            set slack [get_property $output slack_max]
+            if {[string is double -strict $slack]} {
+                set worst [expr {min($worst, $slack)}]
+            }
+        }
+    }
+    return $worst
 }
 
 proc latest_arrival {leaves} {
@@ -282,6 +295,7 @@ proc balance_clock_leaves {window step rounds} {
         dict for {leaf arrivals} [leaf_arrivals] {
             if {[tcl::mathfunc::min {*}$arrivals] >= $floor} continue
             if {[tcl::mathfunc::max {*}$arrivals] + $step > $ceiling} continue
+            if {[info exists ::clock_balance_setup_guard] && [launch_slack $leaf] < $step + $::clock_balance_setup_guard} continue
             set inst [sta::sta_to_db_inst $::leaf_cell($leaf)]
             set input [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
             set box [$inst getBBox]
@@ -297,11 +311,6 @@ proc balance_clock_leaves {window step rounds} {
         if {$moved == 0} break
     }
     utl::info FLW 67 "$added clock buffer(s) added ahead of early leaves"
-}
-# The top balances its own tree ahead of the trunk, because the register
-# tap then centres it on the partitions' window
-if {[info exists clock_balance_window] && $level eq "xpi_top"} {
-    balance_clock_leaves $clock_balance_window $clock_balance_step 4
 }
 
 # -----------------------------------------------------------------------------
@@ -324,41 +333,17 @@ foreach layer [$tech getLayers] {
 create_ndr -name trunk -width $widths -spacing $spacings
 
 set clock_bterm [$block findBTerm $clock_port]
-if {$level eq "xpi_top"} {
-    source flow/xpi_top_clock.tcl
-} else {
-    # The tree builder gives the macros and the registers roots of their own,
-    # so one buffer on the pin's row drives both, and the trunk runs straight
-    # along one track.
-    set pin_box [$clock_bterm getBBox]
-    set roots {}
-    foreach iterm [[$clock_bterm getNet] getITerms] {
-        lappend roots [$iterm getInst]
-    }
-    set root_x 0
-    foreach inst $roots {
-        set root_x [expr {$root_x + [[$inst getBBox] xMin] / double([llength $roots])}]
-    }
-    set pin_y    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set core_y   [[$block getCoreArea] yMin]
-    set row_step [expr {round($row_height * $units)}]
-    set trunk_y  [expr {$core_y + (($pin_y - $core_y) / $row_step) * $row_step}]
-    insert_buffer -net [[$clock_bterm getNet] getName] -buffer_cell $cts_root_buffer \
-        -location [list [expr {$root_x / $units}] [expr {$trunk_y / double($units)}]] \
-        -buffer_name trunk_root -net_name ${clock_port}_tree
-    set trunk_nets [list [$clock_bterm getNet]]
-    utl::info FLW 61 [format "trunk %s to %d root(s) on %s, roots at x %.2f" [[$clock_bterm getNet] getName] \
-        [llength $roots] $trunk_layers [expr {$root_x / $units}]]
-}
+source flow/${level}_clock.tcl
 foreach net $trunk_nets {
     assign_ndr -ndr trunk -net [$net getName]
 }
 
 detailed_placement
 
-# The partition balances on its legalized tree, since legalizing the gate
-# copies and the trunk widened its spread by 0.1 ns
-if {[info exists clock_balance_window] && $level ne "xpi_top"} {
+# Both levels balance on the legalized tree, since legalizing the gate
+# copies and the trunk widened the partition's spread by 0.1 ns and the
+# top's by 0.3 ns. The partition pins on the trunk are left out.
+if {[info exists clock_balance_window]} {
     balance_clock_leaves $clock_balance_window $clock_balance_step 4
     detailed_placement
 }

@@ -25,10 +25,10 @@ set units [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 
 # Pins are read back from the report, and a violation that is not parsed
-# stops the stage.
-proc limit_violations {report} {
+# stops the stage. A fanout row may leave its slack blank.
+proc limit_violations {report {checks {-max_slew -max_capacitance}}} {
     utl::teeStringBegin
-    report_check_types -max_slew -max_capacitance -violators
+    report_check_types {*}$checks -violators
     set log [utl::teeStringEnd]
     set file [open $report w]
     puts -nonewline $file $log
@@ -38,7 +38,7 @@ proc limit_violations {report} {
     foreach line [split $log \n] {
         if {![regexp {\(VIOLATED\)} $line]} continue
         incr count
-        if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+ \(VIOLATED\)$} $line -> pin]} {
+        if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)?\s*\(VIOLATED\)$} $line -> pin]} {
             lappend pins $pin
         }
     }
@@ -76,31 +76,6 @@ proc violating_nets {pins} {
         dict set nets [$net getName] $net
     }
     return [dict values $nets]
-}
-
-# Fanout on the extracted route, where antenna diodes on a net's gate pins
-# can take it over the limit. Half of its loads, the eastern half, get a
-# buffer of their own.
-proc fanout_violations {report} {
-    utl::teeStringBegin
-    report_check_types -max_fanout -violators
-    set log [utl::teeStringEnd]
-    set file [open $report w]
-    puts -nonewline $file $log
-    close $file
-    set pins {}
-    set count 0
-    foreach line [split $log \n] {
-        if {![regexp {\(VIOLATED\)} $line]} continue
-        incr count
-        if {[regexp {^(\S+)\s+\d+\s+\d+\s+(-?\d+)?\s*\(VIOLATED\)$} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    if {[llength $pins] != $count} {
-        utl::error FLW 88 "$report: [llength $pins] of $count fanout violations parsed"
-    }
-    return $pins
 }
 
 set before [limit_violations $out/eco_limits_before.rpt]
@@ -152,8 +127,11 @@ foreach net $nets {
 }
 utl::info FLW 95 "$resized drivers resized, $inserted buffers inserted"
 
+# Fanout on the extracted route, where antenna diodes on a net's gate pins
+# can take it over the limit. Half of its loads, the eastern half, get a
+# buffer of their own.
 set split 0
-foreach name [fanout_violations $out/eco_fanout_before.rpt] {
+foreach name [limit_violations $out/eco_fanout_before.rpt -max_fanout] {
     set driver [get_pins [pattern $name]]
     set net [get_nets -of_objects $driver]
     set loads {}
