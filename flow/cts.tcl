@@ -240,8 +240,8 @@ if {[info exists clock_leaf_span]} {
 # clock buffer in front of it, one a round, as long as its latest sink stays
 # inside. A clock gate that drives its registers directly is delayed at its
 # clock input. With a setup guard, a leaf whose registers launch paths with
-# less slack than a step and the guard is left alone, because the placement
-# estimate reads such paths up to 0.7 ns kinder than the global route.
+# less slack than the guard at placement is left alone, because delaying it
+# cost such a path 0.49 ns on the global route.
 proc leaf_arrivals {} {
     estimate_parasitics -placement
     set leaves [dict create]
@@ -260,15 +260,13 @@ proc leaf_arrivals {} {
     return $leaves
 }
 
-# Worst setup slack of the paths that a leaf's registers launch
+# Worst setup slack at placement of the paths that a leaf's registers launch
 proc launch_slack {leaf} {
     set worst 1e9
     foreach sink [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $::leaf_cell($leaf) -filter "direction==output"]] -filter "direction==input"] {
-        foreach output [get_pins -of_objects [get_cells -of_objects $sink] -filter "direction==output"] {
-            set slack [get_property $output slack_max]
-            if {[string is double -strict $slack]} {
-                set worst [expr {min($worst, $slack)}]
-            }
+        set cell [get_full_name [get_cells -of_objects $sink]]
+        if {[info exists ::place_launch_slack($cell)]} {
+            set worst [expr {min($worst, $::place_launch_slack($cell))}]
         }
     }
     return $worst
@@ -283,6 +281,9 @@ proc latest_arrival {leaves} {
 }
 
 proc balance_clock_leaves {window step rounds} {
+    if {[info exists ::clock_balance_setup_guard]} {
+        uplevel #0 [list source $::out/place_launch_slack.tcl]
+    }
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set_propagated_clock [all_clocks]
@@ -295,7 +296,7 @@ proc balance_clock_leaves {window step rounds} {
         dict for {leaf arrivals} [leaf_arrivals] {
             if {[tcl::mathfunc::min {*}$arrivals] >= $floor} continue
             if {[tcl::mathfunc::max {*}$arrivals] + $step > $ceiling} continue
-            if {[info exists ::clock_balance_setup_guard] && [launch_slack $leaf] < $step + $::clock_balance_setup_guard} continue
+            if {[info exists ::clock_balance_setup_guard] && [launch_slack $leaf] < $::clock_balance_setup_guard} continue
             set inst [sta::sta_to_db_inst $::leaf_cell($leaf)]
             set input [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
             set box [$inst getBBox]

@@ -59,7 +59,7 @@ set direct_port_pattern sym*
 set clock_leaf_span            300.0
 set clock_gate_span            200.0
 set clock_balance_window       0.30
-set clock_balance_setup_guard  0.5
+set clock_balance_setup_guard  1.0
 
 # Delay cells between the register tap and the top's own tree, coarse first
 set tap_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
