@@ -168,9 +168,15 @@ build/%/route.odb: build/%/drt.inputs
 
 # Slew and capacitance repair on the extracted route, with an incremental
 # route of the changed nets
+# A second round repairs the pins that the first round's route took over
+# their limits
 build/%/final.odb: build/%/eco.inputs
 	LEVEL=$* $(RUN_ROAD) flow/eco.tcl $(call RUN_LOGGED,build/$*/eco.log)
 	@grep -E 'FLW-009[0-9]|ANT-000[12]' build/$*/eco.log
+	if ! grep -q '\[INFO FLW-0099\] 0 pins over their limits after repair' build/$*/eco.log; then \
+	    ECO_ROUND=2 LEVEL=$* $(RUN_ROAD) flow/eco.tcl $(call RUN_LOGGED,build/$*/eco_2.log); \
+	    grep -E 'FLW-009[0-9]|ANT-000[12]' build/$*/eco_2.log; \
+	fi
 
 build/%/final_timing.rpt: build/%/report_final.inputs
 	for role in slow typical fast; do \

@@ -133,3 +133,51 @@ in normal operation, and medium where a corner case or a budget fails.
        synchronizers, and then until the acknowledge is low. The sample side
        discards an ungranted request whose level has fallen.
      - Top testbench run ``reset_host``.
+   * - R14
+     - One clock gate drives every register of its enable. At the top a lane
+       stage's registers spread up to 1.7 mm along the band, so its gated
+       branch became the deepest and latest of the tree (the lane's stage 7
+       and 8 registers 0.99 ns after the partitions' earliest in run
+       final_1), and its leaf nets missed the clock slew limit.
+     - high
+     - A clock gate whose registers spread wider than 300 um (partition) or
+       200 um (top) is cloned, one copy per group at its centre, and early
+       leaves get clock buffers until every sink lies in a window of
+       0.25 ns (partition) or 0.30 ns (top).
+     - Own skew check in the flat timing (``make own-checks``); run record
+       ``runs/closure.rst``.
+   * - R15
+     - The partition's outline was derived with 18% of growth for the tree
+       and repair, and the routed partition grew 28% past scan insertion,
+       to 57.2% utilization.
+     - medium
+     - The outline is derived with the routed growth (1.28) at floorplan,
+       and the placed partition is judged against 53% less the growth from
+       placement to routing.
+     - Floorplan check on the placed database in CI, geometry check on the
+       routed one.
+   * - R16
+     - The top's clock root, ``u_part1``'s riser buffer and the tap, three
+       ``sg13g2_buf_16`` cells driving the trunk, stood in one row within
+       50 um, and their Metal1 rail reached 75.4% of its current limit.
+     - medium
+     - The root and the tap take rows of their own, two and four rows below
+       the spine.
+     - Own current density check on sign-off's current files.
+   * - R17
+     - Centred in the west margin, ``u_part0``'s riser stood 2.2 um from the
+       core ring's TopMetal1 pair, short of the trunk rule's double spacing,
+       and was routed on Metal5.
+     - medium
+     - The riser takes the middle of the gap between the ring's pair and the
+       partition.
+     - Own trunk check on the routed top.
+   * - R18
+     - Hold on the extracted route at the fast corner missed by 9 ps on an
+       SRAM read enable, and the flow repaired hold only up to the global
+       route.
+     - high
+     - The ECO stage repairs hold on the extracted route at the slow role's
+       derates, which hold the fast corner stricter than sign-off, and leaves
+       out only the stream port nets that no repair may touch.
+     - Sign-off's slack check at the fast corner.

@@ -5,12 +5,15 @@
 
 source flow/load.tcl
 source flow/extract.tcl
-read_stage route $repair_corners
+
+# A second round starts from the first round's database and parasitics
+set start [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 1 ? "final" : "route"}]
+read_stage $start $repair_corners
 set ::clock_tree_built 1
 read_constraints slow
 unset_case_analysis [get_ports {scan_en test_mode}]
 foreach role $repair_corners {
-    read_spef -corner $role $out/route_$role.spef
+    read_spef -corner $role $out/${start}_$role.spef
 }
 set_parasitic_estimates
 set_dont_use $dont_use_cells

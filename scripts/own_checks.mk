@@ -109,7 +109,7 @@ check-current-density:
 	    scripts/grid_shapes.tcl > $(OWN)/current/$(LEVEL)_shapes.log 2>&1 || \
 	    { echo "FAIL current density: cannot run, no shapes from $(GRID_DB), see $(OWN)/current/$(LEVEL)_shapes.log"; exit 1; }
 	$(PYTHON) scripts/check_current_density.py --run $(IR_RUN) --lef $(TECH_LEF) \
-	    --shapes $(OWN)/current/$(LEVEL)_shapes.tsv
+	    --shapes $(OWN)/current/$(LEVEL)_shapes.tsv | tee $(OWN)/current/$(LEVEL)_density.txt
 
 # A synthetic grid: a Metal5 strap 2 um wide, a Via4 array of 4 cuts and a
 # Metal1 rail 0.44 um wide. The clean currents load them to 25%, 25% and 45%

@@ -1,0 +1,118 @@
+=====================================
+Closure after run final_1
+=====================================
+
+1. Cause and fix
+================
+
+Run final_1 left the top with hold, electrical and clock-slew misses, and
+the own checks with skew, partition utilization, Metal1 current density and
+one riser's layer. Most of them came from the clock tree, so the tree was
+worked on first, at the placement estimate after the tree (slow corner, clock
+wires as Metal5 at the top), before any route.
+
+The latest sinks of final_1 were the lane's gated stage 7 and 8 registers.
+Each stage has one clock gate, and its registers spread up to 1.7 mm along
+the band, so the builder gave each gated branch repeaters of its own and it
+ended deepest and latest, with leaf nets that missed the clock slew limit. In
+the partition the gated groups spread up to 1.2 mm over the core. Each clock
+gate whose registers spread wider than a span is now cloned before the tree,
+one copy for each group of registers at the group's centre (the sign-off
+equivalence check takes cloned gates). After the tree and the trunk, each
+leaf whose earliest sink lies more than a window ahead of the latest sink
+gets a clock buffer in front of it, one a round.
+
+The partition's outline had been derived with 18% of growth for the tree and
+repair at placement, and the routed partition grew 28% past scan insertion.
+It is now derived from that routed growth, 199 rows high, and the placed
+partition is judged against 53% less the growth from placement to routing.
+
+2. Runs at the tree
+===================
+
+The following table gives the ``clk_smp`` arrivals at every register and SRAM
+clock pin after the tree (slow, placement estimate). Partition pins are left
+out of the top's figures.
+
+========  ===========================================  ===============  ==============
+Run       Change                                       Sinks, p1 to     Worst slack,
+                                                       latest (ns)      setup / hold
+========  ===========================================  ===============  ==============
+final_1   partition as signed off                      1.992 to 2.402   0.119 / 0.097
+P1, P3    partition, gates cloned per 300 um           1.665 to 2.010   0.117 / 0.043
+P2        partition, leaves balanced, no clones        runaway, 669 buffers, stopped
+P4        partition, clones per 200 um, latest leaves  1.651 to 2.042   0.128 / 0.110
+          upsized, balance 0.25 ns
+W         partition, clones per 300 um, balance on     1.923 to 2.171   0.105 / 0.120
+          the legalized tree (kept)
+final_1   top as signed off                            2.555 to 3.470   0.170 / 0.103
+T2        top, gates cloned per 300 um                 2.604 to 3.476   0.255 / 0.063
+T5        top, clones per 200 um, balance 0.30 ns      2.788 to 3.384   0.162 / 0.090
+          before the trunk
+T8        T5 and a second balance after the trunk      3.121 to 3.427   0.157 / 0.036
+========  ===========================================  ===============  ==============
+
+Upsizing the latest leaves (P4) made them later, since their larger inputs
+slowed the level above, so it was dropped. Balancing the partition without
+clones (P2) ran away: a delayed leaf became the latest and moved the ceiling.
+The ceiling is now fixed from the first round, and a leaf is delayed only
+while its latest sink stays under it.
+
+At the global route the top's worst setup path moved from -0.040 ns (final_1)
+to -0.32 ns (T7, the T5 tree) and -0.44 ns (run B, the T8 tree), from ``digits_s0`` into
+``det_rows_s1`` of the lane, whose launch leaf ended 0.49 ns after its capture
+leaf. The leaves whose registers launch paths with less than 1.0 ns of slack
+at placement are now left alone (T11), which gave -0.47 ns at the global
+route with 1.67 ns of total negative slack against 2.83, and the ECO's setup repair
+on the extracted route brought the flow's own slow report to +0.001 ns.
+
+3. Partition routing
+====================
+
+With gates cloned per 200 um, the incremental route after repair on the
+global route stopped on GRT-0232: one gcell in the gap between the north
+SRAMs held 13 of 12 tracks, shared by the stream inputs and the clones' clock
+nets. Clones per 300 um routed without overflow.
+
+A hold budget of -0.15 ns on the partition's stream inputs, meant to keep
+their padding out of the top's strip, put a ``dlygate4sd3_1`` and a
+``buf_1`` at each north pin and took the global-route setup from -0.428 to
+-1.165 ns. It was taken out again.
+
+4. North strip
+==============
+
+Rows for the stream port buffers above the partitions were tried again on
+this outline. Every variant failed the grid: PDN-0179 (a TopMetal1 channel
+over the strip left unrepaired) or, once the main TopMetal2 straps were moved
+4 um up, PSM-0069 (the strip's VDD rails and straps unconnected). The debug
+trace of the channel repair shows why: the main TopMetal2 strap that crosses
+the strip is VSS, so the strip's TopMetal1 VDD straps have nothing above them,
+and the single VDD strap added below the main strap never reached the
+database. The variants were four rows, the lower or upper two rows, the
+TopMetal1 keep-outs beside the rows on or off, the partition grid's halo open
+or closed, the strip pair on or off, rows over the whole partition width, and
+the added strap at 4.8 or 2.9 um wide, 5 or 6 um from the main strap. The
+stream ports stay unbuffered, and the electrical check keeps failing on them.
+
+5. Figures
+==========
+
+The following table compares final_1 with the working run of this closure
+(W), which the clean-checkout run final_2 rebuilds.
+
+====================================  ===============  ===============
+Figure                                final_1          W
+====================================  ===============  ===============
+Partition clk_smp window, slow (ns)   1.763 to 2.322   1.831 to 2.063
+Partition clk_smp window, fast (ns)   0.743 to 0.999   0.790 to 0.889
+Partition utilization, routed         57.2%            54.1%
+Partition setup, hold (sign-off, ns)  +0.260, +0.013   +0.139, +0.070
+====================================  ===============  ===============
+
+6. Not done
+===========
+
+The stream port buffers (section 4) are not in. The flow's hold repair still
+times the fast corner with the slow role's derates, which is pessimistic by
+the difference of the late clock derates on the uncommon clock path.
