@@ -19,8 +19,8 @@ on its south edge.
 
 This document gives what a parent of either level must meet. The parent of
 the partition is the top, and the parent of the top is the chip. Every figure
-below comes from the clean-checkout run final_1 (commit ``a1f2acb``) unless a
-table says otherwise. The ports and registers are specified in
+below comes from the clean-checkout run final_2 unless a table or its
+introduction says otherwise. The ports and registers are specified in
 ``doc/interface.rst``.
 
 2. Outlines
@@ -29,12 +29,12 @@ table says otherwise. The ports and registers are specified in
 2.1 Levels
 ----------
 
-The following table gives the outline of each level as built in run final_1.
+The following table gives the outline of each level as built in run final_2.
 
 ==========  ======================  ======================  ==============
 Level       Die (um)                Core (um)               Die area (um2)
 ==========  ======================  ======================  ==============
-xpi_part    1,514.40 x 725.76       1,506.72 x 718.20       1,099,091
+xpi_part    1,514.40 x 759.78       1,506.72 x 752.22       1,150,611
 xpi_top     6,239.04 x 1,247.40     6,231.36 x 1,239.84     7,782,578
 ==========  ======================  ======================  ==============
 
@@ -42,22 +42,23 @@ xpi_top     6,239.04 x 1,247.40     6,231.36 x 1,239.84     7,782,578
 -------------------------
 
 The partitions are placed in R0 with a 10 um placement halo. The following
-table gives their origins in the top of run final_1.
+table gives their origins in the top of run final_2.
 
 ==========  ==================  ===========
 Instance    Origin (um)         Orientation
 ==========  ==================  ===========
-u_part0     30.24, 491.40       R0
-u_part1     1,584.96, 491.40    R0
-u_part2     3,139.68, 491.40    R0
-u_part3     4,694.40, 491.40    R0
+u_part0     30.24, 457.38       R0
+u_part1     1,584.96, 457.38    R0
+u_part2     3,139.68, 457.38    R0
+u_part3     4,694.40, 457.38    R0
 ==========  ==================  ===========
 
 The channels between partitions and the margins at the west and east edges
 are 40.32 um and 30.24 um wide. A strip of 30.24 um separates the partitions
-from the north edge. The band below them holds rows from the core edge up to
-y = 481.40 um. No rows lie above it, and the channels, the margins beside the
-partitions and the north strip hold no cells.
+from the north edge. The band below them is 443.60 um high and holds rows
+from the core edge up to y = 447.38 um. No rows lie above it, and the
+channels, the margins beside the partitions and the north strip hold no
+cells.
 
 3. Pins
 =======
@@ -69,7 +70,7 @@ Every signal pin of the partition lies in the 80 um gap between the two tap
 SRAMs of its row, except the clock, which enters on the west edge at the
 height of the logic band's centre line. Signal pins are 0.2 x 0.72 um shapes
 at the edge. The following table gives the pins of the routed partition of
-run final_1 in its own coordinates, read from its abstract
+run final_2 in its own coordinates, read from its abstract
 (``xpi_part.lef``).
 
 ===============================  =====  =====  =============  =======================
@@ -82,7 +83,7 @@ Pins                             Count  Edge   Layer          Position (um)
 ``rst_smp_n``, ``scan_en``,      3      south  Metal4         x 757.82 to 768.58
 ``test_mode``
 ``scan_in``, ``scan_out``        8      south  Metal4         x 717.50 to 724.42
-``clk_smp``                      1      west   Metal5         y 363.00 to 363.60
+``clk_smp``                      1      west   Metal5         y 380.22 to 380.82
 ===============================  =====  =====  =============  =======================
 
 3.2 Top
@@ -93,7 +94,7 @@ stream pins, so that they run down the north strip on Metal2. The host port,
 alarm, resets, ``clk_host`` and scan ports leave the south edge at the centre
 of the die. ``clk_smp`` enters the north edge in the channel between
 ``u_part1`` and ``u_part2``. The following table gives the pins of the routed
-top of run final_1, read from its DEF (``final.def``).
+top of run final_2, read from its DEF (``final.def``).
 
 ===============================  =====  =====  =========  =======================
 Pins                             Count  Edge   Layer      Position (um)
@@ -139,7 +140,7 @@ The partition's abstract obstructs every layer that it uses, and the parent
 may not route across it below TopMetal2. TopMetal2 above a partition is
 left to the parent's supply straps. The following table gives the keep-outs
 that the parent of a partition must respect, from the abstract of run
-final_1.
+final_2.
 
 =====================  ==============================  ====================
 Keep-out               Area in the partition (um)      Layers
@@ -158,15 +159,15 @@ Metal4.
 
 The top's floorplan and clock scripts (``flow/xpi_top_floorplan.tcl`` and
 ``flow/xpi_top_clock.tcl``) place the blockages below, which any change to
-the top must keep. The coordinates are those of run final_1.
+the top must keep. The coordinates are those of run final_2.
 
 =====================  ====================================  ===================
 Blockage               Area (um)                             Layers
 =====================  ====================================  ===================
-Rows and placement     y 481.40 to the north edge, full      cells
+Rows and placement     y 447.38 to the north edge, full      cells
                        width
 Channels and margins   each channel and edge margin, from    Metal2 to Metal4
-                       y 491.40 to the north edge, reaching
+                       y 457.38 to the north edge, reaching
                        4.84 um into each partition
 North strip            over each partition's width, from     TopMetal1
                        y 1,217.16 to the north edge
@@ -181,9 +182,10 @@ TopMetal1 to keep the band's supply straps from ending there as loose stubs.
 ---------------------
 
 The top's layout occupies Metal1 to TopMetal2 over the whole die, with
-TopMetal2 holding only its supply straps across the full width. The top's own
-abstract was not written in run final_1. It is written by ``make handoff``
-(section 10), and its obstructions should be read there.
+TopMetal2 holding only its supply straps across the full width. The top's
+abstract of run final_2 (``xpi_top.lef``, written by ``make handoff``, section
+10) obstructs Metal1 to TopMetal2 over the whole die, and a chip must not
+route across it on any of them. Its pins are those of sections 3.2 and 6.1.
 
 5. Clocks
 =========
@@ -192,13 +194,41 @@ abstract was not written in run final_1. It is written by ``make handoff``
 -----------------------
 
 ``clk_smp`` enters the top on TopMetal1 and drops down its channel to a root
-buffer in the band's top row (the spine, at y = 476.28 um in run final_1). A
-balanced tree of ``sg13g2_buf_16`` runs along the spine on Metal5 to one riser
-buffer under each channel (the west margin for ``u_part0``), and each riser
-climbs on TopMetal1 to its partition's ``clk_smp`` pin. Every partition pin is
-five buffer stages from the port. A tap buffer beside the root feeds the top's
-own tree. Inside the partition, a double-width Metal5 trunk runs from the
-west-edge pin across the logic band to the root of its tree.
+buffer. A balanced tree of ``sg13g2_buf_16`` runs along the band's top row
+(the spine, at y = 442.26 um in run final_2) on Metal5 to one riser buffer
+under each channel (the west margin for ``u_part0``), and each riser climbs on
+TopMetal1 to its partition's ``clk_smp`` pin. A tap buffer on the root's output
+feeds the top's own tree. The root and tap buffers are placed two and four
+rows below the spine. In run final_1 they stood in the spine's row near the
+riser buffer of ``u_part2``, and the three loaded that row's Metal1 rail to
+75% of its current limit.
+
+The riser buffer of ``u_part0`` is placed in the gap between the west margin's
+supply pair (the core ring's TopMetal1 pair) and the partition, at
+x = 21.71 um, to leave a double-width TopMetal1 riser its spacing to the pair.
+Centred on the margin in run final_1, the riser stood 2.2 um from the pair and
+was routed on Metal5. Section 11 gives how it was routed in run final_2.
+
+Every partition pin is five ``sg13g2_buf_16`` stages and one ``sg13g2_buf_4``
+delay cell from the port. One delay cell stands ahead of each pair buffer,
+because the top's registers were 0.152 ns late on the partitions' window
+before delay cells were added (section 5.2). Inside the partition, a
+double-width Metal5 trunk runs from the west-edge pin across the logic band to
+the two roots of its tree (at x = 376.19 um).
+
+Each clock gate whose registers spread wider than a span is cloned before the
+tree, one copy for each group of registers at the group's centre. A leaf whose
+earliest sink lies too far ahead of the latest gets a clock buffer in front of
+it, as long as its latest sink stays inside a window (specification, section
+7.3). The following table gives these figures of run final_2, from each
+level's ``cts.log`` (slow corner, placement estimate).
+
+==========  ==========  ============  =================  ================
+Level       Span        Gate clones   Window (ns)        Delay buffers
+==========  ==========  ============  =================  ================
+xpi_part    300 um      96            1.942 to 2.192     310
+xpi_top     200 um      120           3.130 to 3.430     669
+==========  ==========  ============  =================  ================
 
 ``clk_host`` enters the south edge on Metal2 and feeds only the host side of
 the bridge and the alarm synchronizer. It is asynchronous to ``clk_smp``.
@@ -209,51 +239,62 @@ the bridge and the alarm synchronizer. It is asynchronous to ``clk_smp``.
 The partition's timing model folds its internal clock latency into its arcs.
 The flow therefore writes that latency beside each model
 (``xpi_part_latency_ROLE.tcl``), and the top centres its own registers on the
-partitions' window (pin arrival plus internal latency) with its tap buffer
-and delay cells.
+partitions' window (pin arrival plus internal latency) with delay cells after
+its tap buffer, or ahead of both pair buffers when its registers are late.
 
 The following table gives the late and early ``clk_smp`` arrival at the four
 partition pins, the latency inside a partition, and the late arrival at the
 top's own registers, in ns. The top's arrivals were read from the routed top
-of run final_1 (``final.odb`` with its extracted SPEF) with the functional
+of run final_2 (``final.odb`` with its extracted SPEF) with the functional
 constraints and ``sg13g2_buf_2`` driving the clock port, as sign-off drives
 it. The latency inside a partition is that of the partition's views from the
-same run. The four table SRAM clock pins lie inside the top registers'
-range.
+same run.
 
 =======  ===============  ===============  ===================  ===================  ===============
 Corner   Partition pins,  Partition pins,  Inside a partition   Top registers, late  ``clk_host``
          late             early            (min, mean, max)     (min, mean, max)     registers, late
 =======  ===============  ===============  ===================  ===================  ===============
-slow     1.459 to 1.486   1.264 to 1.287   1.763, 2.080, 2.322  3.384, 3.698, 4.250  0.948 to 1.018
-typical  0.904 to 0.928   0.800 to 0.821   1.087, 1.281, 1.430  2.058, 2.242, 2.600  0.590 to 0.644
-fast     0.605 to 0.625   0.531 to 0.549   0.743, 0.880, 0.999  1.377, 1.501, 1.760  0.403 to 0.440
+slow     1.657 to 1.692   1.433 to 1.464   1.831, 1.922, 2.063  3.726, 4.013, 4.264  0.943 to 1.020
+typical  1.031 to 1.059   0.913 to 0.938   1.133, 1.185, 1.288  2.252, 2.421, 2.562  0.585 to 0.642
+fast     0.696 to 0.718   0.611 to 0.631   0.790, 0.815, 0.889  1.504, 1.615, 1.758  0.403 to 0.436
 =======  ===============  ===============  ===================  ===================  ===============
 
 A stronger driver on the port moves every arrival by the same amount and
 leaves the window unchanged. At the slow corner the mean of the top's
-registers lies about 0.15 ns after the mean pin arrival plus the mean latency
-inside a partition, and the lane's gated stage 8 registers end the range.
+registers lies about 0.42 ns after the mean pin arrival plus the mean latency
+inside a partition. At the placement estimate the delay cells had brought the
+middle of the registers' range to within 1 ps of the window's middle, before
+the early leaves were delayed. The lane's stage 0 registers (``digits_s0``, ``taps_s0``) open
+the range and its gated stage 8 registers end it. The four table SRAM clock
+pins arrive at 3.656 to 4.083 ns at the slow corner, and at every corner the
+earliest of them lies ahead of all the top's registers.
 
 5.3 Skew
 --------
 
 The following table gives the ``clk_smp`` skew across the hierarchy, measured
 by the project's flat timing check over all 11,499 sinks, and the skew of the
-registers on port paths against their mean, measured by sign-off.
+registers on port paths against their mean, measured by sign-off. The flat
+check's figures for run final_2 were not yet available, so its row is that of
+run final_1.
 
-=====================================  ==========  ==========  ==========
-Figure (run final_1)                   Slow        Fast        Limit
-=====================================  ==========  ==========  ==========
-``clk_smp`` skew across the hierarchy  0.988 ns    0.397 ns    0.7 ns
-Partition port registers to mean       0.120 ns    0.073 ns    0.5 ns
-Top port registers, ``clk_smp``        0.190 ns    0.084 ns    0.5 ns
-Top port registers, ``clk_host``       0.035 ns    0.018 ns    0.6 ns
-=====================================  ==========  ==========  ==========
+=====================================  ========  ==========  ==========  ==========
+Figure                                 Run       Slow        Fast        Limit
+=====================================  ========  ==========  ==========  ==========
+``clk_smp`` skew across the hierarchy  final_1   0.988 ns    0.397 ns    0.7 ns
+Partition port registers to mean       final_2   0.131 ns    0.074 ns    0.5 ns
+Top port registers, ``clk_smp``        final_2   0.160 ns    0.050 ns    0.5 ns
+Top port registers, ``clk_host``       final_2   0.041 ns    0.015 ns    0.6 ns
+=====================================  ========  ==========  ==========  ==========
 
-The skew across the hierarchy misses its limit at the slow corner. The
-earliest sinks are partition registers at 3.262 ns and the latest the lane's
-stage 8 registers at 4.250 ns. It stands in ``signoff/pending``.
+In run final_1 the skew across the hierarchy missed its limit at the slow
+corner. The earliest sinks were partition registers at 3.262 ns and the
+latest the lane's stage 8 registers at 4.250 ns. It stands in
+``signoff/pending``. By the figures of section 5.2, the partitions' window in
+run final_2 opens at 3.488 ns at the slow corner (earliest pin arrival plus
+the least latency inside) and the top's registers end at 4.264 ns, about
+0.78 ns later, so the miss can be expected to stand until the flat check
+reads run final_2.
 
 6. Supply
 =========
@@ -267,7 +308,7 @@ TopMetal1 straps, which are its supply pins. The top adds TopMetal1 pairs in
 the band and channels, and TopMetal2 straps across the whole die, which are
 its supply pins. Where a TopMetal2 strap crosses a partition it joins the
 partition's TopMetal1 pins by TopVia2 alone. The following table gives the
-supply pins of run final_1.
+supply pins of run final_2.
 
 ========  ====  =========  ==========  ==========  =====  ==================
 Level     Net   Layer      Direction   Width (um)  Count  Centres (um)
@@ -278,7 +319,7 @@ xpi_top   VDD   TopMetal2  horizontal  10.0        16     y 61.58 + 75.6 n
 xpi_top   VSS   TopMetal2  horizontal  10.0        17     y 23.78 + 75.6 n
 ========  ====  =========  ==========  ==========  =====  ==================
 
-The partition's straps span nearly its full height (y 3.15 to 722.61 um). The
+The partition's straps span nearly its full height (y 3.15 to 756.63 um). The
 top's straps run the full width of the die. Its TopMetal1 pairs are 2.2 um
 wide and 4 um apart on a 64.78 um pitch, which divides the partition pitch,
 and a pair runs up every channel.
@@ -289,26 +330,31 @@ and a pair runs up every channel.
 The 3% static IR limit is shared as 0.5% inside the partition and 2.5% at the
 top. The top's run draws each partition's power at its TopMetal1 pins, so the
 partition's own drop adds to the top's. The following table gives sign-off's
-power in run final_1 on the testbench's workload run at the typical corner,
-the current per rail at 1.2 V, and the worst static drop of each rail.
+power on the testbench's workload run at the typical corner, the current per
+rail at 1.2 V, and the worst static drop of each rail. The top's power and IR
+checks of run final_2 ended in error, because the partition's sign-off report
+did not yet exist when they ran, so the top's row is that of run final_1.
 
-==========  ==========  ============  ====================  ====================  ======
-Level       Power (mW)  Current (mA)  Drop, VDD             Drop, VSS             Limit
-==========  ==========  ============  ====================  ====================  ======
-xpi_part    75.4        62.8          2.04 mV (0.17%)       3.07 mV (0.26%)       0.5%
-xpi_top     312.3       260.2         1.64 mV (0.14%)       11.0 mV (0.92%)       2.5%
-==========  ==========  ============  ====================  ====================  ======
+==========  ========  ==========  ============  ================  ================  ======
+Level       Run       Power (mW)  Current (mA)  Drop, VDD         Drop, VSS         Limit
+==========  ========  ==========  ============  ================  ================  ======
+xpi_part    final_2   79.5        66.2          2.08 mV (0.17%)   4.83 mV (0.40%)   0.5%
+xpi_top     final_1   312.3       260.2         1.64 mV (0.14%)   11.0 mV (0.92%)   2.5%
+==========  ========  ==========  ============  ================  ================  ======
 
-The top's power includes its four partitions. Sign-off's IR run holds every
-pin shape at the supply, and the top's pin shapes cover each TopMetal2 strap
-over its full length, so the top's figure leaves out the drop along the
-straps themselves. A chip that feeds the straps only at the east and west
-edges must add that drop, which was not computed in run final_1.
+The top's power includes its four partitions, each at the power of its own
+sign-off run. Sign-off's IR run holds every pin shape at the supply, and the
+top's pin shapes cover each TopMetal2 strap over its full length, so the
+top's figure leaves out the drop along the straps themselves. A chip that
+feeds the straps only at the east and west edges must add that drop, which no
+run has computed.
 
 In run final_1 the project's current density script read the worst grid
 segment at 30.2% of the technology LEF's limit in the partition and 75.4% in
 the top, both on Metal1 rails, against a limit of 70%. The top's figure stands
-in ``signoff/pending``.
+in ``signoff/pending``. The script's figures for run final_2 were not yet
+available. The root and tap buffers were moved off the spine's row for this
+miss (section 5.1).
 
 7. Port budgets
 ===============
@@ -382,7 +428,9 @@ arrival and the wire to the top's pins must fit in 3.3 ns, and its outputs
 must not change before that mean arrival. The stream pins are wired straight
 to the partitions' pins, where each partition buffers its inputs, with no
 port buffer at the top (section 11). The demodulator's drivers therefore see
-the run down the north strip and the partition's input load.
+the run down the north strip and the partition's input load. The ECO stage
+repairs hold at both levels, but it leaves these direct port nets out,
+because no hold cell can be placed on them.
 
 The control processor on the south edge runs the host port on ``clk_host``
 (50 MHz, asynchronous to ``clk_smp``). Its request, write flag, address and
@@ -424,7 +472,7 @@ chain crosses a boundary or changes clock. After global placement the flow
 splits each clock's scan flops into equal shares in x order and gives them to
 the scan inputs in x order (``flow/stitch.tcl``). Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``. The following table gives the chains of
-run final_1.
+run final_2.
 
 =========  ==========  ==========  ====================
 Chains     Level       Clock       Flops per chain
@@ -444,14 +492,15 @@ section 7. ``scan_en`` also opens every clock gate through its test enable.
 The longest chain needs 885 shift cycles. Only the functional and shift
 modes are constrained, and capture with ``test_mode`` at 1 is not timed as a
 mode of its own. The project's scan flush simulation passed through all 20
-chains (11,537 flops) on the final netlists of run final_1.
+chains (11,537 flops) on the final netlists of run final_1. Its result on the
+netlists of run final_2 was not yet available.
 
 9. Report engine lanes
 ======================
 
 The top's parameter ``LANES`` sets the number of report engine lanes. It is
-1 in the RTL, and every run so far, the benches and the reference model use
-1. The following table gives what changes with 2.
+1 in the RTL, and every flow and sign-off run uses 1. The following table
+gives what changes with 2.
 
 ==========================  ==================================  ==================================
 Item                        ``LANES`` = 1                       ``LANES`` = 2
@@ -465,14 +514,16 @@ write or a waiting host                                         and counted
 Top cells, ports, pins      as built                            ports, pins and registers
 and floorplan                                                   unchanged, cells over the
                                                                 locked ceiling
-Reference model and cases   describe one lane                   do not apply
+Reference model and cases   ``expect.hex`` of each top case     ``expect_two_lanes.hex``, read by
+                                                                the bench with ``+lanes=2``
 ==========================  ==================================  ==================================
 
 The cell counts of both choices are given in the specification, section 6.
-The flow reads the RTL default, so two lanes would need the parameter given
-to synthesis (``read_slang -G LANES=2`` in ``flow/synth.tcl``), and the top's
-size limit, model and benches would need to follow. No run has built two
-lanes.
+Every run of the top bench is repeated with two lanes outside sign-off
+(``tb/bench_runs.py lanes``). The flow reads the RTL default, so two lanes
+would need the parameter given to synthesis (``read_slang -G LANES=2`` in
+``flow/synth.tcl``), and the top's size limit would need to follow. No flow
+run has built two lanes.
 
 10. Rebuilding the views
 ========================
@@ -490,8 +541,9 @@ Target                                      Result
                                             in ``build/xpi_part/views/``
 ``make route-top gds-top``                  routed top and its GDS in ``build/xpi_top/``
 ``make handoff``                            GDS, LEF, Liberty for each corner, netlist,
-                                            SPEF for each corner and SDC for each mode of
-                                            both levels, with a manifest of the files
+                                            SPEF for each corner and SDC for each mode
+                                            and corner of both levels, with a manifest
+                                            of the files
 ``make signoff``                            both levels from RTL to GDS, sign-off of each
                                             and the project's own checks
 ==========================================  ================================================
@@ -508,19 +560,30 @@ long-life set (``build/longlife/longlife.tcl``) and the sign-off command's
 ==============================
 
 The design is not signed off. The following table lists the misses of run
-final_1 that bear on integration. Each stands in ``signoff/pending`` with its
-figure.
+final_2 that bear on integration, and those of run final_1 that no check of
+run final_2 has yet revisited.
 
 ==================================  ================================================
-Item                                State in run final_1
+Item                                State
 ==================================  ================================================
 Stream input ports                  168 ports reach the partitions' pins with no
-                                    port buffer, because the north strip has no rows
-Hold at the fast corner             one table SRAM read enable misses by 9 ps
-Clock pin slew, typical             24 pins of the lane's stage 7 and 8 registers
-                                    reach 244.7 ps against 150 ps
-Skew across the hierarchy           section 5.3
-Grid current density                section 6.2
-Riser of ``u_part0``                ``clk_trunk_riser0`` runs 302.8 um on Metal5 in
-                                    the west margin instead of TopMetal1
+                                    port buffer, because the north strip has no
+                                    rows (run final_2)
+Clock pin slew, typical             7 pins of the lane's stage 3, 7 and 8 registers
+                                    reach 199.1 ps against 150 ps (run final_2)
+Riser of ``u_part0``                ``clk_trunk_riser0`` climbs 335.2 um on Metal5
+                                    at x = 1.64 um (y 456.96 to 792.12 um), west of
+                                    the supply pair, and runs on TopMetal1 only
+                                    from y 792.12 to 837.90 um, read from the
+                                    routed DEF of run final_2
+Skew across the hierarchy           section 5.3 (run final_1)
+Grid current density                section 6.2 (run final_1)
 ==================================  ================================================
+
+Hold, which missed by 9 ps at the fast corner in run final_1, passes at every
+corner in run final_2, at worst by +0.070 ns in the partition and +0.072 ns
+at the top, both at the fast corner. The ECO stage now repairs hold as well
+(11 hold buffers in the partition and 64 at the top). The electrical check's
+slew items pass at both levels. The top's power, IR, DRC and LVS checks of
+run final_2 ended in error for the reason given in section 6.2, and the
+partition passed each of them.
