@@ -36,9 +36,6 @@ BLOCK_VIEWS_xpi_part :=
 BLOCK_VIEWS_xpi_top  := $(VIEWS)/xpi_part.lef $(foreach role,slow typical fast,$(VIEWS)/xpi_part_$(role).lib)
 CLOCK_VIEWS_xpi_part :=
 CLOCK_VIEWS_xpi_top  := $(VIEWS)/xpi_part_latency_slow.tcl
-# The top's tree reads the launch slack of each register at placement
-PLACE_SLACK_xpi_part :=
-PLACE_SLACK_xpi_top  := build/xpi_top/place_launch_slack.tcl
 
 KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TAP_SRAM    := RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -61,7 +58,7 @@ STAGE_INPUTS_place     = flow/place.tcl flow/stitch.tcl $(call OPENROAD_FLOW,$(1
 STAGE_INPUTS_report    = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/place.odb
 STAGE_INPUTS_image     = flow/image.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/place.odb
 STAGE_INPUTS_cts       = flow/cts.tcl flow/$(1)_clock.tcl $(call OPENROAD_FLOW,$(1)) \
-                         build/$(1)/place.odb $(CLOCK_VIEWS_$(1)) $(PLACE_SLACK_$(1))
+                         build/$(1)/place.odb $(CLOCK_VIEWS_$(1))
 STAGE_INPUTS_grt       = flow/grt.tcl $(wildcard flow/$(1)_grt.tcl) $(call OPENROAD_FLOW,$(1)) build/$(1)/cts.odb
 STAGE_INPUTS_drt       = flow/drt.tcl flow/extract.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/grt.odb
 STAGE_INPUTS_eco       = flow/eco.tcl flow/extract.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/route.odb
@@ -132,9 +129,6 @@ build/%/place_timing.rpt: build/%/report.inputs
 	    $(call RUN_LOGGED,build/$*/place_fast.log)
 	cat build/$*/place_slow_summary.rpt build/$*/place_fast_summary.rpt > $@
 	@cat $@
-
-build/%/place_launch_slack.tcl: build/%/place_timing.rpt
-	@test -f $@
 
 build/%/place.png: build/%/image.inputs
 	QT_QPA_PLATFORM=offscreen LEVEL=$* STAGE=place $(RUN_ROAD) flow/image.tcl \

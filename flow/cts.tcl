@@ -50,7 +50,7 @@ proc split_by_span {iterms limit} {
     set ys [lsort -integer -index 0 $ys]
     set width  [expr {[lindex $xs end 0] - [lindex $xs 0 0]}]
     set height [expr {[lindex $ys end 0] - [lindex $ys 0 0]}]
-    if {max($width, $height) <= $limit || [llength $iterms] < 16} {
+    if {max($width, $height) <= $limit || [llength $iterms] < 2 * $::clock_gate_group} {
         return [list $iterms]
     }
     set sorted [expr {$width >= $height ? $xs : $ys}]
@@ -239,9 +239,7 @@ if {[info exists clock_leaf_span]} {
 # whose earliest sink is more than the window ahead of the latest sink gets a
 # clock buffer in front of it, one a round, as long as its latest sink stays
 # inside. A clock gate that drives its registers directly is delayed at its
-# clock input. With a setup guard, a leaf whose registers launch paths with
-# less slack than the guard at placement is left alone, because delaying it
-# cost such a path 0.49 ns on the global route.
+# clock input.
 proc leaf_arrivals {} {
     estimate_parasitics -placement
     set leaves [dict create]
@@ -260,18 +258,6 @@ proc leaf_arrivals {} {
     return $leaves
 }
 
-# Worst setup slack at placement of the paths that a leaf's registers launch
-proc launch_slack {leaf} {
-    set worst 1e9
-    foreach sink [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $::leaf_cell($leaf) -filter "direction==output"]] -filter "direction==input"] {
-        set cell [get_full_name [get_cells -of_objects $sink]]
-        if {[info exists ::place_launch_slack($cell)]} {
-            set worst [expr {min($worst, $::place_launch_slack($cell))}]
-        }
-    }
-    return $worst
-}
-
 proc latest_arrival {leaves} {
     set latest 0.0
     dict for {leaf arrivals} $leaves {
@@ -281,9 +267,6 @@ proc latest_arrival {leaves} {
 }
 
 proc balance_clock_leaves {window step rounds} {
-    if {[info exists ::clock_balance_setup_guard]} {
-        uplevel #0 [list source $::out/place_launch_slack.tcl]
-    }
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set_propagated_clock [all_clocks]
@@ -296,7 +279,6 @@ proc balance_clock_leaves {window step rounds} {
         dict for {leaf arrivals} [leaf_arrivals] {
             if {[tcl::mathfunc::min {*}$arrivals] >= $floor} continue
             if {[tcl::mathfunc::max {*}$arrivals] + $step > $ceiling} continue
-            if {[info exists ::clock_balance_setup_guard] && [launch_slack $leaf] < $::clock_balance_setup_guard} continue
             set inst [sta::sta_to_db_inst $::leaf_cell($leaf)]
             set input [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
             set box [$inst getBBox]
@@ -346,6 +328,9 @@ detailed_placement
 # top's by 0.3 ns. The partition pins on the trunk are left out.
 if {[info exists clock_balance_window]} {
     balance_clock_leaves $clock_balance_window $clock_balance_step 4
+    if {[info procs centre_top_registers] ne ""} {
+        centre_top_registers
+    }
     detailed_placement
 }
 

@@ -57,27 +57,6 @@ puts $summary [format "%-12s %d" slew_violations [sta::max_slew_violation_count]
 puts $summary [format "%-12s %d" cap_violations  [sta::max_capacitance_violation_count]]
 puts $summary [format "%-12s %d" fanout_violations [sta::max_fanout_violation_count]]
 close $summary
-# Worst setup slack that each register launches at placement, which the
-# tree's balance reads to leave critical launch leaves alone
-if {$stage eq "place" && $role eq "slow"} {
-    set file [open $out/place_launch_slack.tcl w]
-    puts $file "# Written by flow/report_timing.tcl at placement: setup slack launched by each register (ns)"
-    set rows {}
-    foreach cell [all_registers -cells] {
-        set worst 1e9
-        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
-            set slack [get_property $output slack_max]
-            if {[string is double -strict $slack]} {
-                set worst [expr {min($worst, $slack)}]
-            }
-        }
-        if {$worst < 2.0} {
-            lappend rows [list set place_launch_slack([get_full_name $cell]) [format %.3f $worst]]
-        }
-    }
-    puts $file [join [lsort $rows] \n]
-    close $file
-}
 if {$stage ne "place"} {
     report_clock_skew -digits 3 > ${prefix}_skew.rpt
     report_clock_latency -digits 3 >> ${prefix}_skew.rpt

@@ -88,10 +88,11 @@ set cts_buffer_distance  100
 set clock_layer_bottom   Metal4
 
 # Clock gates are cloned where their registers spread wider than the span,
-# and early leaves are delayed by one buffer a round until the level's
-# window holds every sink
+# down to groups of the given size, and early leaves are delayed by one
+# buffer a round until the level's window holds every sink
 set clock_balance_buffer sg13g2_buf_4
 set clock_balance_step   0.12
+set clock_gate_group     8
 
 # -----------------------------------------------------------------------------
 # Timing repair after the tree

@@ -55,11 +55,13 @@ set direct_port_pattern sym*
 # -----------------------------------------------------------------------------
 
 # Longest spread of one leaf net's and one clock gate's registers along the
-# band, and the window of the top's own sinks
+# band, and the window of the top's own sinks. Groups of the lane's stage
+# registers are split down to two, because groups of 8 to 15 still spanned
+# 900 um and reached 199 ps of clock slew at typical.
 set clock_leaf_span            300.0
 set clock_gate_span            200.0
+set clock_gate_group           2
 set clock_balance_window       0.30
-set clock_balance_setup_guard  1.0
 
 # Delay cells between the register tap and the top's own tree, coarse first
 set tap_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}

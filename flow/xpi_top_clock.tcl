@@ -157,6 +157,11 @@ foreach layer {Metal2 Metal3 Metal4} {
     }
 }
 
+# West of the margin's supply pair the router ran u_part0's riser up the die
+# edge on Metal5, so Metal5 is closed there too
+odb::dbObstruction_create $block [$tech findLayer Metal5] \
+    [$die xMin] $part_bottom [expr {round($margin_west)}] [$die yMax]
+
 # -----------------------------------------------------------------------------
 # Register tap delay
 # -----------------------------------------------------------------------------
@@ -200,9 +205,7 @@ proc tap_offset {} {
     return [expr {$window - ([lindex $registers 0] + [lindex $registers end]) / 2}]
 }
 
-# A delay cell goes after the tap when the registers are early, and ahead of
-# both pair buffers when they are late. Coarse cells come first, then fine
-# ones, each only while it shortens the gap.
+# One delay cell ahead of each feed
 proc add_delay {feeds name master} {
     set added {}
     foreach inst $feeds {
@@ -218,36 +221,46 @@ proc add_delay {feeds name master} {
     return $added
 }
 
-set offset [tap_offset]
-utl::info FLW 132 [format "top registers %.3f ns from the partitions' window before delay cells" $offset]
-set chain 0
-foreach master $tap_delay_cells {
-    while {abs($offset) > 0} {
-        set feeds [expr {$offset > 0 ? [list $tap_cell] : [list $west_cell $east_cell]}]
-        set added [add_delay $feeds ${clock_port}_delay$chain $master]
-        set shifted [tap_offset]
-        if {abs($shifted) >= abs($offset)} {
-            foreach inst $added {
-                set output [$inst findITerm X]
-                set input_net [[$inst findITerm A] getNet]
-                set output_net [$output getNet]
-                foreach iterm [$output_net getITerms] {
-                    if {$iterm ne $output} {
-                        $iterm disconnect
-                        $iterm connect $input_net
+# A delay cell goes after the tap when the registers are early, and ahead of
+# both pair buffers when they are late. Coarse cells come first, then fine
+# ones, each only while it shortens the gap. The tree's balance runs this
+# again once it has delayed the early leaves.
+proc centre_top_registers {} {
+    global tap_delay_cells tap_cell west_cell east_cell clock_port trunk_cells
+    set offset [tap_offset]
+    utl::info FLW 132 [format "top registers %.3f ns from the partitions' window before delay cells" $offset]
+    set chain [llength [lsearch -all -glob [lmap inst $trunk_cells {$inst getName}] ${clock_port}_delay*]]
+    set steps 0
+    foreach master $tap_delay_cells {
+        while {abs($offset) > 0} {
+            set feeds [expr {$offset > 0 ? [list $tap_cell] : [list $west_cell $east_cell]}]
+            set added [add_delay $feeds ${clock_port}_delay$chain $master]
+            set shifted [tap_offset]
+            if {abs($shifted) >= abs($offset)} {
+                foreach inst $added {
+                    set output [$inst findITerm X]
+                    set input_net [[$inst findITerm A] getNet]
+                    set output_net [$output getNet]
+                    foreach iterm [$output_net getITerms] {
+                        if {$iterm ne $output} {
+                            $iterm disconnect
+                            $iterm connect $input_net
+                        }
                     }
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $output_net
                 }
-                odb::dbInst_destroy $inst
-                odb::dbNet_destroy $output_net
+                break
             }
-            break
+            lappend trunk_cells {*}$added
+            set offset $shifted
+            incr chain
+            incr steps
         }
-        lappend trunk_cells {*}$added
-        set offset $shifted
-        incr chain
     }
+    utl::info FLW 133 [format "top registers %.3f ns from the partitions' window after %d delay step(s)" $offset $steps]
 }
-utl::info FLW 133 [format "top registers %.3f ns from the partitions' window after %d delay step(s)" $offset $chain]
+centre_top_registers
 
 # -----------------------------------------------------------------------------
 # Legalize
