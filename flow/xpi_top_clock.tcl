@@ -157,11 +157,6 @@ foreach layer {Metal2 Metal3 Metal4} {
     }
 }
 
-# West of the margin's supply pair the router ran u_part0's riser up the die
-# edge on Metal5, so Metal5 is closed there too
-odb::dbObstruction_create $block [$tech findLayer Metal5] \
-    [$die xMin] $part_bottom [expr {round($margin_west)}] [$die yMax]
-
 # -----------------------------------------------------------------------------
 # Register tap delay
 # -----------------------------------------------------------------------------

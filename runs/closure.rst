@@ -61,10 +61,20 @@ while its latest sink stays under it.
 At the global route the top's worst setup path moved from -0.040 ns (final_1)
 to -0.32 ns (T7, the T5 tree) and -0.44 ns (run B, the T8 tree), from ``digits_s0`` into
 ``det_rows_s1`` of the lane, whose launch leaf ended 0.49 ns after its capture
-leaf. The leaves whose registers launch paths with less than 1.0 ns of slack
-at placement are now left alone (T11), which gave -0.47 ns at the global
-route with 1.67 ns of total negative slack against 2.83, and the ECO's setup repair
-on the extracted route brought the flow's own slow report to +0.001 ns.
+leaf. Leaving alone the leaves whose registers launch paths with less than
+1.0 ns of slack at placement (T11) gave -0.47 ns at the global route with
+1.67 ns of total negative slack against 2.83. The ECO's setup repair on the
+extracted route brought both trees to +0.001 ns in the flow's own slow report
+(runs B and B3), and the guarded tree kept a spread of 0.66 ns among the
+top's registers, so the guard was taken out again.
+
+Run B3 routed the top with that tree. Its registers ended about 0.42 ns late
+on the partitions' window at slow, because the tap was centred before the
+leaves were delayed, and seven clock pins of the lane's stage 7 still reached
+199 ps of slew at typical: a gate group of 8 to 15 registers is not split,
+and one such group spanned 900 um. The registers are now centred again after
+the leaves are delayed, and the top's gate groups are split down to two
+registers (run W).
 
 3. Partition routing
 ====================

@@ -31,3 +31,11 @@ final_1,2026-12-23,a1f2acb,xpi_part,signoff,0.260,0.000,0.013,0,0,359082,make si
 final_1,2026-12-23,a1f2acb,xpi_top,signoff,0.183,0.000,-0.009,0,0,459607,make signoff from a clean checkout; 26 checks pass; hold misses 9 ps at fast on one SRAM read enable; 168 stream ports unbuffered; 2 data and 24 clock pin slews; flat skew 0.988 ns
 final_1r,2026-12-23,a1f2acb,xpi_top,signoff,0.183,0.000,-0.009,0,0,459607,same sign-off with --record for the top's first row in runs/signoff.csv
 top_drc_2,2026-12-23,a1f2acb,xpi_top,signoff,,,,,0,,drc alone on the GDS of final_1 with the kit's main and extra rules: pass in 3850 s
+P3,2026-12-23,a1f2acb+,xpi_part,cts,0.117,0.000,0.043,,,,gates cloned per 300 um; clk_smp sinks 1.665 to 2.010 ns at slow on the placement estimate (final_1 1.992 to 2.402)
+part_W_1,2026-12-23,10d53f6-,xpi_part,grt,,,,1,,,gates cloned per 200 um; incremental route after repair stopped on GRT-0232 (one gcell in the centre gap); cloned per 300 um after
+part_W_2,2026-12-23,10d53f6-,xpi_part,grt,-1.165,-10.870,0.044,0,,,stream inputs budgeted 0.15 ns early for hold; dlygate4sd3_1 and buf_1 at each north pin; budget taken out
+part_W,2026-12-23,acb7b1f,xpi_part,signoff,0.139,0.000,0.070,0,0,367416,199 rows; clones per 300 um and leaves balanced into 0.25 ns; latency 1.831 to 2.063 ns at slow; routed utilization 54.1%; sign-off passes but rebuilt and record
+top_strip_1,2026-12-23,10d53f6-,xpi_top,pdn,,,,,,,north strip rows for stream port buffers: PDN-0179 or PSM-0069 in eleven grid variants; strip left out
+T7,2026-12-23,10d53f6-,xpi_top,grt,-0.323,,0.051,0,,,clones per 200 um and leaves balanced into 0.30 ns ahead of the trunk; on the final_1 partition views
+top_B,2026-12-23,10d53f6,xpi_top,final,0.001,0.000,-0.045,0,0,,second balance after the trunk; grt -0.439 (digits_s0 into det_rows_s1); ECO setup repair; fast hold -0.045 on u_table0 A_REN as the ECO's hold repair ended on a direct stream net
+top_B3,2026-12-23,495637f,xpi_top,final,0.001,0.000,0.054,0,0,,placement setup guard; ECO hold repair without the stream nets and a second ECO round; top registers 0.42 ns late on the window; 7 clock pins at 199 ps

@@ -1,31 +1,31 @@
 name,figure,value
 xpi_part,bench_symbols_per_kcycle,1000
-xpi_part,cell_area_um2,359082
-xpi_part,core_area_um2,1.08213e+06
-xpi_part,die_area_um2,1.09909e+06
+xpi_part,cell_area_um2,367416
+xpi_part,core_area_um2,1.13338e+06
+xpi_part,die_area_um2,1.15061e+06
 xpi_part,excepted_endpoints,8
 xpi_part,exceptions,6
-xpi_part,hold_slack_ns,0.012615
+xpi_part,hold_slack_ns,0.070264
 xpi_part,max_delays_ns,7.407
 xpi_part,period_ns,7.407
-xpi_part,power_mw,75.4091
-xpi_part,setup_slack_ns,0.260041
+xpi_part,power_mw,79.4866
+xpi_part,setup_slack_ns,0.139295
 xpi_part,synth_cells,18218
-xpi_part,timed_endpoints,10006
-xpi_part,wire_length_um,1.05875e+06
+xpi_part,timed_endpoints,10198
+xpi_part,wire_length_um,1.11797e+06
 xpi_top,bench_cycles,61977
 xpi_top,bench_exports_per_kcycle,1000
 xpi_top,bench_symbols_per_kcycle,4000
-xpi_top,cell_area_um2,459607
+xpi_top,cell_area_um2,490891
 xpi_top,core_area_um2,7.72589e+06
 xpi_top,die_area_um2,7.78258e+06
 xpi_top,excepted_endpoints,1108
 xpi_top,exceptions,18
-xpi_top,hold_slack_ns,-0.009394
+xpi_top,hold_slack_ns,0.072449
 xpi_top,max_delays_ns,7.407
 xpi_top,period_ns,7.407
-xpi_top,power_mw,312.251
-xpi_top,setup_slack_ns,0.183049
+xpi_top,power_mw,332.414
+xpi_top,setup_slack_ns,-0.066938
 xpi_top,synth_cells,23180
-xpi_top,timed_endpoints,13328
-xpi_top,wire_length_um,2.34369e+06
+xpi_top,timed_endpoints,13672
+xpi_top,wire_length_um,2.4624e+06
