@@ -367,7 +367,7 @@ clock tree, hold and repair cells, the growth from scan insertion to the
 routed partition in run final_1. That needs a core of 1,130,559 um2, or 199
 rows. The placed partition is judged at 53% less the growth from placement
 to routing (1.11 in run final_1), and the routed one at 53%, each within 3
-points. Run final_2 measured 47.5% placed and 54.1% routed.
+points. Run W4 measured 47.5% placed and 54.1% routed.
 
 The top's width is four partitions, three channels and an edge margin at each
 side, and its height is a fifth of its width in whole rows. The channels are

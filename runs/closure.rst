@@ -105,24 +105,51 @@ or closed, the strip pair on or off, rows over the whole partition width, and
 the added strap at 4.8 or 2.9 um wide, 5 or 6 um from the main strap. The
 stream ports stay unbuffered, and the electrical check keeps failing on them.
 
-5. Figures
+5. Riser of u_part0
+===================
+
+The riser's buffer now stands in the gap east of the margin's supply pair,
+but the routed top of run W4 still runs ``clk_trunk_riser0`` 338.5 um upright
+on Metal5 at x 1.64 um, at the die edge. Closing Metal5 west of the pair
+left the riser no horizontal capacity at the die edge (GRT-0116 in run W3),
+so the closure was taken out again.
+
+6. Figures
 ==========
 
-The following table compares final_1 with the working run of this closure
-(W), which the clean-checkout run final_2 rebuilds.
+Run W4 was made in the working build folder, from committed files: the
+partition of run W (unchanged by the later commits, whose partition stages
+were checked equal and marked done), and the top rebuilt from the tree on.
+No clean-checkout run was made after final_1. The following table compares
+the two runs.
 
 ====================================  ===============  ===============
-Figure                                final_1          W
+Figure                                final_1          W4
 ====================================  ===============  ===============
+Partition sign-off                    PASS, 29         PASS, 31
+Partition setup, hold (ns)            +0.260, +0.013   +0.139, +0.070
 Partition clk_smp window, slow (ns)   1.763 to 2.322   1.831 to 2.063
-Partition clk_smp window, fast (ns)   0.743 to 0.999   0.790 to 0.889
 Partition utilization, routed         57.2%            54.1%
-Partition setup, hold (sign-off, ns)  +0.260, +0.013   +0.139, +0.070
+Top setup, slow (ns)                  +0.183           -0.067
+Top hold, fast (ns)                   -0.009           +0.072
+Top clock pin slew, typical           244.7 ps         73.0 ps
+Top pins over slew or load            2                0
+Flat skew, slow (ns)                  0.988            0.695
+Flat hold, slow and fast (ns)         -0.040, -0.045   +0.021, +0.030
+Flat setup, slow (ns)                 +0.057           -0.117
+Top Metal1 current density            75.4%            36.0%
 ====================================  ===============  ===============
 
-6. Not done
+The one setup miss at the top, and in the flat check, is the read of
+``u_table3.u_sram`` into ``u_arbiter.g_part[3].capture[46]``. The balance
+put three buffers ahead of that SRAM's clock leaf, so its 5.94 ns read
+launches later than before. SRAM clock pins are not yet left out of the
+balance.
+
+7. Not done
 ===========
 
-The stream port buffers (section 4) are not in. The flow's hold repair still
+The stream port buffers (section 4) are not in, the SRAM clock leaves are
+not left out of the balance, and no clean-checkout run was made. The flow's hold repair still
 times the fast corner with the slow role's derates, which is pessimistic by
 the difference of the late clock derates on the uncommon clock path.
