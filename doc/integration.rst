@@ -19,7 +19,7 @@ on its south edge.
 
 This document gives what a parent of either level must meet. The parent of
 the partition is the top, and the parent of the top is the chip. Every figure
-below comes from the clean-checkout run final_2 unless a table or its
+below comes from the clean-checkout run W4 unless a table or its
 introduction says otherwise. The ports and registers are specified in
 ``doc/interface.rst``.
 
@@ -29,7 +29,7 @@ introduction says otherwise. The ports and registers are specified in
 2.1 Levels
 ----------
 
-The following table gives the outline of each level as built in run final_2.
+The following table gives the outline of each level as built in run W4.
 
 ==========  ======================  ======================  ==============
 Level       Die (um)                Core (um)               Die area (um2)
@@ -42,7 +42,7 @@ xpi_top     6,239.04 x 1,247.40     6,231.36 x 1,239.84     7,782,578
 -------------------------
 
 The partitions are placed in R0 with a 10 um placement halo. The following
-table gives their origins in the top of run final_2.
+table gives their origins in the top of run W4.
 
 ==========  ==================  ===========
 Instance    Origin (um)         Orientation
@@ -70,7 +70,7 @@ Every signal pin of the partition lies in the 80 um gap between the two tap
 SRAMs of its row, except the clock, which enters on the west edge at the
 height of the logic band's centre line. Signal pins are 0.2 x 0.72 um shapes
 at the edge. The following table gives the pins of the routed partition of
-run final_2 in its own coordinates, read from its abstract
+run W4 in its own coordinates, read from its abstract
 (``xpi_part.lef``).
 
 ===============================  =====  =====  =============  =======================
@@ -94,7 +94,7 @@ stream pins, so that they run down the north strip on Metal2. The host port,
 alarm, resets, ``clk_host`` and scan ports leave the south edge at the centre
 of the die. ``clk_smp`` enters the north edge in the channel between
 ``u_part1`` and ``u_part2``. The following table gives the pins of the routed
-top of run final_2, read from its DEF (``final.def``).
+top of run W4, read from its DEF (``final.def``).
 
 ===============================  =====  =====  =========  =======================
 Pins                             Count  Edge   Layer      Position (um)
@@ -140,7 +140,7 @@ The partition's abstract obstructs every layer that it uses, and the parent
 may not route across it below TopMetal2. TopMetal2 above a partition is
 left to the parent's supply straps. The following table gives the keep-outs
 that the parent of a partition must respect, from the abstract of run
-final_2.
+W4.
 
 =====================  ==============================  ====================
 Keep-out               Area in the partition (um)      Layers
@@ -159,7 +159,7 @@ Metal4.
 
 The top's floorplan and clock scripts (``flow/xpi_top_floorplan.tcl`` and
 ``flow/xpi_top_clock.tcl``) place the blockages below, which any change to
-the top must keep. The coordinates are those of run final_2.
+the top must keep. The coordinates are those of run W4.
 
 =====================  ====================================  ===================
 Blockage               Area (um)                             Layers
@@ -183,7 +183,7 @@ TopMetal1 to keep the band's supply straps from ending there as loose stubs.
 
 The top's layout occupies Metal1 to TopMetal2 over the whole die, with
 TopMetal2 holding only its supply straps across the full width. The top's
-abstract of run final_2 (``xpi_top.lef``, written by ``make handoff``, section
+abstract of run W4 (``xpi_top.lef``, written by ``make handoff``, section
 10) obstructs Metal1 to TopMetal2 over the whole die, and a chip must not
 route across it on any of them. Its pins are those of sections 3.2 and 6.1.
 
@@ -195,7 +195,7 @@ route across it on any of them. Its pins are those of sections 3.2 and 6.1.
 
 ``clk_smp`` enters the top on TopMetal1 and drops down its channel to a root
 buffer. A balanced tree of ``sg13g2_buf_16`` runs along the band's top row
-(the spine, at y = 442.26 um in run final_2) on Metal5 to one riser buffer
+(the spine, at y = 442.26 um in run W4) on Metal5 to one riser buffer
 under each channel (the west margin for ``u_part0``), and each riser climbs on
 TopMetal1 to its partition's ``clk_smp`` pin. A tap buffer on the root's output
 feeds the top's own tree. The root and tap buffers are placed two and four
@@ -207,27 +207,40 @@ The riser buffer of ``u_part0`` is placed in the gap between the west margin's
 supply pair (the core ring's TopMetal1 pair) and the partition, at
 x = 21.71 um, to leave a double-width TopMetal1 riser its spacing to the pair.
 Centred on the margin in run final_1, the riser stood 2.2 um from the pair and
-was routed on Metal5. Section 11 gives how it was routed in run final_2.
+was routed on Metal5. Section 11 gives how it was routed in run W4.
 
-Every partition pin is five ``sg13g2_buf_16`` stages and one ``sg13g2_buf_4``
-delay cell from the port. One delay cell stands ahead of each pair buffer,
-because the top's registers were 0.152 ns late on the partitions' window
-before delay cells were added (section 5.2). Inside the partition, a
-double-width Metal5 trunk runs from the west-edge pin across the logic band to
-the two roots of its tree (at x = 376.19 um).
+The top's registers are centred on the partitions' window (section 5.2) in
+two passes, one before and one after the leaf balance. The following table
+gives the delay steps of run W4, from the top's ``cts.log`` (slow corner,
+placement estimate). A negative offset means that the registers are late.
+
+=======================  ==============  =====  ==============  ==========================================
+Pass                     Offset before   Steps  Offset after    Cells (``clk_smp_delay*``)
+=======================  ==============  =====  ==============  ==========================================
+Before the leaf balance  -0.229 ns       3      -0.021 ns       one ``sg13g2_dlygate4sd1_1`` and one
+                                                                ``sg13g2_buf_4`` ahead of each pair
+                                                                buffer, one ``sg13g2_buf_4`` after the tap
+After the leaf balance   -0.139 ns       1      -0.006 ns       one ``sg13g2_buf_4`` ahead of each pair
+                                                                buffer
+=======================  ==============  =====  ==============  ==========================================
+
+Every partition pin is therefore five ``sg13g2_buf_16`` stages, one
+``sg13g2_dlygate4sd1_1`` and two ``sg13g2_buf_4`` delay cells from the port.
+Inside the partition, a double-width Metal5 trunk runs from the west-edge pin
+across the logic band to the two roots of its tree (at x = 376.19 um).
 
 Each clock gate whose registers spread wider than a span is cloned before the
 tree, one copy for each group of registers at the group's centre. A leaf whose
 earliest sink lies too far ahead of the latest gets a clock buffer in front of
 it, as long as its latest sink stays inside a window (specification, section
-7.3). The following table gives these figures of run final_2, from each
+7.3). The following table gives these figures of run W4, from each
 level's ``cts.log`` (slow corner, placement estimate).
 
 ==========  ==========  ============  =================  ================
 Level       Span        Gate clones   Window (ns)        Delay buffers
 ==========  ==========  ============  =================  ================
 xpi_part    300 um      96            1.942 to 2.192     310
-xpi_top     200 um      120           3.130 to 3.430     669
+xpi_top     200 um      172           3.287 to 3.587     685
 ==========  ==========  ============  =================  ================
 
 ``clk_host`` enters the south edge on Metal2 and feeds only the host side of
@@ -245,7 +258,7 @@ its tap buffer, or ahead of both pair buffers when its registers are late.
 The following table gives the late and early ``clk_smp`` arrival at the four
 partition pins, the latency inside a partition, and the late arrival at the
 top's own registers, in ns. The top's arrivals were read from the routed top
-of run final_2 (``final.odb`` with its extracted SPEF) with the functional
+of run W4 (``final.odb`` with its extracted SPEF) with the functional
 constraints and ``sg13g2_buf_2`` driving the clock port, as sign-off drives
 it. The latency inside a partition is that of the partition's views from the
 same run.
@@ -254,47 +267,44 @@ same run.
 Corner   Partition pins,  Partition pins,  Inside a partition   Top registers, late  ``clk_host``
          late             early            (min, mean, max)     (min, mean, max)     registers, late
 =======  ===============  ===============  ===================  ===================  ===============
-slow     1.657 to 1.692   1.433 to 1.464   1.831, 1.922, 2.063  3.726, 4.013, 4.264  0.943 to 1.020
-typical  1.031 to 1.059   0.913 to 0.938   1.133, 1.185, 1.288  2.252, 2.421, 2.562  0.585 to 0.642
-fast     0.696 to 0.718   0.611 to 0.631   0.790, 0.815, 0.889  1.504, 1.615, 1.758  0.403 to 0.436
+slow     2.019 to 2.077   1.747 to 1.797   1.831, 1.922, 2.063  4.048, 4.266, 4.588  0.944 to 1.025
+typical  1.240 to 1.283   1.100 to 1.138   1.133, 1.185, 1.288  2.441, 2.571, 2.750  0.586 to 0.644
+fast     0.828 to 0.865   0.731 to 0.763   0.790, 0.815, 0.889  1.629, 1.712, 1.829  0.404 to 0.436
 =======  ===============  ===============  ===================  ===================  ===============
 
 A stronger driver on the port moves every arrival by the same amount and
 leaves the window unchanged. At the slow corner the mean of the top's
-registers lies about 0.42 ns after the mean pin arrival plus the mean latency
-inside a partition. At the placement estimate the delay cells had brought the
-middle of the registers' range to within 1 ps of the window's middle, before
-the early leaves were delayed. The lane's stage 0 registers (``digits_s0``, ``taps_s0``) open
-the range and its gated stage 8 registers end it. The four table SRAM clock
-pins arrive at 3.656 to 4.083 ns at the slow corner, and at every corner the
-earliest of them lies ahead of all the top's registers.
+registers lies about 0.30 ns after the mean pin arrival plus the mean latency
+inside a partition, at the typical corner about 0.13 ns and at the fast corner
+about 0.05 ns. At the placement estimate the second centring pass had brought
+the middle of the registers' range to within 6 ps of the window's middle
+(section 5.1). The lane's stage 5 registers (``iso_b_s5``) open the range at
+the slow corner and its stage 1 and stage 6 registers (``slot_s1``,
+``power_sum_s1``, ``slot_s6``, ``q_det_s6``) end it. The four table SRAM clock
+pins arrive at 4.306 to 4.518 ns at the slow corner, 2.589 to 2.733 ns at the
+typical corner and 1.735 to 1.833 ns at the fast corner, inside the range of
+the top's registers.
 
 5.3 Skew
 --------
 
 The following table gives the ``clk_smp`` skew across the hierarchy, measured
 by the project's flat timing check over all 11,499 sinks, and the skew of the
-registers on port paths against their mean, measured by sign-off. The flat
-check's figures for run final_2 were not yet available, so its row is that of
-run final_1.
+registers on port paths against their mean, measured by sign-off.
 
 =====================================  ========  ==========  ==========  ==========
 Figure                                 Run       Slow        Fast        Limit
 =====================================  ========  ==========  ==========  ==========
-``clk_smp`` skew across the hierarchy  final_1   0.988 ns    0.397 ns    0.7 ns
-Partition port registers to mean       final_2   0.131 ns    0.074 ns    0.5 ns
-Top port registers, ``clk_smp``        final_2   0.160 ns    0.050 ns    0.5 ns
-Top port registers, ``clk_host``       final_2   0.041 ns    0.015 ns    0.6 ns
+``clk_smp`` skew across the hierarchy  W4        0.695 ns    0.204 ns    0.7 ns
+Partition port registers to mean       W4        0.131 ns    0.074 ns    0.5 ns
+Top port registers, ``clk_smp``        W4        0.182 ns    0.059 ns    0.5 ns
+Top port registers, ``clk_host``       W4        0.044 ns    0.016 ns    0.6 ns
 =====================================  ========  ==========  ==========  ==========
 
-In run final_1 the skew across the hierarchy missed its limit at the slow
-corner. The earliest sinks were partition registers at 3.262 ns and the
-latest the lane's stage 8 registers at 4.250 ns. It stands in
-``signoff/pending``. By the figures of section 5.2, the partitions' window in
-run final_2 opens at 3.488 ns at the slow corner (earliest pin arrival plus
-the least latency inside) and the top's registers end at 4.264 ns, about
-0.78 ns later, so the miss can be expected to stand until the flat check
-reads run final_2.
+In run W4 the skew across the hierarchy passes at both corners. At the slow
+corner the earliest sinks are partition registers at 3.892 ns
+(``u_part0/u_loop.visited``) and the latest the lane's stage 6 registers at
+4.588 ns, 5 ps inside the limit.
 
 6. Supply
 =========
@@ -308,7 +318,7 @@ TopMetal1 straps, which are its supply pins. The top adds TopMetal1 pairs in
 the band and channels, and TopMetal2 straps across the whole die, which are
 its supply pins. Where a TopMetal2 strap crosses a partition it joins the
 partition's TopMetal1 pins by TopVia2 alone. The following table gives the
-supply pins of run final_2.
+supply pins of run W4.
 
 ========  ====  =========  ==========  ==========  =====  ==================
 Level     Net   Layer      Direction   Width (um)  Count  Centres (um)
@@ -331,15 +341,13 @@ The 3% static IR limit is shared as 0.5% inside the partition and 2.5% at the
 top. The top's run draws each partition's power at its TopMetal1 pins, so the
 partition's own drop adds to the top's. The following table gives sign-off's
 power on the testbench's workload run at the typical corner, the current per
-rail at 1.2 V, and the worst static drop of each rail. The top's power and IR
-checks of run final_2 ended in error, because the partition's sign-off report
-did not yet exist when they ran, so the top's row is that of run final_1.
+rail at 1.2 V, and the worst static drop of each rail.
 
 ==========  ========  ==========  ============  ================  ================  ======
 Level       Run       Power (mW)  Current (mA)  Drop, VDD         Drop, VSS         Limit
 ==========  ========  ==========  ============  ================  ================  ======
-xpi_part    final_2   79.5        66.2          2.08 mV (0.17%)   4.83 mV (0.40%)   0.5%
-xpi_top     final_1   312.3       260.2         1.64 mV (0.14%)   11.0 mV (0.92%)   2.5%
+xpi_part    W4        79.5        66.2          2.08 mV (0.17%)   4.83 mV (0.40%)   0.5%
+xpi_top     W4        332.4       277.0         15.1 mV (1.26%)   1.8 mV (0.15%)    2.5%
 ==========  ========  ==========  ============  ================  ================  ======
 
 The top's power includes its four partitions, each at the power of its own
@@ -349,12 +357,10 @@ top's figure leaves out the drop along the straps themselves. A chip that
 feeds the straps only at the east and west edges must add that drop, which no
 run has computed.
 
-In run final_1 the project's current density script read the worst grid
-segment at 30.2% of the technology LEF's limit in the partition and 75.4% in
-the top, both on Metal1 rails, against a limit of 70%. The top's figure stands
-in ``signoff/pending``. The script's figures for run final_2 were not yet
-available. The root and tap buffers were moved off the spine's row for this
-miss (section 5.1).
+In run W4 the project's current density script reads the worst grid segment
+at 28.5% of the technology LEF's limit in the partition and 36.0% in the top,
+both on Metal1 rails, against a limit of 70%. The root and tap buffers were
+moved off the spine's row for the miss of run final_1 (section 5.1).
 
 7. Port budgets
 ===============
@@ -472,7 +478,7 @@ chain crosses a boundary or changes clock. After global placement the flow
 splits each clock's scan flops into equal shares in x order and gives them to
 the scan inputs in x order (``flow/stitch.tcl``). Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``. The following table gives the chains of
-run final_2.
+run W4.
 
 =========  ==========  ==========  ====================
 Chains     Level       Clock       Flops per chain
@@ -491,9 +497,8 @@ and runs ``clk_smp`` and ``clk_host`` at 40 ns (25 MHz) with the budgets of
 section 7. ``scan_en`` also opens every clock gate through its test enable.
 The longest chain needs 885 shift cycles. Only the functional and shift
 modes are constrained, and capture with ``test_mode`` at 1 is not timed as a
-mode of its own. The project's scan flush simulation passed through all 20
-chains (11,537 flops) on the final netlists of run final_1. Its result on the
-netlists of run final_2 was not yet available.
+mode of its own. The project's scan flush simulation passes through all 20
+chains (11,537 flops) on the final netlists of run W4.
 
 9. Report engine lanes
 ======================
@@ -559,31 +564,32 @@ long-life set (``build/longlife/longlife.tcl``) and the sign-off command's
 11. Open items at the boundary
 ==============================
 
-The design is not signed off. The following table lists the misses of run
-final_2 that bear on integration, and those of run final_1 that no check of
-run final_2 has yet revisited.
+The design is not signed off. The following table lists the misses of run W4
+that bear on integration.
 
 ==================================  ================================================
 Item                                State
 ==================================  ================================================
+Top setup, slow                     -0.067 ns on one path, from
+                                    ``u_table3.u_sram/A_DOUT[46]`` into
+                                    ``u_arbiter.g_part[3].capture[46]``
 Stream input ports                  168 ports reach the partitions' pins with no
                                     port buffer, because the north strip has no
-                                    rows (run final_2)
-Clock pin slew, typical             7 pins of the lane's stage 3, 7 and 8 registers
-                                    reach 199.1 ps against 150 ps (run final_2)
-Riser of ``u_part0``                ``clk_trunk_riser0`` climbs 335.2 um on Metal5
-                                    at x = 1.64 um (y 456.96 to 792.12 um), west of
+                                    rows
+Riser of ``u_part0``                ``clk_trunk_riser0`` climbs 338.5 um on Metal5
+                                    at x = 1.64 um (y 453.60 to 792.12 um), west of
                                     the supply pair, and runs on TopMetal1 only
                                     from y 792.12 to 837.90 um, read from the
-                                    routed DEF of run final_2
-Skew across the hierarchy           section 5.3 (run final_1)
-Grid current density                section 6.2 (run final_1)
+                                    routed DEF of run W4
 ==================================  ================================================
 
 Hold, which missed by 9 ps at the fast corner in run final_1, passes at every
-corner in run final_2, at worst by +0.070 ns in the partition and +0.072 ns
-at the top, both at the fast corner. The ECO stage now repairs hold as well
-(11 hold buffers in the partition and 64 at the top). The electrical check's
-slew items pass at both levels. The top's power, IR, DRC and LVS checks of
-run final_2 ended in error for the reason given in section 6.2, and the
+corner in run W4, at worst by +0.070 ns in the partition and +0.072 ns at the
+top, both at the fast corner. The ECO stage now repairs hold as well (11 hold
+buffers in the partition, and 149 at the top over its two rounds). Clock pin
+slew, which missed at the typical corner in an earlier run, passes at the top,
+at worst 73.0 ps against 150 ps (``u_turn.step[4]``). The skew across the
+hierarchy (section 5.3), the grid current density (section 6.2) and the scan
+flush (section 8.2) pass. The electrical check's slew items pass at both
+levels. The top's power, IR, DRC and LVS checks of run W4 pass, and the
 partition passed each of them.
