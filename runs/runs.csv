@@ -39,3 +39,6 @@ top_strip_1,2026-12-23,10d53f6-,xpi_top,pdn,,,,,,,north strip rows for stream po
 T7,2026-12-23,10d53f6-,xpi_top,grt,-0.323,,0.051,0,,,clones per 200 um and leaves balanced into 0.30 ns ahead of the trunk; on the final_1 partition views
 top_B,2026-12-23,10d53f6,xpi_top,final,0.001,0.000,-0.045,0,0,,second balance after the trunk; grt -0.439 (digits_s0 into det_rows_s1); ECO setup repair; fast hold -0.045 on u_table0 A_REN as the ECO's hold repair ended on a direct stream net
 top_B3,2026-12-23,495637f,xpi_top,final,0.001,0.000,0.054,0,0,,placement setup guard; ECO hold repair without the stream nets and a second ECO round; top registers 0.42 ns late on the window; 7 clock pins at 199 ps
+top_W3,2026-12-23,aab48f8,xpi_top,grt,,,,1,,,Metal5 closed west of the margin's supply pair: clk_trunk_riser0 found no horizontal capacity at the die edge (GRT-0116); closure taken out
+top_W4,2026-12-23,75d7ad3,xpi_top,signoff,-0.067,-0.067,0.072,0,0,490891,gate groups split down to two; registers centred again after the balance; flat skew 0.695 ns; clock slew 73 ps; one SRAM read misses setup; 168 stream ports unbuffered; riser0 on Metal5
+part_W4,2026-12-23,75d7ad3,xpi_part,signoff,0.139,0.000,0.070,0,0,367416,SIGNOFF PASS with 31 checks and the committed hand-off views equal to the rebuilt ones

@@ -57,6 +57,10 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    # Report folders are named as the project sees them, not by the cache
+    # that build/ links to
+    build = str(Path("build").resolve()) + "/"
+
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     header = [f"Written by scripts/report_excerpts.py from run {args.run} (commit {args.commit})", ""]
@@ -64,7 +68,8 @@ def main():
         report = Path(args.signoff, level, "report.json")
         if not report.is_file():
             sys.exit(f"{report} is missing")
-        (out / f"{level}.txt").write_text("\n".join(header + excerpt_level(report, args.run, args.commit)) + "\n")
+        text = "\n".join(header + excerpt_level(report, args.run, args.commit)) + "\n"
+        (out / f"{level}.txt").write_text(text.replace(build, "build/"))
     (out / "own_checks.txt").write_text("\n".join(header + excerpt_own(args.own)) + "\n")
 
 
