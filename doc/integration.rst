@@ -19,7 +19,7 @@ on its south edge.
 
 This document gives what a parent of either level must meet. The parent of
 the partition is the top, and the parent of the top is the chip. Every figure
-below comes from the clean-checkout run W4 unless a table or its
+below comes from the working-build run W4 unless a table or its
 introduction says otherwise. The ports and registers are specified in
 ``doc/interface.rst``.
 

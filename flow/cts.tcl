@@ -239,13 +239,17 @@ if {[info exists clock_leaf_span]} {
 # whose earliest sink is more than the window ahead of the latest sink gets a
 # clock buffer in front of it, one a round, as long as its latest sink stays
 # inside. A clock gate that drives its registers directly is delayed at its
-# clock input.
+# clock input. Where clock_balance_skip_macros is set, SRAM clock pins are
+# left out: an SRAM's read takes most of the period, so a later SRAM clock
+# only takes time from the registers that capture its data.
 proc leaf_arrivals {} {
+    set skip_macros [expr {[info exists ::clock_balance_skip_macros] && $::clock_balance_skip_macros}]
     estimate_parasitics -placement
     set leaves [dict create]
     foreach pin [get_pins -of_objects [all_registers -clock $::clock_port] -filter "is_clock==1"] {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        if {$skip_macros && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
         if {[llength $driver] != 1} continue
         set leaf [get_cells -of_objects $driver]

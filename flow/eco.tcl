@@ -166,12 +166,12 @@ if {[info exists eco_setup_repair] && $eco_setup_repair} {
 # role's derates, whose later capture clock is the stricter one for hold at
 # the fast corner too, so the margin holds at sign-off's own derates.
 if {[info exists eco_hold_margin]} {
-    # Port nets held from repair can't take a hold cell. At the slow role's
-    # derates the repair ended on one of them (RSZ-0064) with an SRAM read
-    # enable still 45 ps short at the fast corner, so they are left out of
-    # this repair only.
-    if {[info exists direct_port_pattern]} {
-        set_false_path -hold -from [get_ports $direct_port_pattern]
+    # The stream ports' nets are held from repair and can't take a hold
+    # cell. At the slow role's derates the repair once ended on one of them
+    # (RSZ-0064) with an SRAM read enable still 45 ps short at the fast
+    # corner, so they are left out of this repair only. Sign-off times them.
+    if {[info exists stream_port_pattern]} {
+        set_false_path -hold -from [get_ports $stream_port_pattern]
     }
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit \
         -skip_buffer_removal -skip_pin_swap -skip_gate_cloning

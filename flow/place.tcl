@@ -39,41 +39,78 @@ repair_tie_fanout -separation 5 [get_lib_pins */[join $tie_low /]]
 # four times the drive here overflowed the global route in the south gap.
 buffer_ports -inputs -outputs
 
-# The stream ports on the top's north edge feed partition pins 20 um away,
-# and there are no rows beside them. A port buffer would sit in the band and
-# draw every such net 700 um down a channel and back, which overflowed the
-# global route. Their buffers are taken out again, because the partition
-# buffers each input at its own pin. The nets are then kept from repair,
-# whose hold and wire buffers would land in the band in the same way.
-if {[info exists direct_port_pattern]} {
+# The stream ports on the top's north edge keep their port buffers. Each
+# goes into the bay of rows at the north end of the channel or margin beside
+# its ports (xpi_top_floorplan.tcl), at the drive of stream_port_buffer for
+# the run along the north strip to the partition's pins. Both nets are then
+# held from repair, whose buffers would land in the band, 700 um south.
+set stream_buffers {}
+if {[info exists stream_port_pattern]} {
     set block [ord::get_db_block]
-    set direct 0
+    set stream_master [[ord::get_db] findMaster $stream_port_buffer]
+    foreach row [$block getRows] {
+        if {[regexp {^STREAM_BAY_(\d+)_} [$row getName] -> index]} {
+            set box [$row getBBox]
+            if {![info exists bay($index)]} {
+                set bay($index) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            lassign $bay($index) x0 y0 x1 y1
+            set bay($index) [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+    }
     foreach bterm [$block getBTerms] {
-        if {![string match $direct_port_pattern [$bterm getName]]} continue
+        if {![string match $stream_port_pattern [$bterm getName]]} continue
         set net [$bterm getNet]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match input* [$inst getName]]} continue
-            set buffered [[$inst findITerm X] getNet]
+
+        # Timing-driven placement may already have buffered the net, so the
+        # chain of buffers to the partition is walked. The first one stays as
+        # the port buffer, and the rest are taken out.
+        set chain {}
+        set current $net
+        set parts {}
+        while {[llength $chain] < 8} {
             set loads {}
-            foreach load [$buffered getITerms] {
-                if {[$load getInst] ne $inst} {
-                    lappend loads $load
+            foreach iterm [$current getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
                 }
             }
-            set blocks [lmap load $loads {[[$load getInst] getMaster] isBlock}]
-            if {[llength $loads] == 0 || 0 in $blocks} continue
-            foreach load $loads {
-                $load disconnect
-                $load connect $net
+            if {[llength $loads] != 1} break
+            set inst [[lindex $loads 0] getInst]
+            if {[[$inst getMaster] isBlock]} {
+                regexp {(\d+)$} [$inst getName] -> index
+                set parts [list $index]
+                break
             }
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $buffered
-            incr direct
+            if {![string match *buf* [[$inst getMaster] getName]]} break
+            lappend chain $inst
+            set current [[$inst findITerm X] getNet]
         }
+        if {[llength $chain] == 0 || [llength $parts] != 1 || ![info exists bay([lindex $parts 0])]} {
+            utl::error FLW 47 "stream port [$bterm getName] reaches no partition with a bay through a buffer chain"
+        }
+        set buffer [lindex $chain 0]
+        set buffered [[$buffer findITerm X] getNet]
+        foreach extra [lrange $chain 1 end] {
+            set output [[$extra findITerm X] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $buffered
+                }
+            }
+            odb::dbInst_destroy $extra
+            odb::dbNet_destroy $output
+        }
+        lassign $bay([lindex $parts 0]) x0 y0 x1 y1
+        $buffer swapMaster $stream_master
+        $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
         $net setDoNotTouch 1
+        $buffered setDoNotTouch 1
+        lappend stream_buffers $buffer
     }
-    utl::info FLW 45 "$direct port buffer(s) removed from direct partition inputs"
+    utl::info FLW 45 "[llength $stream_buffers] stream port buffer(s) of $stream_port_buffer moved to their bays"
 }
 
 estimate_parasitics -placement
@@ -85,6 +122,12 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement -incremental
 optimize_mirroring
 check_placement -verbose
+
+# Later legalization moves the cells dropped beside a stream port buffer,
+# not the buffer
+foreach buffer $stream_buffers {
+    $buffer setPlacementStatus FIRM
+}
 
 # -----------------------------------------------------------------------------
 # Save

@@ -48,7 +48,15 @@ set scan_clock_chains [dict create clk_smp {0 1 2} clk_host {3}]
 # Placement
 # -----------------------------------------------------------------------------
 
-set direct_port_pattern sym*
+# Stream port buffers: the bay beside each partition, its height and its
+# clearance below the partitions' top, the span of pins at the partition's
+# end above the bay, and the buffer that drives the run along the strip
+set stream_port_pattern sym*
+set stream_port_buffer  sg13g2_buf_4
+set stream_bay_sides    {west west east east}
+set stream_bay_height   90.0
+set stream_bay_clear    25.0
+set stream_port_span    40.0
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -62,6 +70,9 @@ set clock_leaf_span            300.0
 set clock_gate_span            200.0
 set clock_gate_group           2
 set clock_balance_window       0.30
+# The table SRAMs keep the tree's own arrival: delayed with the early
+# leaves, one launched its 5.94 ns read three buffers late and missed setup
+set clock_balance_skip_macros  1
 
 # Delay cells between the register tap and the top's own tree, coarse first
 set tap_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}

@@ -150,10 +150,24 @@ for {set index 1} {$index < $partition_count} {incr index} {
     lappend gaps [list [expr {[$part_box([expr {$index - 1}]) xMax] - $reach}] [expr {[$part_box($index) xMin] + $reach}]]
 }
 lappend gaps [list [expr {[$part_box([expr {$partition_count - 1}]) xMax] - $reach}] [$die xMax]]
+
+# A gap that holds a stream bay is closed only up to the bay, so that its
+# buffers reach their ports and the north strip.
+set gap_tops {}
+foreach gap $gaps {
+    set top [$die yMax]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[string match STREAM_BAY_* [$row getName]] && [$box xMin] < [lindex $gap 1] && [$box xMax] > [lindex $gap 0]} {
+            set top [expr {min($top, [$box yMin])}]
+        }
+    }
+    lappend gap_tops $top
+}
 foreach layer {Metal2 Metal3 Metal4} {
-    foreach gap $gaps {
+    foreach gap $gaps top $gap_tops {
         odb::dbObstruction_create $block [$tech findLayer $layer] \
-            [lindex $gap 0] $part_bottom [lindex $gap 1] [$die yMax]
+            [lindex $gap 0] $part_bottom [lindex $gap 1] $top
     }
 }
 

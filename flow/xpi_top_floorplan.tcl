@@ -68,16 +68,81 @@ foreach inst $partitions {
 
 set band_top [expr {$part_y - $partition_halo}]
 
-# Cells stay in the band. The margins and channels beside the partitions are
-# too narrow for a rail to reach a strap, so they get no rows.
+# Cells stay in the band, except for the stream port buffers. Each partition
+# takes its stream's port buffers in a bay of rows at the north end of the
+# margin or channel beside it (stream_bay_sides), between the partitions'
+# halos. The bay ends stream_bay_clear below the partitions' top, under the
+# last TopMetal2 VDD strap that the channel's TopMetal1 pair reaches, so that
+# its rails meet both straps of the pair. Global placement keeps out of the
+# bays, while legalization may use them. The channels hold no other rows:
+# the riser and its closure take their lower part.
 set band_top_units [expr {round($band_top * $units)}]
-set die_box [$block getDieArea]
+set die_box  [$block getDieArea]
+set core_box [$block getCoreArea]
+set part_top [expr {$part_y + $part_height}]
+set bay_top  [expr {$core_margin_y + [snap [expr {$part_top - $stream_bay_clear - $core_margin_y}] $row_height down]}]
+set bay_low  [expr {$bay_top - [snap $stream_bay_height $row_height up]}]
+set bay_top_units [expr {round($bay_top * $units)}]
+set bay_low_units [expr {round($bay_low * $units)}]
+set bay_rows {}
 foreach row [$block getRows] {
-    if {[[$row getBBox] yMax] > $band_top_units} {
-        odb::dbRow_destroy $row
+    set box [$row getBBox]
+    if {[$box yMax] <= $band_top_units} continue
+    if {[$box yMin] >= $bay_low_units && [$box yMax] <= $bay_top_units} {
+        lappend bay_rows [list [$box yMin] [$row getOrient] [$row getSite]]
     }
+    odb::dbRow_destroy $row
 }
-odb::dbBlockage_create $block 0 $band_top_units [$die_box xMax] [$die_box yMax]
+
+set site_units [expr {round($site_width * $units)}]
+set halo_units [expr {round($partition_halo * $units)}]
+set core_x0 [$core_box xMin]
+set blocked_x0 [$die_box xMin]
+foreach index [lsort -integer [array names part_x]] {
+    set box [[$block findInst u_part$index] getBBox]
+    set side [lindex $stream_bay_sides $index]
+    if {$side eq "west"} {
+        set x0 [expr {$index == 0 ? $core_x0 : [[[$block findInst u_part[expr {$index - 1}]] getBBox] xMax] + $halo_units}]
+        set x1 [expr {[$box xMin] - $halo_units}]
+    } else {
+        set x0 [expr {[$box xMax] + $halo_units}]
+        set x1 [expr {$index == $partition_count - 1 ? [$core_box xMax] : [[[$block findInst u_part[expr {$index + 1}]] getBBox] xMin] - $halo_units}]
+    }
+    set x0 [expr {$core_x0 + ($x0 - $core_x0 + $site_units - 1) / $site_units * $site_units}]
+    set x1 [expr {$core_x0 + ($x1 - $core_x0) / $site_units * $site_units}]
+    set count 0
+    foreach entry $bay_rows {
+        lassign $entry y orient site
+        odb::dbRow_create $block "STREAM_BAY_${index}_[incr count]" $site $x0 $y $orient HORIZONTAL \
+            [expr {($x1 - $x0) / $site_units}] $site_units
+    }
+    set bay_box($index) [list $x0 $x1]
+    utl::info FLW 73 [format "u_part%d stream bay: %d rows, x %.2f to %.2f, y %.2f to %.2f um" \
+        $index $count [expr {$x0 / double($units)}] [expr {$x1 / double($units)}] $bay_low $bay_top]
+}
+if {[llength $bay_rows] == 0} {
+    utl::error FLW 38 [format "no whole row between %.2f and %.2f um for the stream bays" $bay_low $bay_top]
+}
+
+# Hard blockages above the band around the bays, soft ones on the bays
+odb::dbBlockage_create $block 0 $band_top_units [$die_box xMax] $bay_low_units
+odb::dbBlockage_create $block 0 $bay_top_units [$die_box xMax] [$die_box yMax]
+foreach index [lsort -integer [array names bay_box]] {
+    lassign $bay_box($index) x0 x1
+    lappend bay_edges [list $x0 $x1]
+}
+set west [$die_box xMin]
+foreach edge [lsort -integer -index 0 $bay_edges] {
+    lassign $edge x0 x1
+    if {$x0 > $west} {
+        odb::dbBlockage_create $block $west $bay_low_units $x0 $bay_top_units
+    }
+    [odb::dbBlockage_create $block $x0 $bay_low_units $x1 $bay_top_units] setSoft
+    set west $x1
+}
+if {$west < [$die_box xMax]} {
+    odb::dbBlockage_create $block $west $bay_low_units [$die_box xMax] $bay_top_units
+}
 
 # TopMetal1 straps would end as loose stubs between a partition and the north
 # edge, so that strip is kept free of them
@@ -131,9 +196,16 @@ set south_pins [get_ports {host_* alarm rst_smp_n rst_host_n clk_host scan_en te
 set_io_pin_constraint -pin_names $south_pins \
     -region bottom:[expr {$centre - $half + 10}]-[expr {$centre + $half - 10}]
 
+# Each stream enters above its partition's end nearest its bay
 for {set index 0} {$index < $partition_count} {incr index} {
-    set_io_pin_constraint -pin_names [get_ports sym${index}_*] \
-        -region top:$part_x($index)-[expr {$part_x($index) + $part_width}]
+    if {[lindex $stream_bay_sides $index] eq "west"} {
+        set from $part_x($index)
+        set to   [expr {$part_x($index) + $stream_port_span}]
+    } else {
+        set from [expr {$part_x($index) + $part_width - $stream_port_span}]
+        set to   [expr {$part_x($index) + $part_width}]
+    }
+    set_io_pin_constraint -pin_names [get_ports sym${index}_*] -region top:$from-$to
 }
 
 # clk_smp enters between u_part1 and u_part2, where its TopMetal1 trunk runs

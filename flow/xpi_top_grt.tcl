@@ -5,8 +5,8 @@
 
 # At the top the partition's own pins carry no antenna values either. A diode
 # goes beside each partition input and beside each gate that a partition
-# drives, where rows are near. The stream pins on the north edge are fed over
-# 20 um from the die edge and have no rows beside them.
+# drives, where rows are near. The stream pins on the north edge have no rows
+# beside them: their port buffers, in the bays, drive them along the strip.
 set reach [expr {round(50.0 * $units)}]
 set count 0
 foreach inst [$block getInsts] {
@@ -31,3 +31,11 @@ foreach inst [$block getInsts] {
     }
 }
 incr edge_diodes $count
+
+# The margins beside u_part0 and u_part3 are 30 um wide, and each carries
+# the 84 stream nets of its bay between the bay and the north strip. With the
+# common adjustments they offered about 72 upright tracks and overflowed, and
+# at 0.45 and 0.05 twelve gcells stayed over; the 40 um channels did not.
+# Metal2 and Metal4, 20% and 6% used at the top, keep more of their tracks.
+set route_adjustment(Metal2) 0.3
+set route_adjustment(Metal4) 0.0
