@@ -181,3 +181,14 @@ in normal operation, and medium where a corner case or a budget fails.
        derates, which hold the fast corner stricter than sign-off, and leaves
        out only the stream port nets that no repair may touch.
      - Sign-off's slack check at the fast corner.
+   * - R19
+     - The plan has no rows near the top's stream ports, so the 168 stream
+       ports met the partitions' pins with no port buffer, and the leaf
+       balance of the top's tree delayed a table SRAM's clock into a setup
+       miss on its read.
+     - high
+     - Each partition takes its port buffers in a bay of 24 rows at the north
+       end of the margin or channel beside it, with its ports above the
+       partition's end next to the bay. The SRAM clock pins are left out of
+       the leaf balance.
+     - Sign-off's electrical and slack checks at the top (run W5).

@@ -56,9 +56,14 @@ u_part3     4,694.40, 457.38    R0
 The channels between partitions and the margins at the west and east edges
 are 40.32 um and 30.24 um wide. A strip of 30.24 um separates the partitions
 from the north edge. The band below them is 443.60 um high and holds rows
-from the core edge up to y = 447.38 um. No rows lie above it, and the
-channels, the margins beside the partitions and the north strip hold no
-cells.
+from the core edge up to y = 447.38 um. Above the band, rows stand only in
+four stream bays, which hold the stream ports' buffers: 24 rows each from
+y = 1,099.98 to 1,190.70 um, in the west margin for ``u_part0`` (x 3.84 to
+20.16 um), the channel west of ``u_part1`` (x 1,554.72 to 1,574.88 um), the
+channel east of ``u_part2`` (x 4,664.16 to 4,684.32 um) and the east margin
+for ``u_part3`` (x 6,218.88 to 6,235.20 um). The rest of the channels and
+margins and the north strip hold no cells. These figures are from run W5
+(section 11).
 
 3. Pins
 =======
@@ -89,20 +94,24 @@ Pins                             Count  Edge   Layer          Position (um)
 3.2 Top
 -------
 
-The streams enter the top's north edge straight above each partition's
-stream pins, so that they run down the north strip on Metal2. The host port,
+Each stream enters the top's north edge above the end of its partition
+nearest its stream bay (section 2.2): the west end of ``u_part0`` and
+``u_part1``, and the east end of ``u_part2`` and ``u_part3``. Each port has
+a buffer in the bay, which drives the run along the north strip to the
+partition's stream pins at the middle of its north edge. The host port,
 alarm, resets, ``clk_host`` and scan ports leave the south edge at the centre
 of the die. ``clk_smp`` enters the north edge in the channel between
 ``u_part1`` and ``u_part2``. The following table gives the pins of the routed
-top of run W4, read from its DEF (``final.def``).
+top of run W5, read from its DEF (``final.def``).
 
 ===============================  =====  =====  =========  =======================
 Pins                             Count  Edge   Layer      Position (um)
 ===============================  =====  =====  =========  =======================
-``sym0_*``                       42     north  Metal2     x 767.42 to 807.94
-``sym1_*``                       42     north  Metal2     x 2,322.62 to 2,362.18
-``sym2_*``                       42     north  Metal2     x 3,876.86 to 3,917.38
-``sym3_*``                       42     north  Metal2     x 5,432.06 to 5,471.62
+``sym0_*``                       42     north  Metal2,    x 31.10 to 69.70
+                                               Metal4
+``sym1_*``                       42     north  Metal2     x 1,585.34 to 1,624.90
+``sym2_*``                       42     north  Metal2     x 4,614.14 to 4,653.70
+``sym3_*``                       42     north  Metal2     x 6,169.34 to 6,208.90
 ``clk_smp``                      1      north  TopMetal1  x 3,106.98 to 3,108.62
 ``host_*``, ``alarm``            80     south  Metal2     x 2,985.02 to 3,150.34
 ``clk_host``                     1      south  Metal2     x 3,126.14 to 3,126.34
@@ -159,23 +168,26 @@ Metal4.
 
 The top's floorplan and clock scripts (``flow/xpi_top_floorplan.tcl`` and
 ``flow/xpi_top_clock.tcl``) place the blockages below, which any change to
-the top must keep. The coordinates are those of run W4.
+the top must keep. The coordinates are those of run W5.
 
 =====================  ====================================  ===================
 Blockage               Area (um)                             Layers
 =====================  ====================================  ===================
 Rows and placement     y 447.38 to the north edge, full      cells
-                       width
+                       width, except the four stream bays
+                       (section 2.2), which are soft
 Channels and margins   each channel and edge margin, from    Metal2 to Metal4
-                       y 457.38 to the north edge, reaching
-                       4.84 um into each partition
+                       y 457.38 to the north edge, or to
+                       y 1,099.98 where a stream bay stands,
+                       reaching 4.84 um into each partition
 North strip            over each partition's width, from     TopMetal1
                        y 1,217.16 to the north edge
 Macro halos            10 um around partitions and tables    cells
 =====================  ====================================  ===================
 
 The channel closure leaves TopMetal1 as the only vertical layer in the
-channels, for the clock risers. The north strip is closed on
+channels, for the clock risers. Above the bays it is open, so that the
+stream nets reach the bays' buffers. The north strip is closed on
 TopMetal1 to keep the band's supply straps from ending there as loose stubs.
 
 4.4 Top die in a chip

@@ -103,7 +103,34 @@ database. The variants were four rows, the lower or upper two rows, the
 TopMetal1 keep-outs beside the rows on or off, the partition grid's halo open
 or closed, the strip pair on or off, rows over the whole partition width, and
 the added strap at 4.8 or 2.9 um wide, 5 or 6 um from the main strap. The
-stream ports stay unbuffered, and the electrical check keeps failing on them.
+stream ports stayed unbuffered in run W4, and the electrical check failed
+on them.
+
+Run W5 puts the buffers beside the partitions instead of above them. Each
+partition has a bay of 24 rows at the north end of the margin or channel
+beside it, from y = 1,099.98 to 1,190.70 um: the west margin for ``u_part0``,
+the channel west of ``u_part1``, the channel east of ``u_part2`` and the east
+margin for ``u_part3``. The channel between ``u_part1`` and ``u_part2`` keeps the
+``clk_smp`` drop alone. A bay is crossed by its channel's TopMetal1 pair,
+which runs the channel's full height and meets both TopMetal2 nets, so its
+rails take vias to both supplies (the pdn stage connected 12 VDD and 12 VSS
+rails in each bay). The bay ends below the last TopMetal2 VDD strap that the
+pair reaches. Each stream's ports stand above its partition's end next to
+its bay. The placement stage walks each stream port's buffer chain, keeps
+the first buffer at ``sg13g2_buf_4`` in the bay, takes out any buffer that
+timing-driven placement had added (run X1 first stopped there, FLW-0047),
+holds the two nets from repair and fixes the buffer after legalization. The
+channel closure on Metal2 to Metal4 ends at the bay's foot.
+
+The margins are 30 um wide against the channels' 40 um, and each carries
+its bay's 84 stream nets between the bay and the north strip. With the
+common adjustments their upright capacity was about 72 tracks, and global
+route overflowed there (run X1, 1,187 overflows together with the riser
+closure of section 5); adjustments of 0.45 and 0.05 on Metal2 and Metal4 left
+12 gcells over (run X2). The top's global route now keeps 0.3 on Metal2 and
+none on Metal4, which are 14% and 3% used, and routes without overflow. Setup
+at global route read -0.297 ns, against -0.486 ns in run W4, and every
+stream path kept over 2.7 ns of setup slack there.
 
 5. Riser of u_part0
 ===================
@@ -113,6 +140,15 @@ but the routed top of run W4 still runs ``clk_trunk_riser0`` 338.5 um upright
 on Metal5 at x 1.64 um, at the die edge. Closing Metal5 west of the pair
 left the riser no horizontal capacity at the die edge (GRT-0116 in run W3),
 so the closure was taken out again.
+
+The global route of run W4 put the riser's upright guide in the gcell column
+from x 0 to 7.2 um, west of the supply pair, where the double-width rule
+leaves no TopMetal1 track beside the pair's VSS strap; the detailed router
+then ran it on Metal5. A TopMetal1 closure from the die edge to one spacing
+east of the pair (run X1) took that column away, but the router then found
+no column of its own east of the pair either and ran the riser over
+``u_part0`` (overflow), so that closure was taken out as well. Run W5 routes
+the riser as W4 did.
 
 6. Figures
 ==========

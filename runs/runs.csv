@@ -42,3 +42,6 @@ top_B3,2026-12-23,495637f,xpi_top,final,0.001,0.000,0.054,0,0,,placement setup g
 top_W3,2026-12-23,aab48f8,xpi_top,grt,,,,1,,,Metal5 closed west of the margin's supply pair: clk_trunk_riser0 found no horizontal capacity at the die edge (GRT-0116); closure taken out
 top_W4,2026-12-23,75d7ad3,xpi_top,signoff,-0.067,-0.067,0.072,0,0,490891,gate groups split down to two; registers centred again after the balance; flat skew 0.695 ns; clock slew 73 ps; one SRAM read misses setup; 168 stream ports unbuffered; riser0 on Metal5
 part_W4,2026-12-23,75d7ad3,xpi_part,signoff,0.139,0.000,0.070,0,0,367416,SIGNOFF PASS with 31 checks and the committed hand-off views equal to the rebuilt ones
+top_X1,2026-12-23,uncommitted,xpi_top,grt,,,,1187,,,stream bays in margins and channels with a TopMetal1 closure west of riser0; riser0 lost its column (overflow over u_part0) and the margins' 84 stream nets each overflowed between bay and strip; channels routed; closure taken out
+top_X2,2026-12-23,uncommitted,xpi_top,grt,,,,584,,,Metal2 and Metal4 adjustments of 0.45 and 0.05 at the top: 12 gcells still over at the margins' bay tops
+top_W5,2026-12-23,e4a4cbc,xpi_top,signoff,0.209,0.000,0.076,0,0,497740,stream port buffers in the bays; SRAM clock pins out of the leaf balance; Metal2 0.3 and Metal4 0.0 at the top; slack and electrical pass; grt setup -0.297 against -0.486 in W4

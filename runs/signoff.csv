@@ -16,16 +16,16 @@ xpi_part,wire_length_um,1.11797e+06
 xpi_top,bench_cycles,61977
 xpi_top,bench_exports_per_kcycle,1000
 xpi_top,bench_symbols_per_kcycle,4000
-xpi_top,cell_area_um2,490891
+xpi_top,cell_area_um2,497735
 xpi_top,core_area_um2,7.72589e+06
 xpi_top,die_area_um2,7.78258e+06
 xpi_top,excepted_endpoints,1108
 xpi_top,exceptions,18
-xpi_top,hold_slack_ns,0.072449
+xpi_top,hold_slack_ns,0.076197
 xpi_top,max_delays_ns,7.407
 xpi_top,period_ns,7.407
-xpi_top,power_mw,332.414
-xpi_top,setup_slack_ns,-0.066938
+xpi_top,power_mw,334.306
+xpi_top,setup_slack_ns,0.208813
 xpi_top,synth_cells,23180
-xpi_top,timed_endpoints,13672
-xpi_top,wire_length_um,2.4624e+06
+xpi_top,timed_endpoints,13668
+xpi_top,wire_length_um,2.65081e+06
