@@ -443,12 +443,11 @@ The demodulator on the north edge drives the four streams from ``clk_smp``,
 one symbol a cycle while ``symN_valid`` is high, with no back-pressure. Its
 clock-to-output, its own clock skew against this block's mean register
 arrival and the wire to the top's pins must fit in 3.3 ns, and its outputs
-must not change before that mean arrival. The stream pins are wired straight
-to the partitions' pins, where each partition buffers its inputs, with no
-port buffer at the top (section 11). The demodulator's drivers therefore see
-the run down the north strip and the partition's input load. The ECO stage
-repairs hold at both levels, but it leaves these direct port nets out,
-because no hold cell can be placed on them.
+must not change before that mean arrival. Each stream pin drives one
+``sg13g2_buf_4`` in its partition's stream bay (section 2.2), about 50 um
+away, so the demodulator's drivers see that short net and one buffer input.
+The port nets and the buffers' nets to the partitions are held from repair,
+and the ECO stage leaves them out of its hold repair; sign-off times them.
 
 The control processor on the south edge runs the host port on ``clk_host``
 (50 MHz, asynchronous to ``clk_smp``). Its request, write flag, address and
@@ -576,32 +575,33 @@ long-life set (``build/longlife/longlife.tcl``) and the sign-off command's
 11. Open items at the boundary
 ==============================
 
-The design is not signed off. The following table lists the misses of run W4
-that bear on integration.
+Run W5 rebuilt the top from synthesis on the partition of run W4, with the
+stream port buffers in their bays (section 2.2) and the table SRAMs' clock
+pins left out of the tree's leaf balance. Both levels read SIGNOFF PASS: the
+partition in run W4 and the top in run W5, whose setup slack is +0.209 ns at
+the slow corner and hold slack +0.076 ns at the fast corner. The stream
+paths keep at least 2.2 ns of setup slack at the typical and fast corners.
+Flat timing of both final netlists passes at both corners (setup +0.012 ns
+and hold +0.075 ns at slow, skew 0.691 ns against 0.7). The top's worst data
+slew at the slow corner is 0.598 ns against the limit of 0.6 ns, on a
+repair buffer's input.
+
+Figures in sections 5 to 8 that describe the top's tree, power and scan are
+those of run W4 unless they name run W5. The top's tree was rebuilt in W5,
+with the same steps, so its delay steps and arrivals there are not refreshed.
+
+The following table lists what is still open.
 
 ==================================  ================================================
 Item                                State
 ==================================  ================================================
-Top setup, slow                     -0.067 ns on one path, from
-                                    ``u_table3.u_sram/A_DOUT[46]`` into
-                                    ``u_arbiter.g_part[3].capture[46]``
-Stream input ports                  168 ports reach the partitions' pins with no
-                                    port buffer, because the north strip has no
-                                    rows
 Riser of ``u_part0``                ``clk_trunk_riser0`` climbs 338.5 um on Metal5
                                     at x = 1.64 um (y 453.60 to 792.12 um), west of
                                     the supply pair, and runs on TopMetal1 only
                                     from y 792.12 to 837.90 um, read from the
-                                    routed DEF of run W4
+                                    routed DEF of run W5, as in run W4
+Release                             no clean-checkout run of W5 was made
 ==================================  ================================================
 
-Hold, which missed by 9 ps at the fast corner in run final_1, passes at every
-corner in run W4, at worst by +0.070 ns in the partition and +0.072 ns at the
-top, both at the fast corner. The ECO stage now repairs hold as well (11 hold
-buffers in the partition, and 149 at the top over its two rounds). Clock pin
-slew, which missed at the typical corner in an earlier run, passes at the top,
-at worst 73.0 ps against 150 ps (``u_turn.step[4]``). The skew across the
-hierarchy (section 5.3), the grid current density (section 6.2) and the scan
-flush (section 8.2) pass. The electrical check's slew items pass at both
-levels. The top's power, IR, DRC and LVS checks of run W4 pass, and the
-partition passed each of them.
+The stream ports' nets are held from repair, and the ECO stage leaves them
+out of its hold repair; sign-off times them at every corner.

@@ -156,36 +156,46 @@ the riser as W4 did.
 Run W4 was made in the working build folder, from committed files: the
 partition of run W (unchanged by the later commits, whose partition stages
 were checked equal and marked done), and the top rebuilt from the tree on.
-No clean-checkout run was made after final_1. The following table compares
-the two runs.
+No clean-checkout run was made after final_1.
 
-====================================  ===============  ===============
-Figure                                final_1          W4
-====================================  ===============  ===============
-Partition sign-off                    PASS, 29         PASS, 31
-Partition setup, hold (ns)            +0.260, +0.013   +0.139, +0.070
-Partition clk_smp window, slow (ns)   1.763 to 2.322   1.831 to 2.063
-Partition utilization, routed         57.2%            54.1%
-Top setup, slow (ns)                  +0.183           -0.067
-Top hold, fast (ns)                   -0.009           +0.072
-Top clock pin slew, typical           244.7 ps         73.0 ps
-Top pins over slew or load            2                0
-Flat skew, slow (ns)                  0.988            0.695
-Flat hold, slow and fast (ns)         -0.040, -0.045   +0.021, +0.030
-Flat setup, slow (ns)                 +0.057           -0.117
-Top Metal1 current density            75.4%            36.0%
-====================================  ===============  ===============
+Run W5 (commit ``e4a4cbc``) rebuilt the top from synthesis on the
+partition of W4, in the working build folder at 12 threads. The following
+table compares the three runs; the partition figures of W5 are those of W4.
 
-The one setup miss at the top, and in the flat check, is the read of
-``u_table3.u_sram`` into ``u_arbiter.g_part[3].capture[46]``. The balance
+====================================  ===============  ===============  ===============
+Figure                                final_1          W4               W5
+====================================  ===============  ===============  ===============
+Partition sign-off                    PASS, 29         PASS, 31         PASS, 31
+Partition setup, hold (ns)            +0.260, +0.013   +0.139, +0.070   +0.139, +0.070
+Partition clk_smp window, slow (ns)   1.763 to 2.322   1.831 to 2.063   1.831 to 2.063
+Partition utilization, routed         57.2%            54.1%            54.1%
+Top sign-off                          FAIL, 26         OPEN, 30         PASS, 31
+Top setup, slow (ns)                  +0.183           -0.067           +0.209
+Top hold, fast (ns)                   -0.009           +0.072           +0.076
+Top clock pin slew, typical           244.7 ps         73.0 ps          68.0 ps
+Top pins over slew or load            2                0                0
+Top stream ports without a buffer     168              168              0
+Top IR drop                           0.92%            1.26%            0.83%
+Flat skew, slow (ns)                  0.988            0.695            0.691
+Flat hold, slow and fast (ns)         -0.040, -0.045   +0.021, +0.030   +0.075, +0.049
+Flat setup, slow (ns)                 +0.057           -0.117           +0.012
+Top Metal1 current density            75.4%            36.0%            36.0%
+====================================  ===============  ===============  ===============
+
+In W4 the one setup miss at the top, and in the flat check, was the read of
+``u_table3.u_sram`` into ``u_arbiter.g_part[3].capture[46]``: the balance had
 put three buffers ahead of that SRAM's clock leaf, so its 5.94 ns read
-launches later than before. SRAM clock pins are not yet left out of the
-balance.
+launched late. In W5 the balance leaves SRAM clock pins out, and the top's
+worst setup path at slow is ``g_lane[0].u_lane.digits_s0[39]`` into
+``det_rows_s1[7]`` at +0.209 ns. The top's worst data slew at slow is
+0.598 ns against 0.6 ns, on a repair buffer's input, which leaves almost no
+margin.
 
 7. Not done
 ===========
 
-The stream port buffers (section 4) are not in, the SRAM clock leaves are
-not left out of the balance, and no clean-checkout run was made. The flow's hold repair still
-times the fast corner with the slow role's derates, which is pessimistic by
-the difference of the late clock derates on the uncommon clock path.
+The riser of ``u_part0`` is still on Metal5 (section 5), and no
+clean-checkout run was made after final_1, so release 1.0 is not recorded.
+The flow's hold repair still times the fast corner with the slow role's
+derates, which is pessimistic by the difference of the late clock derates on
+the uncommon clock path.
