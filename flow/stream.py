@@ -76,5 +76,10 @@ vias = [layout.cell(index).name for index in top.called_cells()
 if not vias:
     sys.exit(f"stream: {args.top} holds no via cells, so the technology LEF was not read")
 
-layout.write(args.out)
+# The GDS carries no write time in its library and structure records, so that
+# two builds of one database write the same bytes
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"stream: {args.out}, {len(list(top.called_cells()))} cells below {args.top}")

@@ -82,6 +82,7 @@ $(HANDOFF)/manifest.tsv: $(HANDOFF_ALL) FORCE
 	changes=$$(git status --porcelain --untracked-files=no); \
 	{ printf 'commit\t%s\n' $$commit; \
 	  printf 'tree\t%s\n' $$(if [ -z "$$changes" ]; then echo clean; else echo modified; fi); \
+	  printf 'note\t%s\n' 'GDS written without timestamps (flow/stream.py), SPEF with a fixed *DATE line (flow/extract.tcl), so that two builds of one commit can write the same bytes'; \
 	  printf 'file\tbytes\tsha256\n'; \
 	  for file in $(patsubst $(HANDOFF)/%,%,$(HANDOFF_ALL)); do \
 	      printf '%s\t%s\t%s\n' $$file $$(stat -c %s $(HANDOFF)/$$file) $$(sha256sum $(HANDOFF)/$$file | cut -d ' ' -f 1); \
@@ -174,3 +175,57 @@ check-longlife-selftest:
 	if $(call LONGLIFE_CHECK,density); then echo "selftest: a changed current limit in the PDK was not caught"; exit 1; fi
 	grep '^+Metal3  *ROUTING  *2.5  *1.75  *mA/um$$' $(LONGLIFE_TEST)/density.log
 	@echo "selftest: changed pin and current limits caught, the installed PDK passes"
+
+# -----------------------------------------------------------------------------
+# The kit's extra DRC rules on a level's final GDS
+# -----------------------------------------------------------------------------
+
+# Sign-off's release bars leave the kit's extra rules out for a level of over
+# 10,000 cells, and the top's configuration leaves them out of every run. This
+# runs the main and the extra rules on a level's final GDS, from a copy of its
+# configuration that differs only in 'extra_rules = true', with an output
+# folder of its own. The top's run takes about an hour.
+DRC_EXTRA := build/drc_extra
+DRC_EXTRA_RUN = $(PYTHON) scripts/drc_extra.py config signoff/$(1).toml $(DRC_EXTRA)/$(1).toml; \
+    signoff run $(DRC_EXTRA)/$(1).toml --only drc --out $(DRC_EXTRA)/$(1) -j 8 > $(DRC_EXTRA)/$(1).log 2>&1 || true; \
+    tail -n 2 $(DRC_EXTRA)/$(1).log; \
+    $(PYTHON) scripts/drc_extra.py verdict $(DRC_EXTRA)/$(1) build/$(1)/final.gds | tee $(DRC_EXTRA)/$(1)_verdict.txt
+
+.PHONY: drc-extra drc-extra-part drc-extra-top check-drc-extra-selftest
+drc-extra: drc-extra-part drc-extra-top
+drc-extra-part:
+	@mkdir -p $(DRC_EXTRA)
+	$(call DRC_EXTRA_RUN,xpi_part)
+drc-extra-top:
+	@mkdir -p $(DRC_EXTRA)
+	$(call DRC_EXTRA_RUN,xpi_top)
+
+# The configuration must gain the key where it has no [decks] section and
+# have it turned where it has, and the verdict must fail on a failed drc
+# check and on a run without the extra rules' logs
+DRC_EXTRA_TEST := build/drc_extra_selftest
+DRC_EXTRA_REPORT = '{"name": "case", "checks": {"drc": {"status": "$(1)", "items": [{"name": "deck", "status": "$(1)", "text": "case"}], "notes": []}}}'
+check-drc-extra-selftest:
+	@rm -rf $(DRC_EXTRA_TEST) && mkdir -p $(DRC_EXTRA_TEST)/failed/drc $(DRC_EXTRA_TEST)/no_extra/drc $(DRC_EXTRA_TEST)/clean/drc
+	$(PYTHON) scripts/drc_extra.py config signoff/xpi_part.toml $(DRC_EXTRA_TEST)/xpi_part.toml
+	$(PYTHON) scripts/drc_extra.py config signoff/xpi_top.toml $(DRC_EXTRA_TEST)/xpi_top.toml
+	for level in $(LEVELS); do \
+	    test "$$(diff signoff/$$level.toml $(DRC_EXTRA_TEST)/$$level.toml | grep -c '^>')" -ge 1; \
+	    ! diff signoff/$$level.toml $(DRC_EXTRA_TEST)/$$level.toml | grep '^>' | grep -v -E '^> (extra_rules = true|\[decks\]|)$$'; \
+	    test "$$(grep -c '^extra_rules = true$$' $(DRC_EXTRA_TEST)/$$level.toml)" -eq 1; \
+	    ! grep -q 'extra_rules = false' $(DRC_EXTRA_TEST)/$$level.toml; \
+	    signoff validate $(DRC_EXTRA_TEST)/$$level.toml > $(DRC_EXTRA_TEST)/$$level.validate 2>&1 || \
+	        { cat $(DRC_EXTRA_TEST)/$$level.validate; exit 1; }; \
+	done
+	printf 'case\n' > $(DRC_EXTRA_TEST)/case.gds
+	echo $(call DRC_EXTRA_REPORT,fail) > $(DRC_EXTRA_TEST)/failed/report.json
+	touch $(DRC_EXTRA_TEST)/failed/drc/extra0.log
+	if $(PYTHON) scripts/drc_extra.py verdict $(DRC_EXTRA_TEST)/failed $(DRC_EXTRA_TEST)/case.gds; then \
+	    echo "selftest: a failed drc check was not caught"; exit 1; fi
+	echo $(call DRC_EXTRA_REPORT,pass) > $(DRC_EXTRA_TEST)/no_extra/report.json
+	if $(PYTHON) scripts/drc_extra.py verdict $(DRC_EXTRA_TEST)/no_extra $(DRC_EXTRA_TEST)/case.gds; then \
+	    echo "selftest: a run without the extra rules was not caught"; exit 1; fi
+	echo $(call DRC_EXTRA_REPORT,pass) > $(DRC_EXTRA_TEST)/clean/report.json
+	touch $(DRC_EXTRA_TEST)/clean/drc/extra0.log
+	$(PYTHON) scripts/drc_extra.py verdict $(DRC_EXTRA_TEST)/clean $(DRC_EXTRA_TEST)/case.gds
+	@echo "selftest: configurations changed in extra_rules only; failed drc and missing extra rules caught, clean run passes"

@@ -40,6 +40,12 @@ run_step own-checks make -k -j1 own-checks \
 
 run_step handoff make -j1 handoff
 
+# A release runs the kit's extra DRC rules on both final GDS files, which the
+# release bars leave out at this size
+if [[ " ${flags[*]} " == *" --release "* ]]; then
+    run_step drc-extra make -k -j1 drc-extra
+fi
+
 run_step xprop-netlists make -j1 check-xprop-netlist \
     XPROP_NETLISTS="build/xpi_top/final.v build/xpi_part/final.v"
 
