@@ -50,6 +50,7 @@ run_step own-checks-selftest make -j1 own-checks-selftest
 run_step abstract-selftest make check-abstract-selftest
 run_step longlife-selftest make check-longlife-selftest
 run_step drc-extra-selftest make check-drc-extra-selftest
+run_step excerpts-selftest python3 scripts/report_excerpts.py --selftest build/ci/excerpts_selftest
 
 # Constraints and taps before routing
 run_step early-xpi_part signoff run signoff/xpi_part.toml --early build/xpi_part/place.odb \
