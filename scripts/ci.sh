@@ -51,6 +51,7 @@ run_step abstract-selftest make check-abstract-selftest
 run_step longlife-selftest make check-longlife-selftest
 run_step drc-extra-selftest make check-drc-extra-selftest
 run_step excerpts-selftest python3 scripts/report_excerpts.py --selftest build/ci/excerpts_selftest
+run_step power-breakdown-selftest make check-power-breakdown-selftest
 
 # Constraints and taps before routing
 run_step early-xpi_part signoff run signoff/xpi_part.toml --early build/xpi_part/place.odb \

@@ -285,3 +285,47 @@ own-checks-selftest: check-xprop-selftest check-scan-selftest check-current-dens
                      check-flat-timing-selftest check-trunks-selftest
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-geometry-selftest LEVEL=xpi_part
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-geometry-selftest LEVEL=xpi_top
+
+# -----------------------------------------------------------------------------
+# Power by part
+# -----------------------------------------------------------------------------
+
+# Splits sign-off's power figures of a level by part, on that check's own
+# activity, corner and parasitics. Fails when the parts miss a group's figure
+# by more than 1%.
+POWER_LIB      := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_SIGNOFF  ?= build/signoff
+POWER_BLOCKS_xpi_part :=
+POWER_BLOCKS_xpi_top   = --block xpi_part=$(POWER_SIGNOFF)/xpi_part/report.json
+POWER_SPLIT    = $(PYTHON) scripts/power_breakdown.py --signoff $(1) --netlist $(2) --liberty $(POWER_LIB) $(3) --out $(4)
+
+.PHONY: power-breakdown check-power-breakdown-selftest
+power-breakdown:
+	@mkdir -p $(OWN)/power
+	for level in $(LEVELS); do \
+	    $(call POWER_SPLIT,$(POWER_SIGNOFF)/$$level,build/$$level/final.v,$(POWER_BLOCKS_$$level),$(OWN)/power/$$level.txt) \
+	        > /dev/null || { tail -n 1 $(OWN)/power/$$level.txt; exit 1; }; \
+	    tail -n 1 $(OWN)/power/$$level.txt; \
+	done
+
+# A group figure off by 5%, a row cut short and a missing activity file must
+# each fail, and the small case must pass
+POWER_TEST := $(OWN)/power_selftest
+POWER_CASE := tests/cases/flow/power_case
+POWER_FAULT = if $(call POWER_SPLIT,$(POWER_TEST)/$(1),$(POWER_CASE)/final.v,,$(POWER_TEST)/$(1).txt) > $(POWER_TEST)/$(1).log 2>&1; then \
+        echo "selftest: $(2) was not caught"; exit 1; fi; \
+    grep -q '^FAIL power_breakdown' $(POWER_TEST)/$(1).log || { echo "selftest: $(1) failed for another reason"; exit 1; }
+check-power-breakdown-selftest:
+	@rm -rf $(POWER_TEST) && mkdir -p $(POWER_TEST)
+	for fault in figure row activity; do cp -r $(POWER_CASE) $(POWER_TEST)/$$fault; done
+	sed -i 's/"value": 0.020002/"value": 0.021/' $(POWER_TEST)/figure/report.json
+	! cmp -s $(POWER_CASE)/report.json $(POWER_TEST)/figure/report.json
+	sed -i 's/^\(hold1\tsg13g2_buf_1\t[^\t]*\)\t.*/\1/' $(POWER_TEST)/row/power/instances.tsv
+	! cmp -s $(POWER_CASE)/power/instances.tsv $(POWER_TEST)/row/power/instances.tsv
+	rm $(POWER_TEST)/activity/activity/activity.tcl
+	$(call POWER_FAULT,figure,a clock figure off by 5%)
+	$(call POWER_FAULT,row,a row cut short)
+	$(call POWER_FAULT,activity,a missing activity file)
+	$(call POWER_SPLIT,$(POWER_CASE),$(POWER_CASE)/final.v,,$(POWER_TEST)/clean.txt) > $(POWER_TEST)/clean.log
+	grep '^PASS power_breakdown power_case' $(POWER_TEST)/clean.txt
+	@echo "selftest: a group figure off by 5%, a short row and missing activity caught, the small case passes"
