@@ -65,11 +65,12 @@ STAGE_INPUTS_eco       = flow/eco.tcl flow/extract.tcl $(call OPENROAD_FLOW,$(1)
 STAGE_INPUTS_report_cts   = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/cts.odb
 STAGE_INPUTS_report_final = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb
 STAGE_INPUTS_image_final  = flow/image.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb
+STAGE_INPUTS_pictures     = flow/image.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb
 STAGE_INPUTS_gds       = flow/stream.py build/$(1)/final.def $(call STREAM_LEFS,$(1)) $(call STREAM_GDS,$(1))
 STAGE_INPUTS_views     = flow/views.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb build/$(1)/final.gds
 
 LEVELS := xpi_part xpi_top
-STAGES := synth floorplan scan pdn place report image cts report_cts grt drt eco report_final image_final gds views
+STAGES := synth floorplan scan pdn place report image cts report_cts grt drt eco report_final image_final pictures gds views
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -184,6 +185,15 @@ build/%/final.png: build/%/image_final.inputs
 	QT_QPA_PLATFORM=offscreen LEVEL=$* STAGE=final $(RUN_ROAD) flow/image.tcl \
 	    $(call RUN_LOGGED,build/$*/image_final.log)
 
+# Zoomed routed views for the documents, written as build/<level>/final_<view>.png
+PICTURES_xpi_part := trunk
+PICTURES_xpi_top  := riser stream_bay south_band
+
+build/%/pictures.done: build/%/pictures.inputs
+	QT_QPA_PLATFORM=offscreen ZOOM=1 LEVEL=$* STAGE=final $(RUN_ROAD) flow/image.tcl \
+	    $(call RUN_LOGGED,build/$*/pictures.log)
+	@touch $@
+
 build/%/final.gds: build/%/gds.inputs
 	PDK_ROOT=$(PDK_ROOT) $(PYTHON_EXE) flow/stream.py --def build/$*/final.def --top $* \
 	    $(foreach lef,$(call STREAM_LEFS,$*),--lef $(lef)) $(foreach gds,$(call STREAM_GDS,$*),--gds $(gds)) \
@@ -211,8 +221,12 @@ $(VIEWS)/xpi_part_latency_slow.tcl $(VIEWS)/xpi_part.gds: $(VIEWS)/xpi_part.lef
 # Named targets
 # -----------------------------------------------------------------------------
 
-.PHONY: longlife model views-part
+.PHONY: longlife model views-part pictures
 longlife: $(LONGLIFE)
+
+pictures: $(foreach level,$(LEVELS),build/$(level)/pictures.done)
+	$(foreach level,$(LEVELS),$(foreach view,$(PICTURES_$(level)), \
+	    cp build/$(level)/final_$(view).png doc/images/$(level)_$(view).png;))
 
 model:
 	$(PYTHON) model/gen_cases.py
