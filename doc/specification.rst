@@ -433,3 +433,105 @@ because the global route reads such paths up to 0.7 ns worse.
 
 The RTL is frozen at commit ``d6d3f73``, the last change to ``rtl/``. After the
 freeze an RTL change needs a reason from a report, a review or a failing test.
+
+8. Power
+========
+
+8.1 Release 1.0
+---------------
+
+Sign-off's power check runs the workload on the final netlist with the
+routed parasitics at the typical corner (``typ_1p20V_25C``, mode ``func``),
+and the top counts each partition with the power of its own run. Every stream
+is valid in every cycle of the workload. The following table gives release
+1.0 (run R1) in mW, split by sign-off's own groups. The whole design draws
+334.31 mW, four partitions at their own run's figure and the top's own logic.
+
+==========================  ========  =========  ======  ==========  =============
+Level                       Total     SRAM       Clock   Sequential  Combinational
+==========================  ========  =========  ======  ==========  =============
+``xpi_part``, own run       79.49     32.41      17.63   16.81       12.64
+``xpi_top``, own logic      16.36     0.23       9.28    2.50        4.36
+==========================  ========  =========  ======  ==========  =============
+
+``scripts/power_breakdown.py`` splits each group further on the same
+activity, corner and parasitics. Its figures for a rebuild of 1.0 (run R2,
+equal to R1 in every group) are given below, in mW, for the parts that
+matter.
+
+==========================================================  =====  ========  =====
+Part                                                        Cells  Level     mW
+==========================================================  =====  ========  =====
+Clock tree buffers ``sg13g2_buf_16``                        405    xpi_part  8.86
+Clock tree buffers ``sg13g2_buf_8``                         253    xpi_part  3.96
+Leaf delay buffers of the flow's balance (``sg13g2_buf_4``)  310    xpi_part  2.07
+Delay buffers of the tree builder (``sg13g2_buf_16``)       75     xpi_part  1.87
+Clock gates and their copies                                109    xpi_part  0.72
+Registers, 88% behind a clock gate                          2,202  xpi_part  16.81
+Repair buffers of the placement                             1,940  xpi_part  3.96
+Hold buffers                                                315    xpi_part  0.52
+Tap SRAMs, 0.994 reads and 0.994 writes a cycle each        4      xpi_part  32.41
+Clock tree buffers ``sg13g2_buf_8``                         266    xpi_top   3.46
+Delay buffers of the tree builder (``sg13g2_buf_16``)       101    xpi_top   2.74
+Clock tree buffers ``sg13g2_buf_16``                        726    xpi_top   1.46
+Leaf delay buffers of the flow's balance (``sg13g2_buf_4``)  1,120  xpi_top   0.58
+Spine, riser and tap buffers                                11     xpi_top   0.49
+Clock gates and their copies                                207    xpi_top   0.51
+Port buffers                                                144    xpi_top   1.11
+==========================================================  =====  ========  =====
+
+The SRAM power is the kit's energy of a read (26.0 pJ) and of a write
+(33.4 pJ) at 135 MHz. On this workload nearly every cycle reads and writes
+each tap SRAM, fewer than 1% of the written words equal the word read (the
+model's count over the partition workload), and no carrier returns within
+eight slots, so neither skipped writes nor bypassed reads would save power.
+A register's clock pin alone takes about 4 uW at 135 MHz, so most of the
+sequential power is the clock reaching 2,084 scan flops.
+
+8.2 Power recovery for release 1.1
+----------------------------------
+
+The clock network is the part that the design can change without touching
+function, and the breakdown points at three causes.
+
+1. The tree builder puts its root buffer at the head of every net that it
+   builds. With ``sg13g2_buf_16`` as that buffer, each gated branch of eight
+   registers and each of the builder's delay chains was made of the
+   strongest buffer. Release 1.1 gives the builder ``sg13g2_buf_4`` as its
+   root buffer. The trunk root of the partition and the top's spine keep
+   ``sg13g2_buf_16``.
+2. A leaf delay buffer of the flow's balance drives one clock input next to
+   it, so ``sg13g2_buf_1`` takes the place of ``sg13g2_buf_4``.
+3. At the top, the smallest root buffer made the band's tree slower and
+   wider spread, so that four balance rounds no longer brought its sinks
+   into the window. The top's tree takes ``sg13g2_buf_8`` as the builder's
+   root buffer, which spread its sinks less than ``sg13g2_buf_16`` did and
+   put them 0.2 ns earlier, and its balance takes up to six rounds.
+
+At clock tree synthesis, with placement parasitics and default activity, these
+changes took the partition's clock cells from 10.4 to 6.3 mW and the top's
+from 12.4 to 9.1 mW (runs C2 and C3, power recovery record, section 2). The
+partition's latency at slow rises by about 0.09 ns, and the top's registers
+and the partitions' pins come about 0.2 ns earlier. A path between the levels
+shares its clock up to the spine's root, as in 1.0. A leaf that the balance
+delays carries more clock path of its own for on-chip variation to act on,
+and the flat timing across the hierarchy and sign-off's hold check at fast
+show whether that margin is there.
+
+A split of the top's band into four trees, each tapped from the spine
+beside its partition's riser, was tried at clock tree synthesis and not
+kept (run C4). It took the top's clock cells to 6.2 mW, but the band's trees
+came out later than the partitions, so the risers took delay cells whose
+arrival varied by 0.07 ns with the pair net's slew, against the spine's
+budget of 0.05 ns. Paths across a cut would also share their clock only up
+to the node buffer.
+
+The held figures are checked on the release run: flat setup at slow of at
+least +0.016 ns, ``clk_smp`` skew across the hierarchy of at most 0.681 ns,
+the top's worst data slew of at most 0.5989 ns, grid current density, IR drop,
+the partition's routed utilization and both die areas. Each level's
+``clk_smp`` latency at slow and its clock cell count are reported before and
+after. No RTL change is made for power. The SRAM enables, read bypass and
+write skipping save nothing on the workload (section 8.1), and gating the
+256 first-visit flops, which change about once per carrier, would save about
+1 mW per partition at the cost of an RTL change after the freeze.

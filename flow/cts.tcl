@@ -118,7 +118,7 @@ if {[info exists clock_gate_span]} {
 
 # The tree gets no rule of its own. Only the trunk below is widened, because
 # repair after the tree has stopped on tree-wide rules (ODB-0445).
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_tree_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
@@ -331,7 +331,7 @@ detailed_placement
 # copies and the trunk widened the partition's spread by 0.1 ns and the
 # top's by 0.3 ns. The partition pins on the trunk are left out.
 if {[info exists clock_balance_window]} {
-    balance_clock_leaves $clock_balance_window $clock_balance_step 4
+    balance_clock_leaves $clock_balance_window $clock_balance_step $clock_balance_rounds
     if {[info procs centre_top_registers] ne ""} {
         centre_top_registers
     }
