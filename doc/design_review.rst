@@ -203,3 +203,39 @@ in normal operation, and medium where a corner case or a budget fails.
        column to its driver with a TopMetal1 track for the rule, and a trunk's
        upright guide on a lower layer taller than 15 um goes to TopMetal1.
      - The project's trunk check on the routed top (run W6).
+   * - R21
+     - A split of the top's band into four trees, with each part's tap at
+       its sinks' centroid, hangs the centre parts' taps 1.1 mm beyond the
+       west pair's risers and none so far on the east pair, so ``u_part0``
+       and ``u_part1`` would see their pins 0.07 to 0.1 ns later than the
+       others against the spine's 0.05 ns. The pair was also chosen by a
+       running count, which puts two taps on one pair when an end part has
+       no sink.
+     - medium
+     - Taps placed beside their partitions' risers, and the pair chosen by
+       the part's number. With that the pins still spread 0.073 ns through
+       the risers' delay cells, so the split was not kept.
+     - Run C4 (power recovery record, section 2): partition pins at 2.190
+       to 2.263 ns.
+   * - R22
+     - With the band split, the tree builder takes only the nets that it is
+       given, so ``clk_host``'s port net would get no tree and drive its
+       15 sinks from the port's buffer, over the fanout limit of 8.
+     - high
+     - ``clk_host``'s port net named with the band's and the gated nets. The
+       flow that was kept gives the builder no list, and it finds every
+       clock.
+     - Run C4's tree log (``clk_host`` tree of 2 and 13 sinks), and
+       sign-off's electrical check at the top on the release run.
+   * - R23
+     - A cut through the centre channel splits the report engine's lane and
+       the table SRAMs between two trees that share only the node buffer,
+       and more balance rounds add clock path of a leaf's own, both of which
+       raise the on-chip variation on the lane's paths against the flat
+       setup of +0.016 ns.
+     - high
+     - No cut in the band. The top's balance takes six rounds of
+       ``sg13g2_buf_1``, and its tree root ``sg13g2_buf_8`` takes its sinks
+       0.2 ns earlier than in 1.0.
+     - The flat timing across the hierarchy at slow and sign-off's hold
+       check at fast on the release run.

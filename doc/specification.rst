@@ -511,7 +511,7 @@ function, and the breakdown points at three causes.
 At clock tree synthesis, with placement parasitics and default activity, these
 changes took the partition's clock cells from 10.4 to 6.3 mW and the top's
 from 12.4 to 9.1 mW (runs C2 and C3, power recovery record, section 2). The
-partition's latency at slow rises by about 0.09 ns, and the top's registers
+partition's latency at slow rises by about 0.1 ns, and the top's registers
 and the partitions' pins come about 0.2 ns earlier. A path between the levels
 shares its clock up to the spine's root, as in 1.0. A leaf that the balance
 delays carries more clock path of its own for on-chip variation to act on,

@@ -297,7 +297,8 @@ POWER_LIB      := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_SIGNOFF  ?= build/signoff
 POWER_BLOCKS_xpi_part :=
 POWER_BLOCKS_xpi_top   = --block xpi_part=$(POWER_SIGNOFF)/xpi_part/report.json
-POWER_SPLIT    = $(PYTHON) scripts/power_breakdown.py --signoff $(1) --netlist $(2) --liberty $(POWER_LIB) $(3) --out $(4)
+POWER_SPLIT    = $(PYTHON) scripts/power_breakdown.py --signoff $(1) --netlist $(2) --liberty $(POWER_LIB) $(3) --out $(4) \
+                 $(if $(RUN),--run "$(RUN)")
 
 .PHONY: power-breakdown check-power-breakdown-selftest
 power-breakdown:

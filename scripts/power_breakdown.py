@@ -309,6 +309,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="Liberty of the cells, for pin directions")
     parser.add_argument("--block", action="append", default=[],
                         help="MASTER=REPORT: a hardened block counted at its own run's power")
+    parser.add_argument("--run", default="", help="the run's name, for the header")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -368,8 +369,9 @@ def main():
         entry[3] += leakage
 
     # Sums against sign-off's figures
-    lines = [f"Power of {data.get('name')} by part, from sign-off's power check in {folder}",
-             f"(workload run, mode and corner as that check; figures in mW)", ""]
+    run = f" of run {args.run}" if args.run else ""
+    lines = [f"Written by scripts/power_breakdown.py from sign-off's power check{run} in {folder}",
+             f"Power of {data.get('name')} by part (workload run, mode and corner as that check; figures in mW)", ""]
     header = f"{'group':14} {'part':62} {'cells':>6} {'internal':>9} {'switching':>9} {'leakage':>9} {'total':>9}"
     lines += [header, "-" * len(header)]
     misses = []

@@ -1,0 +1,84 @@
+.. ===========================================================================
+.. power.rst
+.. Power recovery for release 1.1, cause, fix and runs
+.. ===========================================================================
+
+=================================
+Amiensel-XPI power recovery
+=================================
+
+1. Release 1.0 by part
+======================
+
+Run R2, a clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` of
+commit ``ae74df9``, rebuilt release 1.0 with every figure of R1 (334.31 mW
+on the workload, 79.49 mW a partition). ``scripts/power_breakdown.py`` split
+its power checks by part (``runs/reports/power_xpi_part.txt`` and
+``power_xpi_top.txt``), and every group added up to sign-off's figure.
+
+The clock group was the largest that the layout decides. The tree builder
+puts its root buffer at the head of every net that it builds, and the flow
+gave it ``sg13g2_buf_16``, the trunk's buffer. Each gated branch of eight
+registers therefore began with the strongest buffer, and so did the
+builder's delay chains, which balance the free registers' tree against the
+gated one.
+
+.. code-block:: text
+
+   clock  tree buffers and inverters, sg13g2_buf_16     405  6.467  2.392  0.0006  8.860
+   clock  tree buffers and inverters, sg13g2_buf_8      253  2.218  1.740  0.0002  3.958
+   clock  leaf delay buffers (flow's balance)           310  1.290  0.780  0.0001  2.070
+   clock  tree delay buffers (tree builder's balance)    75  1.466  0.405  0.0001  1.871
+
+The tap SRAMs (32.41 mW a partition) read and write in 0.994 of the cycles.
+Over the partition workload fewer than 1% of the written words equal the
+word read, and no carrier returns within eight slots, so the SRAM group
+offers nothing on this workload. The registers' clock pins take about
+4 uW each at 135 MHz, so most of the sequential group is the clock itself.
+
+2. Runs at the tree
+===================
+
+Each run below is the clock tree stage alone on R2's placed database, with
+the power of the cells that drive a clock estimated at the typical corner,
+placement parasitics and default activity, and the sinks' arrivals at slow.
+This estimate read 10.4 mW for the partition's clock cells where sign-off
+read 17.6 mW on the routed partition, and 12.4 mW for the top's where
+sign-off read 9.3 mW with the workload's gate activity.
+
+========  ==========================================  ==========  ===============  =======
+Run       Change                                      Clock (mW)  Sinks at slow    Balance
+========  ==========================================  ==========  ===============  =======
+R2        xpi_part, release 1.0                       10.4        1.92 to 2.17 ns  310
+C2        xpi_part, root ``buf_4``, balance ``buf_1``  6.3         2.03 to 2.28 ns  547
+R2        xpi_top, release 1.0                        12.4        3.26 to 3.56 ns  1,120
+C3        xpi_top, root ``buf_8``, balance ``buf_1``,  9.1         3.05 to 3.33 ns  1,203
+          six rounds
+C4        xpi_top, C3 with ``buf_4`` and the band     6.2         4.10 to 4.37 ns  482
+          cut into four trees, eight rounds
+========  ==========================================  ==========  ===============  =======
+
+In the partition a root of ``sg13g2_buf_8`` read 7.6 mW with the sinks at
+1.83 to 2.12 ns, and a leaf cluster buffer of ``sg13g2_buf_4`` saved another
+0.3 mW but took the sinks to 2.35 ns with one leaf at 2.53 ns. Neither was
+kept. The partition's latest sink in every run is one leaf cluster of
+``exp_valid`` and the reset synchronizer at the south edge, which the
+builder joined to a branch 820 um away. A repeater on that wire made it
+later, not earlier, so it stays as the ceiling of the balance.
+
+At the top, ``sg13g2_buf_4`` as the builder's root made the band's tree
+slower, and four rounds left 318 leaves outside the window. C4 cut the band
+at the channels' centres, with a tap for each part on the spine's row beside
+its partition's riser, hung on the pair net. The band's trees then came out
+0.38 ns later than the partitions, so the risers took four delay cells each.
+The first of them sits on the pair net, whose slew differs along its length,
+and the four partition pins spread over 0.073 ns (2.190 to 2.263 ns) against
+the spine's budget of 0.05 ns. Paths across a cut would also share their
+clock only up to the node buffer. C4 was not kept, and its code is not in
+the flow.
+
+3. Not done
+===========
+
+No RTL change was made. Gating the 256 first-visit flops of each partition,
+which change about once per carrier, would save about 1 mW a partition.
