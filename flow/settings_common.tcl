@@ -83,8 +83,9 @@ set global_place_args {-timing_driven}
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer      sg13g2_buf_16
 # Root buffer of every net that the tree builder makes. The strong one above
-# drove gated branches of eight registers and the builder's delay chains.
-set cts_tree_root_buffer sg13g2_buf_4
+# drove gated branches of eight registers and the builder's delay chains,
+# and the small one spread the partition's routed sinks over 0.33 ns.
+set cts_tree_root_buffer sg13g2_buf_8
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100

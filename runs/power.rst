@@ -77,8 +77,16 @@ the spine's budget of 0.05 ns. Paths across a cut would also share their
 clock only up to the node buffer. C4 was not kept, and its code is not in
 the flow.
 
-3. Not done
-===========
+3. RTL tried and not kept
+=========================
 
-No RTL change was made. Gating the 256 first-visit flops of each partition,
-which change about once per carrier, would save about 1 mW a partition.
+The 256 first-visit flops of each partition are clocked in every cycle and
+change about once per carrier (1.5 mW of the partition's sequential group in
+R2). A change of ``xpi_part_loop`` gave them sixteen clock gates, each
+enabled by the port B write of one of its sixteen carriers, and was run
+through sign-off's lock, design, bench, coverage and mutant checks on the
+RTL in a scratch checkout (run M1). Every locked bench run passed, with the
+same throughput, and the mutant bar passed, but two mutants survived that
+release 1.0 does not have: an inverted bit of the vector's update logic and
+the write's valid stuck at 1 in a gate's enable. The benches are locked, so
+no test could be added for them, and the change was not kept.

@@ -50,3 +50,7 @@ top_C1,2026-12-23,ea45a36,xpi_top,signoff,0.209,0.000,0.076,0,0,497740,clean-che
 top_W6,2026-12-23,c3b0ca1,xpi_top,signoff,0.230,0.000,0.075,0,0,497860,riser guides steered to a column with a TopMetal1 track for the rule and trunk uprights lifted to TopMetal1; from the global route on; SIGNOFF PASS with 32 checks; trunk check passes (62 runs over 15 um, 0 off); flat setup +0.016 ns and skew 0.681 ns at slow
 part_R1,2026-12-23,5d85d23,xpi_part,signoff,0.139,0.000,0.070,0,0,367416,release run: clean-checkout make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS with 31 checks under the release bars; final.def identical to W4's
 top_R1,2026-12-23,5d85d23,xpi_top,signoff,0.230,0.000,0.075,0,0,497860,release run: SIGNOFF PASS with 32 checks under the release bars; final.def identical to W6's; every own check passes (flat setup +0.016 ns and skew 0.681 ns at slow; trunks 62 runs, 0 off); make handoff 31 files
+part_R2,2026-12-23,ae74df9,xpi_part,signoff,0.139,0.000,0.070,0,0,367416,clean-checkout make signoff SIGNOFF_FLAGS=--release; GDS without timestamps and SPEF with a fixed date; SIGNOFF PASS with 31 checks; final.v equal to R1's; power 79.49 mW
+top_R2,2026-12-23,ae74df9,xpi_top,signoff,0.230,0.000,0.075,0,0,497859,clean-checkout release run; SIGNOFF PASS with 32 checks; every own check passes (flat setup +0.016 ns and skew 0.681 ns at slow); power 334.31 mW; make handoff 30 files and manifest
+R3,2026-12-23,ae74df9,both,handoff,,,,,,,second clean build of ae74df9 from an empty build folder beside R2 (make route gds views handoff of both levels and make handoff): all 30 files of the manifest equal to R2's byte for byte
+part_D1,2026-12-23,ae74df9,xpi_part,drc,,,,,0,,make drc-extra on R2's final GDS (sha256 78f5da4b...c4437f): the kit's main and extra rules (862 rules) with 0 markers in 598 s
