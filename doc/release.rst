@@ -15,8 +15,11 @@ Release 1.0 of Amiensel-XPI is commit ``5d85d23`` of this repository
 commit ``d6d3f73`` (specification, section 7.4); the commits after the freeze
 changed no RTL file, only the flow, the scripts, the benches and tests, the
 records and the views.
-Later commits add this note and the release run's record, and change no file
-that a build reads.
+Later commits add this note and the release runs' records. Of the files
+that a build reads, commit ``ae74df9`` changed only the GDS and SPEF writers'
+time fields (section 3), and the commits after it change the clock tree
+stage on the way to release 1.1. Release 1.0 is built from ``5d85d23``, or
+from ``ae74df9`` with the digests of section 4.
 
 Chip integration receives, for the partition ``xpi_part`` and the top
 ``xpi_top``, what ``make handoff`` writes to ``build/handoff``: GDS, LEF
@@ -67,29 +70,68 @@ in the working build folder. ``bash .ci/run`` passed its 19 steps on a clean
 clone of ``5d85d23`` with an empty HOME. Short excerpts of R1's reports are
 in ``runs/reports/``.
 
-3. Digests of the large views
+3. Rebuilds R2 and R3
+=====================
+
+Commit ``ae74df9`` writes each GDS without timestamps (``flow/stream.py``
+sets KLayout's ``gds2_write_timestamps`` off, so the library and structure
+records carry zero dates) and each SPEF with the fixed line ``*DATE "Thu Jan
+01 00:00:00 1970"`` (``flow/extract.tcl`` replaces the extractor's one date
+line and stops if there is not exactly one). The manifest's header says so.
+R1's GDS and SPEF had carried their write time, so their digests identified
+one build and not the release. No other file that a build reads changed
+between ``5d85d23`` and ``ae74df9``.
+
+Run R2 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+``ae74df9`` with an empty build folder. It read SIGNOFF PASS at both levels
+with every figure of R1, passed every own check and ``make handoff``, and
+ran the kit's extra DRC rules (section 5). Run R3 built both levels and
+``make handoff`` from a second clean clone of the same commit and an empty
+build folder, at the same time as R2. Every one of the 30 files of the
+manifest came out of R2 and R3 byte for byte equal, and so did the two
+manifests. Both netlists equal R1's digests, and each GDS has R1's size.
+
+4. Digests of the large views
 =============================
 
 The GDS, netlists and SPEF are not committed. ``make handoff`` builds them,
-and R1's manifest (``build/handoff/manifest.tsv``, tree clean) gave these
-sizes and digests.
+and the manifests of R2 and R3 (``build/handoff/manifest.tsv``, tree clean)
+gave these sizes and digests.
 
 ==================================  ============  ================================================================
 File                                Bytes         SHA-256
 ==================================  ============  ================================================================
-``xpi_part/xpi_part.gds``           25,734,656    0d6de14b8b00f7aa961946d3da32558fe43e6c5260bad2985d3c62f784eacc44
+``xpi_part/xpi_part.gds``           25,734,656    78f5da4b5899f10a26ba1e747207a13a2f75577636bcaa4435a41f843bc4437f
 ``xpi_part/xpi_part.v``             2,784,128     9429a8643e4c5466cc6213a83e393ffbf252786917875ce57a1b32a8b5ac5c15
-``xpi_part/xpi_part_slow.spef``     21,515,354    0d93043bbe6ec825ec62b48e0d9bd31561e9a3d7362cd3ed3d0037874ef96ee4
-``xpi_part/xpi_part_typical.spef``  21,515,353    b2e0080728f15fcdddd7fd404330e7388e30610a1b3bba0e769560d153e6048b
-``xpi_part/xpi_part_fast.spef``     21,515,354    6a865d26ec368fa6ecc676d7b84c69dcc22e9429495f7a01fdb08bb37f597985
-``xpi_top/xpi_top.gds``             72,073,278    52b3e4f0cd3bfb1997723f0901a90ae686c726ae6238f101de79387d0c5f38f7
+``xpi_part/xpi_part_slow.spef``     21,515,342    7d3f0dcb66ca13d7f840c95798c3279b5074fece4435e2c55f41cc15dfc4207a
+``xpi_part/xpi_part_typical.spef``  21,515,341    c377bbcc8025e68d681a98f76b82e2c35743ab52ad5d95fbf63bfce1baa4447c
+``xpi_part/xpi_part_fast.spef``     21,515,342    e13000cbe75c9c521ff14e9cef49d112a49453a29dd7d9a710187593e583e753
+``xpi_top/xpi_top.gds``             72,073,278    826fa5acd8c13279b749bd6e96af9c16f5d5659ceeef6237e07e3c1065f1f439
 ``xpi_top/xpi_top.v``               4,211,763     6bec7d392393de823383589a96e0db1a7be94912dc43c32d1d3e5115da691ec8
-``xpi_top/xpi_top_slow.spef``       33,954,254    b8ae2d1fb24c793756234bf9c680fde2de83c9327181d0151c1b6f2bd3b7f0d6
-``xpi_top/xpi_top_typical.spef``    33,954,253    d633030078d570858ba5f4cfaa5daf7d3b8c0c84189a22dd0be56b70f4d1c956
-``xpi_top/xpi_top_fast.spef``       33,954,254    d2e3eb4420c8b9674b111c8a12cfbf0cca73ed0eea25cf24f4c5f45c6b331279
+``xpi_top/xpi_top_slow.spef``       33,954,242    5c4b50a99a8c11b051baf24ab521bc5114bef88700c18c68ba1a07630797abdc
+``xpi_top/xpi_top_typical.spef``    33,954,241    61db983ffc59599687094a496eb438a2528f17f5dc71e176a7772750ab78518c
+``xpi_top/xpi_top_fast.spef``       33,954,242    4be156fb34849ccb61086718c6138a78b4d969f6a8d0c060ff644fc9d0cb61a1
 ==================================  ============  ================================================================
 
-4. Open items and weaknesses
+5. The kit's extra DRC rules
+============================
+
+Sign-off's release bars leave the kit's extra rules out for a level of over
+10,000 cells, and the top's configuration leaves them out of every run.
+``make drc-extra`` runs ``signoff run --only drc`` on each level's final GDS
+with the kit's main and extra rules, from a copy of the level's
+configuration that differs only in ``extra_rules = true``, and a release run
+takes it as a step. The following table gives its runs on R2's GDS files,
+the ones in the table of section 4.
+
+==========  ==========================  =======  =========  ===========  =================
+Run         GDS                         Rules    Markers    Time         SHA-256 read
+==========  ==========================  =======  =========  ===========  =================
+D1          ``xpi_part/final.gds``      862      0          598 s        78f5da4b...c4437f
+D2          ``xpi_top/final.gds``       862      0          4,184 s      826fa5ac...39f439
+==========  ==========================  =======  =========  ===========  =================
+
+6. Open items and weaknesses
 ============================
 
 Nothing is open in ``signoff/pending``. The following stand, found by the
@@ -119,3 +161,6 @@ runs, the tests or by reading, and are not sign-off misses:
   sign-off.
 - The flow's fast-corner hold report uses the slow role's derates, which is
   pessimistic.
+- The extra-rule runs D1 and D2 did not run the kit's density rules, since
+  the GDS holds no fill; a chip's fill and its density check are left to
+  integration.

@@ -77,7 +77,46 @@ the spine's budget of 0.05 ns. Paths across a cut would also share their
 clock only up to the node buffer. C4 was not kept, and its code is not in
 the flow.
 
-3. RTL tried and not kept
+3. Flow run W7
+==============
+
+Run W7 was ``make signoff`` of commit ``fa142ae`` in the working build, with
+the partition's tree builder root ``sg13g2_buf_4``, the top's ``sg13g2_buf_8``,
+``sg13g2_buf_1`` for the balance and six rounds at the top.
+
+==========================  ===========  ===========  ===================
+Figure                      R2 (1.0)     W7           Limit or held
+==========================  ===========  ===========  ===================
+Design power, workload      334.31 mW    301.48 mW    300.0 mW
+Partition power             79.49 mW     71.73 mW
+Partition clock group       17.63 mW     9.99 mW
+Top's own logic             16.36 mW     14.54 mW
+Partition sinks, slow       1.831-2.063  1.907-2.232
+Partition setup, hold       +0.139 ns    +0.246 ns    >= 0
+Top setup, hold             +0.230 ns    +0.153 ns    >= 0
+Flat setup, slow            +0.016 ns    -0.014 ns    +0.016 ns
+Flat skew, slow             0.681 ns     0.743 ns     0.681 ns
+==========================  ===========  ===========  ===================
+
+Both levels passed every sign-off check but ``record`` and ``rebuilt``,
+which compare with the committed figures and views of 1.0. The flat timing
+missed. The partition's routed sinks spread over 0.33 ns against 0.23 ns in
+1.0, because the small root buffers made the routed branches slower than the
+estimate by different amounts. At the top the latest sinks are the lane's
+stage 9 registers, behind a branch of 25 buffers: it read 3.60 ns at the
+tree and 4.24 ns routed, where a tree of strong roots had kept the two close.
+
+.. code-block:: text
+
+   clk_smp late rise arrival (ns) at every sink, earliest and latest
+      3.946  u_part0/u_loop.visited[252]$_DFFE_PN0P_/CLK
+      4.689  g_lane[0].u_lane.select_s9[1]$_DFF_P_/CLK
+
+The second attempt keeps ``sg13g2_buf_1`` for the balance and gives the
+partition's builder ``sg13g2_buf_8`` (sinks 1.83 to 2.12 ns at the tree,
+7.6 mW estimated) and the top's ``sg13g2_buf_16`` again, with four rounds.
+
+4. RTL tried and not kept
 =========================
 
 The 256 first-visit flops of each partition are clocked in every cycle and

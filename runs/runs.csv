@@ -54,3 +54,6 @@ part_R2,2026-12-23,ae74df9,xpi_part,signoff,0.139,0.000,0.070,0,0,367416,clean-c
 top_R2,2026-12-23,ae74df9,xpi_top,signoff,0.230,0.000,0.075,0,0,497859,clean-checkout release run; SIGNOFF PASS with 32 checks; every own check passes (flat setup +0.016 ns and skew 0.681 ns at slow); power 334.31 mW; make handoff 30 files and manifest
 R3,2026-12-23,ae74df9,both,handoff,,,,,,,second clean build of ae74df9 from an empty build folder beside R2 (make route gds views handoff of both levels and make handoff): all 30 files of the manifest equal to R2's byte for byte
 part_D1,2026-12-23,ae74df9,xpi_part,drc,,,,,0,,make drc-extra on R2's final GDS (sha256 78f5da4b...c4437f): the kit's main and extra rules (862 rules) with 0 markers in 598 s
+top_D2,2026-12-24,ae74df9,xpi_top,drc,,,,,0,,make drc-extra on R2's final GDS (sha256 826fa5ac...39f439): the kit's main and extra rules (862 rules) with 0 markers in 4184 s
+part_W7,2026-12-24,fa142ae,xpi_part,signoff,0.246,0.000,0.064,0,0,351553,power attempt 1: tree builder root sg13g2_buf_4 and balance sg13g2_buf_1; power 71.73 mW (79.49 at 1.0), clock group 9.99 mW (17.63); routed sinks 1.907 to 2.232 ns (0.33 wide); sign-off misses only record and rebuilt (views and figures changed)
+top_W7,2026-12-24,fa142ae,xpi_top,signoff,0.153,0.000,0.074,0,0,475770,power attempt 1: top root sg13g2_buf_8, six balance rounds; design power 301.48 mW; own flat timing misses (func slow setup -0.014 ns, skew 0.743 ns), since the top's long branches routed 0.64 ns later than estimated; not kept
