@@ -83,9 +83,8 @@ set global_place_args {-timing_driven}
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer      sg13g2_buf_16
 # Root buffer of every net that the tree builder makes. The strong one above
-# drove gated branches of eight registers and the builder's delay chains,
-# and the small one spread the partition's routed sinks over 0.33 ns.
-set cts_tree_root_buffer sg13g2_buf_8
+# drove gated branches of eight registers and the builder's delay chains.
+set cts_tree_root_buffer sg13g2_buf_4
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
@@ -94,8 +93,9 @@ set clock_layer_bottom   Metal4
 # Clock gates are cloned where their registers spread wider than the span,
 # down to groups of the given size, and early leaves are delayed by one
 # buffer a round until the level's window holds every sink
-# A balance buffer drives one clock input beside it, so the smallest serves
-set clock_balance_buffer sg13g2_buf_1
+# The smallest buffer saved power here but spread the routed partition's
+# sinks over 0.33 to 0.35 ns, against 0.23 with this one
+set clock_balance_buffer sg13g2_buf_4
 set clock_balance_step   0.12
 set clock_balance_rounds 4
 set clock_gate_group     8
