@@ -112,9 +112,15 @@ tree and 4.24 ns routed, where a tree of strong roots had kept the two close.
       3.946  u_part0/u_loop.visited[252]$_DFFE_PN0P_/CLK
       4.689  g_lane[0].u_lane.select_s9[1]$_DFF_P_/CLK
 
-The second attempt keeps ``sg13g2_buf_1`` for the balance and gives the
-partition's builder ``sg13g2_buf_8`` (sinks 1.83 to 2.12 ns at the tree,
-7.6 mW estimated) and the top's ``sg13g2_buf_16`` again, with four rounds.
+The second attempt, run W8 (commit ``03e1374``), kept ``sg13g2_buf_1`` for
+the balance and gave the partition's builder ``sg13g2_buf_8`` and the top's
+``sg13g2_buf_16`` again, with four rounds. The partition drew 74.14 mW
+(clock group 12.40 mW) and passed its slack and clock checks, but its routed
+sinks spread over 1.728 to 2.076 ns, 0.35 ns wide. Both attempts had the
+small balance buffer in common, and the partition's spread had been 0.23 ns
+with ``sg13g2_buf_4`` there, so W8 was stopped before the top. The third
+attempt, run W9 (commit ``6a9375b``), changes only the partition's builder
+root from 1.0 and keeps the rest of 1.0's tree.
 
 4. RTL tried and not kept
 =========================
