@@ -82,9 +82,9 @@ set global_place_args {-timing_driven}
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters stay at 8
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer      sg13g2_buf_16
-# Root buffer of every net that the tree builder makes. The strong one above
-# drove gated branches of eight registers and the builder's delay chains.
-set cts_tree_root_buffer sg13g2_buf_4
+# Root buffer of every net that the tree builder makes, kept at release
+# 1.0's until a smaller one passes the held figures (power recovery record)
+set cts_tree_root_buffer sg13g2_buf_16
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
@@ -93,8 +93,6 @@ set clock_layer_bottom   Metal4
 # Clock gates are cloned where their registers spread wider than the span,
 # down to groups of the given size, and early leaves are delayed by one
 # buffer a round until the level's window holds every sink
-# The smallest buffer saved power here but spread the routed partition's
-# sinks over 0.33 to 0.35 ns, against 0.23 with this one
 set clock_balance_buffer sg13g2_buf_4
 set clock_balance_step   0.12
 set clock_balance_rounds 4

@@ -77,9 +77,6 @@ set clock_leaf_span            300.0
 set clock_gate_span            200.0
 set clock_gate_group           2
 set clock_balance_window       0.30
-# The band's tree keeps the strong root on its nets: with the mid-sized one
-# its 25-stage branches routed 0.64 ns later than estimated
-set cts_tree_root_buffer       sg13g2_buf_16
 # The table SRAMs keep the tree's own arrival: delayed with the early
 # leaves, one launched its 5.94 ns read three buffers late and missed setup
 set clock_balance_skip_macros  1
