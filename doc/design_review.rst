@@ -234,8 +234,8 @@ in normal operation, and medium where a corner case or a budget fails.
        raise the on-chip variation on the lane's paths against the flat
        setup of +0.016 ns.
      - high
-     - No cut in the band. The top's balance takes six rounds of
-       ``sg13g2_buf_1``, and its tree root ``sg13g2_buf_8`` takes its sinks
-       0.2 ns earlier than in 1.0.
-     - The flat timing across the hierarchy at slow and sign-off's hold
-       check at fast on the release run.
+     - No cut in the band. A smaller balance buffer and more rounds were
+       run without the cut (run W7) and missed the flat setup and skew, so
+       the flow keeps 1.0's tree.
+     - The flat timing across the hierarchy at slow in run W7 (setup
+       -0.014 ns, skew 0.743 ns).

@@ -497,41 +497,50 @@ function, and the breakdown points at three causes.
 1. The tree builder puts its root buffer at the head of every net that it
    builds. With ``sg13g2_buf_16`` as that buffer, each gated branch of eight
    registers and each of the builder's delay chains was made of the
-   strongest buffer. Release 1.1 gives the builder ``sg13g2_buf_4`` as its
-   root buffer. The trunk root of the partition and the top's spine keep
+   strongest buffer. A smaller root (``cts_tree_root_buffer``) serves them,
+   while the partition's trunk root and the top's spine keep
    ``sg13g2_buf_16``.
 2. A leaf delay buffer of the flow's balance drives one clock input next to
-   it, so ``sg13g2_buf_1`` takes the place of ``sg13g2_buf_4``.
-3. At the top, the smallest root buffer made the band's tree slower and
-   wider spread, so that four balance rounds no longer brought its sinks
-   into the window. The top's tree takes ``sg13g2_buf_8`` as the builder's
-   root buffer, which spread its sinks less than ``sg13g2_buf_16`` did and
-   put them 0.2 ns earlier, and its balance takes up to six rounds.
+   it, so a smaller buffer than ``sg13g2_buf_4`` could serve.
+3. At the top, one tree from a tap beside the root covers the whole 6.2 mm
+   band, and its sinks spread over 1.3 ns before the balance.
 
-At clock tree synthesis, with placement parasitics and default activity, these
-changes took the partition's clock cells from 10.4 to 6.3 mW and the top's
-from 12.4 to 9.1 mW (runs C2 and C3, power recovery record, section 2). The
-partition's latency at slow rises by about 0.1 ns, and the top's registers
-and the partitions' pins come about 0.2 ns earlier. A path between the levels
-shares its clock up to the spine's root, as in 1.0. A leaf that the balance
-delays carries more clock path of its own for on-chip variation to act on,
-and the flat timing across the hierarchy and sign-off's hold check at fast
-show whether that margin is there.
+At clock tree synthesis, with placement parasitics and default activity, a
+root of ``sg13g2_buf_4`` and a balance of ``sg13g2_buf_1`` took the
+partition's clock cells from 10.4 to 6.3 mW, and a root of ``sg13g2_buf_8``
+with the same balance took the top's from 12.4 to 9.1 mW (runs C2 and C3,
+power recovery record, section 2). A split of the band into four trees,
+each tapped from the spine beside its partition's riser, reached 6.2 mW at
+the top, but left the four partition pins 0.073 ns apart through the
+risers' delay cells, against the spine's budget of 0.05 ns, and was not
+kept (run C4, design review R21 to R23).
 
-A split of the top's band into four trees, each tapped from the spine
-beside its partition's riser, was tried at clock tree synthesis and not
-kept (run C4). It took the top's clock cells to 6.2 mW, but the band's trees
-came out later than the partitions, so the risers took delay cells whose
-arrival varied by 0.07 ns with the pair net's slew, against the spine's
-budget of 0.05 ns. Paths across a cut would also share their clock only up
-to the node buffer.
+Three flow runs followed, and none is released.
 
-The held figures are checked on the release run: flat setup at slow of at
-least +0.016 ns, ``clk_smp`` skew across the hierarchy of at most 0.681 ns,
-the top's worst data slew of at most 0.5989 ns, grid current density, IR drop,
-the partition's routed utilization and both die areas. Each level's
-``clk_smp`` latency at slow and its clock cell count are reported before and
-after. No RTL change is made for power. The SRAM enables, read bypass and
-write skipping save nothing on the workload (section 8.1), and gating the
-256 first-visit flops, which change about once per carrier, would save about
-1 mW per partition at the cost of an RTL change after the freeze.
+=====  ===================================  ==========  ===================================
+Run    Change from 1.0                      Power       Result
+=====  ===================================  ==========  ===================================
+W7     Roots ``buf_4`` (partition) and      301.48 mW   Flat setup -0.014 ns and skew
+       ``buf_8`` (top), balance ``buf_1``               0.743 ns at slow, both missed
+W8     Root ``buf_8``, balance ``buf_1``    74.14 mW a  Partition's routed sinks 0.35 ns
+                                            partition   wide, stopped before the top
+W9     Partition root ``buf_4`` alone       not        Stopped in the partition's antenna
+                                            reached     repair, whose incremental global
+                                                        route did not end
+=====  ===================================  ==========  ===================================
+
+The small balance buffer widened the routed partition's sinks from 0.23 ns
+to 0.33 and 0.35 ns, because its delay on the routed wires departs from the
+placement estimate by different amounts. At the top the branches of 25
+buffers behind a ``sg13g2_buf_8`` root routed 0.64 ns later than estimated.
+Both took the skew across the hierarchy past its 0.7 ns. The flow's settings
+are back at 1.0's values, so that it rebuilds release 1.0, and the held
+figures stand as in 1.0: flat setup at slow of +0.016 ns, ``clk_smp`` skew
+across the hierarchy of 0.681 ns and the top's worst data slew of
+0.5989 ns.
+
+No RTL change is made for power. The SRAM enables, read bypass and write
+skipping save nothing on the workload (section 8.1). Gating the 256
+first-visit flops of each partition in sixteen groups saved their clock but
+left two mutants that the locked benches cannot kill (power recovery
+record, section 4).

@@ -122,6 +122,17 @@ with ``sg13g2_buf_4`` there, so W8 was stopped before the top. The third
 attempt, run W9 (commit ``6a9375b``), changes only the partition's builder
 root from 1.0 and keeps the rest of 1.0's tree.
 
+Run W9 (commit ``6a9375b``) kept 1.0's balance and changed only the
+partition's builder root to ``sg13g2_buf_4``. Its tree met the window at the
+estimate (461 balance buffers, setup +0.136 ns and hold +0.041 ns), but the
+global route stage stopped in ``repair_antennas``: after 25 diodes the
+router's incremental maze route ran on one core for over 15 minutes with no
+log line, and the run was stopped. The stack showed
+``GlobalRouter::repairAntennas``, ``updateDirtyRoutes`` and
+``FastRouteCore::mazeRouteMSMD``. The cause was not found. The flow's
+settings went back to 1.0's values (commit ``70fc0f3``), and the partition's
+tree from them was checked equal to R2's (section 5).
+
 4. RTL tried and not kept
 =========================
 
@@ -135,3 +146,13 @@ same throughput, and the mutant bar passed, but two mutants survived that
 release 1.0 does not have: an inverted bit of the vector's update logic and
 the write's valid stuck at 1 in a gate's enable. The benches are locked, so
 no test could be added for them, and the change was not kept.
+
+5. Flow back at 1.0's tree
+==========================
+
+With the settings of commit ``70fc0f3``, the partition was built from RTL
+to its tree in a scratch checkout (run V1), and ``synth.v``, ``place.odb``
+and ``cts.odb`` came out byte for byte equal to R2's. The top's tree stage,
+run on R2's placed top and partition views in the same checkout, wrote a
+``cts.odb`` equal to R2's too. The later stages read no changed file, so the
+flow on ``main`` rebuilds release 1.0.

@@ -58,3 +58,5 @@ top_D2,2026-12-24,ae74df9,xpi_top,drc,,,,,0,,make drc-extra on R2's final GDS (s
 part_W7,2026-12-24,fa142ae,xpi_part,signoff,0.246,0.000,0.064,0,0,351553,power attempt 1: tree builder root sg13g2_buf_4 and balance sg13g2_buf_1; power 71.73 mW (79.49 at 1.0), clock group 9.99 mW (17.63); routed sinks 1.907 to 2.232 ns (0.33 wide); sign-off misses only record and rebuilt (views and figures changed)
 top_W7,2026-12-24,fa142ae,xpi_top,signoff,0.153,0.000,0.074,0,0,475770,power attempt 1: top root sg13g2_buf_8, six balance rounds; design power 301.48 mW; own flat timing misses (func slow setup -0.014 ns, skew 0.743 ns), since the top's long branches routed 0.64 ns later than estimated; not kept
 part_W8,2026-12-24,03e1374,xpi_part,signoff,,,,,,,power attempt 2: tree root sg13g2_buf_8, balance sg13g2_buf_1; power 74.14 mW, clock group 12.40 mW; slack and clocks pass; routed sinks 1.728 to 2.076 ns (0.35 wide); stopped before the top
+part_W9,2026-12-24,6a9375b,xpi_part,grt,0.136,0.000,0.041,,,,power attempt 3: partition tree root sg13g2_buf_4 with 1.0's balance; tree met the window (461 balance buffers; figures at the tree); global route stopped in repair_antennas (incremental maze route over 15 minutes without output) and the run was stopped
+V1,2026-12-24,70fc0f3,both,cts,,,,,,,settings back at 1.0's values: partition synth.v place.odb and cts.odb and the top's cts.odb (from R2's placed top) byte for byte equal to R2's
