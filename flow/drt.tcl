@@ -31,7 +31,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     utl::info FLW 81 "round $round: $antennas antenna violations"
     if {$antennas == 0} break
     remove_fillers
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+    repair_antennas_on_held_nets $antenna_diode -iterations 1 -ratio_margin $antenna_margin
     filler_placement $filler_cells
     global_connect
     check_placement -verbose

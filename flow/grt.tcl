@@ -101,7 +101,13 @@ global_route -end_incremental -congestion_iterations 100 -congestion_report_file
 # Antennas
 # -----------------------------------------------------------------------------
 
-repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin
+# After the diodes, the router reroutes the changed nets and by default tries
+# to clear any overflow they meet. On the partition with the 1.1 tree that
+# incremental route had not ended after 18 minutes (runs W9 and W10), so the
+# overflow is left to detailed routing, whose violations the next stage
+# counts (FLW 80) and sign-off's DRC judges.
+repair_antennas_on_held_nets $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin \
+    -allow_congestion
 check_placement -verbose
 check_antennas -report_file $out/grt_antennas.rpt
 

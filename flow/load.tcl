@@ -181,6 +181,33 @@ proc set_parasitic_estimates {} {
 }
 
 # -----------------------------------------------------------------------------
+# Antenna repair on held nets
+# -----------------------------------------------------------------------------
+
+# The top holds each stream port's net and its bay buffer's output net with
+# dont_touch, so that no repair buffers them. The antenna repair stops with
+# ODB-0373 where it wants a diode on such a net (seen at the top in run W11),
+# so the hold is lifted for the repair alone. A diode adds no buffer or
+# stage to the net, and the hold is set again on the same nets afterwards.
+proc repair_antennas_on_held_nets {args} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    set status [catch {repair_antennas {*}$args} result options]
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+    if {[llength $held] > 0} {
+        utl::info FLW 84 "[llength $held] held net(s) open to antenna repair"
+    }
+    return -options $options $result
+}
+
+# -----------------------------------------------------------------------------
 # Trunk rules held from the global router
 # -----------------------------------------------------------------------------
 

@@ -82,8 +82,8 @@ set global_place_args {-timing_driven}
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters stay at 8
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer      sg13g2_buf_16
-# Root buffer of every net that the tree builder makes, kept at release
-# 1.0's until a smaller one passes the held figures (power recovery record)
+# Root buffer of every net that the tree builder makes. The top keeps
+# release 1.0's; the partition sets its own (power recovery record)
 set cts_tree_root_buffer sg13g2_buf_16
 set cts_cluster_size     8
 set cts_cluster_diameter 60

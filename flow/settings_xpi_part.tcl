@@ -39,6 +39,12 @@ set clock_port            clk_smp
 
 set clock_gate_span      300.0
 set clock_balance_window 0.25
+# Release 1.1: the tree builder heads each gated branch and delay chain with
+# sg13g2_buf_4 in place of 1.0's sg13g2_buf_16, which drew 8.86 mW of the
+# partition's 17.63 mW of clock power in 1.0. The flow's balance keeps
+# sg13g2_buf_4, since sg13g2_buf_1 there spread the routed sinks over
+# 0.33 ns (power recovery record, section 3).
+set cts_tree_root_buffer sg13g2_buf_4
 
 # -----------------------------------------------------------------------------
 # Scan
