@@ -55,6 +55,23 @@ proc pattern {name} {
     return [regsub -all {([][])} $name {\\\1}]
 }
 
+# Whether any pin of a net is still over its slew or load limit
+proc net_over_limits {net report} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        dict set names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+    }
+    foreach bterm [$net getBTerms] {
+        dict set names [$bterm getName] 1
+    }
+    foreach pin [limit_violations $report] {
+        if {[dict exists $names $pin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Each pin or port is traced to the net that it sits on
 proc violating_nets {pins} {
     set nets {}
@@ -70,6 +87,13 @@ proc violating_nets {pins} {
             set ::timing_net([$net getName]) [get_nets -of_objects $pin]
         } elseif {$port ne "NULL"} {
             set net [$port getNet]
+            set sta_net [get_nets -quiet [$net getName]]
+            if {[llength $sta_net] != 1} {
+                set sta_net [get_nets -quiet [pattern [$net getName]]]
+            }
+            if {[llength $sta_net] == 1} {
+                set ::timing_net([$net getName]) $sta_net
+            }
         } else {
             utl::error FLW 91 "violating pin $name not found"
         }
@@ -108,12 +132,36 @@ set inserted 0
 foreach net $nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-        utl::error FLW 94 "net [$net getName] has no driving cell"
+        # An input port drives the net through the constraints' driving cell,
+        # as on scan_in[9] of the top in run W11: a buffer goes beside the
+        # port, inside the core, and takes every load
+        set inputs [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]}}]
+        if {[llength $inputs] != 1} {
+            utl::error FLW 94 "net [$net getName] has no driving cell and no single input port"
+        }
+        set box [[lindex $inputs 0] getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1) / double($units)}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1) / double($units)}]
+        if {![info exists timing_net([$net getName])]} {
+            utl::error FLW 92 "net [$net getName] not found in the timing graph"
+        }
+        insert_buffer -net $timing_net([$net getName]) -buffer_cell sg13g2_buf_4 \
+            -location [list $x $y] -buffer_name eco_buffer -net_name eco_net
+        incr inserted
+        continue
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {^sg13g2_buf_(\d+)$} $master -> drive] && $drive < 16} {
-        replace_cell [$inst getName] sg13g2_buf_[expr {$drive == 1 ? 2 : 2 * $drive}]
+        # The buffer steps up until no pin of its net is over its limit on
+        # the extracted wire, or the largest buffer is reached: one step
+        # left an SRAM input of the top at 0.63 ns in run W11
+        while {$drive < 16} {
+            set drive [expr {$drive == 1 ? 2 : 2 * $drive}]
+            replace_cell [$inst getName] sg13g2_buf_$drive
+            if {![net_over_limits $net $out/eco_limits_step.rpt]} break
+        }
         incr resized
         continue
     }
