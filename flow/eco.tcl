@@ -178,6 +178,99 @@ foreach net $nets {
 }
 utl::info FLW 95 "$resized drivers resized, $inserted buffers inserted"
 
+# Clock pins: sign-off holds each register's clock pin to 150 ps at the
+# typical corner, which the constraints' 0.3 ns at slow leave unseen. At
+# slow a clock pin's slew runs about 1.42 times that at typical (run W12),
+# so a clock net with a sink over 0.20 ns at slow has its buffer stepped up
+# until every sink is within it. In W12 a tree buffer 330 to 630 um from
+# its four registers gave them 171 ps at typical.
+set clock_sink_slew_slow 0.20
+proc clock_net_worst_slew {net} {
+    set worst 0
+    foreach pin [get_pins -of_objects [get_nets -quiet [get_full_name $net]] -filter "direction==input"] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew]} {
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+set slow_clock_nets {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    if {[get_property $pin slew_max] > $clock_sink_slew_slow} {
+        set clock_net [get_nets -of_objects $pin]
+        dict set slow_clock_nets [get_full_name $clock_net] $clock_net
+    }
+}
+set clock_resized 0
+dict for {name clock_net} $slow_clock_nets {
+    set driver [lindex [get_pins -of_objects $clock_net -filter "direction==output"] 0]
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {![regexp {^sg13g2_buf_(\d+)$} $master -> drive] || $drive >= 16} {
+        utl::warn FLW 85 "clock net $name over [format %.2f $clock_sink_slew_slow] ns at slow, driven by $master, left to sign-off"
+        continue
+    }
+    while {$drive < 16} {
+        set drive [expr {$drive == 1 ? 2 : 2 * $drive}]
+        replace_cell [get_full_name $inst] sg13g2_buf_$drive
+        if {[clock_net_worst_slew $clock_net] <= $clock_sink_slew_slow} break
+    }
+    utl::info FLW 86 [format "clock net %s: driver stepped to sg13g2_buf_%d, worst sink %.3f ns at slow" \
+        $name $drive [clock_net_worst_slew $clock_net]]
+    incr clock_resized
+}
+utl::info FLW 88 "$clock_resized clock net driver(s) stepped up for their sinks' slew"
+
+# Top only: the leaf balance leaves the table SRAMs' clock pins out, and in
+# run W12 the clock of u_table3.u_sram arrived 0.21 ns ahead of the
+# partitions' earliest register at slow, which took the skew across the
+# hierarchy to 0.890 ns. An SRAM clock pin more than sram_clock_lead ahead of
+# the partitions' window (their pins' earliest late arrival plus the latency
+# inside a partition from its views) gets buffers beside it, one at a time,
+# until it is within the lead.
+set sram_clock_lead 0.05
+set sram_delayed 0
+if {$level eq "xpi_top"} {
+    source $partition_views/xpi_part_latency_slow.tcl
+    set part_pins {}
+    set sram_pins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        # The SRAMs' LEF calls the clock pin a signal; Liberty marks it
+        if {[$master getName] eq $partition_master} {
+            lappend part_pins [get_pins "[$inst getName]/$clock_port"]
+        } else {
+            lappend sram_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"]
+        }
+    }
+    if {[llength $part_pins] == 0 || [llength $sram_pins] == 0} {
+        utl::error FLW 79 "no partition clock pin or no SRAM clock pin found for the SRAM clock window"
+    }
+    set window_min 1e9
+    foreach pin $part_pins {
+        set window_min [expr {min($window_min, [get_property $pin arrival_max_rise] + $partition_latency(min))}]
+    }
+    foreach pin $sram_pins {
+        # Pins that clk_smp does not reach, such as the BIST clock, are left
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set steps 0
+        while {[get_property $pin arrival_max_rise] < $window_min - $sram_clock_lead && $steps < 4} {
+            set db_pin [sta::sta_to_db_pin $pin]
+            set box [$db_pin getBBox]
+            insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $clock_balance_buffer \
+                -location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]] \
+                -buffer_name sram_clock_delay -net_name sram_clock_delay_net
+            incr steps
+            incr sram_delayed
+        }
+        utl::info FLW 78 [format "%s at %.3f ns against the partitions' window from %.3f ns, %d buffer(s)" \
+            [get_full_name $pin] [get_property $pin arrival_max_rise] $window_min $steps]
+    }
+}
+
 # Fanout on the extracted route, where antenna diodes on a net's gate pins
 # can take it over the limit. Half of its loads, the eastern half, get a
 # buffer of their own.
