@@ -301,13 +301,15 @@ POWER_SPLIT    = $(PYTHON) scripts/power_breakdown.py --signoff $(1) --netlist $
                  $(if $(RUN),--run "$(RUN)")
 
 .PHONY: power-breakdown check-power-breakdown-selftest
+# Each level is expanded by make, so that the top gets its blocks' argument
+# (a shell loop left POWER_BLOCKS_$$level empty and the top's macro group
+# unmatched)
+POWER_LEVEL = $(call POWER_SPLIT,$(POWER_SIGNOFF)/$(1),build/$(1)/final.v,$(POWER_BLOCKS_$(1)),$(OWN)/power/$(1).txt) \
+              > /dev/null || { tail -n 1 $(OWN)/power/$(1).txt; exit 1; }; tail -n 1 $(OWN)/power/$(1).txt
 power-breakdown:
 	@mkdir -p $(OWN)/power
-	for level in $(LEVELS); do \
-	    $(call POWER_SPLIT,$(POWER_SIGNOFF)/$$level,build/$$level/final.v,$(POWER_BLOCKS_$$level),$(OWN)/power/$$level.txt) \
-	        > /dev/null || { tail -n 1 $(OWN)/power/$$level.txt; exit 1; }; \
-	    tail -n 1 $(OWN)/power/$$level.txt; \
-	done
+	$(call POWER_LEVEL,xpi_part)
+	$(call POWER_LEVEL,xpi_top)
 
 # A group figure off by 5%, a row cut short and a missing activity file must
 # each fail, and the small case must pass
