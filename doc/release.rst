@@ -17,9 +17,10 @@ changed no RTL file, only the flow, the scripts, the benches and tests, the
 records and the views.
 Later commits add this note and the release runs' records. Of the files
 that a build reads, commit ``ae74df9`` changed only the GDS and SPEF writers'
-time fields (section 3), and the commits after it change the clock tree
-stage on the way to release 1.1. Release 1.0 is built from ``5d85d23``, or
-from ``ae74df9`` with the digests of section 4.
+time fields (section 3), and the commits after it change the clock tree,
+global route and ECO stages on the way to a release 1.1, which is not made
+(README, status). Release 1.0 is built from ``5d85d23``, or from
+``ae74df9`` with the digests of section 4.
 
 Chip integration receives, for the partition ``xpi_part`` and the top
 ``xpi_top``, what ``make handoff`` writes to ``build/handoff``: GDS, LEF

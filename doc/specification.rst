@@ -459,26 +459,26 @@ activity, corner and parasitics. Its figures for a rebuild of 1.0 (run R2,
 equal to R1 in every group) are given below, in mW, for the parts that
 matter.
 
-==========================================================  =====  ========  =====
-Part                                                        Cells  Level     mW
-==========================================================  =====  ========  =====
-Clock tree buffers ``sg13g2_buf_16``                        405    xpi_part  8.86
-Clock tree buffers ``sg13g2_buf_8``                         253    xpi_part  3.96
-Leaf delay buffers of the flow's balance (``sg13g2_buf_4``)  310    xpi_part  2.07
-Delay buffers of the tree builder (``sg13g2_buf_16``)       75     xpi_part  1.87
-Clock gates and their copies                                109    xpi_part  0.72
-Registers, 88% behind a clock gate                          2,202  xpi_part  16.81
-Repair buffers of the placement                             1,940  xpi_part  3.96
-Hold buffers                                                315    xpi_part  0.52
-Tap SRAMs, 0.994 reads and 0.994 writes a cycle each        4      xpi_part  32.41
-Clock tree buffers ``sg13g2_buf_8``                         266    xpi_top   3.46
-Delay buffers of the tree builder (``sg13g2_buf_16``)       101    xpi_top   2.74
-Clock tree buffers ``sg13g2_buf_16``                        726    xpi_top   1.46
-Leaf delay buffers of the flow's balance (``sg13g2_buf_4``)  1,120  xpi_top   0.58
-Spine, riser and tap buffers                                11     xpi_top   0.49
-Clock gates and their copies                                207    xpi_top   0.51
-Port buffers                                                144    xpi_top   1.11
-==========================================================  =====  ========  =====
+============================================================  =====  ========  =====
+Part                                                          Cells  Level     mW
+============================================================  =====  ========  =====
+Clock tree buffers ``sg13g2_buf_16``                          405    xpi_part  8.86
+Clock tree buffers ``sg13g2_buf_8``                           253    xpi_part  3.96
+Leaf delay buffers of the flow's balance (``sg13g2_buf_4``)   310    xpi_part  2.07
+Delay buffers of the tree builder (``sg13g2_buf_16``)         75     xpi_part  1.87
+Clock gates and their copies                                  109    xpi_part  0.72
+Registers, 88% behind a clock gate                            2,202  xpi_part  16.81
+Repair buffers of the placement                               1,940  xpi_part  3.96
+Hold buffers                                                  315    xpi_part  0.52
+Tap SRAMs, 0.994 reads and 0.994 writes a cycle each          4      xpi_part  32.41
+Clock tree buffers ``sg13g2_buf_8``                           266    xpi_top   3.46
+Delay buffers of the tree builder (``sg13g2_buf_16``)         101    xpi_top   2.74
+Clock tree buffers ``sg13g2_buf_16``                          726    xpi_top   1.46
+Leaf delay buffers of the flow's balance (``sg13g2_buf_4``)   1,120  xpi_top   0.58
+Spine, riser and tap buffers                                  11     xpi_top   0.49
+Clock gates and their copies                                  207    xpi_top   0.51
+Port buffers                                                  144    xpi_top   1.11
+============================================================  =====  ========  =====
 
 The SRAM power is the kit's energy of a read (26.0 pJ) and of a write
 (33.4 pJ) at 135 MHz. On this workload nearly every cycle reads and writes
@@ -515,7 +515,7 @@ the top, but left the four partition pins 0.073 ns apart through the
 risers' delay cells, against the spine's budget of 0.05 ns, and was not
 kept (run C4, design review R21 to R23).
 
-Three flow runs followed, and none is released.
+Four flow attempts followed, and none is released.
 
 =====  ===================================  ==========  ===================================
 Run    Change from 1.0                      Power       Result
@@ -524,20 +524,54 @@ W7     Roots ``buf_4`` (partition) and      301.48 mW   Flat setup -0.014 ns and
        ``buf_8`` (top), balance ``buf_1``               0.743 ns at slow, both missed
 W8     Root ``buf_8``, balance ``buf_1``    74.14 mW a  Partition's routed sinks 0.35 ns
                                             partition   wide, stopped before the top
-W9     Partition root ``buf_4`` alone       not        Stopped in the partition's antenna
+W9     Partition root ``buf_4`` alone       not         Stopped in the partition's antenna
                                             reached     repair, whose incremental global
                                                         route did not end
+W12,   W9, with the antenna repair's        309.09 mW   Every limit of the requirements
+E1     reroute allowed to leave overflow,               met; flat setup +0.006 ns and skew
+       and three new ECO steps                          0.693 ns at slow, both short of
+                                                        1.0's held figures
 =====  ===================================  ==========  ===================================
 
 The small balance buffer widened the routed partition's sinks from 0.23 ns
 to 0.33 and 0.35 ns, because its delay on the routed wires departs from the
 placement estimate by different amounts. At the top the branches of 25
 buffers behind a ``sg13g2_buf_8`` root routed 0.64 ns later than estimated.
-Both took the skew across the hierarchy past its 0.7 ns. The flow's settings
-are back at 1.0's values, so that it rebuilds release 1.0, and the held
-figures stand as in 1.0: flat setup at slow of +0.016 ns, ``clk_smp`` skew
-across the hierarchy of 0.681 ns and the top's worst data slew of
-0.5989 ns.
+Both took the skew across the hierarchy past its 0.7 ns. W9's hang was
+repeated exactly in run W10, and ``repair_antennas -allow_congestion``
+ended it. Attempt 4 therefore changes only the root buffer of the
+partition's tree builder from 1.0 and keeps 1.0's balance and the top's
+tree. Its new routes met faults of the flow that 1.0's had not: a diode
+wanted on a net held with dont_touch, an input port's net over the slew
+limit, a buffer that needed more than one drive step, a tree buffer far
+from its registers (171 ps of clock slew at typical) and a table SRAM clock
+0.21 ns ahead of the partitions' window. The flow now repairs each of them
+(power recovery record, sections 6 and 7). A root of ``sg13g2_buf_8`` at the
+top on that partition (probe C7) spread the routed sinks of both levels
+over 0.715 ns and was not kept.
+
+The following table sets 1.0 (run R1) beside attempt 4 (the partition of
+run W12, the top of run E1), in mW, by sign-off's groups.
+
+==========================  ========  ========  =========  ======  ==========  =============
+Level                       Run       Total     SRAM       Clock   Sequential  Combinational
+==========================  ========  ========  =========  ======  ==========  =============
+``xpi_part``, own run       R1        79.49     32.41      17.63   16.81       12.64
+``xpi_part``, own run       W12       73.14     32.40      11.30   16.76       12.67
+``xpi_top``, own logic      R1        16.36     0.23       9.28    2.50        4.36
+``xpi_top``, own logic      E1        16.55     0.23       9.49    2.50        4.34
+Design                      R1        334.31
+Design                      E1        309.09
+==========================  ========  ========  =========  ======  ==========  =============
+
+Attempt 4 takes 7.5% off. What limits it is the partition's clock group:
+its two levels of tree buffers (``sg13g2_buf_4`` and ``sg13g2_buf_8``, 658
+cells, 7.67 mW) and the flow's 461 leaf delay buffers (2.43 mW), with the
+SRAMs (32.40 mW) and the registers' clock pins (16.76 mW) fixed by the
+workload. The smaller balance buffer and the smaller top root that would
+have reached 300 mW (runs W7 and C7) broke the skew across the hierarchy.
+Release 1.1 is not made; the flow on ``main`` builds attempt 4, and the
+committed views and sign-off record stay those of release 1.0.
 
 No RTL change is made for power. The SRAM enables, read bypass and write
 skipping save nothing on the workload (section 8.1). Gating the 256

@@ -46,17 +46,17 @@ This estimate read 10.4 mW for the partition's clock cells where sign-off
 read 17.6 mW on the routed partition, and 12.4 mW for the top's where
 sign-off read 9.3 mW with the workload's gate activity.
 
-========  ==========================================  ==========  ===============  =======
-Run       Change                                      Clock (mW)  Sinks at slow    Balance
-========  ==========================================  ==========  ===============  =======
-R2        xpi_part, release 1.0                       10.4        1.92 to 2.17 ns  310
-C2        xpi_part, root ``buf_4``, balance ``buf_1``  6.3         2.03 to 2.28 ns  547
-R2        xpi_top, release 1.0                        12.4        3.26 to 3.56 ns  1,120
-C3        xpi_top, root ``buf_8``, balance ``buf_1``,  9.1         3.05 to 3.33 ns  1,203
+========  ============================================  ==========  ===============  =======
+Run       Change                                        Clock (mW)  Sinks at slow    Balance
+========  ============================================  ==========  ===============  =======
+R2        xpi_part, release 1.0                         10.4        1.92 to 2.17 ns  310
+C2        xpi_part, root ``buf_4``, balance ``buf_1``   6.3         2.03 to 2.28 ns  547
+R2        xpi_top, release 1.0                          12.4        3.26 to 3.56 ns  1,120
+C3        xpi_top, root ``buf_8``, balance ``buf_1``,   9.1         3.05 to 3.33 ns  1,203
           six rounds
-C4        xpi_top, C3 with ``buf_4`` and the band     6.2         4.10 to 4.37 ns  482
+C4        xpi_top, C3 with ``buf_4`` and the band       6.2         4.10 to 4.37 ns  482
           cut into four trees, eight rounds
-========  ==========================================  ==========  ===============  =======
+========  ============================================  ==========  ===============  =======
 
 In the partition a root of ``sg13g2_buf_8`` read 7.6 mW with the sinks at
 1.83 to 2.12 ns, and a leaf cluster buffer of ``sg13g2_buf_4`` saved another
@@ -156,3 +156,182 @@ and ``cts.odb`` came out byte for byte equal to R2's. The top's tree stage,
 run on R2's placed top and partition views in the same checkout, wrote a
 ``cts.odb`` equal to R2's too. The later stages read no changed file, so the
 flow on ``main`` rebuilds release 1.0.
+
+6. Attempt 4: runs W10, W11 and the probes C5 to C7
+===================================================
+
+Run W10 repeated W9's global route stage from the same tree (commit
+``18a1347`` with the partition's builder root at ``sg13g2_buf_4``, in a
+scratch checkout). It stopped at the same place: 28 antenna violations, 16
+jumpers, 13 violations, 25 diodes, and then the incremental route after the
+diodes ran for over 18 minutes without a line of output, in
+``GlobalRouter::updateDirtyRoutes`` and ``FastRouteCore::mazeRouteMSMD``
+(read with gdb). The hang is therefore a property of this route, not a
+chance. The initial global route of that tree needed 19 extra iterations to
+clear its overflow, and the reroute after the diodes tries to clear the
+overflow of the nets it touches in the same way. With ``repair_antennas
+-allow_congestion`` the same stage ended at once with 0 antenna violations,
+and detailed routing then reported 0 routing violations.
+
+Run W11 was attempt 4, a full ``make signoff`` in a scratch checkout with
+the partition's builder root ``sg13g2_buf_4``, 1.0's balance
+(``sg13g2_buf_4``, four rounds) and the top at 1.0's tree settings. It met
+two faults of the flow, each on a net that 1.0's route had not met:
+
+- The top's antenna repair wanted a diode on a stream port's net, which the
+  flow holds with dont_touch, and stopped with ODB-0373. The hold is now
+  lifted for the antenna repair alone (``repair_antennas_on_held_nets`` in
+  ``flow/load.tcl``, 336 nets at the top) and set again after it.
+- The ECO on the extracted route found ``scan_in[9]`` of the top 1 ps over
+  the slew limit, on a net that the port itself drives, and stopped with
+  FLW-0094. Such a net now gets a buffer beside its port. Its second round
+  then left ``u_table3.u_sram/A_DIN[3]`` at 0.63 ns, because a buffer that
+  drives a violating net took only one drive step a round; it now steps up
+  until the net is within its limits (commit ``dc0e1c6``).
+
+W11's top was finished with the first two fixes only, outside make (so that
+the partition was not rebuilt), and its own checks were not used, since
+that sequence also rewrote the partition's netlist from the ECO stage. The
+sign-off figures stand:
+
+==========================  ===========  ===========  ===================
+Figure                      R2 (1.0)     W11          Limit or held
+==========================  ===========  ===========  ===================
+Design power, workload      334.31 mW    308.76 mW    300.0 mW
+Partition power             79.49 mW     73.08 mW
+Partition clock group       17.63 mW     11.30 mW
+Partition sinks, slow       1.831-2.063  1.905-2.183
+Partition setup, hold       +0.139,      +0.130,      >= 0
+                            +0.070 ns    +0.063 ns
+Top setup, hold             +0.230,      +0.162,      >= 0
+                            +0.075 ns    +0.067 ns
+==========================  ===========  ===========  ===================
+
+Both levels passed every sign-off check but ``record`` and ``rebuilt``,
+which compare with the committed figures and views of 1.0, and the top's
+``levels``, which reads the partition's verdict.
+
+The partition's clock group fell by 6.34 mW, in these parts (W11 against R2,
+``scripts/power_breakdown.py``):
+
+.. code-block:: text
+
+   part                                          R2 cells    mW   W11 cells    mW
+   tree buffers, sg13g2_buf_16 (R2) / buf_4 (W11)     405  8.860        405  3.864
+   tree buffers, sg13g2_buf_8                          253  3.958        253  3.804
+   leaf delay buffers (flow's balance)                 310  2.070        461  2.426
+   tree delay buffers (tree builder's balance)          75  1.871         66  0.570
+
+The smaller root made the builder's tree less even, so the flow's balance
+added 151 more delay buffers, and the partition's window moved 0.07 to
+0.12 ns later.
+
+Three probes judged further changes before they were put into a run:
+
+- C5: the partition's builder root ``sg13g2_buf_8`` (with 1.0's balance),
+  taken to global route. Setup read -0.948 ns there, against -0.428 ns for
+  1.0 and -0.543 ns for W11's tree, so it was not taken further.
+- C6: the partition's tree of ``sg13g2_buf_4`` alone, root and levels. The
+  clock cells' estimate at the tree fell only from 6.86 to 6.74 mW, with
+  807 balance buffers and the sinks at 2.37 to 2.63 ns, so it was not
+  taken further.
+- C7: the top's builder root ``sg13g2_buf_8`` on W11's partition, routed
+  and repaired by the ECO. The clock cells' estimate at the tree fell from
+  12.0 to 9.3 mW, but on the routed top (the flow's extracted SPEF at slow)
+  the ``clk_smp`` sinks of both levels spread over 0.715 ns, against
+  0.621 ns for W11's top read the same way and the limit of 0.7 ns. The
+  partition pins arrived earlier and the top's latest registers did not, so
+  it was not kept.
+
+The spread in C7 and W11 was read by a probe script that is not in the
+repository: the routed top with the partitions' views and the latency file
+of their views, each sink's late arrival at slow, and the earliest and
+latest over the top's registers and SRAMs and the pins plus the partition's
+own latency window. On R2 it read 0.681 ns, equal to the own flat timing
+check of R1.
+
+7. Runs W12 and E1
+==================
+
+Run W12 was ``make signoff SIGNOFF_FLAGS=--record`` of commit ``dc0e1c6``
+in the working checkout with an empty build folder (8 threads for the
+partition, 12 for the top). Its partition drew 73.135 mW (clock group
+11.303 mW in 1,451 cells) with setup +0.145 ns and hold +0.063 ns, and
+passed every check but ``rebuilt``. Its top drew 309.10 mW in all and
+failed ``clocks`` besides the checks that compare with 1.0: four registers
+on one net of the tree builder, ``clknet_4_13_0_clk_smp_regs``, had 171 ps
+of clock slew at typical against sign-off's 150 ps, because the builder's
+``sg13g2_buf_8`` stood 330 to 630 um from them. The own flat timing read
+``clk_smp`` skew of 0.890 ns at slow, from ``u_table3.u_sram/A_CLK`` at
+3.677 ns, 0.21 ns ahead of the partitions' earliest register, to
+``u_arbiter.read_issued[3]`` at 4.567 ns, and setup 0.000 ns. Every other
+own check passed, among them the routed partition's utilization of 52.2%.
+
+The ECO took two steps more (commit ``535def5``): a clock net with a sink
+over 0.20 ns at slow has its buffer stepped up (slow reads about 1.42 times
+typical on this tree), and at the top an SRAM clock pin more than 0.05 ns
+ahead of the partitions' window gets a buffer beside it, one at a time.
+Run E1 applied that ECO to W12's routed top in a scratch checkout, at 8
+threads, and then ran the top's reports, GDS, hand-off views, sign-off and
+the own checks on W12's partition:
+
+- ECO: ``clknet_4_13_0_clk_smp_regs`` to ``sg13g2_buf_16`` (worst sink
+  0.184 ns at slow), one buffer ahead of ``u_table3.u_sram/A_CLK``, and 0
+  pins over their limits after the second round.
+- Sign-off of the top: every check passes but ``rebuilt`` and ``levels``,
+  which compare with 1.0's views and read the partition's verdict; clocks,
+  electrical, slack (setup +0.200 ns, hold +0.073 ns), DRC, LVS and IR
+  among them. Power 309.09 mW.
+- Own checks: all pass. Flat func slow setup +0.006 ns and hold +0.100 ns;
+  ``clk_smp`` skew 0.693 ns at slow and 0.314 ns at fast; grid current
+  density 27.1% and 36.2% of the limit; scan flush, geometry, trunks and
+  four-state simulation pass.
+
+E1 therefore meets every limit of the requirements, and misses three bars
+of release 1.1:
+
+==========================  ===========  ===========  ===================
+Figure                      R2 (1.0)     E1           Bar of release 1.1
+==========================  ===========  ===========  ===================
+Design power, workload      334.31 mW    309.09 mW    300.0 mW
+Flat setup, func slow       +0.016 ns    +0.006 ns    +0.016 ns (held)
+Flat skew, slow             0.681 ns     0.693 ns     0.681 ns (held)
+==========================  ===========  ===========  ===================
+
+The flat setup path is inside the top, ``g_lane[0].u_lane.taps_s0[56]`` to
+``det_rows_s1[113]``, which the top's own sign-off reads at +0.200 ns. The
+flat session credits only 0.143 ns of clock reconvergence on it, since its
+two leaves part early in the top's tree, and this 0.19 ns between the two
+readings was not explained. The skew runs from ``u_table3.u_sram/A_CLK`` to
+the lane's stage 7 registers; the SRAM stays 0.05 ns ahead of the window by
+the ECO's lead.
+
+Latency of ``clk_smp`` at slow (E1's routed top with sign-off's SPEF,
+``scripts/clock_window.tcl``; the partition from its views of W12), against
+1.0 (run W6 and the partition of W4), in ns, and the clock cells of each
+level from ``scripts/power_breakdown.py``:
+
+=====================================  ====================  ====================
+Figure                                 1.0                   E1 (W12 partition)
+=====================================  ====================  ====================
+Partition sinks, earliest to latest    1.831 to 2.063        1.905 to 2.184
+Partition pins, late                   2.017 to 2.092        1.945 to 2.022
+Top registers (min, mean, max)         3.932, 4.145, 4.518   4.003, 4.285, 4.503
+Table SRAM clock pins                  3.837 to 4.087        3.810 to 4.032
+Clock cells, partition                 1,309                 1,451
+Clock cells, top's own                 2,640                 2,915
+Top's own power (clock group)          16.36 mW (9.28)       16.55 mW (9.49)
+=====================================  ====================  ====================
+
+The top's own power did not fall: its balance added 294 leaf delay buffers
+to follow the partitions' later window. Run E1's ECO was run at 8 threads
+and the flow's top runs at 12, so a rebuild of the top from commit
+``535def5`` has not been shown equal to E1.
+
+Release 1.1 is not made. The flow on ``main`` builds W12's design with
+E1's ECO; ``views/`` and ``runs/signoff.csv`` stay those of release 1.0,
+so sign-off of that build fails ``rebuilt`` and ``record`` by design. The
+next steps that these runs point at are a clock window repair that also
+takes the table SRAMs to the window's start (by reasoning, not run: a lead
+of 0 would have taken E1's skew to about 0.65 ns), an explanation of the flat session's
+reconvergence credit on the lane's paths, and then a release run.

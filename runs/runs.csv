@@ -60,3 +60,12 @@ top_W7,2026-12-24,fa142ae,xpi_top,signoff,0.153,0.000,0.074,0,0,475770,power att
 part_W8,2026-12-24,03e1374,xpi_part,signoff,,,,,,,power attempt 2: tree root sg13g2_buf_8, balance sg13g2_buf_1; power 74.14 mW, clock group 12.40 mW; slack and clocks pass; routed sinks 1.728 to 2.076 ns (0.35 wide); stopped before the top
 part_W9,2026-12-24,6a9375b,xpi_part,grt,0.136,0.000,0.041,,,,power attempt 3: partition tree root sg13g2_buf_4 with 1.0's balance; tree met the window (461 balance buffers; figures at the tree); global route stopped in repair_antennas (incremental maze route over 15 minutes without output) and the run was stopped
 V1,2026-12-24,70fc0f3,both,cts,,,,,,,settings back at 1.0's values: partition synth.v place.odb and cts.odb and the top's cts.odb (from R2's placed top) byte for byte equal to R2's
+part_W10,2026-12-24,18a1347,xpi_part,grt,,,,,,,repeat of W9's global route (builder root sg13g2_buf_4) in a scratch checkout: same 28 antenna violations 16 jumpers and 25 diodes then the incremental route after the diodes ran over 18 minutes without output (GlobalRouter::updateDirtyRoutes and FastRouteCore::mazeRouteMSMD) and was stopped; with repair_antennas -allow_congestion the stage ended with 0 antenna violations
+part_W11,2026-12-24,ee62db4,xpi_part,signoff,0.130,0.000,0.063,0,0,354320,power attempt 4 in a scratch checkout: builder root sg13g2_buf_4 with 1.0's balance and antenna repair with -allow_congestion; power 73.078 mW (clock group 11.296 mW); routed sinks 1.905 to 2.183 ns; sign-off misses only record and rebuilt
+top_W11,2026-12-24,ee62db4,xpi_top,signoff,0.162,0.000,0.067,0,0,493970,power attempt 4 top: design power 308.76 mW; stopped first in antenna repair (ODB-0373 on a dont_touch stream net) and in the ECO (FLW-0094 on scan_in[9]) and finished outside make after both fixes; sign-off misses record rebuilt and levels; own flat func slow setup -0.026 ns (lane digits_s0 to det_rows_s1) and skew 0.595 ns read afterwards with the partition's view netlist
+C5,2026-12-24,ee62db4,xpi_part,grt,-0.948,,0.050,0,,,probe: partition builder root sg13g2_buf_8 with 1.0's balance taken to global route; setup -0.948 ns there against -0.428 (1.0) and -0.543 (W11); not taken further
+C6,2026-12-24,ee62db4,xpi_part,cts,0.123,0.000,0.038,,,,probe: partition tree of sg13g2_buf_4 alone; clock cells' estimate 6.74 mW against 6.86 for W11's tree; 807 balance buffers; sinks 2.37 to 2.63 ns at the estimate; not taken further
+C7,2026-12-24,ee62db4,xpi_top,eco,0.027,0.000,0.065,0,0,,probe: top builder root sg13g2_buf_8 on W11's partition routed and repaired; clock cells' estimate 9.3 mW against 12.0; routed clk_smp sinks of both levels spread over 0.715 ns (flow SPEF at slow) against 0.621 for W11's top read the same way; not kept
+part_W12,2026-12-24,dc0e1c6,xpi_part,signoff,0.145,0.000,0.063,0,0,354399,attempt 4 in the working checkout with an empty build folder (make signoff SIGNOFF_FLAGS=--record): power 73.135 mW (clock group 11.303 mW in 1451 cells); routed sinks 1.905 to 2.184 ns; routed utilization 52.2%; sign-off misses only rebuilt (views of 1.0)
+top_W12,2026-12-24,dc0e1c6,xpi_top,signoff,0.234,0.000,0.074,0,0,503490,attempt 4 top: design power 309.10 mW; sign-off misses clocks (four registers of clknet_4_13_0_clk_smp_regs at 171 ps against 150 ps at typical) besides rebuilt and levels; own flat func slow setup 0.000 ns and skew 0.890 ns (u_table3.u_sram/A_CLK 0.21 ns ahead of the partitions)
+top_E1,2026-12-24,535def5,xpi_top,signoff,0.200,0.000,0.073,0,0,503510,ECO of commit 535def5 on W12's routed top at 8 threads in a scratch checkout (clock net driver to sg13g2_buf_16 and one buffer ahead of u_table3.u_sram/A_CLK) then sign-off and own checks with W12's partition: every check passes but rebuilt and levels; power 309.09 mW; own checks pass with flat func slow setup +0.006 ns and skew 0.693 ns (held figures +0.016 and 0.681 missed)
