@@ -299,10 +299,15 @@ Flat skew, slow             0.681 ns     0.693 ns     0.681 ns (held)
 ==========================  ===========  ===========  ===================
 
 The flat setup path is inside the top, ``g_lane[0].u_lane.taps_s0[56]`` to
-``det_rows_s1[113]``, which the top's own sign-off reads at +0.200 ns. The
-flat session credits only 0.143 ns of clock reconvergence on it, since its
-two leaves part early in the top's tree, and this 0.19 ns between the two
-readings was not explained. The skew runs from ``u_table3.u_sram/A_CLK`` to
+``det_rows_s1[113]``, which the top's own sign-off reads at +0.200 ns. Set
+side by side, the flat session reads the launch clock 0.041 ns later
+(4.361 against 4.320 ns), the data path 0.136 ns slower (arrival 10.621
+against 10.444 ns) and the capture clock 0.038 ns earlier, and credits
+0.022 ns more reconvergence. The data path's difference, 2% of its delay,
+was not explained (delay calculation and libraries of the two sessions were
+not compared); 1.0 had the same kind of gap (+0.016 flat against +0.230 at
+the top).
+The skew runs from ``u_table3.u_sram/A_CLK`` to
 the lane's stage 7 registers; the SRAM stays 0.05 ns ahead of the window by
 the ECO's lead.
 
@@ -333,5 +338,6 @@ E1's ECO; ``views/`` and ``runs/signoff.csv`` stay those of release 1.0,
 so sign-off of that build fails ``rebuilt`` and ``record`` by design. The
 next steps that these runs point at are a clock window repair that also
 takes the table SRAMs to the window's start (by reasoning, not run: a lead
-of 0 would have taken E1's skew to about 0.65 ns), an explanation of the flat session's
-reconvergence credit on the lane's paths, and then a release run.
+of 0 would have taken E1's skew to about 0.65 ns), an explanation of the
+0.136 ns by which the flat session reads the lane's data path slower than
+the top's sign-off, and then a release run.
