@@ -286,6 +286,9 @@ the own checks on W12's partition:
   ``clk_smp`` skew 0.693 ns at slow and 0.314 ns at fast; grid current
   density 27.1% and 36.2% of the limit; scan flush, geometry, trunks and
   four-state simulation pass.
+- The kit's main and extra DRC rules on E1's top GDS (``make
+  drc-extra-top``, SHA-256 ``c5e13064...82ba3d``): no failed item, in
+  3,641 s; density not checked, since the GDS has no fill.
 
 E1 therefore meets every limit of the requirements, and misses three bars
 of release 1.1:

@@ -69,3 +69,4 @@ C7,2026-12-24,ee62db4,xpi_top,eco,0.027,0.000,0.065,0,0,,probe: top builder root
 part_W12,2026-12-24,dc0e1c6,xpi_part,signoff,0.145,0.000,0.063,0,0,354399,attempt 4 in the working checkout with an empty build folder (make signoff SIGNOFF_FLAGS=--record): power 73.135 mW (clock group 11.303 mW in 1451 cells); routed sinks 1.905 to 2.184 ns; routed utilization 52.2%; sign-off misses only rebuilt (views of 1.0)
 top_W12,2026-12-24,dc0e1c6,xpi_top,signoff,0.234,0.000,0.074,0,0,503490,attempt 4 top: design power 309.10 mW; sign-off misses clocks (four registers of clknet_4_13_0_clk_smp_regs at 171 ps against 150 ps at typical) besides rebuilt and levels; own flat func slow setup 0.000 ns and skew 0.890 ns (u_table3.u_sram/A_CLK 0.21 ns ahead of the partitions)
 top_E1,2026-12-24,535def5,xpi_top,signoff,0.200,0.000,0.073,0,0,503510,ECO of commit 535def5 on W12's routed top at 8 threads in a scratch checkout (clock net driver to sg13g2_buf_16 and one buffer ahead of u_table3.u_sram/A_CLK) then sign-off and own checks with W12's partition: every check passes but rebuilt and levels; power 309.09 mW; own checks pass with flat func slow setup +0.006 ns and skew 0.693 ns (held figures +0.016 and 0.681 missed)
+top_E1_D,2026-12-24,535def5,xpi_top,drc,,,,,0,,make drc-extra-top on run E1's final GDS in its scratch checkout (sha256 c5e13064...82ba3d): the kit's main and extra rules with 0 failed items in 3641 s; density not checked (no fill)
