@@ -46,18 +46,18 @@ top_X1,2026-12-23,uncommitted,xpi_top,grt,,,,1187,,,stream bays in margins and c
 top_X2,2026-12-23,uncommitted,xpi_top,grt,,,,584,,,Metal2 and Metal4 adjustments of 0.45 and 0.05 at the top: 12 gcells still over at the margins' bay tops
 top_W5,2026-12-23,e4a4cbc,xpi_top,signoff,0.209,0.000,0.076,0,0,497740,stream port buffers in the bays; SRAM clock pins out of the leaf balance; Metal2 0.3 and Metal4 0.0 at the top; slack and electrical pass; grt setup -0.297 against -0.486 in W4
 part_C1,2026-12-23,ea45a36,xpi_part,signoff,0.139,0.000,0.070,0,0,367416,clean-checkout make signoff beside the working checkout: SIGNOFF PASS with 31 checks and the lock compared; final.def and final.v identical to W4's
-top_C1,2026-12-23,ea45a36,xpi_top,signoff,0.209,0.000,0.076,0,0,497740,clean-checkout make signoff: SIGNOFF PASS with 32 checks (lock included) and every figure equal to W5's; own checks pass except the trunk check (3 of 67 runs off: riser0 and riser2 on Metal5, clk_trunk_west on Metal4)
-top_W6,2026-12-23,c3b0ca1,xpi_top,signoff,0.230,0.000,0.075,0,0,497860,riser guides steered to a column with a TopMetal1 track for the rule and trunk uprights lifted to TopMetal1; from the global route on; SIGNOFF PASS with 32 checks; trunk check passes (62 runs over 15 um, 0 off); flat setup +0.016 ns and skew 0.681 ns at slow
+top_C1,2026-12-23,ea45a36,xpi_top,signoff,0.209,0.000,0.076,0,0,497740,"clean-checkout make signoff: SIGNOFF PASS with 32 checks (lock included) and every figure equal to W5's; own checks pass except the trunk check (3 of 67 runs off: riser0 and riser2 on Metal5, clk_trunk_west on Metal4)"
+top_W6,2026-12-23,c3b0ca1,xpi_top,signoff,0.230,0.000,0.075,0,0,497860,"riser guides steered to a column with a TopMetal1 track for the rule and trunk uprights lifted to TopMetal1; from the global route on; SIGNOFF PASS with 32 checks; trunk check passes (62 runs over 15 um, 0 off); flat setup +0.016 ns and skew 0.681 ns at slow"
 part_R1,2026-12-23,5d85d23,xpi_part,signoff,0.139,0.000,0.070,0,0,367416,release run: clean-checkout make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS with 31 checks under the release bars; final.def identical to W4's
-top_R1,2026-12-23,5d85d23,xpi_top,signoff,0.230,0.000,0.075,0,0,497860,release run: SIGNOFF PASS with 32 checks under the release bars; final.def identical to W6's; every own check passes (flat setup +0.016 ns and skew 0.681 ns at slow; trunks 62 runs, 0 off); make handoff 31 files
+top_R1,2026-12-23,5d85d23,xpi_top,signoff,0.230,0.000,0.075,0,0,497860,"release run: SIGNOFF PASS with 32 checks under the release bars; final.def identical to W6's; every own check passes (flat setup +0.016 ns and skew 0.681 ns at slow; trunks 62 runs, 0 off); make handoff 31 files"
 part_R2,2026-12-23,ae74df9,xpi_part,signoff,0.139,0.000,0.070,0,0,367416,clean-checkout make signoff SIGNOFF_FLAGS=--release; GDS without timestamps and SPEF with a fixed date; SIGNOFF PASS with 31 checks; final.v equal to R1's; power 79.49 mW
 top_R2,2026-12-23,ae74df9,xpi_top,signoff,0.230,0.000,0.075,0,0,497859,clean-checkout release run; SIGNOFF PASS with 32 checks; every own check passes (flat setup +0.016 ns and skew 0.681 ns at slow); power 334.31 mW; make handoff 30 files and manifest
 R3,2026-12-23,ae74df9,both,handoff,,,,,,,second clean build of ae74df9 from an empty build folder beside R2 (make route gds views handoff of both levels and make handoff): all 30 files of the manifest equal to R2's byte for byte
 part_D1,2026-12-23,ae74df9,xpi_part,drc,,,,,0,,make drc-extra on R2's final GDS (sha256 78f5da4b...c4437f): the kit's main and extra rules (862 rules) with 0 markers in 598 s
 top_D2,2026-12-24,ae74df9,xpi_top,drc,,,,,0,,make drc-extra on R2's final GDS (sha256 826fa5ac...39f439): the kit's main and extra rules (862 rules) with 0 markers in 4184 s
-part_W7,2026-12-24,fa142ae,xpi_part,signoff,0.246,0.000,0.064,0,0,351553,power attempt 1: tree builder root sg13g2_buf_4 and balance sg13g2_buf_1; power 71.73 mW (79.49 at 1.0), clock group 9.99 mW (17.63); routed sinks 1.907 to 2.232 ns (0.33 wide); sign-off misses only record and rebuilt (views and figures changed)
-top_W7,2026-12-24,fa142ae,xpi_top,signoff,0.153,0.000,0.074,0,0,475770,power attempt 1: top root sg13g2_buf_8, six balance rounds; design power 301.48 mW; own flat timing misses (func slow setup -0.014 ns, skew 0.743 ns), since the top's long branches routed 0.64 ns later than estimated; not kept
-part_W8,2026-12-24,03e1374,xpi_part,signoff,,,,,,,power attempt 2: tree root sg13g2_buf_8, balance sg13g2_buf_1; power 74.14 mW, clock group 12.40 mW; slack and clocks pass; routed sinks 1.728 to 2.076 ns (0.35 wide); stopped before the top
+part_W7,2026-12-24,fa142ae,xpi_part,signoff,0.246,0.000,0.064,0,0,351553,"power attempt 1: tree builder root sg13g2_buf_4 and balance sg13g2_buf_1; power 71.73 mW (79.49 at 1.0), clock group 9.99 mW (17.63); routed sinks 1.907 to 2.232 ns (0.33 wide); sign-off misses only record and rebuilt (views and figures changed)"
+top_W7,2026-12-24,fa142ae,xpi_top,signoff,0.153,0.000,0.074,0,0,475770,"power attempt 1: top root sg13g2_buf_8, six balance rounds; design power 301.48 mW; own flat timing misses (func slow setup -0.014 ns, skew 0.743 ns), since the top's long branches routed 0.64 ns later than estimated; not kept"
+part_W8,2026-12-24,03e1374,xpi_part,signoff,,,,,,,"power attempt 2: tree root sg13g2_buf_8, balance sg13g2_buf_1; power 74.14 mW, clock group 12.40 mW; slack and clocks pass; routed sinks 1.728 to 2.076 ns (0.35 wide); stopped before the top"
 part_W9,2026-12-24,6a9375b,xpi_part,grt,0.136,0.000,0.041,,,,power attempt 3: partition tree root sg13g2_buf_4 with 1.0's balance; tree met the window (461 balance buffers; figures at the tree); global route stopped in repair_antennas (incremental maze route over 15 minutes without output) and the run was stopped
 V1,2026-12-24,70fc0f3,both,cts,,,,,,,settings back at 1.0's values: partition synth.v place.odb and cts.odb and the top's cts.odb (from R2's placed top) byte for byte equal to R2's
 part_W10,2026-12-24,18a1347,xpi_part,grt,,,,,,,repeat of W9's global route (builder root sg13g2_buf_4) in a scratch checkout: same 28 antenna violations 16 jumpers and 25 diodes then the incremental route after the diodes ran over 18 minutes without output (GlobalRouter::updateDirtyRoutes and FastRouteCore::mazeRouteMSMD) and was stopped; with repair_antennas -allow_congestion the stage ended with 0 antenna violations
