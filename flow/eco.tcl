@@ -228,8 +228,11 @@ utl::info FLW 88 "$clock_resized clock net driver(s) stepped up for their sinks'
 # hierarchy to 0.890 ns. An SRAM clock pin more than sram_clock_lead ahead of
 # the partitions' window (their pins' earliest late arrival plus the latency
 # inside a partition from its views) gets buffers beside it, one at a time,
-# until it is within the lead.
-set sram_clock_lead 0.05
+# until it is within the lead. With a lead of 0.05 ns, run E1 left
+# u_table3.u_sram 0.040 ns ahead of the window, and that pin set the
+# earliest end of the skew across the hierarchy (0.693 ns against release
+# 1.0's 0.681 ns), so no lead is allowed.
+set sram_clock_lead 0.0
 set sram_delayed 0
 if {$level eq "xpi_top"} {
     source $partition_views/xpi_part_latency_slow.tcl
@@ -299,7 +302,7 @@ utl::info FLW 87 "$split nets over their fanout limit split"
 # route can end up ahead of a whole fanout. Only moves that leave every
 # touched net on a changed cell are allowed, so that each one is rerouted.
 if {[info exists eco_setup_repair] && $eco_setup_repair} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 \
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
         -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 }
 

@@ -113,6 +113,7 @@ set route_hold_margin  0.05
 set shift_hold_margin  0.05
 set hold_buffer_limit  30
 set eco_hold_margin    0.03
+set eco_setup_margin   0.0
 set tree_slew_margin   20
 set tree_cap_margin    20
 

@@ -106,8 +106,13 @@ set signal_layer_bottom Metal2
 set signal_layer_top    TopMetal1
 
 # Setup is repaired once more on the extracted route, and the trunk rule is
-# left to the detailed router
+# left to the detailed router. The repair keeps a margin: with none, run E1
+# left the lane path taps_s0[56] to det_rows_s1[113] at +0.006 ns in the
+# flow's timing and in flat timing (both on the kit's Liberty, which reads
+# that path 0.14 ns slower than sign-off's copy does), short of release 1.0's
+# flat figure of +0.016 ns.
 set eco_setup_repair         1
+set eco_setup_margin         0.04
 set trunk_rule_detailed_only 1
 # The risers' upright guides stand in a gcell column with a TopMetal1 track
 # for the trunk rule (steer_trunk_guides in the common procedures)
