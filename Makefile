@@ -163,15 +163,21 @@ build/%/route.odb: build/%/drt.inputs
 
 # Slew and capacitance repair on the extracted route, with an incremental
 # route of the changed nets
-# A second round repairs the pins that the first round's route took over
-# their limits
+# Further rounds, up to four in all, repair the pins that the round before
+# took over their limits: in run W13 the second round's route and hold cells
+# left an SRAM data input of the top 4 ps over its limit.
+ECO_ROUNDS := 4
 build/%/final.odb: build/%/eco.inputs
 	LEVEL=$* $(RUN_ROAD) flow/eco.tcl $(call RUN_LOGGED,build/$*/eco.log)
 	@grep -E 'FLW-009[0-9]|ANT-000[12]' build/$*/eco.log
-	if ! grep -q '\[INFO FLW-0099\] 0 pins over their limits after repair' build/$*/eco.log; then \
-	    ECO_ROUND=2 LEVEL=$* $(RUN_ROAD) flow/eco.tcl $(call RUN_LOGGED,build/$*/eco_2.log); \
-	    grep -E 'FLW-009[0-9]|ANT-000[12]' build/$*/eco_2.log; \
-	fi
+	@rm -f build/$*/eco_[0-9].log
+	log=build/$*/eco.log; \
+	for round in $$(seq 2 $(ECO_ROUNDS)); do \
+	    grep -q '\[INFO FLW-0099\] 0 pins over their limits after repair' $$log && break; \
+	    log=build/$*/eco_$$round.log; \
+	    ECO_ROUND=$$round LEVEL=$* $(RUN_ROAD) flow/eco.tcl $(call RUN_LOGGED,$$log); \
+	    grep -E 'FLW-009[0-9]|ANT-000[12]' $$log; \
+	done
 
 build/%/final_timing.rpt: build/%/report_final.inputs
 	for role in slow typical fast; do \

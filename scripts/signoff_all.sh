@@ -21,12 +21,34 @@ run_step() {
     fi
 }
 
+# A release runs the kit's extra DRC rules on both final GDS files, which the
+# release bars leave out at this size. Each level's run starts in the
+# background once its GDS is built, since the top's takes about an hour, and
+# its output is printed and counted at the end.
+release=0
+if [[ " ${flags[*]} " == *" --release "* ]]; then
+    release=1
+fi
+drc_pids=()
+drc_levels=()
+start_drc_extra() {
+    local level=$1
+    if [[ $release -eq 1 ]]; then
+        mkdir -p build
+        make -k -j1 drc-extra-$level > build/drc_extra_$level.out 2>&1 &
+        drc_pids+=($!)
+        drc_levels+=($level)
+    fi
+}
+
 # Partition
 run_step build-part make -j1 route-part gds-part views-part handoff-part
+start_drc_extra part
 run_step signoff-part signoff run signoff/xpi_part.toml --out build/signoff/xpi_part -j 8 "${flags[@]}"
 
 # Top, on the partition's routed views
 run_step build-top make -j1 route-top gds-top handoff-top
+start_drc_extra top
 run_step signoff-top signoff run signoff/xpi_top.toml --out build/signoff/xpi_top -j 8 "${flags[@]}"
 
 # Own checks on the final netlists and sign-off's parasitics and currents
@@ -40,14 +62,22 @@ run_step own-checks make -k -j1 own-checks \
 
 run_step handoff make -j1 handoff
 
-# A release runs the kit's extra DRC rules on both final GDS files, which the
-# release bars leave out at this size
-if [[ " ${flags[*]} " == *" --release "* ]]; then
-    run_step drc-extra make -k -j1 drc-extra
-fi
 
 run_step xprop-netlists make -j1 check-xprop-netlist \
     XPROP_NETLISTS="build/xpi_top/final.v build/xpi_part/final.v"
+
+# The extra DRC runs, in the order they started
+for index in "${!drc_pids[@]}"; do
+    level=${drc_levels[$index]}
+    echo "=== drc-extra-$level"
+    if wait "${drc_pids[$index]}"; then
+        cat build/drc_extra_$level.out
+    else
+        cat build/drc_extra_$level.out
+        echo "*** drc-extra-$level failed"
+        failed=$((failed + 1))
+    fi
+done
 
 echo "$failed steps failed"
 test "$failed" -eq 0
