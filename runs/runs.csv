@@ -70,3 +70,5 @@ part_W12,2026-12-24,dc0e1c6,xpi_part,signoff,0.145,0.000,0.063,0,0,354399,attemp
 top_W12,2026-12-24,dc0e1c6,xpi_top,signoff,0.234,0.000,0.074,0,0,503490,attempt 4 top: design power 309.10 mW; sign-off misses clocks (four registers of clknet_4_13_0_clk_smp_regs at 171 ps against 150 ps at typical) besides rebuilt and levels; own flat func slow setup 0.000 ns and skew 0.890 ns (u_table3.u_sram/A_CLK 0.21 ns ahead of the partitions)
 top_E1,2026-12-24,535def5,xpi_top,signoff,0.200,0.000,0.073,0,0,503510,ECO of commit 535def5 on W12's routed top at 8 threads in a scratch checkout (clock net driver to sg13g2_buf_16 and one buffer ahead of u_table3.u_sram/A_CLK) then sign-off and own checks with W12's partition: every check passes but rebuilt and levels; power 309.09 mW; own checks pass with flat func slow setup +0.006 ns and skew 0.693 ns (held figures +0.016 and 0.681 missed)
 top_E1_D,2026-12-24,535def5,xpi_top,drc,,,,,0,,make drc-extra-top on run E1's final GDS in its scratch checkout (sha256 c5e13064...82ba3d): the kit's main and extra rules with 0 failed items in 3641 s; density not checked (no fill)
+part_W13,2026-12-24,8eadb4b,xpi_part,signoff,0.145,0.000,0.063,0,0,354399,"make signoff SIGNOFF_FLAGS=--record in the working checkout with an empty build folder: final.v equal to W12's; power 73.135 mW; sign-off misses only rebuilt (views of 1.0); views written to views/ after the top"
+top_W13,2026-12-24,910b5b5,xpi_top,signoff,0.252,0.000,0.073,0,0,503647,"attempt 4 with the ECO's setup margin of 0.04 ns and no SRAM clock lead (commit 8eadb4b): its two ECO rounds left u_table2.u_sram/A_DIN[46] at 0.599 ns against 0.5952; a third round (ECO_ROUND=3 as the rule of 910b5b5 runs it) cleared it, then the top's stages after the ECO and sign-off with --record: every check passes but rebuilt and levels; power 309.10 mW; worst data slew 0.5936 ns; own checks all pass, flat func slow setup +0.019 ns (a partition path), hold fast +0.042 ns, skew 0.616 ns"

@@ -1,31 +1,31 @@
 name,figure,value
 xpi_part,bench_symbols_per_kcycle,1000
-xpi_part,cell_area_um2,367416
+xpi_part,cell_area_um2,354399
 xpi_part,core_area_um2,1.13338e+06
 xpi_part,die_area_um2,1.15061e+06
 xpi_part,excepted_endpoints,8
 xpi_part,exceptions,6
-xpi_part,hold_slack_ns,0.070264
+xpi_part,hold_slack_ns,0.063095
 xpi_part,max_delays_ns,7.407
 xpi_part,period_ns,7.407
-xpi_part,power_mw,79.4866
-xpi_part,setup_slack_ns,0.139295
+xpi_part,power_mw,73.1351
+xpi_part,setup_slack_ns,0.144578
 xpi_part,synth_cells,18218
 xpi_part,timed_endpoints,10198
-xpi_part,wire_length_um,1.11797e+06
+xpi_part,wire_length_um,1.11054e+06
 xpi_top,bench_cycles,61977
 xpi_top,bench_exports_per_kcycle,1000
 xpi_top,bench_symbols_per_kcycle,4000
-xpi_top,cell_area_um2,497735
+xpi_top,cell_area_um2,503647
 xpi_top,core_area_um2,7.72589e+06
 xpi_top,die_area_um2,7.78258e+06
 xpi_top,excepted_endpoints,1108
 xpi_top,exceptions,18
-xpi_top,hold_slack_ns,0.076197
+xpi_top,hold_slack_ns,0.07343
 xpi_top,max_delays_ns,7.407
 xpi_top,period_ns,7.407
-xpi_top,power_mw,334.306
-xpi_top,setup_slack_ns,0.208813
+xpi_top,power_mw,309.096
+xpi_top,setup_slack_ns,0.252427
 xpi_top,synth_cells,23180
-xpi_top,timed_endpoints,13668
-xpi_top,wire_length_um,2.65081e+06
+xpi_top,timed_endpoints,13666
+xpi_top,wire_length_um,2.67649e+06

@@ -108,382 +108,382 @@ set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference
 set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[0]$_DFF_P_/CLK}] [get_ports {host_we}]
 set_input_delay 0.0000 -clock [get_clocks {clk_host}] -add_delay [get_ports {rst_host_n}]
 set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay [get_ports {rst_smp_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[16]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[17]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[18]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[19]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[16]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[17]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[18]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[19]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
 set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
 set_input_delay 2.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_i[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_i[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_i[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_i[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_i[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_i[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_i[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_i[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_q[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_q[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_q[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_q[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_q[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_q[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_q[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_q[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_co_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_psk8}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_psk8}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_slot[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_slot[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_slot[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_slot[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_slot[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_slot[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_slot[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_slot[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_slot[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_slot[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_slot[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_slot[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_slot[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_slot[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_slot[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_slot[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_valid}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_i[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_i[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_i[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_i[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_i[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_i[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_i[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_i[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_q[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_q[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_q[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_q[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_q[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_q[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_q[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_q[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_co_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_psk8}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_psk8}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_slot[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_slot[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_slot[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_slot[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_slot[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_slot[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_slot[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_slot[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_slot[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_slot[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_slot[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_slot[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_slot[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_slot[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_slot[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_slot[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_valid}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_i[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_i[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_i[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_i[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_i[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_i[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_i[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_i[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_q[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_q[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_q[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_q[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_q[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_q[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_q[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_q[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_co_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_psk8}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_psk8}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_slot[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_slot[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_slot[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_slot[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_slot[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_slot[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_slot[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_slot[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_slot[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_slot[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_slot[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_slot[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_slot[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_slot[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_slot[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_slot[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_valid}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_i[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_i[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_i[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_i[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_i[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_i[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_i[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_i[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_q[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_q[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_q[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_q[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_q[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_q[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_q[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_q[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_co_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_psk8}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_psk8}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_slot[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_slot[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_slot[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_slot[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_slot[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_slot[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_slot[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_slot[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_slot[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_slot[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_slot[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_slot[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_slot[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_slot[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_slot[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_slot[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_valid}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_i[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_i[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_i[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_i[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_i[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_i[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_i[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_i[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_q[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_q[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_q[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_q[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_q[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_q[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_q[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_q[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_co_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_psk8}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_psk8}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_slot[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_slot[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_slot[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_slot[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_slot[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_slot[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_slot[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_slot[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_slot[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_slot[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_slot[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_slot[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_slot[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_slot[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_slot[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_slot[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_valid}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_i[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_i[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_i[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_i[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_i[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_i[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_i[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_i[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_q[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_q[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_q[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_q[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_q[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_q[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_q[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_q[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_co_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_psk8}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_psk8}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_slot[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_slot[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_slot[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_slot[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_slot[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_slot[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_slot[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_slot[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_slot[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_slot[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_slot[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_slot[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_slot[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_slot[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_slot[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_slot[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_valid}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_i[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_i[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_i[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_i[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_i[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_i[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_i[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_i[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_q[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_q[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_q[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_q[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_q[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_q[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_q[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_q[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_co_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_psk8}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_psk8}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_slot[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_slot[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_slot[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_slot[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_slot[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_slot[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_slot[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_slot[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_slot[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_slot[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_slot[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_slot[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_slot[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_slot[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_slot[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_slot[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_valid}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_i[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_i[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_i[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_i[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_i[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_i[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_i[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_i[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_q[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_q[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_q[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_q[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_q[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_q[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_q[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_q[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_co_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_psk8}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_psk8}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_slot[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_slot[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_slot[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_slot[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_slot[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_slot[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_slot[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_slot[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_slot[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_slot[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_slot[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_slot[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_slot[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_slot[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_slot[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_slot[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_valid}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[7]}]
 set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[0]$_DFF_P_/CLK}] [get_ports {alarm}]
 set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[0]$_DFF_P_/CLK}] [get_ports {alarm}]
 set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[0]$_DFF_P_/CLK}] [get_ports {host_ack}]
@@ -552,171 +552,171 @@ set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -referenc
 set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[0]$_DFF_P_/CLK}] [get_ports {host_rdata[8]}]
 set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[0]$_DFF_P_/CLK}] [get_ports {host_rdata[9]}]
 set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[0]$_DFF_P_/CLK}] [get_ports {host_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[16]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[17]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[18]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[19]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[16]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[17]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[18]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[19]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
 set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
 set_output_delay 2.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[0]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[3].taps[0]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_arbiter.g_part[3].capture[12]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_bridge_host.held_address[0]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[0]$_DFF_P__14959}]\
+           [get_cells {u_bridge_host.held_address[0]$_DFF_P__14826}]\
            [get_cells {u_bridge_host.held_address[10]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[10]$_DFF_P__14960}]\
+           [get_cells {u_bridge_host.held_address[10]$_DFF_P__14827}]\
            [get_cells {u_bridge_host.held_address[11]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[11]$_DFF_P__14961}]\
+           [get_cells {u_bridge_host.held_address[11]$_DFF_P__14828}]\
            [get_cells {u_bridge_host.held_address[1]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[1]$_DFF_P__14962}]\
+           [get_cells {u_bridge_host.held_address[1]$_DFF_P__14829}]\
            [get_cells {u_bridge_host.held_address[2]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[2]$_DFF_P__14963}]\
+           [get_cells {u_bridge_host.held_address[2]$_DFF_P__14830}]\
            [get_cells {u_bridge_host.held_address[3]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[3]$_DFF_P__14964}]\
+           [get_cells {u_bridge_host.held_address[3]$_DFF_P__14831}]\
            [get_cells {u_bridge_host.held_address[4]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[4]$_DFF_P__14965}]\
+           [get_cells {u_bridge_host.held_address[4]$_DFF_P__14832}]\
            [get_cells {u_bridge_host.held_address[5]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[5]$_DFF_P__14966}]\
+           [get_cells {u_bridge_host.held_address[5]$_DFF_P__14833}]\
            [get_cells {u_bridge_host.held_address[6]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[6]$_DFF_P__14967}]\
+           [get_cells {u_bridge_host.held_address[6]$_DFF_P__14834}]\
            [get_cells {u_bridge_host.held_address[7]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[7]$_DFF_P__14968}]\
+           [get_cells {u_bridge_host.held_address[7]$_DFF_P__14835}]\
            [get_cells {u_bridge_host.held_address[8]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[8]$_DFF_P__14969}]\
+           [get_cells {u_bridge_host.held_address[8]$_DFF_P__14836}]\
            [get_cells {u_bridge_host.held_address[9]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[9]$_DFF_P__14970}]\
+           [get_cells {u_bridge_host.held_address[9]$_DFF_P__14837}]\
            [get_cells {u_bridge_host.held_data[0]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[0]$_DFF_P__14971}]\
+           [get_cells {u_bridge_host.held_data[0]$_DFF_P__14838}]\
            [get_cells {u_bridge_host.held_data[10]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[10]$_DFF_P__14972}]\
+           [get_cells {u_bridge_host.held_data[10]$_DFF_P__14839}]\
            [get_cells {u_bridge_host.held_data[11]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[11]$_DFF_P__14973}]\
+           [get_cells {u_bridge_host.held_data[11]$_DFF_P__14840}]\
            [get_cells {u_bridge_host.held_data[12]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[12]$_DFF_P__14974}]\
+           [get_cells {u_bridge_host.held_data[12]$_DFF_P__14841}]\
            [get_cells {u_bridge_host.held_data[13]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[13]$_DFF_P__14975}]\
+           [get_cells {u_bridge_host.held_data[13]$_DFF_P__14842}]\
            [get_cells {u_bridge_host.held_data[14]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[14]$_DFF_P__14976}]\
+           [get_cells {u_bridge_host.held_data[14]$_DFF_P__14843}]\
            [get_cells {u_bridge_host.held_data[15]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[15]$_DFF_P__14977}]\
+           [get_cells {u_bridge_host.held_data[15]$_DFF_P__14844}]\
            [get_cells {u_bridge_host.held_data[1]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[1]$_DFF_P__14978}]\
+           [get_cells {u_bridge_host.held_data[1]$_DFF_P__14845}]\
            [get_cells {u_bridge_host.held_data[2]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[2]$_DFF_P__14979}]\
+           [get_cells {u_bridge_host.held_data[2]$_DFF_P__14846}]\
            [get_cells {u_bridge_host.held_data[3]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[3]$_DFF_P__14980}]\
+           [get_cells {u_bridge_host.held_data[3]$_DFF_P__14847}]\
            [get_cells {u_bridge_host.held_data[4]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[4]$_DFF_P__14981}]\
+           [get_cells {u_bridge_host.held_data[4]$_DFF_P__14848}]\
            [get_cells {u_bridge_host.held_data[5]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[5]$_DFF_P__14982}]\
+           [get_cells {u_bridge_host.held_data[5]$_DFF_P__14849}]\
            [get_cells {u_bridge_host.held_data[6]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[6]$_DFF_P__14983}]\
+           [get_cells {u_bridge_host.held_data[6]$_DFF_P__14850}]\
            [get_cells {u_bridge_host.held_data[7]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[7]$_DFF_P__14984}]\
+           [get_cells {u_bridge_host.held_data[7]$_DFF_P__14851}]\
            [get_cells {u_bridge_host.held_data[8]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[8]$_DFF_P__14985}]\
+           [get_cells {u_bridge_host.held_data[8]$_DFF_P__14852}]\
            [get_cells {u_bridge_host.held_data[9]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[9]$_DFF_P__14986}]\
+           [get_cells {u_bridge_host.held_data[9]$_DFF_P__14853}]\
            [get_cells {u_bridge_host.held_write$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_write$_DFF_P__14987}]]\
+           [get_cells {u_bridge_host.held_write$_DFF_P__14854}]]\
     -to [get_clocks {clk_smp}] 7.4070
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_bridge_sample.read_data[0]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[0]$_DFF_P__15020}]\
+           [get_cells {u_bridge_sample.read_data[0]$_DFF_P__14887}]\
            [get_cells {u_bridge_sample.read_data[10]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[10]$_DFF_P__15021}]\
+           [get_cells {u_bridge_sample.read_data[10]$_DFF_P__14888}]\
            [get_cells {u_bridge_sample.read_data[11]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[11]$_DFF_P__15022}]\
+           [get_cells {u_bridge_sample.read_data[11]$_DFF_P__14889}]\
            [get_cells {u_bridge_sample.read_data[12]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[12]$_DFF_P__15023}]\
+           [get_cells {u_bridge_sample.read_data[12]$_DFF_P__14890}]\
            [get_cells {u_bridge_sample.read_data[13]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[13]$_DFF_P__15024}]\
+           [get_cells {u_bridge_sample.read_data[13]$_DFF_P__14891}]\
            [get_cells {u_bridge_sample.read_data[14]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[14]$_DFF_P__15025}]\
+           [get_cells {u_bridge_sample.read_data[14]$_DFF_P__14892}]\
            [get_cells {u_bridge_sample.read_data[15]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[15]$_DFF_P__15026}]\
+           [get_cells {u_bridge_sample.read_data[15]$_DFF_P__14893}]\
            [get_cells {u_bridge_sample.read_data[16]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[16]$_DFF_P__15027}]\
+           [get_cells {u_bridge_sample.read_data[16]$_DFF_P__14894}]\
            [get_cells {u_bridge_sample.read_data[17]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[17]$_DFF_P__15028}]\
+           [get_cells {u_bridge_sample.read_data[17]$_DFF_P__14895}]\
            [get_cells {u_bridge_sample.read_data[18]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[18]$_DFF_P__15029}]\
+           [get_cells {u_bridge_sample.read_data[18]$_DFF_P__14896}]\
            [get_cells {u_bridge_sample.read_data[19]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[19]$_DFF_P__15030}]\
+           [get_cells {u_bridge_sample.read_data[19]$_DFF_P__14897}]\
            [get_cells {u_bridge_sample.read_data[1]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[1]$_DFF_P__15031}]\
+           [get_cells {u_bridge_sample.read_data[1]$_DFF_P__14898}]\
            [get_cells {u_bridge_sample.read_data[20]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[20]$_DFF_P__15032}]\
+           [get_cells {u_bridge_sample.read_data[20]$_DFF_P__14899}]\
            [get_cells {u_bridge_sample.read_data[21]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[21]$_DFF_P__15033}]\
+           [get_cells {u_bridge_sample.read_data[21]$_DFF_P__14900}]\
            [get_cells {u_bridge_sample.read_data[22]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[22]$_DFF_P__15034}]\
+           [get_cells {u_bridge_sample.read_data[22]$_DFF_P__14901}]\
            [get_cells {u_bridge_sample.read_data[23]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[23]$_DFF_P__15035}]\
+           [get_cells {u_bridge_sample.read_data[23]$_DFF_P__14902}]\
            [get_cells {u_bridge_sample.read_data[24]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[24]$_DFF_P__15036}]\
+           [get_cells {u_bridge_sample.read_data[24]$_DFF_P__14903}]\
            [get_cells {u_bridge_sample.read_data[25]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[25]$_DFF_P__15037}]\
+           [get_cells {u_bridge_sample.read_data[25]$_DFF_P__14904}]\
            [get_cells {u_bridge_sample.read_data[26]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[26]$_DFF_P__15038}]\
+           [get_cells {u_bridge_sample.read_data[26]$_DFF_P__14905}]\
            [get_cells {u_bridge_sample.read_data[27]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[27]$_DFF_P__15039}]\
+           [get_cells {u_bridge_sample.read_data[27]$_DFF_P__14906}]\
            [get_cells {u_bridge_sample.read_data[28]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[28]$_DFF_P__15040}]\
+           [get_cells {u_bridge_sample.read_data[28]$_DFF_P__14907}]\
            [get_cells {u_bridge_sample.read_data[29]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[29]$_DFF_P__15041}]\
+           [get_cells {u_bridge_sample.read_data[29]$_DFF_P__14908}]\
            [get_cells {u_bridge_sample.read_data[2]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[2]$_DFF_P__15042}]\
+           [get_cells {u_bridge_sample.read_data[2]$_DFF_P__14909}]\
            [get_cells {u_bridge_sample.read_data[30]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[30]$_DFF_P__15043}]\
+           [get_cells {u_bridge_sample.read_data[30]$_DFF_P__14910}]\
            [get_cells {u_bridge_sample.read_data[31]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[31]$_DFF_P__15044}]\
+           [get_cells {u_bridge_sample.read_data[31]$_DFF_P__14911}]\
            [get_cells {u_bridge_sample.read_data[3]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[3]$_DFF_P__15045}]\
+           [get_cells {u_bridge_sample.read_data[3]$_DFF_P__14912}]\
            [get_cells {u_bridge_sample.read_data[4]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[4]$_DFF_P__15046}]\
+           [get_cells {u_bridge_sample.read_data[4]$_DFF_P__14913}]\
            [get_cells {u_bridge_sample.read_data[5]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[5]$_DFF_P__15047}]\
+           [get_cells {u_bridge_sample.read_data[5]$_DFF_P__14914}]\
            [get_cells {u_bridge_sample.read_data[6]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[6]$_DFF_P__15048}]\
+           [get_cells {u_bridge_sample.read_data[6]$_DFF_P__14915}]\
            [get_cells {u_bridge_sample.read_data[7]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[7]$_DFF_P__15049}]\
+           [get_cells {u_bridge_sample.read_data[7]$_DFF_P__14916}]\
            [get_cells {u_bridge_sample.read_data[8]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[8]$_DFF_P__15050}]\
+           [get_cells {u_bridge_sample.read_data[8]$_DFF_P__14917}]\
            [get_cells {u_bridge_sample.read_data[9]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[9]$_DFF_P__15051}]]\
+           [get_cells {u_bridge_sample.read_data[9]$_DFF_P__14918}]]\
     -to [get_clocks {clk_host}] 7.4070
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_smp}]\
@@ -732,129 +732,129 @@ set_max_delay -ignore_clock_latency\
            [get_ports {rst_smp_n}]] 7.4070
 set_false_path -hold\
     -from [list [get_cells {u_bridge_host.held_address[0]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[0]$_DFF_P__14959}]\
+           [get_cells {u_bridge_host.held_address[0]$_DFF_P__14826}]\
            [get_cells {u_bridge_host.held_address[10]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[10]$_DFF_P__14960}]\
+           [get_cells {u_bridge_host.held_address[10]$_DFF_P__14827}]\
            [get_cells {u_bridge_host.held_address[11]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[11]$_DFF_P__14961}]\
+           [get_cells {u_bridge_host.held_address[11]$_DFF_P__14828}]\
            [get_cells {u_bridge_host.held_address[1]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[1]$_DFF_P__14962}]\
+           [get_cells {u_bridge_host.held_address[1]$_DFF_P__14829}]\
            [get_cells {u_bridge_host.held_address[2]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[2]$_DFF_P__14963}]\
+           [get_cells {u_bridge_host.held_address[2]$_DFF_P__14830}]\
            [get_cells {u_bridge_host.held_address[3]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[3]$_DFF_P__14964}]\
+           [get_cells {u_bridge_host.held_address[3]$_DFF_P__14831}]\
            [get_cells {u_bridge_host.held_address[4]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[4]$_DFF_P__14965}]\
+           [get_cells {u_bridge_host.held_address[4]$_DFF_P__14832}]\
            [get_cells {u_bridge_host.held_address[5]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[5]$_DFF_P__14966}]\
+           [get_cells {u_bridge_host.held_address[5]$_DFF_P__14833}]\
            [get_cells {u_bridge_host.held_address[6]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[6]$_DFF_P__14967}]\
+           [get_cells {u_bridge_host.held_address[6]$_DFF_P__14834}]\
            [get_cells {u_bridge_host.held_address[7]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[7]$_DFF_P__14968}]\
+           [get_cells {u_bridge_host.held_address[7]$_DFF_P__14835}]\
            [get_cells {u_bridge_host.held_address[8]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[8]$_DFF_P__14969}]\
+           [get_cells {u_bridge_host.held_address[8]$_DFF_P__14836}]\
            [get_cells {u_bridge_host.held_address[9]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[9]$_DFF_P__14970}]\
+           [get_cells {u_bridge_host.held_address[9]$_DFF_P__14837}]\
            [get_cells {u_bridge_host.held_data[0]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[0]$_DFF_P__14971}]\
+           [get_cells {u_bridge_host.held_data[0]$_DFF_P__14838}]\
            [get_cells {u_bridge_host.held_data[10]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[10]$_DFF_P__14972}]\
+           [get_cells {u_bridge_host.held_data[10]$_DFF_P__14839}]\
            [get_cells {u_bridge_host.held_data[11]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[11]$_DFF_P__14973}]\
+           [get_cells {u_bridge_host.held_data[11]$_DFF_P__14840}]\
            [get_cells {u_bridge_host.held_data[12]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[12]$_DFF_P__14974}]\
+           [get_cells {u_bridge_host.held_data[12]$_DFF_P__14841}]\
            [get_cells {u_bridge_host.held_data[13]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[13]$_DFF_P__14975}]\
+           [get_cells {u_bridge_host.held_data[13]$_DFF_P__14842}]\
            [get_cells {u_bridge_host.held_data[14]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[14]$_DFF_P__14976}]\
+           [get_cells {u_bridge_host.held_data[14]$_DFF_P__14843}]\
            [get_cells {u_bridge_host.held_data[15]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[15]$_DFF_P__14977}]\
+           [get_cells {u_bridge_host.held_data[15]$_DFF_P__14844}]\
            [get_cells {u_bridge_host.held_data[1]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[1]$_DFF_P__14978}]\
+           [get_cells {u_bridge_host.held_data[1]$_DFF_P__14845}]\
            [get_cells {u_bridge_host.held_data[2]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[2]$_DFF_P__14979}]\
+           [get_cells {u_bridge_host.held_data[2]$_DFF_P__14846}]\
            [get_cells {u_bridge_host.held_data[3]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[3]$_DFF_P__14980}]\
+           [get_cells {u_bridge_host.held_data[3]$_DFF_P__14847}]\
            [get_cells {u_bridge_host.held_data[4]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[4]$_DFF_P__14981}]\
+           [get_cells {u_bridge_host.held_data[4]$_DFF_P__14848}]\
            [get_cells {u_bridge_host.held_data[5]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[5]$_DFF_P__14982}]\
+           [get_cells {u_bridge_host.held_data[5]$_DFF_P__14849}]\
            [get_cells {u_bridge_host.held_data[6]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[6]$_DFF_P__14983}]\
+           [get_cells {u_bridge_host.held_data[6]$_DFF_P__14850}]\
            [get_cells {u_bridge_host.held_data[7]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[7]$_DFF_P__14984}]\
+           [get_cells {u_bridge_host.held_data[7]$_DFF_P__14851}]\
            [get_cells {u_bridge_host.held_data[8]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[8]$_DFF_P__14985}]\
+           [get_cells {u_bridge_host.held_data[8]$_DFF_P__14852}]\
            [get_cells {u_bridge_host.held_data[9]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[9]$_DFF_P__14986}]\
+           [get_cells {u_bridge_host.held_data[9]$_DFF_P__14853}]\
            [get_cells {u_bridge_host.held_write$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_write$_DFF_P__14987}]]\
+           [get_cells {u_bridge_host.held_write$_DFF_P__14854}]]\
     -to [get_clocks {clk_smp}]
 set_false_path -hold\
     -from [list [get_cells {u_bridge_sample.read_data[0]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[0]$_DFF_P__15020}]\
+           [get_cells {u_bridge_sample.read_data[0]$_DFF_P__14887}]\
            [get_cells {u_bridge_sample.read_data[10]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[10]$_DFF_P__15021}]\
+           [get_cells {u_bridge_sample.read_data[10]$_DFF_P__14888}]\
            [get_cells {u_bridge_sample.read_data[11]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[11]$_DFF_P__15022}]\
+           [get_cells {u_bridge_sample.read_data[11]$_DFF_P__14889}]\
            [get_cells {u_bridge_sample.read_data[12]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[12]$_DFF_P__15023}]\
+           [get_cells {u_bridge_sample.read_data[12]$_DFF_P__14890}]\
            [get_cells {u_bridge_sample.read_data[13]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[13]$_DFF_P__15024}]\
+           [get_cells {u_bridge_sample.read_data[13]$_DFF_P__14891}]\
            [get_cells {u_bridge_sample.read_data[14]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[14]$_DFF_P__15025}]\
+           [get_cells {u_bridge_sample.read_data[14]$_DFF_P__14892}]\
            [get_cells {u_bridge_sample.read_data[15]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[15]$_DFF_P__15026}]\
+           [get_cells {u_bridge_sample.read_data[15]$_DFF_P__14893}]\
            [get_cells {u_bridge_sample.read_data[16]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[16]$_DFF_P__15027}]\
+           [get_cells {u_bridge_sample.read_data[16]$_DFF_P__14894}]\
            [get_cells {u_bridge_sample.read_data[17]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[17]$_DFF_P__15028}]\
+           [get_cells {u_bridge_sample.read_data[17]$_DFF_P__14895}]\
            [get_cells {u_bridge_sample.read_data[18]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[18]$_DFF_P__15029}]\
+           [get_cells {u_bridge_sample.read_data[18]$_DFF_P__14896}]\
            [get_cells {u_bridge_sample.read_data[19]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[19]$_DFF_P__15030}]\
+           [get_cells {u_bridge_sample.read_data[19]$_DFF_P__14897}]\
            [get_cells {u_bridge_sample.read_data[1]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[1]$_DFF_P__15031}]\
+           [get_cells {u_bridge_sample.read_data[1]$_DFF_P__14898}]\
            [get_cells {u_bridge_sample.read_data[20]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[20]$_DFF_P__15032}]\
+           [get_cells {u_bridge_sample.read_data[20]$_DFF_P__14899}]\
            [get_cells {u_bridge_sample.read_data[21]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[21]$_DFF_P__15033}]\
+           [get_cells {u_bridge_sample.read_data[21]$_DFF_P__14900}]\
            [get_cells {u_bridge_sample.read_data[22]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[22]$_DFF_P__15034}]\
+           [get_cells {u_bridge_sample.read_data[22]$_DFF_P__14901}]\
            [get_cells {u_bridge_sample.read_data[23]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[23]$_DFF_P__15035}]\
+           [get_cells {u_bridge_sample.read_data[23]$_DFF_P__14902}]\
            [get_cells {u_bridge_sample.read_data[24]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[24]$_DFF_P__15036}]\
+           [get_cells {u_bridge_sample.read_data[24]$_DFF_P__14903}]\
            [get_cells {u_bridge_sample.read_data[25]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[25]$_DFF_P__15037}]\
+           [get_cells {u_bridge_sample.read_data[25]$_DFF_P__14904}]\
            [get_cells {u_bridge_sample.read_data[26]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[26]$_DFF_P__15038}]\
+           [get_cells {u_bridge_sample.read_data[26]$_DFF_P__14905}]\
            [get_cells {u_bridge_sample.read_data[27]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[27]$_DFF_P__15039}]\
+           [get_cells {u_bridge_sample.read_data[27]$_DFF_P__14906}]\
            [get_cells {u_bridge_sample.read_data[28]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[28]$_DFF_P__15040}]\
+           [get_cells {u_bridge_sample.read_data[28]$_DFF_P__14907}]\
            [get_cells {u_bridge_sample.read_data[29]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[29]$_DFF_P__15041}]\
+           [get_cells {u_bridge_sample.read_data[29]$_DFF_P__14908}]\
            [get_cells {u_bridge_sample.read_data[2]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[2]$_DFF_P__15042}]\
+           [get_cells {u_bridge_sample.read_data[2]$_DFF_P__14909}]\
            [get_cells {u_bridge_sample.read_data[30]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[30]$_DFF_P__15043}]\
+           [get_cells {u_bridge_sample.read_data[30]$_DFF_P__14910}]\
            [get_cells {u_bridge_sample.read_data[31]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[31]$_DFF_P__15044}]\
+           [get_cells {u_bridge_sample.read_data[31]$_DFF_P__14911}]\
            [get_cells {u_bridge_sample.read_data[3]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[3]$_DFF_P__15045}]\
+           [get_cells {u_bridge_sample.read_data[3]$_DFF_P__14912}]\
            [get_cells {u_bridge_sample.read_data[4]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[4]$_DFF_P__15046}]\
+           [get_cells {u_bridge_sample.read_data[4]$_DFF_P__14913}]\
            [get_cells {u_bridge_sample.read_data[5]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[5]$_DFF_P__15047}]\
+           [get_cells {u_bridge_sample.read_data[5]$_DFF_P__14914}]\
            [get_cells {u_bridge_sample.read_data[6]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[6]$_DFF_P__15048}]\
+           [get_cells {u_bridge_sample.read_data[6]$_DFF_P__14915}]\
            [get_cells {u_bridge_sample.read_data[7]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[7]$_DFF_P__15049}]\
+           [get_cells {u_bridge_sample.read_data[7]$_DFF_P__14916}]\
            [get_cells {u_bridge_sample.read_data[8]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[8]$_DFF_P__15050}]\
+           [get_cells {u_bridge_sample.read_data[8]$_DFF_P__14917}]\
            [get_cells {u_bridge_sample.read_data[9]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[9]$_DFF_P__15051}]]\
+           [get_cells {u_bridge_sample.read_data[9]$_DFF_P__14918}]]\
     -to [get_clocks {clk_host}]
 set_false_path -hold\
     -from [get_clocks {clk_smp}]\
