@@ -178,8 +178,9 @@ Rows and placement     y 447.38 to the north edge, full      cells
                        (section 2.2), which are soft
 Channels and margins   each channel and edge margin, from    Metal2 to Metal4
                        y 457.38 to the north edge, or to
-                       y 1,099.98 where a stream bay stands,
-                       reaching 4.84 um into each partition
+                       y 1,099.98 where a stream bay
+                       stands, reaching 4.84 um into each
+                       partition
 North strip            over each partition's width, from     TopMetal1
                        y 1,217.16 to the north edge
 Macro halos            10 um around partitions and tables    cells
@@ -232,22 +233,26 @@ y = 837.90 um, where each turns east on Metal5 into its partition's pin.
 The top's registers are centred on the partitions' window (section 5.2) in
 two passes, one before and one after the leaf balance. The following table
 gives the delay steps of the top's tree, from its ``cts.log`` (slow corner,
-placement estimate). The tree was built in run W5, and the top's stages up to
-the tree came out identical in runs C1, W6 and R1 (equal ``cts.odb``). A
-negative offset means that the registers are late.
+placement estimate), for release 1.1 (run W13, whose top the release run R4
+rebuilt) and release 1.0 (run W5, whose tree R1 rebuilt). A negative offset
+means that the registers are late.
 
-=======================  ==============  =====  ==============  ==========================================
-Pass                     Offset before   Steps  Offset after    Cells (``clk_smp_delay*``)
-=======================  ==============  =====  ==============  ==========================================
-Before the leaf balance  -0.168 ns       2      -0.005 ns       one ``sg13g2_dlygate4sd1_1`` ahead of
-                                                                each pair buffer, one ``sg13g2_buf_4``
-                                                                after the tap
-After the leaf balance   -0.165 ns       1      +0.041 ns       one ``sg13g2_dlygate4sd1_1`` ahead of
-                                                                each pair buffer
-=======================  ==============  =====  ==============  ==========================================
+=======================  =======  ==============  =====  ==============
+Pass                     Release  Offset before   Steps  Offset after
+=======================  =======  ==============  =====  ==============
+Before the leaf balance  1.1      -0.123 ns       1      +0.028 ns
+After the leaf balance   1.1      -0.162 ns       2      -0.017 ns
+Before the leaf balance  1.0      -0.168 ns       2      -0.005 ns
+After the leaf balance   1.0      -0.165 ns       1      +0.041 ns
+=======================  =======  ==============  =====  ==============
 
-Every partition pin is therefore five ``sg13g2_buf_16`` stages and two
-``sg13g2_dlygate4sd1_1`` delay cells from the port.
+In release 1.1 the delay cells (``clk_smp_delay*`` in the final netlist) are
+one ``sg13g2_buf_4`` and one ``sg13g2_dlygate4sd1_1`` ahead of each pair
+buffer and one ``sg13g2_buf_4`` after the tap, so every partition pin is five
+``sg13g2_buf_16`` stages, one ``sg13g2_buf_4`` and one
+``sg13g2_dlygate4sd1_1`` from the port. In release 1.0 they were two
+``sg13g2_dlygate4sd1_1`` ahead of each pair buffer and one ``sg13g2_buf_4``
+after the tap.
 Inside the partition, a double-width Metal5 trunk runs from the west-edge pin
 across the logic band to the two roots of its tree (at x = 376.19 um).
 
@@ -256,15 +261,20 @@ tree, one copy for each group of registers at the group's centre. A leaf whose
 earliest sink lies too far ahead of the latest gets a clock buffer in front of
 it, as long as its latest sink stays inside a window (specification, section
 7.3). The following table gives these figures from each level's ``cts.log``
-(slow corner, placement estimate): the partition of run W4 and the top of run
-W5, both unchanged in R1.
+(slow corner, placement estimate): for release 1.1 both levels of run W13,
+for release 1.0 the partition of run W4 and the top of run W5, both
+unchanged in R1. Release 1.1 builds the partition's tree from a root of
+``sg13g2_buf_4`` in place of ``sg13g2_buf_16`` (specification, section 8.2),
+which moved the partition's window 0.1 ns later and, with it, the top's.
 
-==========  ==========  ============  =================  ================
-Level       Span        Gate clones   Window (ns)        Delay buffers
-==========  ==========  ============  =================  ================
-xpi_part    300 um      96            1.942 to 2.192     310
-xpi_top     200 um      170           3.263 to 3.563     1,120
-==========  ==========  ============  =================  ================
+==========  =======  ==========  ============  =================  ================
+Level       Release  Span        Gate clones   Window (ns)        Delay buffers
+==========  =======  ==========  ============  =================  ================
+xpi_part    1.1      300 um      96            2.041 to 2.291     461
+xpi_top     1.1      200 um      169           3.244 to 3.544     1,414
+xpi_part    1.0      300 um      96            1.942 to 2.192     310
+xpi_top     1.0      200 um      170           3.263 to 3.563     1,120
+==========  =======  ==========  ============  =================  ================
 
 ``clk_host`` enters the south edge on Metal2 and feeds only the host side of
 the bridge and the alarm synchronizer. It is asynchronous to ``clk_smp``.
@@ -280,31 +290,43 @@ its tap buffer, or ahead of both pair buffers when its registers are late.
 
 The following table gives the late and early ``clk_smp`` arrival at the four
 partition pins, the latency inside a partition, and the late arrival at the
-top's own registers and table SRAM clock pins, in ns. The top's arrivals
-were read from the routed top of run W6 (``final.v`` with sign-off's
-extracted SPEF of each corner, one corner a session), with the partitions'
-timing models, the functional constraints and ``sg13g2_buf_2`` driving the
-clock port, as sign-off drives it (``scripts/clock_window.tcl``). The
-latency inside a partition is that of the partition's views of run W4.
+top's own registers and table SRAM clock pins, in ns, for release 1.1. The
+top's arrivals were read from the routed top of run W13 (``final.v`` with
+sign-off's extracted SPEF of each corner, one corner a session), with the
+partitions' timing models, the functional constraints and ``sg13g2_buf_2``
+driving the clock port, as sign-off drives it (``scripts/clock_window.tcl``).
+The latency inside a partition is that of the partition's views of run W13.
+The release run R4 rebuilt both levels of W13 (release note, section 7),
+and the same script on R4's routed top and views read every figure of the
+table again at all three corners.
 
 =======  ===============  ===============  ===================  ===================  ===============  ===============
 Corner   Partition pins,  Partition pins,  Inside a partition   Top registers, late  Table SRAMs,     ``clk_host``
          late             early            (min, mean, max)     (min, mean, max)     late             registers, late
 =======  ===============  ===============  ===================  ===================  ===============  ===============
-slow     2.017 to 2.092   1.733 to 1.799   1.831, 1.922, 2.063  3.932, 4.145, 4.518  3.837 to 4.087   0.973 to 1.052
-typical  1.240 to 1.306   1.091 to 1.150   1.133, 1.185, 1.288  2.370, 2.500, 2.745  2.308 to 2.472   0.603 to 0.656
-fast     0.822 to 0.884   0.719 to 0.773   0.790, 0.815, 0.889  1.586, 1.667, 1.842  1.541 to 1.661   0.415 to 0.441
+slow     1.945 to 2.022   1.673 to 1.741   1.905, 2.027, 2.184  4.002, 4.285, 4.503  3.919 to 4.032   0.947 to 1.015
+typical  1.197 to 1.261   1.054 to 1.111   1.150, 1.225, 1.321  2.409, 2.581, 2.702  2.354 to 2.418   0.589 to 0.639
+fast     0.794 to 0.852   0.695 to 0.746   0.781, 0.825, 0.886  1.604, 1.720, 1.849  1.573 to 1.609   0.406 to 0.432
 =======  ===============  ===============  ===================  ===================  ===============  ===============
+
+Release 1.0 (run W6 with the partition's views of W4) read, at slow, pins
+2.017 to 2.092 ns late, 1.831 to 2.063 ns inside a partition, top registers
+3.932 to 4.518 ns and table SRAMs 3.837 to 4.087 ns. Release 1.1's
+partition tree is 0.07 to 0.12 ns longer inside and its pins 0.07 ns
+earlier.
 
 A stronger driver on the port moves every arrival by the same amount and
 leaves the window unchanged. At the slow corner the mean of the top's
-registers lies about 0.17 ns after the middle of the pins' late range plus
-the mean latency inside a partition, at the typical corner about 0.04 ns, and at the fast
-corner about 0.00 ns. At the placement estimate the second centring pass had
-brought the middle of the registers' range to within 41 ps of the window's
-middle (section 5.1). The table SRAMs' clock pins, which the leaf balance
-leaves out since run W5, are the earliest ``clk_smp`` sinks of the whole
-design at the slow corner.
+registers lies about 0.27 ns after the middle of the pins' late range plus
+the mean latency inside a partition, at the typical corner about 0.13 ns,
+and at the fast corner about 0.07 ns (0.17, 0.04 and 0.00 ns in release
+1.0). At the placement estimate the second centring pass had brought the
+middle of the registers' range to within 17 ps of the window's middle
+(section 5.1). The table SRAMs' clock pins, which the leaf balance leaves
+out, are held by the ECO stage from leading the partitions' window at the
+slow corner: in W13 it put two ``sg13g2_buf_4`` ahead of
+``u_table3.u_sram``. The earliest ``clk_smp`` sinks of the whole design at
+the slow corner are now partition registers.
 
 5.3 Skew
 --------
@@ -316,17 +338,19 @@ registers on port paths against their mean, measured by sign-off.
 =====================================  ========  ==========  ==========  ==========
 Figure                                 Run       Slow        Fast        Limit
 =====================================  ========  ==========  ==========  ==========
-``clk_smp`` skew across the hierarchy  W6        0.681 ns    0.301 ns    0.7 ns
-Partition port registers to mean       W4        0.131 ns    0.074 ns    0.5 ns
-Top port registers, ``clk_smp``        W6        0.132 ns    0.056 ns    0.5 ns
-Top port registers, ``clk_host``       W6        0.036 ns    0.010 ns    0.6 ns
+``clk_smp`` skew across the hierarchy  W13       0.616 ns    0.276 ns    0.7 ns
+Partition port registers to mean       W13       0.148 ns    0.058 ns    0.5 ns
+Top port registers, ``clk_smp``        W13       0.129 ns    0.049 ns    0.5 ns
+Top port registers, ``clk_host``       W13       0.036 ns    0.010 ns    0.6 ns
+``clk_smp`` skew across the hierarchy  W6 (1.0)  0.681 ns    0.301 ns    0.7 ns
 =====================================  ========  ==========  ==========  ==========
 
-In run W6 the skew across the hierarchy passes at both corners. At the slow
-corner the earliest sink is the clock pin of ``u_table3.u_sram`` at 3.837 ns,
-followed by partition registers from 3.885 ns (``u_part0/u_loop.visited``),
-and the latest is the lane's stage 5 enable register at 4.518 ns
-(``g_lane[0].u_lane.enable_s5``), 19 ps inside the limit.
+In run W13 the skew across the hierarchy passes at both corners. At the slow
+corner the earliest sink is ``u_part0/u_loop.visited[252]`` at 3.887 ns, and
+the latest is the lane's stage 7 register ``g_lane[0].u_lane.slot_s7[7]`` at
+4.503 ns, 84 ps inside the limit. In release 1.0 (run W6) the earliest sink
+was the clock pin of ``u_table3.u_sram`` at 3.837 ns and the latest the
+lane's stage 5 enable register at 4.518 ns, 19 ps inside the limit.
 
 6. Supply
 =========
@@ -365,12 +389,14 @@ partition's own drop adds to the top's. The following table gives sign-off's
 power on the testbench's workload run at the typical corner, the current per
 rail at 1.2 V, and the worst static drop of each rail.
 
-==========  ========  ==========  ============  ================  ================  ======
-Level       Run       Power (mW)  Current (mA)  Drop, VDD         Drop, VSS         Limit
-==========  ========  ==========  ============  ================  ================  ======
-xpi_part    W4        79.5        66.2          2.08 mV (0.17%)   4.83 mV (0.40%)   0.5%
-xpi_top     W6        334.3       278.6         9.88 mV (0.82%)   1.74 mV (0.15%)   2.5%
-==========  ========  ==========  ============  ================  ================  ======
+==========  ==========  ==========  ============  ================  ================  ======
+Level       Run         Power (mW)  Current (mA)  Drop, VDD         Drop, VSS         Limit
+==========  ==========  ==========  ============  ================  ================  ======
+xpi_part    W13 (1.1)   73.1        60.9          2.00 mV (0.17%)   3.56 mV (0.30%)   0.5%
+xpi_top     W13 (1.1)   309.1       257.6         9.76 mV (0.81%)   1.82 mV (0.15%)   2.5%
+xpi_part    W4 (1.0)    79.5        66.2          2.08 mV (0.17%)   4.83 mV (0.40%)   0.5%
+xpi_top     W6 (1.0)    334.3       278.6         9.88 mV (0.82%)   1.74 mV (0.15%)   2.5%
+==========  ==========  ==========  ============  ================  ================  ======
 
 The top's power includes its four partitions, each at the power of its own
 sign-off run. Sign-off's IR run holds every pin shape at the supply, and the
@@ -379,10 +405,10 @@ top's figure leaves out the drop along the straps themselves. A chip that
 feeds the straps only at the east and west edges must add that drop, which no
 run has computed.
 
-The project's current density script reads the worst grid segment at 28.5%
-of the technology LEF's limit in the partition (run W4) and 36.0% in the top
-(run W6),
-both on Metal1 rails, against a limit of 70%. The root and tap buffers were
+The project's current density script reads the worst grid segment at 27.1%
+of the technology LEF's limit in the partition and 36.2% in the top (run
+W13; 28.5% and 36.0% in release 1.0, runs W4 and W6), both on Metal1 rails,
+against a limit of 70%. The root and tap buffers were
 moved off the spine's row for the miss of run final_1 (section 5.1).
 
 7. Port budgets
@@ -586,15 +612,19 @@ long-life set (``build/longlife/longlife.tcl``) and the sign-off command's
 11. Open items at the boundary
 ==============================
 
-Release 1.0 is commit ``5d85d23``. Its release run R1 built both levels from
-a clean checkout with ``make signoff SIGNOFF_FLAGS=--release``: the partition
-as in run W4, and the top as in run W6, which steered the risers' guides to
-TopMetal1 (section 5.1). Both levels read SIGNOFF PASS, the top with setup
-slack +0.230 ns at the slow corner and hold slack +0.075 ns at the fast
-corner. The stream paths keep at least 2.2 ns of setup slack at the typical
-and fast corners. Flat timing of both final netlists passes at both corners
-(setup +0.016 ns and hold +0.076 ns at slow, skew 0.681 ns against 0.7), and
-the trunk check finds every riser on TopMetal1 at double width.
+Release 1.1 is commit ``63eae91``, a power recovery of release 1.0 at
+unchanged function, ports, budgets and margins. Its release run R4 built
+both levels from a clean checkout with ``make signoff
+SIGNOFF_FLAGS=--release``, equal to the working run W13 (release note,
+section 7). Both levels read SIGNOFF PASS, the top with setup slack +0.252 ns
+at the slow corner and hold slack +0.073 ns at the fast corner. Flat timing
+of both final netlists passes at both corners (setup +0.019 ns and hold
++0.100 ns at slow, hold +0.042 ns at fast, skew 0.616 ns against 0.7). The
+design draws 309.10 mW on the workload, against 334.31 mW in release 1.0.
+What changes for a parent is the clock latency window (section 5.2): the
+partition's pins and its internal latency moved, and so did the top's
+registers. Release 1.0 was commit ``5d85d23``; its figures stand beside 1.1's
+in the sections above.
 
 Nothing is open in ``signoff/pending``. The following table lists what a
 parent should know is near its limit or not computed.
@@ -602,9 +632,18 @@ parent should know is near its limit or not computed.
 ==================================  ================================================
 Item                                State
 ==================================  ================================================
-Data slew at the top, slow          0.5989 ns against 0.6 ns, on the input of the
-                                    repair buffer ``place10674`` (run W6)
-Skew across the hierarchy, slow     0.681 ns against 0.7 ns (run W6)
+Data slew at the top, slow          0.5936 ns against 0.6 ns, on the input of the
+                                    repair buffer ``place12270`` (run W13; 0.5989
+                                    ns in release 1.0)
+Skew across the hierarchy, slow     0.616 ns against 0.7 ns (run W13)
+Flat setup, slow                    +0.019 ns, on a path inside each partition
+                                    (``u_delay.codes_s2[3]`` to
+                                    ``u_row1.sum_re_s3[8]``), read with the kit's
+                                    Liberty; with sign-off's copy of the cell
+                                    Liberty the same design reads +0.231 ns
+                                    (probe F2 on run R4; release note,
+                                    section 7)
+Flat hold, fast                     +0.042 ns (+0.049 ns in release 1.0)
 Drop along the TopMetal2 straps     not computed: sign-off holds every pin shape
                                     at the supply (section 6.2)
 ==================================  ================================================

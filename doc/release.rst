@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. release.rst
-.. Release 1.0: what it is, how it was run, what it leaves open
+.. Releases 1.0 and 1.1: what they are, how they were run, what they leave open
 .. ===========================================================================
 
-=========================
-Amiensel-XPI release 1.0
-=========================
+=====================================
+Amiensel-XPI releases 1.0 and 1.1
+=====================================
 
 1. Release
 ==========
@@ -18,9 +18,8 @@ records and the views.
 Later commits add this note and the release runs' records. Of the files
 that a build reads, commit ``ae74df9`` changed only the GDS and SPEF writers'
 time fields (section 3), and the commits after it change the clock tree,
-global route and ECO stages on the way to a release 1.1, which is not made
-(README, status). Release 1.0 is built from ``5d85d23``, or from
-``ae74df9`` with the digests of section 4.
+global route and ECO stages for release 1.1 (section 7). Release 1.0 is
+built from ``5d85d23``, or from ``ae74df9`` with the digests of section 4.
 
 Chip integration receives, for the partition ``xpi_part`` and the top
 ``xpi_top``, what ``make handoff`` writes to ``build/handoff``: GDS, LEF
@@ -165,3 +164,151 @@ runs, the tests or by reading, and are not sign-off misses:
 - The extra-rule runs D1 and D2 did not run the kit's density rules, since
   the GDS holds no fill; a chip's fill and its density check are left to
   integration.
+
+7. Release 1.1
+==============
+
+Release 1.1 of Amiensel-XPI is commit ``63eae91`` of this repository
+(``63eae9136d45c9faf189b6921c60cad0da968315``), a power recovery of release 1.0 at
+unchanged function, ports, clock periods, port budgets and margins. No RTL
+file changed after release 1.0; the locked benches and cases are those of
+1.0. The changes are in the flow (power recovery record, sections 6 to 8,
+and specification, section 8.2):
+
+- the partition's tree builder takes a root of ``sg13g2_buf_4`` in place of
+  ``sg13g2_buf_16`` (``cts_tree_root_buffer``), while its trunk root and
+  the top's tree stay as at 1.0 but for the ECO's repairs below;
+- the partition's antenna repair may leave global-route overflow to
+  detailed routing;
+- the ECO repairs an input port's net over its slew limit, a buffer that
+  needs more than one drive step and a clock net whose sinks see over
+  0.20 ns of slew at slow, keeps a setup margin of 0.04 ns at the top, and
+  runs up to four rounds while a round leaves a pin over its limit;
+- no table SRAM clock pin may stand ahead of the partitions' window;
+- a release run starts each level's extra DRC in the background once its
+  GDS is built.
+
+Run R4 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+``63eae91`` beside the working checkout, with an empty build folder, on
+2026-12-24. It built the partition at 8 threads and the top at 12 and took
+114 minutes, the extra DRC of both levels included. The following table
+gives its results.
+
+=====================================  ===========================================
+Step                                   Result
+=====================================  ===========================================
+``xpi_part`` sign-off, release bars    SIGNOFF PASS, 31 checks (frozen, levels
+                                       and faults not applicable); setup
+                                       +0.145 ns, hold +0.063 ns, IR 0.30%,
+                                       power 73.14 mW
+``xpi_top`` sign-off, release bars     SIGNOFF PASS, 32 checks (frozen and
+                                       faults not applicable); setup +0.252 ns
+                                       at slow, hold +0.073 ns at fast, IR 0.81%,
+                                       clock pin slew 125.3 ps, worst data slew
+                                       0.5936 ns, design power 309.10 mW
+Flat timing, func and shift            pass at slow and fast; func slow setup
+                                       +0.019 ns, hold +0.100 ns; func fast
+                                       hold +0.042 ns
+``clk_smp`` skew across the hierarchy  0.616 ns at slow, 0.276 ns at fast (0.7)
+Outline geometry                       partition 52.2% routed (53 +/- 3),
+                                       channels 40.32 um, die 5.002:1
+Grid current density                   27.1% and 36.2% of the limit (70%)
+Clock trunks                           pass, 53 runs over 15 um at the top
+Scan flush                             pass, 20 chains, 11,537 flops
+Four-state simulation                  pass, RTL and the final netlists
+Hand-off and abstract read-back        30 files with their manifest; the top's
+                                       abstract placed as a macro, 296 pins
+Extra DRC rules, both GDS files        0 failed items (table below)
+=====================================  ===========================================
+
+Sign-off's ``rebuilt`` check held R4's LEF, Liberty and SDC views of both
+levels equal to those committed from run W13, and its ``record`` check held
+R4's figures equal to W13's rows of ``runs/signoff.csv``. The top's ECO ran
+three rounds from the Makefile (2, 1 and 0 pins over their limits after
+each), as W13's had by hand. A probe on R4's views, F2, timed the flat
+design at slow with sign-off's cell Liberty: setup +0.231 ns (a partition
+path), hold +0.169 ns and skew 0.606 ns, against +0.019 ns, +0.100 ns and
+0.616 ns with the flow's.
+
+The kit's extra DRC rules on R4's GDS files:
+
+==========  ==========================  =======  =========  ===========  =================
+Run         GDS                         Rules    Markers    Time         SHA-256 read
+==========  ==========================  =======  =========  ===========  =================
+D3          ``xpi_part/final.gds``      862      0          576 s        1a835fff...5820cc
+D4          ``xpi_top/final.gds``       862      0          4,011 s      de184418...f834ac
+==========  ==========================  =======  =========  ===========  =================
+
+The manifest of R4 (``build/handoff/manifest.tsv``) gave these sizes and
+digests of the views that are not committed:
+
+==================================  ============  ================================================================
+File                                Bytes         SHA-256
+==================================  ============  ================================================================
+``xpi_part/xpi_part.gds``           25,734,272    1a835fff49469ad5f623f527c69372dab937a20d0cd16713c4cf1b5d815820cc
+``xpi_part/xpi_part.v``             2,820,060     29dafdb4bee0fea06beb11f3779650475fce3b0e47e25ff5c1eb12d0d35c7c3d
+``xpi_part/xpi_part_slow.spef``     21,488,143    e34991e9072c196483072ecfc88ced6910a8b442d5b926a0e89f8df809347fa4
+``xpi_part/xpi_part_typical.spef``  21,488,142    bcadf3339dd744ec3b4bafd415b2400303e4fa5e5d64ce55afe52a94a306b5da
+``xpi_part/xpi_part_fast.spef``     21,488,143    bf6be7977d839c607c643484657fac6d6e6270b05c2787f01ab1657851121a42
+``xpi_top/xpi_top.gds``             72,526,490    de1844186e80957d3057481d025fd2fd66567c16f8cfad1dc80577b822f834ac
+``xpi_top/xpi_top.v``               4,313,622     906ce417588ab0e051d279d4d6dfb0dacb2c47807ca8d4de246002a0c81719cf
+``xpi_top/xpi_top_slow.spef``       34,391,268    a2d1ca3eba059dcf80e5c655c0b7aa7c473cfac0c32d221f0290f8c4a24c6d8f
+``xpi_top/xpi_top_typical.spef``    34,391,267    02db33c02e6d8a2b57d224b3b6ac623681ac1dbb26a550c910abdc13cb9a2c1c
+``xpi_top/xpi_top_fast.spef``       34,391,268    462b7b3edf8e5b8a5430d5e498ebee77910f19a4a326685400cb8ccf1cd5c79a
+==================================  ============  ================================================================
+
+Power, latency and clock cells beside release 1.0 (sign-off's power check,
+test workload, mode func, typical corner; latency from
+``scripts/clock_window.tcl`` at slow with sign-off's SPEF; clock cells from
+``scripts/power_breakdown.py``):
+
+=====================================  ========================  ========================
+Figure                                 1.0 (R1, ``5d85d23``)     1.1 (R4, ``63eae91``)
+=====================================  ========================  ========================
+Design power on the workload           334.31 mW                 309.10 mW
+``xpi_part``, own run                  79.49 mW                  73.14 mW
+``xpi_part`` clock group               17.63 mW                  11.30 mW
+``xpi_top``'s own logic (clock)        16.36 mW (9.28)           16.55 mW (9.49)
+``xpi_part`` sinks at slow             1.831 to 2.063 ns         1.905 to 2.184 ns
+``xpi_top`` registers at slow          3.932 to 4.518 ns         4.002 to 4.503 ns
+Clock cells, ``xpi_part``              1,309                     1,451
+Clock cells, ``xpi_top``'s own         2,640                     2,916
+Flat setup, func slow (held)           +0.016 ns                 +0.019 ns
+Skew across the hierarchy (held)       0.681 ns                  0.616 ns
+Top's worst data slew (held)           0.5989 ns                 0.5936 ns
+=====================================  ========================  ========================
+
+Short excerpts of R4's reports and its power breakdown by part are in
+``runs/reports/release_1_1/``.
+
+Open items and weaknesses of 1.1 (``signoff/pending`` is empty). Of
+section 6, the top's worst data slew and the skew across the hierarchy are
+now 0.5936 ns and 0.616 ns (above); every other item there stands for 1.1,
+since the flow changes of 1.1 touch none of them (the three surviving
+mutants were read again in R4's sign-off, which gives 93.3% and 95% as at
+1.0). Besides these:
+
+- Power: 309.10 mW against the bar of 300.0 mW, 7.5% off 1.0's 334.31 mW
+  where 10% was asked, after four flow attempts (specification,
+  section 8.2). What limits it is the partition's clock group: its two
+  levels of tree buffers (``sg13g2_buf_4`` and ``sg13g2_buf_8``, 658 cells,
+  7.67 mW) and the flow's 461 leaf delay buffers (2.43 mW), with the SRAMs
+  (32.40 mW) and the registers (16.76 mW) fixed by the workload. The
+  smaller balance buffer and the smaller top root that would have reached
+  300 mW (runs W7 and C7) broke the skew across the hierarchy. The top's
+  own logic draws 16.55 mW against 1.0's 16.36 mW: its balance follows the
+  partitions' later window with 294 more leaf delay buffers.
+- Sign-off's timing reads the installed flow's platform copy of the cell
+  Liberty (revision 0.1.3), while the flow, the ECO and the own flat check
+  read long-life copies of the kit's own files (revision 0.1.4). The flat
+  check is the pessimistic of the two on the paths that set it (probe F1 on
+  run E1: +0.200 ns on the lane path with sign-off's library against
+  +0.006 ns with the flow's); the difference between the revisions was not
+  analysed cell by cell.
+- Flat hold at fast is +0.042 ns against 1.0's +0.049 ns, and the
+  partition's hold +0.063 ns against +0.070 ns; both are above 0 and
+  neither is a held figure of the job.
+- The top's clock pin slew at typical is 125.3 ps against 1.0's 68.0 ps,
+  within 150 ps.
+- Run W13's third ECO round on the top was run by hand before the rule of
+  ``910b5b5`` ran it; R4 ran it from the Makefile.

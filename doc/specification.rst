@@ -434,6 +434,10 @@ because the global route reads such paths up to 0.7 ns worse.
 The RTL is frozen at commit ``d6d3f73``, the last change to ``rtl/``. After the
 freeze an RTL change needs a reason from a report, a review or a failing test.
 
+RTL changes after the freeze, with their reason and the power they saved:
+none. Releases 1.0 and 1.1 are built from the frozen RTL; ``git log`` of
+``rtl/`` shows no commit after ``d6d3f73``.
+
 8. Power
 ========
 
@@ -515,7 +519,7 @@ the top, but left the four partition pins 0.073 ns apart through the
 risers' delay cells, against the spine's budget of 0.05 ns, and was not
 kept (run C4, design review R21 to R23).
 
-Four flow attempts followed, and none is released.
+Four flow attempts followed; the fourth is release 1.1.
 
 =====  ===================================  ==========  ===================================
 Run    Change from 1.0                      Power       Result
@@ -531,6 +535,11 @@ W12,   W9, with the antenna repair's        309.09 mW   Every limit of the requi
 E1     reroute allowed to leave overflow,               met; flat setup +0.006 ns and skew
        and three new ECO steps                          0.693 ns at slow, both short of
                                                         1.0's held figures
+W13,   W12 and E1, with an ECO setup        309.10 mW   Every limit met, every held figure
+R4     margin of 0.04 ns at the top, no                 of 1.0 met (flat setup +0.019 ns,
+       table SRAM clock ahead of the                    skew 0.616 ns, data slew
+       partitions' window, and up to four               0.5936 ns); release 1.1
+       ECO rounds
 =====  ===================================  ==========  ===================================
 
 The small balance buffer widened the routed partition's sinks from 0.23 ns
@@ -551,29 +560,49 @@ top on that partition (probe C7) spread the routed sinks of both levels
 over 0.715 ns and was not kept.
 
 The following table sets 1.0 (run R1) beside attempt 4 (the partition of
-run W12, the top of run E1), in mW, by sign-off's groups.
+run W12, the top of run E1) and release 1.1 (run R4, the release run of
+commit ``63eae91``, which rebuilt run W13), in mW, by sign-off's groups.
 
 ==========================  ========  ========  =========  ======  ==========  =============
 Level                       Run       Total     SRAM       Clock   Sequential  Combinational
 ==========================  ========  ========  =========  ======  ==========  =============
 ``xpi_part``, own run       R1        79.49     32.41      17.63   16.81       12.64
 ``xpi_part``, own run       W12       73.14     32.40      11.30   16.76       12.67
+``xpi_part``, own run       R4        73.14     32.40      11.30   16.76       12.67
 ``xpi_top``, own logic      R1        16.36     0.23       9.28    2.50        4.36
 ``xpi_top``, own logic      E1        16.55     0.23       9.49    2.50        4.34
+``xpi_top``, own logic      R4        16.55     0.23       9.49    2.50        4.34
 Design                      R1        334.31
 Design                      E1        309.09
+Design                      R4        309.10
 ==========================  ========  ========  =========  ======  ==========  =============
 
-Attempt 4 takes 7.5% off. What limits it is the partition's clock group:
+Release 1.1 takes 7.5% off, short of the 10% asked. What limits it is the partition's clock group:
 its two levels of tree buffers (``sg13g2_buf_4`` and ``sg13g2_buf_8``, 658
 cells, 7.67 mW) and the flow's 461 leaf delay buffers (2.43 mW), with the
 SRAMs (32.40 mW) and the registers' clock pins (16.76 mW) fixed by the
 workload. The smaller balance buffer and the smaller top root that would
 have reached 300 mW (runs W7 and C7) broke the skew across the hierarchy.
-Release 1.1 is not made; the flow on ``main`` builds attempt 4, and the
-committed views and sign-off record stay those of release 1.0.
+Release 1.1 is therefore made at 309.10 mW, the best figure that passes
+every other target, and the miss is listed in the README and the release
+note.
 
-No RTL change is made for power. The SRAM enables, read bypass and write
+Latency of ``clk_smp`` at slow, from the earliest to the latest sink, and
+the clock cells of each level, before (1.0, runs R1 and W6) and after
+(1.1, run W13, which R4 rebuilt):
+
+=====================================  ====================  ====================
+Figure                                 1.0                   1.1
+=====================================  ====================  ====================
+``xpi_part`` sinks                     1.831 to 2.063 ns     1.905 to 2.184 ns
+``xpi_top`` registers                  3.932 to 4.518 ns     4.002 to 4.503 ns
+``xpi_top`` table SRAM clock pins      3.837 to 4.087 ns     3.919 to 4.032 ns
+Clock cells, ``xpi_part``              1,309                 1,451
+Clock cells, ``xpi_top``'s own         2,640                 2,916
+=====================================  ====================  ====================
+
+No RTL change is made for power, so the list of RTL changes after the
+freeze (section 7.4) stays empty. The SRAM enables, read bypass and write
 skipping save nothing on the workload (section 8.1). Gating the 256
 first-visit flops of each partition in sixteen groups saved their clock but
 left two mutants that the locked benches cannot kill (power recovery

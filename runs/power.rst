@@ -336,11 +336,92 @@ to follow the partitions' later window. Run E1's ECO was run at 8 threads
 and the flow's top runs at 12, so a rebuild of the top from commit
 ``535def5`` has not been shown equal to E1.
 
-Release 1.1 is not made. The flow on ``main`` builds W12's design with
-E1's ECO; ``views/`` and ``runs/signoff.csv`` stay those of release 1.0,
-so sign-off of that build fails ``rebuilt`` and ``record`` by design. The
-next steps that these runs point at are a clock window repair that also
-takes the table SRAMs to the window's start (by reasoning, not run: a lead
-of 0 would have taken E1's skew to about 0.65 ns), an explanation of the
-0.136 ns by which the flat session reads the lane's data path slower than
-the top's sign-off, and then a release run.
+After E1, the flow on ``main`` built W12's design with E1's ECO, and
+``views/`` and ``runs/signoff.csv`` stayed those of release 1.0. The steps
+that E1 pointed at were a clock window repair that also takes the table
+SRAMs to the window's start (by reasoning: a lead of 0 would have taken
+E1's skew to about 0.65 ns), an explanation of the 0.136 ns by which the
+flat session read the lane's data path slower than the top's sign-off, and
+then a release run. Section 8 takes them.
+
+8. Release 1.1: runs F1, W13 and R4
+===================================
+
+Probe F1 ran ``scripts/flat_timing.tcl`` on E1's netlists and SPEF with one
+change, the cell Liberty read from sign-off's copy of the kit's library
+(the installed flow's platform files, revision 0.1.3 in their headers) in
+place of the flow's long-life copies of the kit's own files (revision
+0.1.4). The lane path ``taps_s0[56]`` to ``det_rows_s1[113]`` then read
++0.200 ns, which is the top's sign-off figure, the partition path +0.231 ns,
+and the skew 0.680 ns. The flat gap is therefore the difference between the
+two revisions of the cell library: the flow, the ECO and the own flat check
+time against the later one, which is slower on these paths, and sign-off
+against the earlier one. The own checks keep the flow's library, which is
+the pessimistic side here; the gap is listed as a weakness in the release
+note.
+
+Commit ``8eadb4b`` gave the ECO's setup repair on the top a margin of
+0.04 ns (``eco_setup_margin`` in ``flow/settings_xpi_top.tcl``; 0 at the
+partition), so that the flow's own timing, and with it the flat check, keeps
+the lane paths above 1.0's +0.016 ns, and set the table SRAMs' clock lead to
+0 (``sram_clock_lead``), so that no SRAM clock pin stands ahead of the
+partitions' window. Run W13 was ``make signoff SIGNOFF_FLAGS=--record`` of
+that commit in the working checkout with an empty build folder. Its
+partition's ``final.v`` came out equal to W12's. Its top's two ECO rounds
+left ``u_table2.u_sram/A_DIN[46]`` at 0.599 ns of slew against the SRAM
+pin's limit of 0.5952 ns; a third round, run by hand as ``ECO_ROUND=3``,
+cleared it, and commit ``910b5b5`` makes the ECO rule run up to four rounds
+while a round leaves a pin over its limit. The top's stages after the ECO,
+its sign-off with ``--record`` and the own checks followed, and commit
+``63eae91`` took W13's hand-off views and sign-off record.
+
+=====================================  ===========  ===========  ===================
+Figure                                 R2 (1.0)     W13          Bar of release 1.1
+=====================================  ===========  ===========  ===================
+Design power, workload                 334.31 mW    309.10 mW    300.0 mW
+Flat setup, func slow                  +0.016 ns    +0.019 ns    +0.016 ns (held)
+Flat hold, func fast                   +0.049 ns    +0.042 ns    >= 0
+Flat skew, slow                        0.681 ns     0.616 ns     0.681 ns (held)
+Top's worst data slew, slow            0.5989 ns    0.5936 ns    0.5989 ns (held)
+Top setup slow, hold fast (sign-off)   +0.230,      +0.252,      >= 0
+                                       +0.075 ns    +0.073 ns
+Partition setup, hold (sign-off)       +0.139,      +0.145,      >= 0
+                                       +0.070 ns    +0.063 ns
+Routed partition utilization           54.1%        52.2%        53% +/- 3
+IR drop, partition and top (worst)     0.40%,       0.30%,       0.5%, 2.5%
+                                       0.82%        0.81%
+Grid current density, part and top     28.5%,       27.1%,       <= 70%
+                                       36.0%        36.2%
+=====================================  ===========  ===========  ===================
+
+The flat setup path of W13 is a partition path,
+``u_delay.codes_s2[3]`` to ``u_row1.sum_re_s3[8]``; the skew runs from
+``u_part0/u_loop.visited[252]`` at 3.887 ns to
+``g_lane[0].u_lane.slot_s7[7]`` at 4.503 ns. Every held figure of 1.0 is
+met, and the power bar is missed by 9.10 mW. Latency of ``clk_smp`` at slow
+(``scripts/clock_window.tcl`` on W13 with sign-off's SPEF) and the clock
+cells of each level (``scripts/power_breakdown.py``):
+
+=====================================  ====================  ====================
+Figure                                 1.0                   W13 (1.1)
+=====================================  ====================  ====================
+Partition sinks, earliest to latest    1.831 to 2.063        1.905 to 2.184
+Partition pins, late                   2.017 to 2.092        1.945 to 2.022
+Top registers (min, mean, max)         3.932, 4.145, 4.518   4.002, 4.285, 4.503
+Table SRAM clock pins                  3.837 to 4.087        3.919 to 4.032
+Clock cells, partition                 1,309                 1,451
+Clock cells, top's own                 2,640                 2,916
+Top's own power (clock group)          16.36 mW (9.28)       16.55 mW (9.49)
+=====================================  ====================  ====================
+
+Run R4, the release run of 1.1, was ``make signoff SIGNOFF_FLAGS=--release``
+on a clean clone of ``63eae91`` beside the working checkout with an empty
+build folder; the release note (section 7) gives its results.
+Both levels read SIGNOFF PASS under the release bars with every figure of
+W13 (sign-off's ``record`` check against W13's rows of
+``runs/signoff.csv``, and its ``rebuilt`` check against W13's committed
+views); the top's ECO ran its three rounds from the Makefile; every own
+check passed with W13's figures; and the kit's extra DRC rules found no
+failed item on either GDS. Probe F2 repeated F1's swap of the cell Liberty
+on R4's views: setup +0.231 ns, hold +0.169 ns and skew 0.606 ns at slow,
+against +0.019 ns, +0.100 ns and 0.616 ns with the flow's library.

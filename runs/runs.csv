@@ -72,3 +72,10 @@ top_E1,2026-12-24,535def5,xpi_top,signoff,0.200,0.000,0.073,0,0,503510,ECO of co
 top_E1_D,2026-12-24,535def5,xpi_top,drc,,,,,0,,make drc-extra-top on run E1's final GDS in its scratch checkout (sha256 c5e13064...82ba3d): the kit's main and extra rules with 0 failed items in 3641 s; density not checked (no fill)
 part_W13,2026-12-24,8eadb4b,xpi_part,signoff,0.145,0.000,0.063,0,0,354399,"make signoff SIGNOFF_FLAGS=--record in the working checkout with an empty build folder: final.v equal to W12's; power 73.135 mW; sign-off misses only rebuilt (views of 1.0); views written to views/ after the top"
 top_W13,2026-12-24,910b5b5,xpi_top,signoff,0.252,0.000,0.073,0,0,503647,"attempt 4 with the ECO's setup margin of 0.04 ns and no SRAM clock lead (commit 8eadb4b): its two ECO rounds left u_table2.u_sram/A_DIN[46] at 0.599 ns against 0.5952; a third round (ECO_ROUND=3 as the rule of 910b5b5 runs it) cleared it, then the top's stages after the ECO and sign-off with --record: every check passes but rebuilt and levels; power 309.10 mW; worst data slew 0.5936 ns; own checks all pass, flat func slow setup +0.019 ns (a partition path), hold fast +0.042 ns, skew 0.616 ns"
+top_F1,2026-12-24,535def5,xpi_top,flat,0.200,0.000,,,,,"probe: scripts/flat_timing.tcl func slow on run E1's netlists and sign-off SPEF with the cell Liberty swapped for sign-off's copy (revision 0.1.3): lane path taps_s0[56] to det_rows_s1[113] +0.200 ns (the top sign-off's figure) against +0.006 with the flow's long-life copies (revision 0.1.4); partition path +0.231 ns; skew 0.680 ns; the flat gap is the Liberty revision"
+top_F2,2026-12-24,63eae91,xpi_top,flat,0.231,0.000,0.169,,,,"probe: the same swap on run R4's final netlists and sign-off SPEF, func slow: setup +0.231 ns (u_part0/u_tap_read.taps_s2[70] to u_row1.sum_im_s3[4]), hold +0.169 ns, skew 0.606 ns, against +0.019, +0.100 and 0.616 ns in R4's own flat check with the flow's library"
+part_R4,2026-12-24,63eae91,xpi_part,signoff,0.145,0.000,0.063,0,0,354399,"release run of 1.1: make signoff SIGNOFF_FLAGS=--release on a clean clone beside the working checkout with an empty build folder (114 minutes in all): SIGNOFF PASS 31 checks; figures and views equal to W13's (record and rebuilt pass); power 73.135 mW; IR 0.30%; routed utilization 52.2%"
+top_R4,2026-12-24,63eae91,xpi_top,signoff,0.252,0.000,0.073,0,0,503647,"release run of 1.1: SIGNOFF PASS 32 checks; ECO three rounds from the Makefile; design power 309.10 mW; worst data slew 0.5936 ns; clock pin slew 125.3 ps; own checks all pass (flat func slow setup +0.019 ns, hold fast +0.042 ns, skew 0.616 ns); make handoff 30 files"
+part_D3,2026-12-24,63eae91,xpi_part,drc,,,,,0,,"make drc-extra-part in run R4 on its final GDS (sha256 1a835fff...5820cc): the kit's main and extra rules, 862 rules, 0 failed items in 576 s; density not checked (no fill)"
+top_D4,2026-12-24,63eae91,xpi_top,drc,,,,,0,,"make drc-extra-top in run R4 on its final GDS (sha256 de184418...f834ac): the kit's main and extra rules, 862 rules, 0 failed items in 4011 s; density not checked (no fill)"
+ci_63eae91,2026-12-24,63eae91,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed"
