@@ -54,7 +54,7 @@ STAGE_INPUTS_floorplan = flow/floorplan.tcl flow/$(1)_floorplan.tcl $(call OPENR
                          build/$(1)/synth.v $(BLOCK_VIEWS_$(1))
 STAGE_INPUTS_scan      = flow/scan.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/floorplan.odb
 STAGE_INPUTS_pdn       = flow/pdn.tcl flow/$(1)_pdn.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/scan.odb
-STAGE_INPUTS_place     = flow/place.tcl flow/stitch.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/pdn.odb
+STAGE_INPUTS_place     = flow/place.tcl flow/stitch.tcl flow/spare_lib.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/pdn.odb
 STAGE_INPUTS_report    = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/place.odb
 STAGE_INPUTS_image     = flow/image.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/place.odb
 STAGE_INPUTS_cts       = flow/cts.tcl flow/$(1)_clock.tcl $(call OPENROAD_FLOW,$(1)) \
@@ -62,6 +62,8 @@ STAGE_INPUTS_cts       = flow/cts.tcl flow/$(1)_clock.tcl $(call OPENROAD_FLOW,$
 STAGE_INPUTS_grt       = flow/grt.tcl $(wildcard flow/$(1)_grt.tcl) $(call OPENROAD_FLOW,$(1)) build/$(1)/cts.odb
 STAGE_INPUTS_drt       = flow/drt.tcl flow/extract.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/grt.odb
 STAGE_INPUTS_eco       = flow/eco.tcl flow/extract.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/route.odb
+STAGE_INPUTS_spare     = flow/spare.tcl flow/spare_lib.tcl flow/extract.tcl $(call OPENROAD_FLOW,$(1)) \
+                         build/$(1)/repaired.odb
 STAGE_INPUTS_report_cts   = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/cts.odb
 STAGE_INPUTS_report_final = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb
 STAGE_INPUTS_image_final  = flow/image.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb
@@ -70,7 +72,7 @@ STAGE_INPUTS_gds       = flow/stream.py build/$(1)/final.def $(call STREAM_LEFS,
 STAGE_INPUTS_views     = flow/views.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb build/$(1)/final.gds
 
 LEVELS := xpi_part xpi_top
-STAGES := synth floorplan scan pdn place report image cts report_cts grt drt eco report_final image_final pictures gds views
+STAGES := synth floorplan scan pdn place report image cts report_cts grt drt eco spare report_final image_final pictures gds views
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -167,7 +169,7 @@ build/%/route.odb: build/%/drt.inputs
 # took over their limits: in run W13 the second round's route and hold cells
 # left an SRAM data input of the top 4 ps over its limit.
 ECO_ROUNDS := 4
-build/%/final.odb: build/%/eco.inputs
+build/%/repaired.odb: build/%/eco.inputs
 	LEVEL=$* $(RUN_ROAD) flow/eco.tcl $(call RUN_LOGGED,build/$*/eco.log)
 	@grep -E 'FLW-009[0-9]|ANT-000[12]' build/$*/eco.log
 	@rm -f build/$*/eco_[0-9].log
@@ -178,6 +180,12 @@ build/%/final.odb: build/%/eco.inputs
 	    ECO_ROUND=$$round LEVEL=$* $(RUN_ROAD) flow/eco.tcl $(call RUN_LOGGED,$$log); \
 	    grep -E 'FLW-009[0-9]|ANT-000[12]' $$log; \
 	done
+
+# Spare cells in the fill of the routed and repaired layout, with their tie
+# nets routed incrementally; this stage writes the final database
+build/%/final.odb: build/%/spare.inputs
+	LEVEL=$* $(RUN_ROAD) flow/spare.tcl $(call RUN_LOGGED,build/$*/spare.log)
+	@grep -E 'FLW-01(69|71)|FLW-0178|ANT-000[12]' build/$*/spare.log
 
 build/%/final_timing.rpt: build/%/report_final.inputs
 	for role in slow typical fast; do \

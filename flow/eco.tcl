@@ -7,7 +7,7 @@ source flow/load.tcl
 source flow/extract.tcl
 
 # A second round starts from the first round's database and parasitics
-set start [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 1 ? "final" : "route"}]
+set start [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 1 ? "repaired" : "route"}]
 read_stage $start $repair_corners
 set ::clock_tree_built 1
 read_constraints slow
@@ -412,19 +412,19 @@ utl::info FLW 98 "$violations routing violations"
 # Final views and extraction
 # -----------------------------------------------------------------------------
 
-# Written before extraction, which drops the router's patches
+# Written before extraction, which drops the router's patches. The spare
+# stage starts from this database and writes the final one.
 report_design_area
-write_db  $out/final.odb
-write_def $out/final.def
-write_verilog -remove_cells [list {*}$filler_cells] $out/final.v
-write_corner_spefs final
+write_db  $out/repaired.odb
+write_def $out/repaired.def
+write_corner_spefs repaired
 
 # -----------------------------------------------------------------------------
 # Limits after repair
 # -----------------------------------------------------------------------------
 
 foreach role $repair_corners {
-    read_spef -corner $role $out/final_$role.spef
+    read_spef -corner $role $out/repaired_$role.spef
 }
 set after [limit_violations $out/eco_limits_after.rpt]
 utl::info FLW 99 "[llength $after] pins over their limits after repair"

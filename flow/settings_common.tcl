@@ -139,3 +139,39 @@ set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pa
 set rc_scale(slow)    1.12
 set rc_scale(typical) 1.0
 set rc_scale(fast)    0.88
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Groups of spare cells for metal-only changes, inserted into the fill of the
+# routed and repaired database (specification, section on spare cells).
+# Every own cell lies within spare_pitch um of a group that holds each kind.
+# A recipe gives pairs of master and count; a group also gets one tie cell
+# for each spare_tie_fanout inputs, the Liberty fanout limit of 8.
+set spare_prefix       spare_
+set spare_fill_prefix  FILLER_SPARE_
+set spare_tie          {sg13g2_tielo L_LO}
+set spare_tie_fanout   8
+set spare_pitch        150.0
+set spare_bin          25.0
+# The spread of a group's cells from its centre that the plan allows for;
+# each bin is then covered by the group's measured spread
+set spare_plan_spread  20.0
+set spare_group_limit  120
+set spare_recipe(standard) {
+    sg13g2_sdfrbpq_1 1  sg13g2_slgcp_1 1
+    sg13g2_nand2_1 1  sg13g2_nor2_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_mux2_1 1  sg13g2_xor2_1 1
+    sg13g2_inv_1 1  sg13g2_inv_4 1  sg13g2_buf_2 1  sg13g2_buf_8 1  sg13g2_dlygate4sd3_1 1
+}
+set spare_recipe(double) [lmap {item} $spare_recipe(standard) {
+    expr {[string is integer -strict $item] ? 2 * $item : $item}
+}]
+# The top's register file: for the per-stream adaptation hold, four
+# registers with their load multiplexers, four gates, four read-back gates
+# with their inverters, and drivers for the four cfg_adapt runs
+set spare_recipe(control) {
+    sg13g2_sdfrbpq_1 4  sg13g2_slgcp_1 1
+    sg13g2_nand2_1 2  sg13g2_nor2_1 4  sg13g2_a21oi_1 4  sg13g2_o21ai_1 2  sg13g2_mux2_1 4  sg13g2_xor2_1 1
+    sg13g2_inv_1 4  sg13g2_inv_4 1  sg13g2_buf_2 2  sg13g2_buf_8 4  sg13g2_dlygate4sd3_1 2
+}

@@ -70,3 +70,27 @@ set signal_layer_top    Metal5
 # Setup is repaired once more on the extracted route, where the tree's
 # balance leaves a capture leaf up to its window early
 set eco_setup_repair 1
+# The partition's setup repair on the extracted route keeps the margin that
+# the top keeps: at 0.0 it left u_tap_read.taps_s2[70] to u_row1.sum_im_s3[4]
+# at +0.019 ns in run R4, which set the flat figure across the hierarchy
+set eco_setup_margin 0.04
+
+# Spare regions: the planned partition change of up to a dozen gates and two
+# registers in the loop's update, the slicer or the writeback. Each pattern
+# places a group of its recipe at the centre of the instances it matches.
+set spare_regions {
+    u_loop.*        double
+    u_writeback.*   double
+    u_row1.tap_*    double
+    u_row2.tap_*    double
+}
+
+# The channels between the SRAM pairs, south and north, hold the pins'
+# logic with no room left in the routed layout, and lie more than the pitch
+# from the nearest fill that can take a group. Each gets a group placed
+# ahead of detailed placement: {name {x0 y0 x1 y1} recipe}, in um.
+set spare_early_regions {
+    south_channel {717.0 55.0 797.0 100.0} standard
+    north_channel {717.0 655.0 797.0 700.0} standard
+}
+set spare_exempt_rows {}

@@ -11,7 +11,9 @@ HANDOFF_MODES := func shift
 HANDOFF_TEXT  = $(addprefix $(HANDOFF)/$(1)/,$(1).lef $(foreach role,$(HANDOFF_ROLES),$(1)_$(role).lib) \
                     $(foreach mode,$(HANDOFF_MODES),$(foreach role,$(HANDOFF_ROLES),$(1)_$(mode)_$(role).sdc)))
 HANDOFF_LARGE = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).v $(foreach role,$(HANDOFF_ROLES),$(1)_$(role).spef))
-HANDOFF_ALL   = $(foreach level,$(LEVELS),$(call HANDOFF_TEXT,$(level)) $(call HANDOFF_LARGE,$(level)))
+HANDOFF_SPARES = $(HANDOFF)/$(1)/$(1)_spares.csv
+HANDOFF_ALL   = $(foreach level,$(LEVELS),$(call HANDOFF_TEXT,$(level)) $(call HANDOFF_SPARES,$(level)) \
+                    $(call HANDOFF_LARGE,$(level)))
 
 .PHONY: handoff handoff-part handoff-top handoff-views
 .PHONY: check-abstract check-abstract-selftest check-longlife-selftest
@@ -63,6 +65,11 @@ $(foreach level,$(LEVELS),$(call HANDOFF_TEXT,$(level))): $(HANDOFF)/%: build/$$
 	@mkdir -p $(@D)
 	{ printf '$(COMMENT_$(subst .,,$(suffix $@)))\n' '$(call HANDOFF_NOTE,$(*D))'; cat $<; } > $@
 
+# The spare inventory, written by the spare check on the routed database
+$(HANDOFF)/%_spares.csv: build/$$(*D)/final.odb scripts/check_spares.tcl
+	@mkdir -p $(@D)
+	LEVEL=$(*D) INVENTORY=$@ $(RUN_ROAD) scripts/check_spares.tcl $(call RUN_LOGGED,$(@D)/spares.log)
+
 $(HANDOFF)/%.gds: build/$$(*D)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -93,11 +100,11 @@ handoff: $(HANDOFF)/manifest.tsv
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-abstract
 	@echo "handoff: $(words $(HANDOFF_ALL)) files in $(HANDOFF), listed in $<"
 
-handoff-part: $(call HANDOFF_TEXT,xpi_part) $(call HANDOFF_LARGE,xpi_part)
-handoff-top:  $(call HANDOFF_TEXT,xpi_top) $(call HANDOFF_LARGE,xpi_top)
+handoff-part: $(call HANDOFF_TEXT,xpi_part) $(call HANDOFF_SPARES,xpi_part) $(call HANDOFF_LARGE,xpi_part)
+handoff-top:  $(call HANDOFF_TEXT,xpi_top) $(call HANDOFF_SPARES,xpi_top) $(call HANDOFF_LARGE,xpi_top)
 
 # Committed copies, which sign-off's rebuilt check holds to the built ones
-handoff-views: $(foreach level,$(LEVELS),$(call HANDOFF_TEXT,$(level)))
+handoff-views: $(foreach level,$(LEVELS),$(call HANDOFF_TEXT,$(level)) $(call HANDOFF_SPARES,$(level)))
 	for file in $(patsubst $(HANDOFF)/%,%,$^); do \
 	    mkdir -p views/$$(dirname $$file); \
 	    cp $(HANDOFF)/$$file views/$$file; \

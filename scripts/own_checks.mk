@@ -276,7 +276,8 @@ own-checks: check-xprop check-scan-part check-scan-top check-scan-flat
 	failed=0; \
 	for check in "check-geometry LEVEL=xpi_part" "check-geometry LEVEL=xpi_top" check-flat-timing \
 	    "check-current-density LEVEL=xpi_part" "check-current-density LEVEL=xpi_top" \
-	    "check-trunks LEVEL=xpi_part" "check-trunks LEVEL=xpi_top"; do \
+	    "check-trunks LEVEL=xpi_part" "check-trunks LEVEL=xpi_top" \
+	    "check-spares LEVEL=xpi_part" "check-spares LEVEL=xpi_top"; do \
 	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
@@ -332,3 +333,45 @@ check-power-breakdown-selftest:
 	$(call POWER_SPLIT,$(POWER_CASE),$(POWER_CASE)/final.v,,$(POWER_TEST)/clean.txt) > $(POWER_TEST)/clean.log
 	grep '^PASS power_breakdown power_case' $(POWER_TEST)/clean.txt
 	@echo "selftest: a group figure off by 5%, a short row and missing activity caught, the small case passes"
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+.PHONY: check-spares check-spares-selftest
+SPARE_DB   ?= build/$(LEVEL)/final.odb
+SPARE_TEST := $(OWN)/spares/selftest
+SPARE_RUN   = LEVEL=$(1) DATABASE=$(2) $(RUN_ROAD) scripts/check_spares.tcl > $(3) 2>&1
+
+# A session that ends without its verdict line counts as failed
+check-spares:
+	@mkdir -p $(OWN)/spares
+	@if $(call SPARE_RUN,$(LEVEL),$(SPARE_DB),$(OWN)/spares/$(LEVEL).log); then status=0; else status=1; fi; \
+	grep '^fault: ' $(OWN)/spares/$(LEVEL).log || true; \
+	line=$$(grep -E '^(PASS|FAIL) spares' $(OWN)/spares/$(LEVEL).log) || \
+	    line="FAIL spares $(LEVEL): cannot run, no verdict in $(OWN)/spares/$(LEVEL).log"; \
+	echo "$$line"; \
+	case "$$line" in PASS*) exit $$status ;; *) exit 1 ;; esac
+
+# Each fault is planted in a copy of the level's final database and must fail
+# for its own reason: fault, what was missed, expected fault line. It needs
+# the routed level, so the full sign-off runs it and CI does not.
+SPARE_FAULT = LEVEL=$(LEVEL) DATABASE=$(SPARE_DB) FAULT=$(1) FAULTY=$(SPARE_TEST)/$(LEVEL)_$(1).odb \
+        $(RUN_ROAD) scripts/spare_faults.tcl $(call RUN_LOGGED,$(SPARE_TEST)/$(LEVEL)_$(1)_plant.log); \
+    if $(call SPARE_RUN,$(LEVEL),$(SPARE_TEST)/$(LEVEL)_$(1).odb,$(SPARE_TEST)/$(LEVEL)_$(1).log); then \
+        echo "selftest: $(2) was not caught"; exit 1; fi; \
+    grep -E '^fault: $(3)' $(SPARE_TEST)/$(LEVEL)_$(1).log || \
+        { echo "selftest: $(1) failed for another reason"; tail -n 5 $(SPARE_TEST)/$(LEVEL)_$(1).log; exit 1; }
+
+check-spares-selftest:
+	@mkdir -p $(SPARE_TEST)
+	$(call SPARE_FAULT,input,an input on a logic net,spare_g[0-9]+_nand2_1_[0-9]+: input A not tied)
+	$(call SPARE_FAULT,load,an output with a load,spare_g[0-9]+_nor2_1_[0-9]+: output Y drives spare_fault_net)
+	$(call SPARE_FAULT,chain,a flop in a scan chain,spare_g[0-9]+_sdfrbpq_1_[0-9]+: in a scan chain, SCD on)
+	$(call SPARE_FAULT,pitch,groups that are not full,[0-9]+ own cells beyond 150 um of a full group)
+	if $(call SPARE_RUN,$(LEVEL),$(SPARE_TEST)/absent.odb,$(SPARE_TEST)/$(LEVEL)_absent.log); then \
+	    echo "selftest: a missing database was not caught"; exit 1; fi
+	grep '^FAIL spares $(LEVEL): cannot run' $(SPARE_TEST)/$(LEVEL)_absent.log
+	$(call SPARE_RUN,$(LEVEL),$(SPARE_DB),$(SPARE_TEST)/$(LEVEL)_clean.log)
+	grep '^PASS spares $(LEVEL)' $(SPARE_TEST)/$(LEVEL)_clean.log
+	@echo "selftest: untied input, loaded output, chained flop, partial groups and a missing database caught, $(LEVEL) passes"

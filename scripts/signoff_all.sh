@@ -60,6 +60,9 @@ run_step own-checks make -k -j1 own-checks \
     TOP_SPEF_slow=build/signoff/xpi_top/$SPEF_SLOW TOP_SPEF_fast=build/signoff/xpi_top/$SPEF_FAST \
     'GEOMETRY_DB=build/$(LEVEL)/final.odb'
 
+run_step spares-selftest-part make -j1 check-spares-selftest LEVEL=xpi_part
+run_step spares-selftest-top make -j1 check-spares-selftest LEVEL=xpi_top
+
 run_step handoff make -j1 handoff
 
 

@@ -6,8 +6,32 @@ synth = "build/xpi_part/synth.v"
 odb   = "build/xpi_part/final.odb"
 gds   = "build/xpi_part/final.gds"
 
+# ---------------------------------------------------------------------------
+# Cell libraries by corner
+# ---------------------------------------------------------------------------
+
+# Every check that reads a cell library at a locked corner reads the long-life
+# copy that flow/longlife.py writes from the installed kit's cell Liberty:
+# the file that the flow, the ECO, the flat timing check and the partition's
+# timing views read. Without these entries sign-off would read the installed
+# flow's platform copy, an older revision of the kit's cell Liberty.
+[[corner]]
+name = "slow_1p08V_125C"
+lib  = "build/longlife/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib  = "build/longlife/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib  = "build/longlife/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# The SRAMs' Liberty is the flow's long-life copy too (the kit's views with
+# the long-life transition limits), not the kit's file itself
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lib  = { slow = "build/longlife/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/longlife/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/longlife/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -86,6 +110,18 @@ stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# The spare stage adds its groups into the fill of the routed and repaired
+# database and routes their tie nets; nothing else may move or change
+[frozen]
+start  = "build/xpi_part/repaired.odb"
+keep   = ["placement", "clock_tree", "pins", "outline", "ports"]
+except = ["spare_*", "FILLER_*"]
+reason = "the spare stage adds the spare_ cells, their ties and tie nets, and replaces the fill where they go (the new fill is FILLER_SPARE_*)"
+
+# ---------------------------------------------------------------------------
 # Committed hand-off views
 # ---------------------------------------------------------------------------
 
@@ -102,3 +138,7 @@ built     = "build/handoff/xpi_part/*.lib"
 [[rebuilt]]
 committed = "views/xpi_part/*.sdc"
 built     = "build/handoff/xpi_part/*.sdc"
+
+[[rebuilt]]
+committed = "views/xpi_part/xpi_part_spares.csv"
+built     = "build/handoff/xpi_part/xpi_part_spares.csv"
