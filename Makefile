@@ -31,17 +31,23 @@ LONGLIFE      := build/longlife/longlife.tcl
 SETTINGS       = flow/settings_common.tcl flow/settings_$(1).tcl
 SDC            = constraints/common.sdc $(wildcard constraints/$(1)/*.sdc)
 OPENROAD_FLOW  = flow/load.tcl $(call SETTINGS,$(1)) $(call SDC,$(1)) $(LONGLIFE)
+# The top is implemented on the partition's views from its repaired
+# database, before the spares; its own views, its GDS and sign-off take the
+# final partition's
 VIEWS                := build/xpi_part/views
+VIEWS_BASE           := build/xpi_part/views_base
 BLOCK_VIEWS_xpi_part :=
-BLOCK_VIEWS_xpi_top  := $(VIEWS)/xpi_part.lef $(foreach role,slow typical fast,$(VIEWS)/xpi_part_$(role).lib)
+BLOCK_VIEWS_xpi_top  := $(VIEWS_BASE)/xpi_part.lef $(foreach role,slow typical fast,$(VIEWS_BASE)/xpi_part_$(role).lib)
 CLOCK_VIEWS_xpi_part :=
-CLOCK_VIEWS_xpi_top  := $(VIEWS)/xpi_part_latency_slow.tcl
+CLOCK_VIEWS_xpi_top  := $(VIEWS_BASE)/xpi_part_latency_slow.tcl
+FINAL_VIEWS_xpi_part :=
+FINAL_VIEWS_xpi_top  := $(VIEWS)/xpi_part.lef $(foreach role,slow typical fast,$(VIEWS)/xpi_part_$(role).lib)
 
 KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TAP_SRAM    := RM_IHPSG13_2P_256x32_c2_bm_bist
 TABLE_SRAM  := RM_IHPSG13_1P_256x48_c2_bm_bist
 STREAM_LEFS  = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-               $(foreach sram,$(SRAMS_$(1)),$(KIT)/sg13g2_sram/lef/$(sram).lef) $(filter %.lef,$(BLOCK_VIEWS_$(1)))
+               $(foreach sram,$(SRAMS_$(1)),$(KIT)/sg13g2_sram/lef/$(sram).lef) $(filter %.lef,$(FINAL_VIEWS_$(1)))
 STREAM_GDS   = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                $(foreach sram,$(SRAMS_$(1)),$(KIT)/sg13g2_sram/gds/$(sram).gds) $(GDS_BLOCKS_$(1))
 SRAMS_xpi_part     := $(TAP_SRAM)
@@ -54,7 +60,7 @@ STAGE_INPUTS_floorplan = flow/floorplan.tcl flow/$(1)_floorplan.tcl $(call OPENR
                          build/$(1)/synth.v $(BLOCK_VIEWS_$(1))
 STAGE_INPUTS_scan      = flow/scan.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/floorplan.odb
 STAGE_INPUTS_pdn       = flow/pdn.tcl flow/$(1)_pdn.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/scan.odb
-STAGE_INPUTS_place     = flow/place.tcl flow/stitch.tcl flow/spare_lib.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/pdn.odb
+STAGE_INPUTS_place     = flow/place.tcl flow/stitch.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/pdn.odb
 STAGE_INPUTS_report    = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/place.odb
 STAGE_INPUTS_image     = flow/image.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/place.odb
 STAGE_INPUTS_cts       = flow/cts.tcl flow/$(1)_clock.tcl $(call OPENROAD_FLOW,$(1)) \
@@ -69,10 +75,12 @@ STAGE_INPUTS_report_final = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) bu
 STAGE_INPUTS_image_final  = flow/image.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb
 STAGE_INPUTS_pictures     = flow/image.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb
 STAGE_INPUTS_gds       = flow/stream.py build/$(1)/final.def $(call STREAM_LEFS,$(1)) $(call STREAM_GDS,$(1))
-STAGE_INPUTS_views     = flow/views.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb build/$(1)/final.gds
+STAGE_INPUTS_views     = flow/views.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb build/$(1)/final.gds \
+                         $(FINAL_VIEWS_$(1))
+STAGE_INPUTS_views_base = flow/views.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/repaired.odb
 
 LEVELS := xpi_part xpi_top
-STAGES := synth floorplan scan pdn place report image cts report_cts grt drt eco spare report_final image_final pictures gds views
+STAGES := synth floorplan scan pdn place report image cts report_cts grt drt eco spare report_final image_final pictures gds views views_base
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -200,8 +208,8 @@ build/%/final.png: build/%/image_final.inputs
 	    $(call RUN_LOGGED,build/$*/image_final.log)
 
 # Zoomed routed views for the documents, written as build/<level>/final_<view>.png
-PICTURES_xpi_part := trunk
-PICTURES_xpi_top  := riser stream_bay south_band
+PICTURES_xpi_part := trunk spares
+PICTURES_xpi_top  := riser stream_bay south_band spares
 
 build/%/pictures.done: build/%/pictures.inputs
 	QT_QPA_PLATFORM=offscreen ZOOM=1 LEVEL=$* STAGE=final $(RUN_ROAD) flow/image.tcl \
@@ -231,6 +239,20 @@ $(VIEWS)/xpi_part_slow.lib $(VIEWS)/xpi_part_typical.lib $(VIEWS)/xpi_part_fast.
 $(VIEWS)/xpi_part_latency_slow.tcl $(VIEWS)/xpi_part.gds: $(VIEWS)/xpi_part.lef
 	@test -f $@
 
+# The same views of the repaired partition, before the spares, for the top's
+# flow
+$(VIEWS_BASE)/xpi_part.lef: build/xpi_part/views_base.inputs
+	@mkdir -p $(VIEWS_BASE)
+	for role in slow typical fast; do \
+	    LEVEL=xpi_part ROLE=$$role STAGE=repaired VIEWS_DIR=$(VIEWS_BASE) $(RUN_ROAD) flow/views.tcl \
+	        $(call RUN_LOGGED,build/xpi_part/views_base_$$role.log); \
+	done
+	@touch $@
+
+$(VIEWS_BASE)/xpi_part_slow.lib $(VIEWS_BASE)/xpi_part_typical.lib $(VIEWS_BASE)/xpi_part_fast.lib \
+$(VIEWS_BASE)/xpi_part_latency_slow.tcl: $(VIEWS_BASE)/xpi_part.lef
+	@test -f $@
+
 # -----------------------------------------------------------------------------
 # Named targets
 # -----------------------------------------------------------------------------
@@ -245,7 +267,7 @@ pictures: $(foreach level,$(LEVELS),build/$(level)/pictures.done)
 model:
 	$(PYTHON) model/gen_cases.py
 
-views-part: $(VIEWS)/xpi_part.lef $(VIEWS)/xpi_part.gds
+views-part: $(VIEWS)/xpi_part.lef $(VIEWS)/xpi_part.gds $(VIEWS_BASE)/xpi_part.lef
 
 define level_targets
 .PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) place-$(1) cts-$(1) grt-$(1) drt-$(1) route-$(1) gds-$(1)

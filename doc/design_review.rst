@@ -44,10 +44,10 @@ in normal operation, and medium where a corner case or a budget fails.
      - Partition testbench run ``early`` (distances 1 to 8 after reset and in
        mid-traffic).
    * - R3
-     - A co-polar level of 1/|det W|^2 reads a 1 dB loss on both ports as
+     - A co-polar level of ``1/|det W|^2`` reads a 1 dB loss on both ports as
        2 dB, and reads pure rain depolarization as a 2.5 dB fall.
      - medium
-     - Level = |w22|^2 / |det W|^2, formed by subtraction in the log domain.
+     - Level = ``|w22|^2 / |det W|^2``, formed by subtraction in the log domain.
      - Top testbench run ``loss`` (pure depolarization not flagged, pure
        attenuation flagged, one carrier exactly at the margin).
    * - R4
@@ -239,3 +239,112 @@ in normal operation, and medium where a corner case or a budget fails.
        the flow keeps 1.0's tree.
      - The flat timing across the hierarchy at slow in run W7 (setup
        -0.014 ns, skew 0.743 ns).
+
+2. Spare-cell plan
+==================
+
+The plan for spare cells (specification, section 9) was given with the
+requirements and the specification to one reviewer who had not worked on
+it, to find within about ten minutes what would stop change (a) or (b) from
+being made by metal alone. The evidence was release 1.1's routed layout
+(run R4), which has no spares. The following table gives the findings, as
+found, with the fix that release 1.2 carries. Where the fix is only a rule
+for the change itself, no trial change has been made, and the table says
+so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - The four ``cfg_adapt`` pins can't be cut apart at the start. The
+       register's inverter ``_19717_`` feeds two buffer chains, and each
+       serves two partitions: ``net13171`` drives ``u_part1``'s pin and
+       continues to ``u_part0``, ``net13164`` drives ``u_part2``'s pin and
+       continues to ``u_part3``. Cutting at the start needs new nets of
+       about 600 and 1,790 um with no repeater planned.
+     - high
+     - The change gates each run at its partition's pin, where the run
+       still carries ``cfg_adapt``: a double group is placed at each
+       partition's ``cfg_adapt`` pin, and the hold bit reaches it over a
+       new run repeated from the band's groups.
+     - The spare inventory of the release run (groups at
+       ``u_part0/cfg_adapt`` to ``u_part3/cfg_adapt``). The timing and
+       antennas of the hold runs wait for the change itself.
+   * - R25
+     - CONTROL bit 8 is read back from ``net13171``, partition 1's run.
+       Gated at the start, the host would read bit 8 AND NOT bit 10.
+     - high
+     - Gating at the pins (R24) leaves ``net13171`` and the read term
+       ``_23119_`` as they are.
+     - Follows from R24. A bench run of the change (write bits 8 and 10,
+       read CONTROL) is part of the change's own tests.
+   * - R26
+     - The pool has no antenna diodes, and a metal change can add none. In
+       release 1.1 ordinary nets of 692 um already needed four diodes, and
+       change (a) adds about 5 mm of new wire into small gates.
+     - high
+     - Every group holds unconnected ``sg13g2_antennanp`` diodes: two in a
+       standard group, four in a double group and eight in the control
+       group. The spare check fails on a spare diode that is on a net.
+     - The spare check of the release run counts the diodes as a kind of
+       every full group within the pitch.
+   * - R27
+     - Change (b) in the loop's update has 0.105 ns of setup slack at
+       ``u_row1.tap_co_s6[4]``, and the row's group at the centre of all
+       its tap registers lay 160 to 180 um from the two strips of stage-6
+       registers.
+     - high
+     - A double group at the centre of each stage-6 strip of each row
+       (``u_row1.tap_co_s6*``, ``tap_xp_s6*`` and row 2's). No setup
+       margin is held on those endpoints in this release, so a change
+       there must be timed against the 0.105 ns.
+     - The spare inventory of the release run. The margin is left open.
+   * - R28
+     - A writeback change that adds registers on an SRAM's port B runs out
+       of delay cells: each port B input carries two
+       ``sg13g2_dlygate4sd3_1`` (``u_tap11.u_sram/B_DIN[31]`` has 0.750 ns
+       of hold slack at slow with both), and a double group holds two.
+     - high
+     - A port group with four delay cells at the centre of each SRAM's
+       ``B_DIN`` pins.
+     - The spare inventory of the release run (four port groups).
+   * - R29
+     - Nets that change (a) joins have little fanout room: the CONTROL
+       decode ``_16907_`` (6 loads), the inverted write strobe ``net10460``
+       (4) and the scan enable beside CONTROL ``net16662`` (6).
+     - medium
+     - The control group holds six ``sg13g2_buf_2``, so each of these nets
+       can be split in metal.
+     - The spare inventory of the release run.
+   * - R30
+     - The pool has only tie-low cells, while the partition's stage
+       registers have no reset and hold ``RESET_B`` on a tie-high cell, so
+       a spare flop there would cost an inverter.
+     - medium
+     - Each partition group holds a spare ``sg13g2_tiehi``.
+     - The spare inventory of the release run.
+   * - R31
+     - The stream bays on the top's west and east margins have no spares
+       within reach: the nearest groups are 650 um south.
+     - medium
+     - Not fixed. The bays' rows (16.32 um) take no flop, and their fill
+       is in gaps of a few sites. Their cells are left out of the pitch and
+       counted by the spare check.
+     - Listed as open in the release note.
+   * - R32
+     - Four new sinks on the register file's clock leaves add about 130 um
+       of leaf wire from the leaf drivers to the control group. Its effect
+       on the skew across the hierarchy (held at 0.681 ns) was not
+       measured.
+     - medium
+     - The change takes its flops from the control group's part nearest a
+       leaf driver with room (``clknet_4_6_0_clk_smp_regs`` has 5 loads,
+       ``clknet_4_4_0_clk_smp_regs`` 6), and the flat skew is judged on the
+       change.
+     - Left to the change's own flat timing.

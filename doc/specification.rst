@@ -138,9 +138,9 @@ loss when its reference is enabled and ``level < ref_level - margin``, using
 the clamped level, the signed 10-bit reference level and the 8-bit unsigned
 margin.
 
-Isolation A is port A's isolation, |w22|^2 / |w12|^2, and isolation B is
-|w11|^2 / |w21|^2. The level is |w22|^2 / |det W|^2, the co-polar gain of port
-A in the channel H = W^-1. A pure depolarization leaves it unchanged and a
+Isolation A is port A's isolation, ``|w22|^2 / |w12|^2``, and isolation B is
+``|w11|^2 / |w21|^2``. The level is ``|w22|^2 / |det W|^2``, the co-polar gain
+of port A in the channel ``H = W^-1``. A pure depolarization leaves it unchanged and a
 pure attenuation of both ports lowers it by the attenuation.
 
 3. Partition
@@ -613,7 +613,8 @@ record, section 4).
 
 From release 1.2 each level carries spare cells, so that a fix after the
 base layers are made needs new metal and via masks only. This section is the
-plan that the flow builds; section 9.6 gives what was built.
+plan that the flow builds. Section 9.6 gives what was built, and the design
+review (section 2) the faults that a review of the plan found.
 
 9.1 Changes that the pool must serve
 ------------------------------------
@@ -623,28 +624,32 @@ read/write, reset 0, one bit a partition. Bit 9+p holds partition p's taps:
 its ``cfg_adapt`` pin takes CONTROL bit 8 AND NOT bit 9+p, and the four bits
 read back in CONTROL. In metal this takes:
 
-- four registers of the CONTROL register's kind: ``sg13g2_sdfrbpq_1``, the
+- four registers of the CONTROL register's kind, ``sg13g2_sdfrbpq_1``, the
   scan flop with active-low reset that holds CONTROL. CONTROL has no clock
-  gate: its bits are loaded through a feedback multiplexer on the write
-  strobe, so each new bit takes a ``sg13g2_mux2_1`` ahead of its D pin
-  (select: the CONTROL write strobe; inputs: its own Q and the bridge's held
-  write data bit ``held_data[9+p]``, which the host bridge already registers
-  for the table words). Their clock pins join the register tree's leaves of
-  ``clk_smp`` beside the register file, their reset pins the net that resets
-  CONTROL bit 8;
-- one ``sg13g2_nor2_1`` on each of the four ``cfg_adapt`` outputs:
-  the CONTROL bit 8 register stores its value inverted (its reset value is
-  1 on a flop that resets to 0), so ``cfg_adapt_p`` = NOR2(that register's
-  Q, hold bit p). The base drives the four partition pins from one register
-  through two buffer chains that each serve two partitions, so the change
-  cuts each chain at the start and drives each pin's run from its own gate
-  and a ``sg13g2_buf_8``;
+  gate: its bits are loaded through a feedback path on the inverted write
+  strobe (``net10460`` in release 1.1's netlist), so each new bit takes a
+  ``sg13g2_mux2_1`` ahead of its D pin, between its own Q and the bridge's
+  held write data bit ``held_data[9+p]``, which the bridge already
+  registers for the table words. Their clock pins join the register tree's
+  leaves beside the register file (``clknet_4_6_0_clk_smp_regs`` holds 5
+  sinks, ``clknet_4_4_0_clk_smp_regs`` 6), and their reset pins the net
+  that resets CONTROL bit 8 (3 loads);
+- a gate on each partition's ``cfg_adapt`` run, at the partition's pin. The
+  base drives the four pins from one register through two buffer chains
+  that each pass one partition's pin on the way to the next, so a run is cut
+  at its pin only. There the run still carries bit 8, and the pin takes
+  NOR2(INV(run), hold bit p). The hold bit reaches the pin on a new run
+  from the register file, repeated by the ``sg13g2_buf_8`` of the groups
+  along the way, with a spare diode at each gate input;
 - the read-back: each of read data bits 12:9 takes the hold bit when the
   address is CONTROL's, by one ``sg13g2_a21oi_1`` and one inverter into the
-  read multiplexer's output for that bit;
+  read multiplexer's output for that bit. Bit 8's read term stays on the
+  ungated run;
 - the four new flops joined to the top's scan chain that holds CONTROL's
   bits: each one's SCD takes the chain's net ahead of it and its Q drives
   the next flop's SCD, and its SCE joins the register's ``scan_en`` net.
+  The CONTROL decode, the write strobe and the scan-enable net are split by
+  spare buffers where their fanout would pass 8.
 
 (b) **In a partition, a change of up to a dozen gates and two registers**
 in the loop's update, the slicer or the writeback.
@@ -655,97 +660,107 @@ a delay cell for setup, slew or hold.
 9.2 Mix and count
 -----------------
 
-Every group holds each kind of the mix; region groups hold more:
+Every group holds each kind of the mix, and the groups of a region hold
+more. The following table gives the recipes.
 
-=====================  ===========================  ========  ========  =========
-Kind                   Cell                         Standard  Double    Control
-=====================  ===========================  ========  ========  =========
-Scan flop with reset   ``sg13g2_sdfrbpq_1``         1         2         4
-Clock gate             ``sg13g2_slgcp_1``           1         2         1
-NAND2, NOR2            ``sg13g2_nand2_1``, ``nor2``  1 each    2 each    2, 4
-AOI21, OAI21           ``sg13g2_a21oi_1``, ``o21ai`` 1 each    2 each    4, 2
-MUX2                   ``sg13g2_mux2_1``            1         2         4
-XOR2                   ``sg13g2_xor2_1``            1         2         1
-Inverters              ``sg13g2_inv_1``, ``inv_4``  1 each    2 each    4, 1
-Buffers                ``sg13g2_buf_2``, ``buf_8``  1 each    2 each    2, 4
-Delay cell             ``sg13g2_dlygate4sd3_1``     1         2         2
-Tie cells              ``sg13g2_tielo``             4         7         10
-=====================  ===========================  ========  ========  =========
+=====================  ==============================  ========  ======  ====  =======
+Kind                   Cell                            Standard  Double  Port  Control
+=====================  ==============================  ========  ======  ====  =======
+Scan flop with reset   ``sg13g2_sdfrbpq_1``            1         2       1     4
+Clock gate             ``sg13g2_slgcp_1``              1         2       1     1
+NAND2                  ``sg13g2_nand2_1``              1         2       1     2
+NOR2                   ``sg13g2_nor2_1``               1         2       1     4
+AOI21                  ``sg13g2_a21oi_1``              1         2       1     4
+OAI21                  ``sg13g2_o21ai_1``              1         2       1     2
+MUX2                   ``sg13g2_mux2_1``               1         2       1     4
+XOR2                   ``sg13g2_xor2_1``               1         2       1     1
+Inverters              ``sg13g2_inv_1``, ``inv_4``     1, 1      2, 2    1, 1  4, 1
+Buffers                ``sg13g2_buf_2``, ``buf_8``     1, 1      2, 2    1, 1  6, 4
+Delay cell             ``sg13g2_dlygate4sd3_1``        1         2       4     2
+Antenna diode          ``sg13g2_antennanp``            2         4       2     8
+Tie-high, partition    ``sg13g2_tiehi``                1         2       1     -
+Tie-low, inputs        ``sg13g2_tielo``                4         7       4     10
+=====================  ==============================  ========  ======  ====  =======
 
-One tie cell serves up to eight inputs, the cells' fanout limit. The regions
-are:
+One tie-low cell serves up to eight inputs, the cells' fanout limit. The
+regions are:
 
-- ``xpi_part``: one double group at the centre of each of the loop
-  (``u_loop``), the writeback (``u_writeback``) and the two rows' tap
-  registers (``u_row1.tap_*``, ``u_row2.tap_*``), where the update and the
-  slicers are; change (b) takes its dozen gates and two registers from one
-  double group, or from one with its neighbours.
-- ``xpi_top``: a control group at the centre of the register file
-  (``u_registers``), and a double group at each of the CONTROL bit 8
-  register (the start of the ``cfg_adapt`` runs), the host side of the
-  bridge (``u_bridge_host``) and its sample side (``u_bridge_sample``).
+- ``xpi_part``: a double group at the centre of the loop (``u_loop``), of
+  the writeback (``u_writeback``) and of each strip of the update's last
+  stage (``u_row1.tap_co_s6``, ``u_row1.tap_xp_s6`` and row 2's), and a
+  port group at the centre of each SRAM's ``B_DIN`` pins. Change (b) takes
+  its dozen gates and two registers from one double group, or from one and
+  its neighbours.
+- ``xpi_top``: the control group at the centre of the register file
+  (``u_registers``), and a double group at the CONTROL bit 8 register (the
+  start of the ``cfg_adapt`` runs), at each side of the host bridge
+  (``u_bridge_host``, ``u_bridge_sample``) and at each partition's
+  ``cfg_adapt`` pin.
 
 Standard groups then cover the rest of each level's own logic at the pitch
 of section 9.3: the stage places one at a time, each where it covers the
-most own cells not yet covered, until none is left.
+most own cells not yet covered, until none is left. The count follows from
+the pitch. The top's own logic runs in a strip along the partitions' south
+edges (the intake's registers beside each partition's export pins) and in
+the band, so the top needs more groups for its cells than the 1% to 2% that
+a compact level would.
 
 9.3 Pitch
 ---------
 
-Every cell of a level's own logic (its standard cells, fill, antenna diodes
-and the spares themselves aside) lies within 150 um of a cell of each kind
-of one full group, measured between the cells' outlines. Two places can't
-take a group in the routed fill:
+Every cell of a level's own logic (its standard cells, with fill, antenna
+diodes and the spares themselves aside) lies within 150 um of a cell of each
+kind of one full group, measured between the cells' outlines. Two places
+can't take a group, and their cells are left out of the pitch and counted:
 
-- the partition's channels between its SRAM pairs, south and north, which
-  hold the pins' logic and the export registers with 4% of their rows free
-  in gaps of one or two sites, more than 150 um from fill that holds a
-  group. Each channel gets a standard group placed ahead of detailed
-  placement (fixed, so that the legalizer moves the logic off its sites);
+- the partition's channels between its SRAM pairs, south and north (rows
+  ``ROW_*_2``). They hold the pins' logic and the export registers with 4%
+  of their sites free in gaps of one or two sites, and their far ends lie
+  more than 150 um from fill that holds a group. A group placed in the south
+  channel ahead of detailed placement took the partition's global route
+  from no overflow to 110 (run X1), at the channel.
 - the top's stream bays on the die's west and east margins
-  (``STREAM_BAY_0_*`` and ``STREAM_BAY_3_*``): their rows are 16.32 um
+  (``STREAM_BAY_0_*`` and ``STREAM_BAY_3_*``). Their rows are 16.32 um
   wide, narrower than the spare flop (16.8 um), they hold only the stream
-  ports' buffers, and the nearest other rows lie 650 um south. Their cells
-  are left out of the pitch. A repair on a stream port's net there takes a
-  spare from the groups of the channel bays beside the partitions or
-  re-drives the net from the band.
-
-The count follows from the pitch. The top's own logic runs in a strip along
-the partitions' south edges (the intake's registers beside each partition's
-export pins) and in the band, so the top needs more groups for its cells
-than the 1% to 2% that a compact level would.
+  ports' buffers, and the nearest other rows lie 650 um south.
 
 9.4 How a spare sits in the base
 --------------------------------
 
-- Every input of a spare goes to a tie cell (``sg13g2_tielo``) of its own
-  group, up to eight inputs a tie, so that a metal change cuts one input
-  free without touching another group. Flops' clock pins, and the clock
-  gate's, are tied low, so no spare loads a clock net and the tree and its
-  balance are as built. A spare flop's reset pin is tied low too: it holds
-  0 until the change connects it.
-- Outputs are left unconnected.
+- Every input of a spare goes to a tie-low cell (``sg13g2_tielo``) of its
+  own group, up to eight inputs a tie, so that a metal change cuts one
+  input free without touching another group. Flops' clock pins, and the
+  clock gate's, are tied low, so no spare loads a clock net and the tree
+  and its balance are as built. A spare flop's reset pin is tied low too:
+  it holds 0 until the change connects it.
+- Outputs are left unconnected, and so are the spare diodes.
 - Spares are ``dont_touch`` and out of the scan chains: they are added after
-  the chains are stitched, and the spare check (section 9.5) fails on a
-  spare whose SCD or SCE is on a chain's net or whose Q has a load.
+  the chains are stitched, and the spare check fails on a spare whose SCD
+  or SCE is on a chain's net or whose Q has a load.
 - Every instance name starts with ``spare_`` (``spare_g<group>_<cell>_<n>``,
   ties ``spare_g<group>_tie_<n>``, tie nets ``spare_g<group>_tie_net_<n>``).
   Fill placed after the spares is named ``FILLER_SPARE_*``.
-- The partition's pins, LEF and timing views do not change: the spares are
-  inside the partition, load no net and add no arc.
+- The partition's pins and LEF do not change, and its timing views change
+  only by the spares' coupling: the spares are inside the partition, load
+  no net and add no arc.
 
 The stage ``spare`` (``flow/spare.tcl``) runs on each level's routed and
-repaired database (``repaired.odb``), ahead of its GDS and views: it removes
-the fill where a spare goes, places each spare on legal sites with every
+repaired database (``repaired.odb``), ahead of its GDS and views. It removes
+the fill where a spare goes, places each spare on free sites with every
 other cell where it was, routes the tie nets incrementally and fills again.
 Sign-off's frozen check compares the final database with ``repaired.odb``.
+The top is implemented on the partition's views from ``repaired.odb``, so
+that its flow is release 1.1's, and its own views, its GDS and sign-off
+take the final partition's.
 
 9.5 Checks
 ----------
 
-``make check-spares LEVEL=...`` (``scripts/check_spares.tcl``) writes the
-spare inventory (instance, cell, place, group and the tie net of each input)
-and fails when a spare has an input that is not on a tie cell of its group,
-an output with a load, a place in a scan chain, or when an own cell lies
-further than the pitch from a kind of every full group. ``make
-check-spares-selftest`` shows it failing on a database with each fault.
+``make check-spares LEVEL=...`` (``scripts/check_spares.tcl``) fails when a
+spare has an input that is not on a tie cell of its group, an output with a
+load, a place in a scan chain, a spare diode on a net, or when an own cell
+lies further than the pitch from a kind of every full group. ``make
+check-spares-selftest LEVEL=...`` plants each fault in a copy of the routed
+database and shows the check failing on it. The hand-off's spare inventory
+(``views/LEVEL/LEVEL_spares.csv``) is written by the same script: instance,
+cell, place, group and the tie net of each input.

@@ -317,6 +317,30 @@ proc band_view {} {
 # Zoomed pictures on request
 # -----------------------------------------------------------------------------
 
+# -----------------------------------------------------------------------------
+# Spare groups
+# -----------------------------------------------------------------------------
+
+# Every spare and tie cell highlighted over the level's cells
+proc spare_view {} {
+    global out spare_prefix
+    set block [ord::get_db_block]
+    plain_view
+    gui::set_display_controls "Instances/StdCells/*" visible true
+    gui::set_display_controls "Nets/*" visible false
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {[string match $spare_prefix* [$inst getName]]} {
+            lappend spares $inst
+        }
+    }
+    show_insts 0 $spares
+    set die [$block getDieArea]
+    save_view $out/final_spares.png [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] 1600] 5
+}
+
+# -----------------------------------------------------------------------------
+
 # ZOOM in the environment draws the zoomed views instead of the stage
 # pictures. Highlights, focus nets and labels exist only in a GUI session, so
 # the views are drawn in an offscreen one that closes when they are written.
@@ -329,6 +353,7 @@ if {[info exists ::env(ZOOM)]} {
             bay_view
             band_view
         }
+        spare_view
     } false
     exit
 }

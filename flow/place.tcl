@@ -116,16 +116,6 @@ if {[info exists stream_port_pattern]} {
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
 
-# Spare groups where the routed layout will have no room for one (the
-# specification's section on spare cells). They come after the chains are
-# stitched, so that no spare flop joins one, and are fixed, so that detailed
-# placement moves the logic off their sites. The others go into the fill of
-# the routed layout (spare.tcl).
-source flow/spare_lib.tcl
-if {[llength $spare_early_regions] > 0} {
-    spare_insert_early $spare_early_regions
-}
-
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

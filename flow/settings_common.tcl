@@ -30,8 +30,10 @@ foreach role {slow typical fast} {
         $longlife_dir/${table_sram}_$sram_corner($role).lib]
 }
 
-# The routed partition's hand-off views, read by the top
-set partition_views build/xpi_part/views
+# The routed partition's views, read by the top: its flow takes those of the
+# repaired partition, before the spares, and its own views the final ones
+set partition_views       build/xpi_part/views_base
+set partition_final_views build/xpi_part/views
 
 # -----------------------------------------------------------------------------
 # Cell choices
@@ -159,19 +161,23 @@ set spare_bin          25.0
 # each bin is then covered by the group's measured spread
 set spare_plan_spread  20.0
 set spare_group_limit  120
+# Antenna diodes stay unconnected, for new long nets of a metal change
 set spare_recipe(standard) {
     sg13g2_sdfrbpq_1 1  sg13g2_slgcp_1 1
     sg13g2_nand2_1 1  sg13g2_nor2_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_mux2_1 1  sg13g2_xor2_1 1
     sg13g2_inv_1 1  sg13g2_inv_4 1  sg13g2_buf_2 1  sg13g2_buf_8 1  sg13g2_dlygate4sd3_1 1
+    sg13g2_antennanp 2
 }
 set spare_recipe(double) [lmap {item} $spare_recipe(standard) {
     expr {[string is integer -strict $item] ? 2 * $item : $item}
 }]
 # The top's register file: for the per-stream adaptation hold, four
-# registers with their load multiplexers, four gates, four read-back gates
-# with their inverters, and drivers for the four cfg_adapt runs
+# registers with their load multiplexers, read-back gates with their
+# inverters, buffers for the decode, strobe and scan-enable nets, and diodes
+# for the new runs to the partitions' pins
 set spare_recipe(control) {
     sg13g2_sdfrbpq_1 4  sg13g2_slgcp_1 1
     sg13g2_nand2_1 2  sg13g2_nor2_1 4  sg13g2_a21oi_1 4  sg13g2_o21ai_1 2  sg13g2_mux2_1 4  sg13g2_xor2_1 1
-    sg13g2_inv_1 4  sg13g2_inv_4 1  sg13g2_buf_2 2  sg13g2_buf_8 4  sg13g2_dlygate4sd3_1 2
+    sg13g2_inv_1 4  sg13g2_inv_4 1  sg13g2_buf_2 6  sg13g2_buf_8 4  sg13g2_dlygate4sd3_1 2
+    sg13g2_antennanp 8
 }

@@ -70,27 +70,37 @@ set signal_layer_top    Metal5
 # Setup is repaired once more on the extracted route, where the tree's
 # balance leaves a capture leaf up to its window early
 set eco_setup_repair 1
-# The partition's setup repair on the extracted route keeps the margin that
-# the top keeps: at 0.0 it left u_tap_read.taps_s2[70] to u_row1.sum_im_s3[4]
-# at +0.019 ns in run R4, which set the flat figure across the hierarchy
-set eco_setup_margin 0.04
 
-# Spare regions: the planned partition change of up to a dozen gates and two
-# registers in the loop's update, the slicer or the writeback. Each pattern
-# places a group of its recipe at the centre of the instances it matches.
+# The partition's groups also hold a tie-high cell, for a spare flop's reset
+# pin where the stage registers have no reset. A port group has four delay
+# cells, for hold on an SRAM's port B after a writeback change.
+lappend spare_recipe(standard) sg13g2_tiehi 1
+lappend spare_recipe(double)   sg13g2_tiehi 2
+set spare_recipe(port) $spare_recipe(standard)
+lset spare_recipe(port) [expr {[lsearch -exact $spare_recipe(port) sg13g2_dlygate4sd3_1] + 1}] 4
+
+# Spare regions for the planned partition change of up to a dozen gates and
+# two registers in the loop's update, the slicer or the writeback: a group of
+# the recipe at the centre of the instances, or of the pins, that each
+# pattern matches. The update's last stage lies in two strips a row, 160 um
+# and more from the centre of the row's registers.
 set spare_regions {
-    u_loop.*        double
-    u_writeback.*   double
-    u_row1.tap_*    double
-    u_row2.tap_*    double
+    u_loop.*               double
+    u_writeback.*          double
+    u_row1.tap_co_s6*      double
+    u_row1.tap_xp_s6*      double
+    u_row2.tap_co_s6*      double
+    u_row2.tap_xp_s6*      double
+    u_tap11.u_sram/B_DIN*  port
+    u_tap12.u_sram/B_DIN*  port
+    u_tap21.u_sram/B_DIN*  port
+    u_tap22.u_sram/B_DIN*  port
 }
 
-# The channels between the SRAM pairs, south and north, hold the pins'
-# logic with no room left in the routed layout, and lie more than the pitch
-# from the nearest fill that can take a group. Each gets a group placed
-# ahead of detailed placement: {name {x0 y0 x1 y1} recipe}, in um.
-set spare_early_regions {
-    south_channel {717.0 55.0 797.0 100.0} standard
-    north_channel {717.0 655.0 797.0 700.0} standard
-}
-set spare_exempt_rows {}
+# The channels between the SRAM pairs (rows ROW_*_2, south and north) hold
+# the pins' logic and export registers with 4% of their sites free in gaps of
+# one or two sites, so no group fits there in the routed layout, and parts of
+# them lie beyond the pitch of the fill outside. A group placed in the south
+# channel ahead of detailed placement took the global route from no overflow
+# to 110 (run X1), so their cells are left out of the pitch.
+set spare_exempt_rows {ROW_*_2}

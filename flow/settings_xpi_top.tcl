@@ -123,18 +123,22 @@ set trunk_guide_layer   TopMetal1
 set trunk_lift_pattern  clk_trunk_*
 set trunk_lift_height   15.0
 
-# Spare regions: the register file, the host bridge and the start of the
-# cfg_adapt nets, for the per-stream adaptation hold. Each pattern places a
-# group of its recipe at the centre of the instances it matches.
+# Spare regions: the register file, the host bridge, the start of the
+# cfg_adapt runs and each partition's cfg_adapt pin, where the adaptation
+# hold gates a partition's run (each run of the base also feeds the next
+# partition's). A pattern with a slash names pins.
 set spare_regions {
     u_registers.*          control
     u_registers.cfg_adapt* double
     u_bridge_host.*        double
     u_bridge_sample.*      double
+    u_part0/cfg_adapt      double
+    u_part1/cfg_adapt      double
+    u_part2/cfg_adapt      double
+    u_part3/cfg_adapt      double
 }
 
 # The stream bays on the die's west and east margins are 16.32 um wide,
 # narrower than the spare flop (16.8 um), and the nearest other rows lie
 # 650 um south of them, so their port buffers are left out of the pitch
-set spare_early_regions {}
 set spare_exempt_rows {STREAM_BAY_0_* STREAM_BAY_3_*}

@@ -287,33 +287,31 @@ proc add_group {kind recipe tx ty} {
     return $added
 }
 
-# Groups that placement put where the routed layout has no room count first
-array set early {}
-foreach inst [$block getInsts] {
-    if {![regexp "^${spare_prefix}g(\\d+)_" [$inst getName] -> id]} continue
-    set box [$inst getBBox]
-    lappend early($id) [list [[$inst getMaster] getName] [$box xMin] [$box yMin] -1 [$box dx] [$inst getOrient]]
-}
-set early_groups {}
-foreach id [lsort -integer [array names early]] {
-    set added [cover $early($id)]
-    lappend early_groups $id
-    set next_id [expr {max($next_id, $id + 1)}]
-    utl::info FLW 179 "group $id, placed ahead of detailed placement: [llength $early($id)] cells, $added own cells covered"
-}
-
 # Regions that a planned change needs more of: a group of the region's
 # recipe at the centre of the instances whose names start with the pattern
 foreach {pattern recipe} $spare_regions {
     set sx 0.0
     set sy 0.0
     set count 0
+    set pins [expr {[string first / $pattern] >= 0 ? [lindex [split $pattern /] 1] : ""}]
+    set cells [lindex [split $pattern /] 0]
     foreach inst [$block getInsts] {
-        if {![string match $pattern [$inst getName]]} continue
-        set box [$inst getBBox]
-        set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
-        incr count
+        if {![string match $cells [$inst getName]]} continue
+        set boxes {}
+        if {$pins eq ""} {
+            lappend boxes [$inst getBBox]
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {[string match $pins [[$iterm getMTerm] getName]]} {
+                    lappend boxes [$iterm getBBox]
+                }
+            }
+        }
+        foreach box $boxes {
+            set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
     }
     if {$count == 0} {
         utl::error FLW 166 "spare region $pattern matches no instance"
@@ -367,9 +365,6 @@ while {1} {
         }
         incr next_id -1
         array unset covered
-        foreach id $early_groups {
-            cover $early($id)
-        }
         foreach group $groups {
             cover [lindex $group 2]
         }
@@ -398,6 +393,8 @@ if {[llength $uncovered] > 0} {
 # Insertion
 # -----------------------------------------------------------------------------
 
+# Trunk rules held from the incremental global route, as in the ECO
+set held_rules [hold_trunk_rules]
 global_route -start_incremental
 
 # Fill that a spare overlaps is removed; filler placement closes the gaps
@@ -427,14 +424,34 @@ foreach group $groups {
     incr spare_count $spares
     incr tie_count $ties
 }
-utl::info FLW 169 "$spare_count spare cells and $tie_count tie cells in [llength $groups] groups on the routed layout, beside [llength $early_groups] placed ahead"
+utl::info FLW 169 "$spare_count spare cells and $tie_count tie cells in [llength $groups] groups"
 
 # -----------------------------------------------------------------------------
 # Route the tie nets and fill again
 # -----------------------------------------------------------------------------
 
+# The clock trunks are routed afresh: left alone, the detailed router kept
+# the partition's trunk wire but dropped its segment into the clk_smp port,
+# which took the port's capacitance in the partition's timing model from
+# 0.058 to 0.017 pF (run X2)
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+utl::info FLW 183 "$rerouted trunk nets rerouted"
+
 global_connect
 global_route -end_incremental -congestion_iterations 100 -congestion_report_file $out/spare_congestion.rpt
+steer_trunk_guides $held_rules
+foreach {net rule} $held_rules {
+    $net setNonDefaultRule $rule
+}
 # New fill takes a prefix of its own, so that sign-off's frozen check can
 # name it
 filler_placement -prefix $spare_fill_prefix $filler_cells

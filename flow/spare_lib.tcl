@@ -3,10 +3,7 @@
 # Spare groups: their cells, names and tie nets
 # =============================================================================
 
-# Shared by the placement stage, which puts the groups that the routed
-# layout would have no room for, and by the spare stage on the routed
-# database. A placed cell is {master x y row_index width orient}, in
-# database units.
+# A placed cell is {master x y row_index width orient}, in database units
 
 # The masters of a recipe, with one tie cell for each spare_tie_fanout inputs
 proc spare_masters {recipe} {
@@ -21,7 +18,7 @@ proc spare_masters {recipe} {
         }
         set pins 0
         foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
+            if {[spare_tied $mterm]} {
                 incr pins
             }
         }
@@ -72,8 +69,7 @@ proc spare_create {id placed status} {
     set inputs {}
     foreach inst [lsort -command spare_by_place $spares] {
         foreach iterm [$inst getITerms] {
-            set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
+            if {[spare_tied [$iterm getMTerm]]} {
                 lappend inputs $iterm
             }
         }
@@ -96,6 +92,14 @@ proc spare_create {id placed status} {
     return [list [llength $spares] [llength $ties]]
 }
 
+# Inputs of logic cells; an antenna diode's pin stays unconnected
+proc spare_tied {mterm} {
+    if {[[$mterm getMaster] getType] eq "CORE_ANTENNACELL"} {
+        return 0
+    }
+    return [expr {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"}]
+}
+
 proc spare_by_place {a b} {
     set pa [$a getLocation]
     set pb [$b getLocation]
@@ -103,96 +107,4 @@ proc spare_by_place {a b} {
         return [expr {[lindex $pa 1] - [lindex $pb 1]}]
     }
     return [expr {[lindex $pa 0] - [lindex $pb 0]}]
-}
-
-# -----------------------------------------------------------------------------
-# Groups placed ahead of detailed placement
-# -----------------------------------------------------------------------------
-
-# Each region {name {x0 y0 x1 y1} recipe}, in um, gets one group, packed
-# widest cell first into the rows inside the region, from the row nearest
-# its centre outwards. The cells are FIRM, and detailed placement moves
-# the logic off their sites. Hard placement blockages are kept clear.
-proc spare_insert_early {regions} {
-    set block [ord::get_db_block]
-    set db [ord::get_db]
-    set units [$block getDbUnitsPerMicron]
-    set hard {}
-    foreach blockage [$block getBlockages] {
-        if {![$blockage isSoft]} {
-            set box [$blockage getBBox]
-            lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIXED LOCKED FIRM}} {
-            set box [$inst getBBox]
-            lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    set id 0
-    foreach {name rect recipe} $regions {
-        lassign [lmap v $rect {expr {round($v * $units)}}] x0 y0 x1 y1
-        set cy [expr {($y0 + $y1) / 2}]
-        # Free intervals of each row inside the region
-        set free {}
-        foreach row [$block getRows] {
-            set box [$row getBBox]
-            if {[$box yMin] < $y0 || [$box yMax] > $y1} continue
-            set a [expr {max([$box xMin], $x0)}]
-            set b [expr {min([$box xMax], $x1)}]
-            if {$b <= $a} continue
-            set site [[$row getSite] getWidth]
-            set a [expr {[$box xMin] + (($a - [$box xMin] + $site - 1) / $site) * $site}]
-            set intervals [list [list $a $b]]
-            foreach obstacle $hard {
-                lassign $obstacle ox0 oy0 ox1 oy1
-                if {$oy1 <= [$box yMin] || $oy0 >= [$box yMax]} continue
-                set cut {}
-                foreach interval $intervals {
-                    lassign $interval ia ib
-                    if {$ox1 <= $ia || $ox0 >= $ib} {
-                        lappend cut $interval
-                        continue
-                    }
-                    if {$ox0 > $ia} {
-                        lappend cut [list $ia $ox0]
-                    }
-                    if {$ox1 < $ib} {
-                        set start [expr {[$box xMin] + (($ox1 - [$box xMin] + $site - 1) / $site) * $site}]
-                        lappend cut [list $start $ib]
-                    }
-                }
-                set intervals $cut
-            }
-            foreach interval $intervals {
-                lappend free [list [expr {abs([$box yMin] + [$box yMax] - 2 * $cy)}] [$box yMin] [$row getOrient] {*}$interval]
-            }
-        }
-        set free [lsort -integer -index 0 $free]
-        set placed {}
-        set masters {}
-        foreach master [spare_masters $::spare_recipe($recipe)] {
-            lappend masters [list $master [[$db findMaster $master] getWidth]]
-        }
-        foreach item [lsort -integer -decreasing -index 1 $masters] {
-            lassign $item master width
-            set done 0
-            for {set k 0} {$k < [llength $free]} {incr k} {
-                lassign [lindex $free $k] distance y orient a b
-                if {$b - $a < $width} continue
-                lappend placed [list $master $a $y -1 $width $orient]
-                lset free $k 3 [expr {$a + $width}]
-                set done 1
-                break
-            }
-            if {!$done} {
-                utl::error FLW 176 "spare region $name has no room for $master"
-            }
-        }
-        lassign [spare_create $id $placed FIRM] spares ties
-        utl::info FLW 177 "spare region $name: group $id of $spares spare and $ties tie cells, fixed ahead of detailed placement"
-        incr id
-    }
-    return $id
 }

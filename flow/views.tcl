@@ -9,11 +9,13 @@
 source flow/load.tcl
 set role $::env(ROLE)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set views $out/views
-read_stage final $role
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$out/views"}]
+set partition_views $partition_final_views
+read_stage $stage $role
 set ::clock_tree_built 1
 read_constraints $role $mode
-read_spef $out/final_$role.spef
+read_spef $out/${stage}_$role.spef
 file mkdir $views
 
 # Constraints with every long-life value and port budget resolved

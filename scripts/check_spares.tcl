@@ -97,12 +97,19 @@ foreach item $spares {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     set tied {}
+    set diode [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
         set net [$iterm getNet]
         set pin [$mterm getName]
-        if {[$mterm getIoType] eq "INPUT"} {
+        if {$diode} {
+            # A spare diode waits unconnected for a metal change
+            if {$net ne "NULL"} {
+                lappend faults "$name: diode on [$net getName]"
+            }
+            lappend tied "$pin=-"
+        } elseif {[$mterm getIoType] eq "INPUT"} {
             if {![tie_of_group $net $group]} {
                 set what [expr {$net eq "NULL" ? "unconnected" : "on [$net getName]"}]
                 if {$pin in $scan_pins && [string match sg13g2_sdf* $master] && $net ne "NULL"} {
@@ -190,6 +197,14 @@ foreach row [$block getRows] {
     }
 }
 
+# Distances beyond the buckets searched read as a bound
+proc distance_text {value} {
+    if {$value >= 1e8} {
+        return [format "over %.0f um" $::bucket]
+    }
+    return [format "%.1f um" $value]
+}
+
 proc gap {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -201,6 +216,8 @@ proc gap {a b} {
 set own 0
 set left 0
 set beyond 0
+set exempt_beyond 0
+set exempt_worst 0.0
 set worst 0.0
 set worst_cell ""
 foreach inst [$block getInsts] {
@@ -218,9 +235,9 @@ foreach inst [$block getInsts] {
     }
     if {$on_exempt} {
         incr left
-        continue
+    } else {
+        incr own
     }
-    incr own
     set cell [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
     set far 0.0
     set ci [expr {int([lindex $cell 0] / $bucket)}]
@@ -240,9 +257,13 @@ foreach inst [$block getInsts] {
             if {$near <= $spare_pitch} break
         }
         set far [expr {max($far, $near)}]
-        if {$far > $spare_pitch} break
+        if {$far > $spare_pitch && !$on_exempt} break
     }
-    if {$far > $spare_pitch} {
+    if {$far > $spare_pitch && $on_exempt} {
+        # Exempt cells are measured too, for the record
+        incr exempt_beyond
+        set exempt_worst [expr {max($exempt_worst, $far)}]
+    } elseif {$far > $spare_pitch} {
         incr beyond
         if {$far > $worst} {
             set worst $far
@@ -251,11 +272,12 @@ foreach inst [$block getInsts] {
     }
 }
 if {$beyond > 0} {
-    lappend faults [format "%d own cells beyond %.0f um of a full group, worst %s at %.1f um" $beyond $spare_pitch $worst_cell $worst]
+    lappend faults [format "%d own cells beyond %.0f um of a full group, worst %s at %s" $beyond $spare_pitch $worst_cell [distance_text $worst]]
 }
 
-set summary [format "%d spare and %d tie cells in %d groups, %d full; %d own cells within %.0f um of every kind, %d on exempt rows" \
-    [llength $spares] [llength $ties] [llength [array names group_kinds]] [llength $full] [expr {$own - $beyond}] $spare_pitch $left]
+set summary [format "%d spare and %d tie cells in %d groups, %d full; %d own cells within %.0f um of every kind; %d on exempt rows, %d of them beyond it (worst %s)" \
+    [llength $spares] [llength $ties] [llength [array names group_kinds]] [llength $full] [expr {$own - $beyond}] $spare_pitch \
+    $left $exempt_beyond [distance_text $exempt_worst]]
 foreach fault [lrange $faults 0 19] {
     puts "fault: $fault"
 }

@@ -24,7 +24,7 @@ HANDOFF_ALL   = $(foreach level,$(LEVELS),$(call HANDOFF_TEXT,$(level)) $(call H
 
 # The partition's functional views come from its own rule, which the top's
 # flow reads. The top's are written alike, one corner a session.
-build/xpi_top/views_func.done: build/xpi_top/views.inputs $(BLOCK_VIEWS_xpi_top)
+build/xpi_top/views_func.done: build/xpi_top/views.inputs $(FINAL_VIEWS_xpi_top)
 	@mkdir -p build/xpi_top/views
 	for role in $(HANDOFF_ROLES); do \
 	    LEVEL=xpi_top ROLE=$$role $(RUN_ROAD) flow/views.tcl $(call RUN_LOGGED,build/xpi_top/views_$$role.log); \
@@ -32,7 +32,7 @@ build/xpi_top/views_func.done: build/xpi_top/views.inputs $(BLOCK_VIEWS_xpi_top)
 	@touch $@
 
 # Shift-mode constraints of either level
-build/%/views_shift.done: build/%/views.inputs $$(BLOCK_VIEWS_$$*)
+build/%/views_shift.done: build/%/views.inputs $$(FINAL_VIEWS_$$*)
 	@mkdir -p build/$*/views
 	for role in $(HANDOFF_ROLES); do \
 	    LEVEL=$* ROLE=$$role MODE=shift $(RUN_ROAD) flow/views.tcl $(call RUN_LOGGED,build/$*/views_shift_$$role.log); \
