@@ -650,3 +650,72 @@ Drop along the TopMetal2 straps     not computed: sign-off holds every pin shape
 
 The stream ports' nets are held from repair, and the ECO stage leaves them
 out of its hold repair; sign-off times them at every corner.
+
+12. Cell libraries read by sign-off
+===================================
+
+From release 1.2 sign-off reads, at each of the three corners, the same cell
+and SRAM Liberty as the flow, the ECO, the flat timing check and the
+partition's timing views: the long-life copies that ``flow/longlife.py``
+writes into ``build/longlife/`` from the installed kit. Each level's
+configuration names them for each locked corner (a second ``[[corner]]``
+entry of the corner's name with its ``lib``) and for each SRAM
+(``[[macro]]`` with ``lib`` by role). Releases 1.0 and 1.1 were signed off
+on sign-off's default for the kit, the installed flow's platform copy of the
+cell Liberty (revision 0.1.3) and the kit's own SRAM files.
+
+``scripts/signoff_libraries.py`` lists, from a sign-off run's own folder,
+the Liberty list of every timing and power step and each file's revision
+line. The following table gives what it read for the release run
+RELEASE_RUN's timing steps (``timing/MODE/CORNER/sta.tcl``) and power steps
+(``power/*.tcl``).
+
+LIBRARY_TABLE
+
+The following table gives sign-off's figures on release 1.1's layout (run
+R4) with the library it was signed off on, the same layout with the flow's
+library (run L1, ``signoff run --only timing,power,ir`` on R4's databases),
+and release 1.2. The worst data slew is electrical's worst pin at slow.
+
+FIGURE_TABLE
+
+13. Spare cells
+===============
+
+Each level carries groups of spare cells for metal-only changes
+(specification, section 9). ``views/LEVEL/LEVEL_spares.csv`` is the
+inventory of each level, written by ``scripts/check_spares.tcl`` from the
+routed database and rebuilt by ``make handoff``: one row for each spare and
+tie cell, with its instance, cell, lower-left corner in um, group and the
+tie net of each input. ``doc/images/LEVEL_spares.png`` shows the groups
+(highlighted) over each level's cells. The following table gives the
+groups by level and recipe in the release run RELEASE_RUN.
+
+SPARE_COUNT_TABLE
+
+A metal-only change uses them as follows:
+
+1. Pick the cells from the inventory: a group within 150 um of the logic
+   that changes (the spare check holds every own cell, the partition's SRAM
+   channels and the top's outer stream bays aside, within that distance of
+   each kind).
+2. In the change's database, cut each input that the change uses from its
+   ``spare_g<group>_tie_net_<n>`` and connect it to its new net, connect the
+   outputs, and clear ``dont_touch`` on the cells that change. A tie net
+   keeps its other inputs. A spare flop's clock pin joins a clock leaf net
+   that has fewer than 8 sinks, and its reset pin the reset net of the
+   registers it joins.
+3. Route only the changed nets (``global_route -start_incremental``, the
+   edits, ``global_route -end_incremental``, ``detailed_route``), connect a
+   spare diode to any new run that breaks the antenna rule, and check that
+   the GDS differs from the base in metal and via layers only.
+4. Sign off the change with the level's configuration and a ``[frozen]``
+   table with ``base_layers`` kept against this release's database.
+
+The partition's spares change nothing at its boundary: its pins and LEF are
+the same, and its timing models differ from those of its repaired database,
+before the spares, as ``scripts/compare_views.py`` reports in the
+following table. The top is implemented on the repaired partition's views;
+its own views, its GDS and sign-off take the final partition's.
+
+VIEW_COMPARE_TABLE

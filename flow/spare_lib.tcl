@@ -85,11 +85,28 @@ proc spare_create {id placed status} {
         }
         $net setDoNotTouch 1
     }
-    # Held from repair once connected: a dont_touch cell takes no connection
+    # Supply pins by hand, since global_connect passes over dont_touch cells;
+    # then held from repair, as a dont_touch cell takes no connection
     foreach inst [concat $spares $ties] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND}} {
+                $iterm connect [spare_supply $type]
+            }
+        }
         $inst setDoNotTouch 1
     }
     return [list [llength $spares] [llength $ties]]
+}
+
+# The level's supply net of a kind, POWER or GROUND
+proc spare_supply {type} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq $type && [$net isSpecial]} {
+            return $net
+        }
+    }
+    utl::error FLW 184 "no special $type net"
 }
 
 # Inputs of logic cells; an antenna diode's pin stays unconnected

@@ -1,18 +1,18 @@
 name,figure,value
 xpi_part,bench_symbols_per_kcycle,1000
-xpi_part,cell_area_um2,354399
+xpi_part,cell_area_um2,364350
 xpi_part,core_area_um2,1.13338e+06
 xpi_part,die_area_um2,1.15061e+06
 xpi_part,excepted_endpoints,8
 xpi_part,exceptions,6
-xpi_part,hold_slack_ns,0.063095
+xpi_part,hold_slack_ns,0.053531
 xpi_part,max_delays_ns,7.407
 xpi_part,period_ns,7.407
-xpi_part,power_mw,73.1351
-xpi_part,setup_slack_ns,0.144578
+xpi_part,power_mw,73.9435
+xpi_part,setup_slack_ns,0.017861
 xpi_part,synth_cells,18218
 xpi_part,timed_endpoints,10198
-xpi_part,wire_length_um,1.11054e+06
+xpi_part,wire_length_um,1.11678e+06
 xpi_top,bench_cycles,61977
 xpi_top,bench_exports_per_kcycle,1000
 xpi_top,bench_symbols_per_kcycle,4000

@@ -91,6 +91,7 @@ proc tie_of_group {net group} {
 }
 
 set rows {}
+set area 0.0
 set scan_pins {SCD SCE}
 foreach item $spares {
     lassign $item inst group
@@ -131,6 +132,7 @@ foreach item $spares {
         }
     }
     set box [$inst getBBox]
+    set area [expr {$area + double([$box getDX]) * [$box getDY] / $units / $units}]
     lappend rows [list $name $master [format %.2f [expr {[$box xMin] / $units}]] \
         [format %.2f [expr {[$box yMin] / $units}]] $group [join $tied " "]]
 }
@@ -141,6 +143,7 @@ foreach item $ties {
         lappend faults "[$inst getName]: its net reaches beyond group $group"
     }
     set box [$inst getBBox]
+    set area [expr {$area + double([$box getDX]) * [$box getDY] / $units / $units}]
     lappend rows [list [$inst getName] [[$inst getMaster] getName] [format %.2f [expr {[$box xMin] / $units}]] \
         [format %.2f [expr {[$box yMin] / $units}]] $group "$tie_pin=[expr {$net eq {NULL} ? {-} : [$net getName]}]"]
 }
@@ -275,8 +278,8 @@ if {$beyond > 0} {
     lappend faults [format "%d own cells beyond %.0f um of a full group, worst %s at %s" $beyond $spare_pitch $worst_cell [distance_text $worst]]
 }
 
-set summary [format "%d spare and %d tie cells in %d groups, %d full; %d own cells within %.0f um of every kind; %d on exempt rows, %d of them beyond it (worst %s)" \
-    [llength $spares] [llength $ties] [llength [array names group_kinds]] [llength $full] [expr {$own - $beyond}] $spare_pitch \
+set summary [format "%d spare and %d tie cells in %d groups, %d full, %.0f um2; %d own cells within %.0f um of every kind; %d on exempt rows, %d of them beyond it (worst %s)" \
+    [llength $spares] [llength $ties] [llength [array names group_kinds]] [llength $full] $area [expr {$own - $beyond}] $spare_pitch \
     $left $exempt_beyond [distance_text $exempt_worst]]
 foreach fault [lrange $faults 0 19] {
     puts "fault: $fault"

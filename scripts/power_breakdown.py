@@ -347,7 +347,9 @@ def main():
     parts = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     for name, (cell, internal, switching, leakage) in rows.items():
         kind = group.get(name, "combinational")
-        if kind == "clock":
+        if name.startswith("spare_"):
+            part = "spare cells and their ties"
+        elif kind == "clock":
             part = clock_part(name, cell)
         elif kind == "sequential":
             unit = unit_of(name) or "flow"

@@ -60,6 +60,11 @@ run_step own-checks make -k -j1 own-checks \
     TOP_SPEF_slow=build/signoff/xpi_top/$SPEF_SLOW TOP_SPEF_fast=build/signoff/xpi_top/$SPEF_FAST \
     'GEOMETRY_DB=build/$(LEVEL)/final.odb'
 
+# The Liberty files that each sign-off step read, with their revisions
+for level in xpi_part xpi_top; do
+    run_step libraries-$level bash -c "mkdir -p build/own; python3 scripts/signoff_libraries.py build/signoff/$level > build/own/libraries_$level.txt; status=\$?; tail -n 1 build/own/libraries_$level.txt; exit \$status"
+done
+
 run_step spares-selftest-part make -j1 check-spares-selftest LEVEL=xpi_part
 run_step spares-selftest-top make -j1 check-spares-selftest LEVEL=xpi_top
 

@@ -12,14 +12,24 @@ source flow/settings_$level.tcl
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
+# A spare and its tie nets, open to edits
 proc spare_of {master} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match $::spare_prefix* [$inst getName]] && [[$inst getMaster] getName] eq $master} {
-            $inst setDoNotTouch 0
+            release $inst
             return $inst
         }
     }
     utl::error FLW 180 "no spare of $master"
+}
+
+proc release {inst} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
+        }
+    }
 }
 
 proc logic_of {master} {
@@ -45,7 +55,7 @@ switch $::env(FAULT) {
         # A logic inverter's input moved onto a spare NOR2's output
         set spare [spare_of sg13g2_nor2_1]
         set load [logic_of sg13g2_inv_1]
-        $load setDoNotTouch 0
+        release $load
         set net [odb::dbNet_create $block spare_fault_net]
         [$spare findITerm Y] connect $net
         [$load findITerm A] disconnect
@@ -65,7 +75,7 @@ switch $::env(FAULT) {
         set removed 0
         foreach inst [$block getInsts] {
             if {[string match $spare_prefix* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_dlygate4sd3_1"} {
-                $inst setDoNotTouch 0
+                release $inst
                 odb::dbInst_destroy $inst
                 incr removed
             }

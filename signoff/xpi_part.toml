@@ -118,8 +118,8 @@ reason = "scan flops and chains are added after synthesis"
 [frozen]
 start  = "build/xpi_part/repaired.odb"
 keep   = ["placement", "clock_tree", "pins", "outline", "ports"]
-except = ["spare_*", "FILLER_*"]
-reason = "the spare stage adds the spare_ cells, their ties and tie nets, and replaces the fill where they go (the new fill is FILLER_SPARE_*)"
+except = ["spare_*"]
+reason = "the spare stage adds the spare_ cells and their tie cells; their flops and clock gates, whose clock pins are tied low, count as clock-tree changes"
 
 # ---------------------------------------------------------------------------
 # Committed hand-off views
