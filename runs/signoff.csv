@@ -16,16 +16,16 @@ xpi_part,wire_length_um,1.11678e+06
 xpi_top,bench_cycles,61977
 xpi_top,bench_exports_per_kcycle,1000
 xpi_top,bench_symbols_per_kcycle,4000
-xpi_top,cell_area_um2,503647
+xpi_top,cell_area_um2,525066
 xpi_top,core_area_um2,7.72589e+06
 xpi_top,die_area_um2,7.78258e+06
 xpi_top,excepted_endpoints,1108
 xpi_top,exceptions,18
-xpi_top,hold_slack_ns,0.07343
+xpi_top,hold_slack_ns,0.041083
 xpi_top,max_delays_ns,7.407
 xpi_top,period_ns,7.407
-xpi_top,power_mw,309.096
-xpi_top,setup_slack_ns,0.252427
+xpi_top,power_mw,312.505
+xpi_top,setup_slack_ns,0.040286
 xpi_top,synth_cells,23180
 xpi_top,timed_endpoints,13666
-xpi_top,wire_length_um,2.67649e+06
+xpi_top,wire_length_um,2.69021e+06
