@@ -612,19 +612,17 @@ long-life set (``build/longlife/longlife.tcl``) and the sign-off command's
 11. Open items at the boundary
 ==============================
 
-Release 1.1 is commit ``63eae91``, a power recovery of release 1.0 at
-unchanged function, ports, budgets and margins. Its release run R4 built
-both levels from a clean checkout with ``make signoff
-SIGNOFF_FLAGS=--release``, equal to the working run W13 (release note,
-section 7). Both levels read SIGNOFF PASS, the top with setup slack +0.252 ns
-at the slow corner and hold slack +0.073 ns at the fast corner. Flat timing
-of both final netlists passes at both corners (setup +0.019 ns and hold
-+0.100 ns at slow, hold +0.042 ns at fast, skew 0.616 ns against 0.7). The
-design draws 309.10 mW on the workload, against 334.31 mW in release 1.0.
-What changes for a parent is the clock latency window (section 5.2): the
-partition's pins and its internal latency moved, and so did the top's
-registers. Release 1.0 was commit ``5d85d23``; its figures stand beside 1.1's
-in the sections above.
+Release 1.2 is release 1.1's layout with spare cells at both levels (section
+13), signed off on the flow's cell and SRAM Liberty (section 12). Its
+release run R5 built both levels from a clean checkout with ``make signoff
+SIGNOFF_FLAGS=--release`` (release note, section 8). Both levels read
+SIGNOFF PASS, the top with setup slack +0.040 ns at the slow corner and hold
+slack +0.041 ns at the fast corner. Flat timing of both final netlists
+passes at both corners (setup +0.018 ns and hold +0.102 ns at slow, hold
++0.041 ns at fast, skew 0.618 ns against 0.7). The design draws 312.51 mW on
+the workload on the flow's library. For a parent nothing changes at the
+boundary but the partition's timing models, by at most 7 ps (section 13).
+Release 1.1 was commit ``63eae91``, release 1.0 commit ``5d85d23``.
 
 Nothing is open in ``signoff/pending``. The following table lists what a
 parent should know is near its limit or not computed.
@@ -632,18 +630,17 @@ parent should know is near its limit or not computed.
 ==================================  ================================================
 Item                                State
 ==================================  ================================================
-Data slew at the top, slow          0.5936 ns against 0.6 ns, on the input of the
-                                    repair buffer ``place12270`` (run W13; 0.5989
-                                    ns in release 1.0)
-Skew across the hierarchy, slow     0.616 ns against 0.7 ns (run W13)
-Flat setup, slow                    +0.019 ns, on a path inside each partition
-                                    (``u_delay.codes_s2[3]`` to
-                                    ``u_row1.sum_re_s3[8]``), read with the kit's
-                                    Liberty; with sign-off's copy of the cell
-                                    Liberty the same design reads +0.231 ns
-                                    (probe F2 on run R4; release note,
-                                    section 7)
-Flat hold, fast                     +0.042 ns (+0.049 ns in release 1.0)
+Data slew at the top, slow          0.5949 ns against 0.6 ns, on the input of the
+                                    repair buffer ``place12270`` (0.5989 ns in
+                                    release 1.0)
+Skew across the hierarchy, slow     0.618 ns against 0.7 ns
+Flat setup, slow                    +0.018 ns, on a path inside each partition,
+                                    now also sign-off's own figure at the
+                                    partition (+0.018 ns)
+Flat hold, fast                     +0.041 ns (+0.049 ns in release 1.0)
+Spares out of the pitch             the partition's SRAM channels (426 cells up to
+                                    239 um away) and the top's outer stream bays
+                                    (84 port buffers), section 13
 Drop along the TopMetal2 straps     not computed: sign-off holds every pin shape
                                     at the supply (section 6.2)
 ==================================  ================================================
@@ -667,17 +664,72 @@ cell Liberty (revision 0.1.3) and the kit's own SRAM files.
 ``scripts/signoff_libraries.py`` lists, from a sign-off run's own folder,
 the Liberty list of every timing and power step and each file's revision
 line. The following table gives what it read for the release run
-RELEASE_RUN's timing steps (``timing/MODE/CORNER/sta.tcl``) and power steps
+R5's timing steps (``timing/MODE/CORNER/sta.tcl``) and power steps
 (``power/*.tcl``).
 
-LIBRARY_TABLE
+===============  ===================================================  ===================
+Steps            Files (``build/`` of the run)                        Revision line
+===============  ===================================================  ===================
+Timing, slow     ``longlife/sg13g2_stdcell_slow_1p08V_125C.lib``      0.1.4, 2025-11-04
+                 ``longlife/RM_IHPSG13_2P_256x32_c2_bm_bist_``        1.0.0, 2025-08-27
+                 ``slow_1p08V_125C.lib``
+                 ``longlife/RM_IHPSG13_1P_256x48_c2_bm_bist_``        1.0.4, 2023-11-17
+                 ``slow_1p08V_125C.lib`` (top)
+                 ``xpi_part/views/xpi_part_slow.lib`` (top)           flow's model
+Timing, typical  the same files at ``typ_1p20V_25C``, and             as above
+                 ``xpi_part_typical.lib`` (top)
+Timing, fast     the cell file at ``fast_1p32V_m40C``, the SRAM       as above
+                 files at ``fast_1p32V_m55C``, ``xpi_part_fast.lib``
+Power            the typical cell file; sign-off's own power          0.1.4; SRAM models
+                 models of the SRAMs and the partition, written       carry their copies'
+                 from the typical files above                         lines
+===============  ===================================================  ===================
+
+Every long-life copy starts with the line ``Generated by flow/longlife.py
+from $PDK_ROOT/...`` and keeps the kit file's revision and date lines. A
+release run writes the listing of each level to
+``build/own/libraries_LEVEL.txt``, and those of runs R4, L1 and R5 are in
+``runs/reports/release_1_2/``. Release 1.1's
+sign-off read ``$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_*.lib``
+(revision 0.1.3, 2025-06-13) and the kit's SRAM files in
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib``.
 
 The following table gives sign-off's figures on release 1.1's layout (run
 R4) with the library it was signed off on, the same layout with the flow's
 library (run L1, ``signoff run --only timing,power,ir`` on R4's databases),
 and release 1.2. The worst data slew is electrical's worst pin at slow.
 
-FIGURE_TABLE
+====================================  ===============  ===============  ===============
+Figure                                R4, 0.1.3        L1, 0.1.4        1.2, 0.1.4
+====================================  ===============  ===============  ===============
+Partition setup, func slow            +0.145 ns        +0.019 ns        +0.018 ns
+Partition setup, func typical, fast   +1.034, +1.431   +0.998, +1.404   +0.994, +1.401
+Partition setup, shift slow, fast     +24.01, +27.03   +23.95, +27.00   +23.96, +27.00
+Partition hold, func slow, typ, fast  +0.173, +0.146,  +0.153, +0.122,  +0.158, +0.122,
+                                      +0.063           +0.051           +0.054
+Partition hold, shift slow, fast      +0.174, +0.063   +0.153, +0.052   +0.158, +0.054
+Partition worst slew, slow            0.5819 ns        0.5835 ns        0.5842 ns
+Partition worst capacitance, slow     35.23 fF         35.46 fF         35.47 fF
+Partition power, own run              73.14 mW         73.93 mW         73.94 mW
+Top setup, func slow                  +0.252 ns        +0.041 ns        +0.040 ns
+Top setup, func typical, fast         +2.288, +2.861   +2.243, +2.827   +2.240, +2.821
+Top setup, shift slow, fast           +0.837, +5.072   +0.755, +5.018   +0.743, +5.016
+Top hold, func slow, typ, fast        +0.169, +0.142,  +0.100, +0.103,  +0.102, +0.103,
+                                      +0.073           +0.042           +0.041
+Top hold, shift slow, fast            +0.169, +0.073   +0.100, +0.042   +0.103, +0.041
+Top worst slew, slow                  0.5936 ns        0.5948 ns        0.5949 ns
+Top worst capacitance, slow           59.76 fF         59.98 fF         59.98 fF
+Top clock pin slew, typical           125.3 ps         126.5 ps         125.2 ps
+Design power                          309.10 mW        312.44 mW        312.51 mW
+====================================  ===============  ===============  ===============
+
+The partition's worst slew is at ``u_tap12.u_sram/B_ADDR[2]`` (limit
+0.5952 ns), the top's at ``place12270/A`` (limit 0.6 ns). L1's top run
+counted each partition with R4's 73.14 mW, so its design power is the top's
+own logic on the new library (16.73 mW) with four partitions at L1's
+73.93 mW. Nothing failed on the flow's library, so no fix was needed; the
+partition's setup at slow is now read at +0.018 ns, the figure that the flow
+and the flat check had shown since release 1.1.
 
 13. Spare cells
 ===============
@@ -689,9 +741,14 @@ routed database and rebuilt by ``make handoff``: one row for each spare and
 tie cell, with its instance, cell, lower-left corner in um, group and the
 tie net of each input. ``doc/images/LEVEL_spares.png`` shows the groups
 (highlighted) over each level's cells. The following table gives the
-groups by level and recipe in the release run RELEASE_RUN.
+groups by level and recipe in the release run R5.
 
-SPARE_COUNT_TABLE
+============  ================================  ======  ======  =========
+Level         Groups                            Spares  Ties    Area (um2)
+============  ================================  ======  ======  =========
+``xpi_part``  6 double, 4 port, 20 standard     588     138     9,950
+``xpi_top``   1 control, 7 double, 64 standard  1,217   316     21,419
+============  ================================  ======  ======  =========
 
 A metal-only change uses them as follows:
 
@@ -718,4 +775,10 @@ before the spares, as ``scripts/compare_views.py`` reports in the
 following table. The top is implemented on the repaired partition's views;
 its own views, its GDS and sign-off take the final partition's.
 
-VIEW_COMPARE_TABLE
+=========  ==============  ===============  ===========================
+Corner     Values changed  Largest change   Largest pin capacitance change
+=========  ==============  ===============  ===========================
+slow       1,682 of 6,557  7.0 ps           0.0042 pF (``exp_slot[1]``)
+typical    1,679 of 6,557  3.9 ps           0.0037 pF (``exp_slot[1]``)
+fast       1,377 of 6,557  3.2 ps           0.0032 pF (``exp_slot[1]``)
+=========  ==============  ===============  ===========================

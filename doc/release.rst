@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. release.rst
-.. Releases 1.0 and 1.1: what they are, how they were run, what they leave open
+.. Releases 1.0 to 1.2: what they are, how they were run, what they leave open
 .. ===========================================================================
 
-=====================================
-Amiensel-XPI releases 1.0 and 1.1
-=====================================
+=========================================
+Amiensel-XPI releases 1.0, 1.1 and 1.2
+=========================================
 
 1. Release
 ==========
@@ -304,7 +304,8 @@ mutants were read again in R4's sign-off, which gives 93.3% and 95% as at
   check is the pessimistic of the two on the paths that set it (probe F1 on
   run E1: +0.200 ns on the lane path with sign-off's library against
   +0.006 ns with the flow's); the difference between the revisions was not
-  analysed cell by cell.
+  analysed cell by cell. Release 1.2 closes this item: its sign-off reads
+  the flow's files (section 8).
 - Flat hold at fast is +0.042 ns against 1.0's +0.049 ns, and the
   partition's hold +0.063 ns against +0.070 ns; both are above 0 and
   neither is a held figure of the job.
@@ -312,3 +313,136 @@ mutants were read again in R4's sign-off, which gives 93.3% and 95% as at
   within 150 ps.
 - Run W13's third ECO round on the top was run by hand before the rule of
   ``910b5b5`` ran it; R4 ran it from the Makefile.
+
+8. Release 1.2
+==============
+
+Release 1.2 of Amiensel-XPI is commit ``c43c42e`` of this repository
+(``c43c42e1ff4b724bd3f4cf20e4a9a96af2b40040``). It is release 1.1's layout with two changes and no change
+of function. The RTL, the benches and their cases are those of 1.1.
+
+- Sign-off reads, at every corner, the cell and SRAM Liberty that the flow,
+  the ECO, the flat check and the partition's views read: the long-life
+  copies of the installed kit's files (revision 0.1.4 of the cell library)
+  in place of the installed flow's platform copy (revision 0.1.3). Each
+  configuration names them by a second ``[[corner]]`` entry for each locked
+  corner and a ``lib`` for each SRAM (integration notes, section 12).
+- Both levels carry spare cells for metal-only changes, placed by the new
+  stage ``spare`` in the fill of the routed and repaired database, with
+  their tie nets routed incrementally (specification, section 9). Sign-off's
+  ``[frozen]`` check holds placement, clock tree, pins, outline and ports
+  against the repaired database, with the spares excepted. The spare check
+  (``make check-spares``) and the inventory view
+  (``views/LEVEL/LEVEL_spares.csv``) are new.
+
+On the flow's library nothing failed on release 1.1's layout (run L1,
+``runs/spares.rst``), so no closure changed: the partition's sign-off
+setup at slow reads +0.019 ns there against +0.145 ns on the older library,
+and the top's +0.041 ns against +0.252 ns. The partition's flow is 1.1's up
+to its ECO, and the top's flow reads the partition's views of its repaired
+database, before the spares, so that it too is 1.1's up to its own spare
+stage.
+
+Run R5 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+``c43c42e`` beside the working checkout, with an empty build folder, on
+2026-12-24. It built the partition at 8 threads and the top at 12 and took
+156 minutes, the extra DRC of both levels included. The partition's
+repaired database came out byte for byte equal to release 1.1's final one
+(its DEF and SPEF against R4's), and so did the top's, so the spare stage is
+the only change to either layout. The following table gives its results.
+
+=====================================  ===========================================
+Step                                   Result
+=====================================  ===========================================
+``xpi_part`` sign-off, release bars    SIGNOFF PASS, 32 checks (levels and
+                                       faults not applicable), frozen among them;
+                                       setup +0.018 ns, hold +0.054 ns, IR 0.27%,
+                                       power 73.94 mW
+``xpi_top`` sign-off, release bars     SIGNOFF PASS, 33 checks (faults not
+                                       applicable), frozen among them; setup
+                                       +0.040 ns at slow, hold +0.041 ns at fast,
+                                       IR 0.80%, clock pin slew 125.2 ps, worst
+                                       data slew 0.5949 ns, design power
+                                       312.51 mW
+Flat timing, func and shift            pass at slow and fast; func slow setup
+                                       +0.018 ns, hold +0.102 ns; func fast
+                                       hold +0.041 ns
+``clk_smp`` skew across the hierarchy  0.618 ns at slow, 0.277 ns at fast (0.7)
+Outline geometry                       partition 53.6% routed with the spares
+                                       (53 +/- 3), channels 40.32 um, die 5.002:1
+Grid current density                   27.1% and 36.5% of the limit (70%)
+Clock trunks                           pass, 52 runs over 15 um at the top
+Scan flush                             pass, 20 chains, 11,537 flops
+Four-state simulation                  pass, RTL and the final netlists
+Spare check and its self-test          pass at both levels; each planted fault
+                                       fails
+Liberty lists                          every timing and power step read the
+                                       long-life copies (integration notes,
+                                       section 12)
+Hand-off and abstract read-back        32 files with their manifest,
+                                       the two spare inventories among them; the
+                                       top's abstract placed as a macro, 296 pins
+Extra DRC rules, both GDS files        0 failed items (table below)
+=====================================  ===========================================
+
+Sign-off's ``rebuilt`` check held R5's views and spare inventories equal to
+those committed from run X4, and its ``record`` check held R5's figures to
+X4's rows of ``runs/signoff.csv``. R5's final databases, GDS and views
+came out equal to X4's. No ``[[allow]]`` entry was needed for the spares:
+the structure check passed with their unloaded outputs and tied inputs.
+
+The kit's extra DRC rules on R5's GDS files:
+
+==========  ==========================  =======  =========  ===========  =================
+Run         GDS                         Rules    Markers    Time         SHA-256 read
+==========  ==========================  =======  =========  ===========  =================
+D5          ``xpi_part/final.gds``      862      0          794 s        df1490f5...9cde1ae
+D6          ``xpi_top/final.gds``       862      0          4,721 s      42e26525...2a2c6e
+==========  ==========================  =======  =========  ===========  =================
+
+The manifest of R5 (``build/handoff/manifest.tsv``) gave these sizes and
+digests of the views that are not committed:
+
+==================================  ============  ================================================================
+File                                Bytes         SHA-256
+==================================  ============  ================================================================
+``xpi_part/xpi_part.gds``           26,059,958    df1490f5004a587c1971c5312f9cf1f6424d5cff53a235d94bd2674649cde1ae
+``xpi_part/xpi_part.v``             2,882,428     4ba1173cabd1ccc5226931b16d467ff5030e945284837deaed94e114f526681f
+``xpi_part/xpi_part_slow.spef``     21,788,658    b430b62f206b5e0f9bea723ec755192ce5da1a26e9e31997472797de2998f388
+``xpi_part/xpi_part_typical.spef``  21,788,657    e8ae19c20be3891c118fc509c2989f5712253975083b9da68d09efe6cbba4e09
+``xpi_part/xpi_part_fast.spef``     21,788,658    00a56f7d2264b5327c99961f93b249550a8d0c28fc69da0bbd6525d89edd0b7e
+``xpi_top/xpi_top.gds``             73,566,886    42e265250d63b1967e496217922dbd66e8bd05e31f6981fa723e81287e2a2c6e
+``xpi_top/xpi_top.v``               4,450,569     7af6ba10c1de5253aae92a6144a6b99e8205c4f80dc4b34b6fbf07e19b759c7f
+``xpi_top/xpi_top_slow.spef``       35,018,021    d4170ed70cacc82fa0f902d0face977de8aa6ab65d838a1313d14fd381f26048
+``xpi_top/xpi_top_typical.spef``    35,018,020    ae1a52e6fe99195af3d06f9f3d49d4842db95cf8ae64b0f7587395c12f6cec68
+``xpi_top/xpi_top_fast.spef``       35,018,021    0b5b6d0d617cec76d9a7c9e4819c7eb2cedeb00d5115906eeb6dfc5a6f8e141c
+==================================  ============  ================================================================
+
+Short excerpts of R5's reports, its power breakdown by part and the Liberty
+lists of R4, L1 and R5 are in ``runs/reports/release_1_2/``.
+
+Open items and weaknesses of 1.2 (``signoff/pending`` is empty). The items
+of sections 6 and 7 stand, with the top's worst data slew now 0.5949 ns and
+the skew across the hierarchy 0.618 ns, and the library item closed. Besides
+these:
+
+- The spares take 3.0% of the partition's own cells and 4.7% of the top's,
+  over the plan's 1% to 2%: the 150 um pitch sets the count (specification,
+  section 9.6).
+- The pitch is not met in the partition's SRAM channels (426 of their 736
+  cells lie beyond it, the farthest 239 um) nor in the top's outer stream
+  bays (84 port buffers). A group placed in the south channel ahead of
+  detailed placement took the partition's global route to 110 overflows
+  (run X1), so these rows are left out of the check and counted.
+- Of the design review's findings on the plan (section 2), R27 (no setup
+  margin on the update's last stage, 0.105 ns), R31 (the outer bays) and
+  R32 (the change's effect on the clock leaves) stay open. No trial metal
+  change was made, so the timing and antennas of change (a)'s new runs are
+  not measured.
+- The top is implemented on the partition's views of its repaired database,
+  before the spares; sign-off, the top's own views and the flat check read
+  the final views, which differ by at most 7 ps (integration notes,
+  section 13).
+- The power bar of 1.1 (300.0 mW) stays missed: 312.51 mW on the flow's
+  library, where 1.1 read 309.10 mW on the older one and 312.44 mW on the
+  flow's.

@@ -764,3 +764,50 @@ check-spares-selftest LEVEL=...`` plants each fault in a copy of the routed
 database and shows the check failing on it. The hand-off's spare inventory
 (``views/LEVEL/LEVEL_spares.csv``) is written by the same script: instance,
 cell, place, group and the tie net of each input.
+
+9.6 What was built
+------------------
+
+The spare stage of run X4, repeated by the release run R5, placed the
+following groups. Cells are spares and their tie-low cells, the share is of
+the level's own standard cells without fill and antenna diodes (24,393 in
+the partition, 32,597 at the top), and the area is the cells' own.
+
+==============  ================================  ======  ======  ==========  =========
+Level           Groups                            Spares  Ties    Share       Area (um2)
+==============  ================================  ======  ======  ==========  =========
+``xpi_part``    6 double, 4 port, 20 standard     588     138     3.0%        9,950
+``xpi_top``     1 control, 7 double, 64 standard  1,217   316     4.7%        21,419
+==============  ================================  ======  ======  ==========  =========
+
+The count is over the plan's 1% to 2% at both levels, because the pitch
+sets it: the standard groups go where the pitch needs one, and the review's
+findings R26 to R30 added diodes, a tie-high cell, the stage-6 and port
+groups and the groups at the partitions' pins. At the top the intake's
+registers stretch over 5.6 mm along the partitions' south edges, and 64
+standard groups cover them and the band. Every own cell outside the
+exempt rows lies within 150 um of each kind of a full group. Of the 736
+cells in the partition's channels, 426 lie beyond that distance (the
+farthest 239 um), and of the 84 port buffers in the top's outer bays every
+one does (over 190 um).
+
+The cost, from sign-off's figures of run X4 against release 1.1's layout
+on the same library (run L1):
+
+=====================================  ====================  ====================
+Figure                                 ``xpi_part``          ``xpi_top``
+=====================================  ====================  ====================
+Cell area                              354,399 to            503,647 to
+                                       364,350 um2           525,066 um2
+Routed partition utilization           52.2% to 53.6%        -
+Power of the spares and ties           under 0.001 mW        under 0.001 mW
+                                       (leakage)             (leakage)
+Level power on the workload            73.93 to 73.94 mW     312.44 to 312.51 mW
+                                                             (design)
+Setup at slow, sign-off                +0.019 to +0.018 ns   +0.041 to +0.040 ns
+=====================================  ====================  ====================
+
+The spares' power is the power breakdown's part "spare cells and their
+ties" (``make power-breakdown``): their inputs are constant and their
+outputs unloaded, so only leakage is left. The rest of the change in level
+power comes from the routes that the tie nets and the rerouted trunks moved.

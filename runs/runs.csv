@@ -79,3 +79,16 @@ top_R4,2026-12-24,63eae91,xpi_top,signoff,0.252,0.000,0.073,0,0,503647,"release 
 part_D3,2026-12-24,63eae91,xpi_part,drc,,,,,0,,"make drc-extra-part in run R4 on its final GDS (sha256 1a835fff...5820cc): the kit's main and extra rules, 862 rules, 0 failed items in 576 s; density not checked (no fill)"
 top_D4,2026-12-24,63eae91,xpi_top,drc,,,,,0,,"make drc-extra-top in run R4 on its final GDS (sha256 de184418...f834ac): the kit's main and extra rules, 862 rules, 0 failed items in 4011 s; density not checked (no fill)"
 ci_63eae91,2026-12-24,63eae91,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed"
+part_L1,2026-12-24,caa8e70,xpi_part,signoff,0.019,0.000,0.052,,,354399,"signoff run --only timing,power,ir on R4's partition with the flow's long-life Liberty at every corner and for the SRAMs (cell revision 0.1.4, was 0.1.3): 10 checks pass; power 73.93 mW; worst slew u_tap12.u_sram/B_ADDR[2] 0.5835 ns"
+top_L1,2026-12-24,caa8e70,xpi_top,signoff,0.041,0.000,0.042,,,503647,"as part_L1 on R4's top: 10 checks pass; 309.27 mW with each partition at R4's 73.14 mW, so 312.44 mW with L1's partitions; worst data slew place12270/A 0.5948 ns; clock pin slew 126.5 ps"
+part_X1,2026-12-24,7cc90f3,xpi_part,grt,,,,110,,,"a standard spare group in each SRAM channel ahead of detailed placement: global route 110 overflows, 60 at the south channel and its mouth; groups taken out, channel rows left out of the pitch"
+part_X2,2026-12-24,7cc90f3,xpi_part,spare,,,,0,0,,"spares in the routed fill of R4's repaired partition: 0 routing violations, but the router dropped the clk_smp trunk's segment into the port (port capacitance 0.017 against 0.058 pF in the timing model); the stage now reroutes the trunk nets"
+part_X3,2026-12-24,9b7cd6f,xpi_part,signoff,0.018,0.000,0.054,0,0,364350,"spare stage with the trunk reroute: sign-off fails grid and ir only (1,452 spare supply pins on no net, global_connect passes over dont_touch cells) and frozen on an except that matched nothing (FILLER_*)"
+part_X4,2026-12-24,eae3822,xpi_part,signoff,0.018,0.000,0.054,0,0,364350,"SIGNOFF PASS 31 checks with frozen; 588 spares and 138 ties in 30 groups (9,950 um2); power 73.94 mW; routed utilization 53.6%; spare check and its self-test pass"
+top_X4,2026-12-24,eae3822,xpi_top,signoff,0.040,0.000,0.041,0,0,525066,"SIGNOFF PASS 32 checks with frozen; 1,217 spares and 316 ties in 72 groups (21,419 um2); design power 312.51 mW; worst data slew 0.5949 ns; own checks all pass (flat func slow setup +0.018 ns, skew 0.618 ns)"
+ci_eae3822,2026-12-24,eae3822,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed"
+part_R5,2026-12-24,c43c42e,xpi_part,signoff,0.018,0.000,0.054,0,0,364350,"release run of 1.2 on the flow's long-life Liberty: SIGNOFF PASS 32 checks with frozen; repaired database equal to R4's final one (DEF and SPEF), final equal to X4's; spare check and self-test pass; power 73.94 mW"
+top_R5,2026-12-24,c43c42e,xpi_top,signoff,0.040,0.000,0.041,0,0,525066,"release run of 1.2: SIGNOFF PASS 33 checks with frozen; repaired equal to R4's final, final equal to X4's; design power 312.51 mW; worst data slew 0.5949 ns; own checks all pass (flat func slow setup +0.018 ns, hold fast +0.041 ns, skew 0.618 ns); make handoff 32 files"
+part_D5,2026-12-24,c43c42e,xpi_part,drc,,,,,0,,"make drc-extra-part in run R5 on its final GDS (sha256 df1490f5...9cde1ae): the kit's main and extra rules, 862 rules, 0 failed items in 794 s; density not checked (no fill)"
+ci_c43c42e,2026-12-24,c43c42e,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed"
+top_D6,2026-12-24,c43c42e,xpi_top,drc,,,,,0,,"make drc-extra-top in run R5 on its final GDS (sha256 42e26525...2a2c6e): the kit's main and extra rules, 862 rules, 0 failed items in 4721 s; density not checked (no fill)"
