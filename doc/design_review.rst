@@ -243,10 +243,10 @@ in normal operation, and medium where a corner case or a budget fails.
 2. Spare-cell plan
 ==================
 
-The plan for spare cells (specification, section 9) was given with the
-requirements and the specification to one reviewer who had not worked on
-it, to find within about ten minutes what would stop change (a) or (b) from
-being made by metal alone. The evidence was release 1.1's routed layout
+The plan for spare cells (specification, section 9) was reviewed once,
+from the requirements and the specification alone and apart from the work
+that wrote it, for about ten minutes, for what would stop change (a) or (b)
+from being made by metal alone. The evidence was release 1.1's routed layout
 (run R4), which has no spares. The following table gives the findings, as
 found, with the fix that release 1.2 carries. Where the fix is only a rule
 for the change itself, no trial change has been made, and the table says
