@@ -92,3 +92,4 @@ top_R5,2026-12-24,c43c42e,xpi_top,signoff,0.040,0.000,0.041,0,0,525066,"release 
 part_D5,2026-12-24,c43c42e,xpi_part,drc,,,,,0,,"make drc-extra-part in run R5 on its final GDS (sha256 df1490f5...9cde1ae): the kit's main and extra rules, 862 rules, 0 failed items in 794 s; density not checked (no fill)"
 ci_c43c42e,2026-12-24,c43c42e,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed"
 top_D6,2026-12-24,c43c42e,xpi_top,drc,,,,,0,,"make drc-extra-top in run R5 on its final GDS (sha256 42e26525...2a2c6e): the kit's main and extra rules, 862 rules, 0 failed items in 4721 s; density not checked (no fill)"
+ci_ba6f1c1,2026-12-24,ba6f1c1,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed"
