@@ -120,7 +120,7 @@ writes, and are acknowledged.
 Address  Name            Access  Reset       Content
 =======  ==============  ======  ==========  ========================================================
 0x800    ID              R       0x58504931  identification
-0x801    CONTROL         R/W     0x108       bits 3:0 ``cfg_step``, bit 8 ``cfg_adapt``
+0x801    CONTROL         R/W     0x108       bits 3:0 ``cfg_step``, bit 8 adapt, bit 9+p holds partition p
 0x802    LOSS_MARGIN     R/W     0x30        bits 7:0 margin, 1/16 dB
 0x803    ALARM_STATUS    R/W1C   0x2         bit 0 loss, bit 1 table cleared
 0x804    ALARM_MASK      R/W     0x0         bit 0 masks the loss status
@@ -136,6 +136,13 @@ carrier (partition times 256 plus slot) of the result that sets the loss
 status from 0. Register and table writes take effect in the ``clk_smp``
 domain, and ``cfg_step`` and ``cfg_adapt`` reach the partitions from the
 CONTROL register directly.
+
+From release 1.3 each partition's adaptation can be held alone, for example
+to freeze one feed's matrices during a polarization test while the other
+three adapt. Partition p's ``cfg_adapt`` is CONTROL bit 8 AND NOT bit 9+p.
+Bits 12:9 reset to 0 and read back as written, and bit 8 reads back as
+written whatever bits 12:9 hold. A held partition keeps writing back and
+exporting its taps unchanged.
 
 5. Resets of one domain
 =======================

@@ -434,9 +434,29 @@ because the global route reads such paths up to 0.7 ns worse.
 The RTL is frozen at commit ``d6d3f73``, the last change to ``rtl/``. After the
 freeze an RTL change needs a reason from a report, a review or a failing test.
 
-RTL changes after the freeze, with their reason and the power they saved:
-none. Releases 1.0 and 1.1 are built from the frozen RTL; ``git log`` of
-``rtl/`` shows no commit after ``d6d3f73``.
+Releases 1.0 to 1.2 are built from the frozen RTL, and no change was made to
+save power. The RTL changes after the freeze are listed below with their
+reason.
+
+=======  ===========================================  ==================================================
+Release  Change                                       Reason
+=======  ===========================================  ==================================================
+1.3      CONTROL bits 12:9 hold each partition's      Operators must freeze one stream's matrices while
+         adaptation (``xpi_top_registers``: register  the other three adapt, for example during a
+         ``adapt_hold``, outputs ``part_adapt``, and  polarization test on one feed. The freeze is lifted
+         ``xpi_top``: one ``cfg_adapt`` a partition)  for the top's register file and the ``cfg_adapt``
+                                                      outputs alone, and the partition's RTL is unchanged.
+=======  ===========================================  ==================================================
+
+Release 1.3 is a metal-only change on release 1.2's layout (section 9.7). Its
+base is built by the flow from release 1.2's top function: the two files that
+the change touches are kept as they were at 1.2 in ``rtl/release_1_2``, and
+the top's synthesis reads them in place of the current ones, so that a clean
+checkout rebuilds 1.2's top database byte for byte. Copies of 1.2's source
+were chosen over a committed 1.2 netlist because the flow then runs exactly
+as it did at 1.2, from synthesis on, and a reader can compare the two
+releases' RTL directly. The current RTL is synthesized apart, for sign-off's
+equivalence check of the patched layout.
 
 8. Power
 ========

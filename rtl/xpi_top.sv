@@ -60,7 +60,7 @@ module xpi_top #(
   logic       rst_smp_sync_n;
   logic       rst_host_sync_n;
   logic [3:0] cfg_step;
-  logic       cfg_adapt;
+  logic [3:0] part_adapt;
   logic [7:0] margin;
   logic       alarm_level;
 
@@ -152,7 +152,7 @@ module xpi_top #(
     .sym_slot  (sym0_slot),
     .sym_psk8  (sym0_psk8),
     .cfg_step  (cfg_step),
-    .cfg_adapt (cfg_adapt),
+    .cfg_adapt (part_adapt[0]),
     .exp_valid (exp_valid[0]),
     .exp_slot  (exp_slot[0]),
     .exp_taps  (exp_taps[0]),
@@ -174,7 +174,7 @@ module xpi_top #(
     .sym_slot  (sym1_slot),
     .sym_psk8  (sym1_psk8),
     .cfg_step  (cfg_step),
-    .cfg_adapt (cfg_adapt),
+    .cfg_adapt (part_adapt[1]),
     .exp_valid (exp_valid[1]),
     .exp_slot  (exp_slot[1]),
     .exp_taps  (exp_taps[1]),
@@ -196,7 +196,7 @@ module xpi_top #(
     .sym_slot  (sym2_slot),
     .sym_psk8  (sym2_psk8),
     .cfg_step  (cfg_step),
-    .cfg_adapt (cfg_adapt),
+    .cfg_adapt (part_adapt[2]),
     .exp_valid (exp_valid[2]),
     .exp_slot  (exp_slot[2]),
     .exp_taps  (exp_taps[2]),
@@ -218,7 +218,7 @@ module xpi_top #(
     .sym_slot  (sym3_slot),
     .sym_psk8  (sym3_psk8),
     .cfg_step  (cfg_step),
-    .cfg_adapt (cfg_adapt),
+    .cfg_adapt (part_adapt[3]),
     .exp_valid (exp_valid[3]),
     .exp_slot  (exp_slot[3]),
     .exp_taps  (exp_taps[3]),
@@ -399,7 +399,7 @@ module xpi_top #(
     .rst_n          (rst_smp_sync_n),
     .write          (register_write),
     .address        (held_address),
-    .write_data     (held_data[8:0]),
+    .write_data     (held_data[12:0]),
     .result_loss    (result_loss),
     .result_carrier (result_carrier),
     .early_set      (early_set),
@@ -408,7 +408,7 @@ module xpi_top #(
     .dropped        (dropped),
     .read_data      (register_data),
     .cfg_step       (cfg_step),
-    .cfg_adapt      (cfg_adapt),
+    .part_adapt     (part_adapt),
     .margin         (margin),
     .alarm_level    (alarm_level)
   );

@@ -10,7 +10,7 @@ module xpi_top_registers #(
   input  logic                  rst_n,
   input  logic                  write,
   input  logic [11:0]           address,
-  input  logic [8:0]            write_data,
+  input  logic [12:0]           write_data,
   input  logic [LANES-1:0]      result_loss,
   input  logic [LANES-1:0][9:0] result_carrier,
   input  logic [3:0]            early_set,
@@ -19,12 +19,15 @@ module xpi_top_registers #(
   input  logic [3:0][31:0]      dropped,
   output logic [31:0]           read_data,
   output logic [3:0]            cfg_step,
-  output logic                  cfg_adapt,
+  output logic [3:0]            part_adapt,
   output logic [7:0]            margin,
   output logic                  alarm_level
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5850_4931;
+
+  logic       cfg_adapt;
+  logic [3:0] adapt_hold;
 
   logic       loss_status;
   logic       table_cleared;
@@ -73,6 +76,7 @@ module xpi_top_registers #(
     if (!rst_n) begin
       cfg_step      <= 4'd8;
       cfg_adapt     <= 1'b1;
+      adapt_hold    <= 4'd0;
       margin        <= 8'h30;
       loss_status   <= 1'b0;
       table_cleared <= 1'b1;
@@ -82,8 +86,9 @@ module xpi_top_registers #(
       alarm_level   <= 1'b1;
     end else begin
       if (write_control) begin
-        cfg_step  <= write_data[3:0];
-        cfg_adapt <= write_data[8];
+        cfg_step   <= write_data[3:0];
+        cfg_adapt  <= write_data[8];
+        adapt_hold <= write_data[12:9];
       end
       if (write_margin) begin
         margin <= write_data[7:0];
@@ -102,13 +107,21 @@ module xpi_top_registers #(
   end
 
   // ---------------------------------------------------------------------------
+  // Adaptation enable of each partition
+  // ---------------------------------------------------------------------------
+
+  // CONTROL bit 8 enables adaptation and bit 9+p holds partition p's taps
+  // (release 1.3); bit 8 reads back as written
+  assign part_adapt = {4{cfg_adapt}} & ~adapt_hold;
+
+  // ---------------------------------------------------------------------------
   // Read multiplexer
   // ---------------------------------------------------------------------------
 
   always_comb begin
     case (address)
       12'h800: read_data = ID_VALUE;
-      12'h801: read_data = {23'd0, cfg_adapt, 4'd0, cfg_step};
+      12'h801: read_data = {19'd0, adapt_hold, cfg_adapt, 4'd0, cfg_step};
       12'h802: read_data = {24'd0, margin};
       12'h803: read_data = {30'd0, table_cleared, loss_status};
       12'h804: read_data = {31'd0, mask};

@@ -3,23 +3,74 @@
 # Spare inventory and spare check on a routed database
 # =============================================================================
 
-# Run as LEVEL=<level> [DATABASE=<odb>] [INVENTORY=<csv>] openroad -exit.
-# Writes the inventory (one row for each spare and tie cell: instance, cell,
-# place, group and tie net of each input) and fails when a spare has an
-# input that is not on a tie cell of its group, an output with a load, a
-# place in a scan chain, or when a cell of the level's own logic lies further
-# than the pitch from a spare of each kind of a full group. The last line is
-# the verdict; a session that ends without it counts as failed.
+# Run as LEVEL=<level> [DATABASE=<odb>] [INVENTORY=<csv>] [PATCH=<csv>]
+# openroad -exit. The last line is the verdict, and a session that ends
+# without it counts as failed.
 
 set level $::env(LEVEL)
 source flow/settings_common.tcl
 source flow/settings_$level.tcl
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/$level/final.odb"}]
 set inventory [expr {[info exists ::env(INVENTORY)] ? $::env(INVENTORY) : ""}]
+set patch [expr {[info exists ::env(PATCH)] ? $::env(PATCH) : ""}]
 
 proc verdict {status text} {
     puts "$status spares $::level: $text"
     exit [expr {$status eq "PASS" ? 0 : 1}]
+}
+
+# Names compare without the escapes that the database keeps on brackets
+proc bare {name} {
+    return [string map {\\ ""} $name]
+}
+
+# -----------------------------------------------------------------------------
+# Patch table of a metal-only change
+# -----------------------------------------------------------------------------
+
+# Rows by instance and pin, and the gates that use each instance. A table
+# that is named but cannot be read whole stops the check, because a partial
+# table would let connected spares pass as listed.
+array set listed {}
+array set gates_of {}
+set table_rows {}
+if {$patch ne ""} {
+    if {![file isfile $patch] || [catch {open $patch r} file]} {
+        verdict FAIL "cannot run, patch table $patch is missing"
+    }
+    set lines [split [read $file] \n]
+    close $file
+    set header {}
+    set number 0
+    foreach line $lines {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [lmap field [split $line ,] {string trim $field}]
+        if {$header eq ""} {
+            set header $fields
+            if {$header ne {gate instance cell pin from_net to_net}} {
+                verdict FAIL "cannot run, $patch line $number: header is not gate,instance,cell,pin,from_net,to_net"
+            }
+            continue
+        }
+        if {[llength $fields] != 6 || "" in $fields} {
+            verdict FAIL "cannot run, $patch line $number: [llength $fields] fields, expected 6 and none empty"
+        }
+        lassign $fields gate instance cell pin from to
+        set instance [bare $instance]
+        if {[info exists listed($instance/$pin)]} {
+            verdict FAIL "cannot run, $patch line $number: $instance/$pin listed twice"
+        }
+        set listed($instance/$pin) [list $number $gate $instance $cell $pin $from $to]
+        lappend table_rows $instance/$pin
+        if {![info exists gates_of($instance)] || $gate ni $gates_of($instance)} {
+            lappend gates_of($instance) $gate
+        }
+    }
+    if {$header eq ""} {
+        verdict FAIL "cannot run, patch table $patch has no header line"
+    }
 }
 
 if {![file exists $database]} {
@@ -67,8 +118,30 @@ if {[llength $spares] == 0} {
     verdict FAIL "no spare cell named $spare_prefix* in $database"
 }
 
+proc net_name {net} {
+    return [expr {$net eq "NULL" ? "-" : [$net getName]}]
+}
+
+proc find_instance {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+
+# Whether the patch table moves a pin onto this net
+proc moved_onto {iterm net} {
+    set key "[bare [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    if {![info exists ::listed($key)]} {
+        return 0
+    }
+    return [expr {[lindex $::listed($key) 6] eq [bare [$net getName]]}]
+}
+
 # Whether a net is driven by a tie cell of the group and reaches only
-# inputs of that group's spares
+# inputs of that group's spares, or pins that the patch table moves onto it
 proc tie_of_group {net group} {
     global spare_prefix tie_master tie_pin
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
@@ -78,6 +151,7 @@ proc tie_of_group {net group} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![regexp "^${spare_prefix}g(\\d+)_" [$inst getName] -> other] || $other != $group} {
+            if {[moved_onto $iterm $net]} continue
             return 0
         }
         if {[$iterm getIoType] eq "OUTPUT"} {
@@ -90,27 +164,47 @@ proc tie_of_group {net group} {
     return [expr {$drivers == 1}]
 }
 
+# -----------------------------------------------------------------------------
+# Spares as built, and as the patch table uses them
+# -----------------------------------------------------------------------------
+
+# Pins that the table lists are judged by its rows below. The other pins
+# keep the base's rules, and a spare that no row lists must keep every pin
+# as the base left it.
 set rows {}
 set area 0.0
 set scan_pins {SCD SCE}
+set used {}
 foreach item $spares {
     lassign $item inst group
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     set tied {}
+    set drives {}
+    set connected {}
     set diode [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
         set net [$iterm getNet]
         set pin [$mterm getName]
+        set input [expr {!$diode && [$mterm getIoType] eq "INPUT"}]
+        set listed_pin [info exists listed($name/$pin)]
+        if {$input} {
+            lappend tied "$pin=[net_name $net]"
+        } elseif {$diode} {
+            lappend tied "$pin=[expr {$listed_pin ? [net_name $net] : {-}}]"
+        } elseif {$net ne "NULL"} {
+            lappend drives [$net getName]
+        }
+        if {$listed_pin} continue
         if {$diode} {
             # A spare diode waits unconnected for a metal change
             if {$net ne "NULL"} {
                 lappend faults "$name: diode on [$net getName]"
+                lappend connected "$pin on [$net getName]"
             }
-            lappend tied "$pin=-"
-        } elseif {[$mterm getIoType] eq "INPUT"} {
+        } elseif {$input} {
             if {![tie_of_group $net $group]} {
                 set what [expr {$net eq "NULL" ? "unconnected" : "on [$net getName]"}]
                 if {$pin in $scan_pins && [string match sg13g2_sdf* $master] && $net ne "NULL"} {
@@ -118,8 +212,8 @@ foreach item $spares {
                 } else {
                     lappend faults "$name: input $pin not tied, $what"
                 }
+                lappend connected "$pin $what"
             }
-            lappend tied "$pin=[expr {$net eq {NULL} ? {-} : [$net getName]}]"
         } elseif {$net ne "NULL"} {
             set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
             if {$loads > 0} {
@@ -129,12 +223,24 @@ foreach item $spares {
                     lappend faults "$name: output $pin drives [$net getName] with $loads load(s)"
                 }
             }
+            lappend connected "$pin on [$net getName]"
         }
+    }
+    set use ""
+    if {[info exists gates_of($name)]} {
+        set use [join $gates_of($name) " "]
+        lappend used $name
+    } elseif {$patch ne "" && [llength $connected] > 0} {
+        lappend faults "$name: connected but not in the patch table, [join $connected {, }]"
     }
     set box [$inst getBBox]
     set area [expr {$area + double([$box getDX]) * [$box getDY] / $units / $units}]
-    lappend rows [list $name $master [format %.2f [expr {[$box xMin] / $units}]] \
+    set row [list $name $master [format %.2f [expr {[$box xMin] / $units}]] \
         [format %.2f [expr {[$box yMin] / $units}]] $group [join $tied " "]]
+    if {$patch ne ""} {
+        lappend row $use [expr {$use eq "" ? "" : [join $drives " "]}]
+    }
+    lappend rows $row
 }
 foreach item $ties {
     lassign $item inst group
@@ -144,15 +250,64 @@ foreach item $ties {
     }
     set box [$inst getBBox]
     set area [expr {$area + double([$box getDX]) * [$box getDY] / $units / $units}]
-    lappend rows [list [$inst getName] [[$inst getMaster] getName] [format %.2f [expr {[$box xMin] / $units}]] \
-        [format %.2f [expr {[$box yMin] / $units}]] $group "$tie_pin=[expr {$net eq {NULL} ? {-} : [$net getName]}]"]
+    set row [list [$inst getName] [[$inst getMaster] getName] [format %.2f [expr {[$box xMin] / $units}]] \
+        [format %.2f [expr {[$box yMin] / $units}]] $group "$tie_pin=[net_name $net]"]
+    if {$patch ne ""} {
+        lappend row "" ""
+    }
+    lappend rows $row
+}
+
+# Every row of the table against the database. A spare input's from_net
+# must be a tie net of the spare's group and a spare output's or diode's
+# must be empty, as the base builds them. An own cell's base net is not
+# in this database, so its from_net is taken as written.
+foreach key $table_rows {
+    lassign $listed($key) number gate instance cell pin from to
+    set inst [find_instance $instance]
+    if {$inst eq "NULL"} {
+        lappend faults "$gate: no instance $instance in the database ($patch line $number)"
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne $cell} {
+        lappend faults "$gate: $instance is $master, the table says $cell"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        lappend faults "$gate: no pin $pin on $instance ($patch line $number)"
+        continue
+    }
+    set net [$iterm getNet]
+    if {[bare [net_name $net]] ne [bare $to]} {
+        lappend faults "$gate: $instance/$pin on [net_name $net], the table says $to"
+    }
+    if {[regexp "^${spare_prefix}g(\\d+)_" $instance -> group] && $master ne $tie_master} {
+        set diode [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+        if {!$diode && [$iterm getIoType] eq "INPUT"} {
+            set base [$block findNet $from]
+            if {$base eq "NULL"} {
+                set base [$block findNet [string map {[ \\[ ] \\]} $from]]
+            }
+            if {$base eq "NULL" || ![tie_of_group $base $group]} {
+                lappend faults "$gate: $instance/$pin from_net $from is not a tie net of group $group"
+            }
+        } elseif {$from ne "-"} {
+            lappend faults "$gate: $instance/$pin from_net $from, but the base leaves it unconnected"
+        }
+    }
 }
 
 if {$inventory ne ""} {
     file mkdir [file dirname $inventory]
     set file [open $inventory w]
-    puts $file "# Spare inventory of $level, written by scripts/check_spares.tcl from the routed database. Do not edit."
-    puts $file "instance,cell,x_um,y_um,group,tie_nets"
+    if {$patch eq ""} {
+        puts $file "# Spare inventory of $level, written by scripts/check_spares.tcl from the routed database. Do not edit."
+        puts $file "instance,cell,x_um,y_um,group,tie_nets"
+    } else {
+        puts $file "# Spare inventory of $level, written by scripts/check_spares.tcl from the routed database and $patch. Do not edit."
+        puts $file "instance,cell,x_um,y_um,group,tie_nets,use,drives"
+    }
     foreach row [lsort -index 0 -dictionary $rows] {
         puts $file [join $row ,]
     }
@@ -164,30 +319,44 @@ if {$inventory ne ""} {
 # own cell, outline to outline
 # -----------------------------------------------------------------------------
 
-set full {}
-foreach group [array names group_kinds] {
-    set missing {}
-    foreach kind $kinds {
-        if {$kind ni $group_kinds($group)} {
-            lappend missing $kind
+proc full_groups {members} {
+    upvar 1 $members group_kinds
+    set full {}
+    foreach group [array names group_kinds] {
+        set missing 0
+        foreach kind $::kinds {
+            if {$kind ni $group_kinds($group)} {
+                incr missing
+            }
+        }
+        if {$missing == 0} {
+            lappend full $group
         }
     }
-    if {[llength $missing] == 0} {
-        lappend full $group
-    }
+    return $full
 }
+
 # Outlines by kind in buckets of the pitch and the largest cells' size, so
 # that any outline within the pitch of a cell lies in the 3 x 3 buckets
 # around the cell's own
 set bucket [expr {$spare_pitch + 40.0}]
+
+proc add_outline {table kind inst} {
+    upvar 1 $table outlines
+    set box [$inst getBBox]
+    set units $::units
+    set key "$kind,[expr {int([$box xMin] / $units / $::bucket)}],[expr {int([$box yMin] / $units / $::bucket)}]"
+    lappend outlines($key) \
+        [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
+}
+
+set full [full_groups group_kinds]
 array set outlines {}
 foreach item $spares {
     lassign $item inst group
-    if {$group ni $full} continue
-    set box [$inst getBBox]
-    set key "[[$inst getMaster] getName],[expr {int([$box xMin] / $units / $bucket)}],[expr {int([$box yMin] / $units / $bucket)}]"
-    lappend outlines($key) \
-        [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
+    if {$group in $full} {
+        add_outline outlines [[$inst getMaster] getName] $inst
+    }
 }
 
 set exempt {}
@@ -216,6 +385,38 @@ proc gap {a b} {
     return [expr {hypot($dx, $dy)}]
 }
 
+# Farthest of the kinds' nearest outlines from a cell, and that kind. It
+# stops at the first kind beyond the pitch unless the whole list is asked for.
+proc reach {cell table kinds whole} {
+    upvar #0 $table outlines
+    set pitch $::spare_pitch
+    set far 0.0
+    set far_kind ""
+    set ci [expr {int([lindex $cell 0] / $::bucket)}]
+    set cj [expr {int([lindex $cell 1] / $::bucket)}]
+    foreach kind $kinds {
+        set near 1e9
+        foreach di {0 -1 1} {
+            foreach dj {0 -1 1} {
+                set key "$kind,[expr {$ci + $di}],[expr {$cj + $dj}]"
+                if {![info exists outlines($key)]} continue
+                foreach rect $outlines($key) {
+                    set near [expr {min($near, [gap $cell $rect])}]
+                    if {$near <= $pitch} break
+                }
+                if {$near <= $pitch} break
+            }
+            if {$near <= $pitch} break
+        }
+        if {$near > $far} {
+            set far $near
+            set far_kind $kind
+        }
+        if {$far > $pitch && !$whole} break
+    }
+    return [list $far $far_kind]
+}
+
 set own 0
 set left 0
 set beyond 0
@@ -223,6 +424,7 @@ set exempt_beyond 0
 set exempt_worst 0.0
 set worst 0.0
 set worst_cell ""
+set covered {}
 foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
     if {![string match CORE* $type] || $type in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} continue
@@ -242,28 +444,9 @@ foreach inst [$block getInsts] {
         incr own
     }
     set cell [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
-    set far 0.0
-    set ci [expr {int([lindex $cell 0] / $bucket)}]
-    set cj [expr {int([lindex $cell 1] / $bucket)}]
-    foreach kind $kinds {
-        set near 1e9
-        foreach di {0 -1 1} {
-            foreach dj {0 -1 1} {
-                set key "$kind,[expr {$ci + $di}],[expr {$cj + $dj}]"
-                if {![info exists outlines($key)]} continue
-                foreach rect $outlines($key) {
-                    set near [expr {min($near, [gap $cell $rect])}]
-                    if {$near <= $spare_pitch} break
-                }
-                if {$near <= $spare_pitch} break
-            }
-            if {$near <= $spare_pitch} break
-        }
-        set far [expr {max($far, $near)}]
-        if {$far > $spare_pitch && !$on_exempt} break
-    }
+    # Exempt cells are measured too, for the record
+    set far [lindex [reach $cell outlines $kinds $on_exempt] 0]
     if {$far > $spare_pitch && $on_exempt} {
-        # Exempt cells are measured too, for the record
         incr exempt_beyond
         set exempt_worst [expr {max($exempt_worst, $far)}]
     } elseif {$far > $spare_pitch} {
@@ -272,15 +455,62 @@ foreach inst [$block getInsts] {
             set worst $far
             set worst_cell [$inst getName]
         }
+    } elseif {!$on_exempt} {
+        lappend covered [list [$inst getName] $cell]
     }
 }
 if {$beyond > 0} {
     lappend faults [format "%d own cells beyond %.0f um of a full group, worst %s at %s" $beyond $spare_pitch $worst_cell [distance_text $worst]]
 }
 
+# -----------------------------------------------------------------------------
+# Cover lost to the change
+# -----------------------------------------------------------------------------
+
+# The used spares leave their groups, and a group that loses its last cell
+# of a kind is no longer full. Only cells near an outline that drops out
+# are measured again. The cells that lose their cover are a consequence of
+# the change, so they are listed and counted but do not fail the check.
+set lost 0
+if {[llength $used] > 0} {
+    array set kinds_left {}
+    foreach item $spares {
+        lassign $item inst group
+        if {[$inst getName] ni $used} {
+            lappend kinds_left($group) [[$inst getMaster] getName]
+        }
+    }
+    set full_left [full_groups kinds_left]
+    array set outlines_left {}
+    array set dropped {}
+    foreach item $spares {
+        lassign $item inst group
+        if {$group ni $full} continue
+        if {[$inst getName] ni $used && $group in $full_left} {
+            add_outline outlines_left [[$inst getMaster] getName] $inst
+        } else {
+            add_outline dropped any $inst
+        }
+    }
+    foreach item $covered {
+        lassign $item name cell
+        if {[lindex [reach $cell dropped any 0] 0] > $spare_pitch} continue
+        lassign [reach $cell outlines_left $kinds 0] far kind
+        if {$far > $spare_pitch} {
+            puts [format "lost: %s, nearest %s at %s" $name $kind [distance_text $far]]
+            incr lost
+        }
+    }
+    puts [format "lost in all: %d own cells within %.0f um of every kind as placed, but not of the unused spares" $lost $spare_pitch]
+}
+
 set summary [format "%d spare and %d tie cells in %d groups, %d full, %.0f um2; %d own cells within %.0f um of every kind; %d on exempt rows, %d of them beyond it (worst %s)" \
     [llength $spares] [llength $ties] [llength [array names group_kinds]] [llength $full] $area [expr {$own - $beyond}] $spare_pitch \
     $left $exempt_beyond [distance_text $exempt_worst]]
+if {$patch ne ""} {
+    append summary [format "; patch table %s: %d rows, %d spares used, %d own cells lose their full group to the change (listed, not a fault)" \
+        $patch [llength $table_rows] [llength $used] $lost]
+}
 foreach fault [lrange $faults 0 19] {
     puts "fault: $fault"
 }

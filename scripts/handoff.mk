@@ -12,8 +12,9 @@ HANDOFF_TEXT  = $(addprefix $(HANDOFF)/$(1)/,$(1).lef $(foreach role,$(HANDOFF_R
                     $(foreach mode,$(HANDOFF_MODES),$(foreach role,$(HANDOFF_ROLES),$(1)_$(mode)_$(role).sdc)))
 HANDOFF_LARGE = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).v $(foreach role,$(HANDOFF_ROLES),$(1)_$(role).spef))
 HANDOFF_SPARES = $(HANDOFF)/$(1)/$(1)_spares.csv
+HANDOFF_SCAN_xpi_top := $(addprefix $(HANDOFF)/xpi_top/,xpi_top_scan_chains.rpt xpi_top_scan_order.csv)
 HANDOFF_ALL   = $(foreach level,$(LEVELS),$(call HANDOFF_TEXT,$(level)) $(call HANDOFF_SPARES,$(level)) \
-                    $(call HANDOFF_LARGE,$(level)))
+                    $(HANDOFF_SCAN_$(level)) $(call HANDOFF_LARGE,$(level)))
 
 .PHONY: handoff handoff-part handoff-top handoff-views
 .PHONY: check-abstract check-abstract-selftest check-longlife-selftest
@@ -65,10 +66,19 @@ $(foreach level,$(LEVELS),$(call HANDOFF_TEXT,$(level))): $(HANDOFF)/%: build/$$
 	@mkdir -p $(@D)
 	{ printf '$(COMMENT_$(subst .,,$(suffix $@)))\n' '$(call HANDOFF_NOTE,$(*D))'; cat $<; } > $@
 
-# The spare inventory, written by the spare check on the routed database
-$(HANDOFF)/%_spares.csv: build/$$(*D)/final.odb scripts/check_spares.tcl
+# The spare inventory, written by the spare check on the routed database and
+# the level's patch table, which marks the spares that a metal change uses
+$(HANDOFF)/%_spares.csv: build/$$(*D)/final.odb scripts/check_spares.tcl $$(PATCH_TABLE_$$(*D))
 	@mkdir -p $(@D)
-	LEVEL=$(*D) INVENTORY=$@ $(RUN_ROAD) scripts/check_spares.tcl $(call RUN_LOGGED,$(@D)/spares.log)
+	LEVEL=$(*D) PATCH=$(PATCH_TABLE_$(*D)) INVENTORY=$@ $(RUN_ROAD) scripts/check_spares.tcl \
+	    $(call RUN_LOGGED,$(@D)/spares.log)
+
+# The top's scan description, traced on its routed database. The chain report
+# is copied without a banner, because its readers take the first line as the
+# column header.
+$(HANDOFF_SCAN_xpi_top): $(HANDOFF)/xpi_top/xpi_top_scan_%: build/xpi_top/final_scan_%
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF)/%.gds: build/$$(*D)/final.gds
 	@mkdir -p $(@D)
@@ -101,10 +111,12 @@ handoff: $(HANDOFF)/manifest.tsv
 	@echo "handoff: $(words $(HANDOFF_ALL)) files in $(HANDOFF), listed in $<"
 
 handoff-part: $(call HANDOFF_TEXT,xpi_part) $(call HANDOFF_SPARES,xpi_part) $(call HANDOFF_LARGE,xpi_part)
-handoff-top:  $(call HANDOFF_TEXT,xpi_top) $(call HANDOFF_SPARES,xpi_top) $(call HANDOFF_LARGE,xpi_top)
+handoff-top:  $(call HANDOFF_TEXT,xpi_top) $(call HANDOFF_SPARES,xpi_top) $(HANDOFF_SCAN_xpi_top) \
+              $(call HANDOFF_LARGE,xpi_top)
 
 # Committed copies, which sign-off's rebuilt check holds to the built ones
-handoff-views: $(foreach level,$(LEVELS),$(call HANDOFF_TEXT,$(level)) $(call HANDOFF_SPARES,$(level)))
+handoff-views: $(foreach level,$(LEVELS),$(call HANDOFF_TEXT,$(level)) $(call HANDOFF_SPARES,$(level)) \
+                   $(HANDOFF_SCAN_$(level)))
 	for file in $(patsubst $(HANDOFF)/%,%,$^); do \
 	    mkdir -p views/$$(dirname $$file); \
 	    cp $(HANDOFF)/$$file views/$$file; \

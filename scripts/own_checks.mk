@@ -74,13 +74,23 @@ check-scan-part: $(call PLACED_VIEWS,$(PART_NETLIST))
 	$(PYTHON) scripts/scan_flush.py --top xpi_part --netlist $(PART_NETLIST) \
 	    --report build/xpi_part/scan_chains.rpt --out $(OWN)/scan/xpi_part
 
-check-scan-top: $(call PLACED_VIEWS,$(TOP_NETLIST))
-	$(PYTHON) scripts/scan_flush.py --top xpi_top --netlist $(TOP_NETLIST) \
-	    --report build/xpi_top/scan_chains.rpt --black-box rtl/xpi_part.sv --out $(OWN)/scan/xpi_top
+# The top's routed chains are traced from its final database, because the
+# metal-only change of release 1.3 puts four hold flops into chain 0 after the
+# scan stage wrote its report. The placed top keeps that report, and so does
+# the partition, which the change leaves alone.
+TOP_SCAN_REPORT ?= $(if $(filter build/xpi_top/place.v,$(TOP_NETLIST)),build/xpi_top/scan_chains.rpt,build/xpi_top/final_scan_chains.rpt)
 
-check-scan-flat: $(call PLACED_VIEWS,$(TOP_NETLIST) $(PART_NETLIST))
+build/%/final_scan_chains.rpt build/%/final_scan_order.csv: build/%/final.odb scripts/scan_chains.tcl
+	LEVEL=$* DATABASE=$< OUT=build/$* $(RUN_ROAD) scripts/scan_chains.tcl \
+	    $(call RUN_LOGGED,build/$*/final_scan_chains.log)
+
+check-scan-top: $(call PLACED_VIEWS,$(TOP_NETLIST)) $(filter build/xpi_top/final_%,$(TOP_SCAN_REPORT))
 	$(PYTHON) scripts/scan_flush.py --top xpi_top --netlist $(TOP_NETLIST) \
-	    --report build/xpi_top/scan_chains.rpt --block $(PART_NETLIST) \
+	    --report $(TOP_SCAN_REPORT) --black-box rtl/xpi_part.sv --out $(OWN)/scan/xpi_top
+
+check-scan-flat: $(call PLACED_VIEWS,$(TOP_NETLIST) $(PART_NETLIST)) $(filter build/xpi_top/final_%,$(TOP_SCAN_REPORT))
+	$(PYTHON) scripts/scan_flush.py --top xpi_top --netlist $(TOP_NETLIST) \
+	    --report $(TOP_SCAN_REPORT) --block $(PART_NETLIST) \
 	    --block-report build/xpi_part/scan_chains.rpt --out $(OWN)/scan/flat
 
 # Chain 0 is fed from chain 1's scan input, at its first flop or at the port
@@ -98,6 +108,43 @@ check-scan-selftest: $(call PLACED_VIEWS,$(PART_NETLIST))
 	$(PYTHON) scripts/scan_flush.py --top xpi_part --netlist $(PART_NETLIST) \
 	    --report build/xpi_part/scan_chains.rpt --out $(OWN)/scan/xpi_part
 	@echo "selftest: rewired chain caught, clean netlist passes"
+
+# Chain tracing on routed databases. The partition's trace must equal the scan
+# stage's report. The fault moves the SCD pin of chain 0's second flop onto
+# the Q net of chain 1's second flop in a copy of the top's final DEF, so that
+# chain 0 stops and chain 1 branches.
+.PHONY: check-scan-chains-selftest
+CHAINS_TEST := $(OWN)/scan/chains
+CHAINS_RUN   = LEVEL=$(1) DATABASE=$(2) OUT=$(3) $(RUN_ROAD) scripts/scan_chains.tcl > $(4) 2>&1
+CHAINS_MOVE := /^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
+    nets && (at = index($$0, "( " ENVIRON["MOVED"] " SCD )")) { \
+        $$0 = substr($$0, 1, at - 1) substr($$0, at + length(ENVIRON["MOVED"]) + 9); cut++ } \
+    nets && (at = index($$0, "( " ENVIRON["ONTO"] " Q )")) { \
+        $$0 = substr($$0, 1, at - 1) "( " ENVIRON["MOVED"] " SCD ) " substr($$0, at); put++ } \
+    { print } \
+    END { if (cut != 1 || put != 1) { print "pin moved " cut + 0 " and placed " put + 0 " times" > "/dev/stderr"; exit 1 } }
+
+check-scan-chains-selftest: build/xpi_top/final.odb build/xpi_part/final.odb
+	@mkdir -p $(CHAINS_TEST)/xpi_top $(CHAINS_TEST)/xpi_part
+	$(call CHAINS_RUN,xpi_top,build/xpi_top/final.odb,$(CHAINS_TEST)/xpi_top,$(CHAINS_TEST)/xpi_top.log)
+	grep '^PASS scan chains xpi_top' $(CHAINS_TEST)/xpi_top.log
+	$(call CHAINS_RUN,xpi_part,build/xpi_part/final.odb,$(CHAINS_TEST)/xpi_part,$(CHAINS_TEST)/xpi_part.log)
+	grep '^PASS scan chains xpi_part' $(CHAINS_TEST)/xpi_part.log
+	cmp build/xpi_part/scan_chains.rpt $(CHAINS_TEST)/xpi_part/final_scan_chains.rpt
+	moved=$$(awk -F, '$$1 == 0 && $$2 == 2 { print $$3 }' $(CHAINS_TEST)/xpi_top/final_scan_order.csv); \
+	onto=$$(awk -F, '$$1 == 1 && $$2 == 2 { print $$3 }' $(CHAINS_TEST)/xpi_top/final_scan_order.csv); \
+	test -n "$$moved" && test -n "$$onto" && \
+	MOVED="$$moved" ONTO="$$onto" awk '$(CHAINS_MOVE)' build/xpi_top/final.def > $(CHAINS_TEST)/moved_scd.def
+	if $(call CHAINS_RUN,xpi_top,$(CHAINS_TEST)/moved_scd.def,$(CHAINS_TEST),$(CHAINS_TEST)/moved_scd.log); then \
+	    echo "selftest: a moved SCD pin was not caught"; exit 1; fi
+	grep '^fault: chain 0: .* reaches no SCD and no scan_out port' $(CHAINS_TEST)/moved_scd.log
+	grep '^fault: chain 1: .* branches to ' $(CHAINS_TEST)/moved_scd.log
+	grep '^FAIL scan chains xpi_top: ' $(CHAINS_TEST)/moved_scd.log
+	test ! -e $(CHAINS_TEST)/moved_scd_scan_chains.rpt
+	if $(call CHAINS_RUN,xpi_top,$(CHAINS_TEST)/absent.odb,$(CHAINS_TEST),$(CHAINS_TEST)/absent.log); then \
+	    echo "selftest: a missing database was not caught"; exit 1; fi
+	grep '^FAIL scan chains xpi_top: cannot run, .*absent.odb is missing' $(CHAINS_TEST)/absent.log
+	@echo "selftest: stopped and branched chains and a missing database caught, top passes, partition matches the scan stage"
 
 # -----------------------------------------------------------------------------
 # Grid current density
@@ -341,37 +388,56 @@ check-power-breakdown-selftest:
 .PHONY: check-spares check-spares-selftest
 SPARE_DB   ?= build/$(LEVEL)/final.odb
 SPARE_TEST := $(OWN)/spares/selftest
-SPARE_RUN   = LEVEL=$(1) DATABASE=$(2) $(RUN_ROAD) scripts/check_spares.tcl > $(3) 2>&1
+SPARE_RUN   = LEVEL=$(1) DATABASE=$(2) PATCH=$(4) $(RUN_ROAD) scripts/check_spares.tcl > $(3) 2>&1
+
+# Release 1.3's metal-only change at the top uses spares by the patch
+# table. The partition has none, and its check runs without a table.
+PATCH_TABLE_xpi_top := eco/xpi_top_patch.csv
+SPARE_PATCH          = $(PATCH_TABLE_$(LEVEL))
 
 # A session that ends without its verdict line counts as failed
 check-spares:
 	@mkdir -p $(OWN)/spares
-	@if $(call SPARE_RUN,$(LEVEL),$(SPARE_DB),$(OWN)/spares/$(LEVEL).log); then status=0; else status=1; fi; \
+	@if $(call SPARE_RUN,$(LEVEL),$(SPARE_DB),$(OWN)/spares/$(LEVEL).log,$(SPARE_PATCH)); then status=0; else status=1; fi; \
 	grep '^fault: ' $(OWN)/spares/$(LEVEL).log || true; \
+	grep '^lost in all: ' $(OWN)/spares/$(LEVEL).log || true; \
 	line=$$(grep -E '^(PASS|FAIL) spares' $(OWN)/spares/$(LEVEL).log) || \
 	    line="FAIL spares $(LEVEL): cannot run, no verdict in $(OWN)/spares/$(LEVEL).log"; \
 	echo "$$line"; \
 	case "$$line" in PASS*) exit $$status ;; *) exit 1 ;; esac
 
-# Each fault is planted in a copy of the level's final database and must fail
-# for its own reason: fault, what was missed, expected fault line. It needs
-# the routed level, so the full sign-off runs it and CI does not.
-SPARE_FAULT = LEVEL=$(LEVEL) DATABASE=$(SPARE_DB) FAULT=$(1) FAULTY=$(SPARE_TEST)/$(LEVEL)_$(1).odb \
+# Each fault is planted in a copy of the level's final database, with a copy
+# of its patch table, and must fail for its own reason: fault, what was
+# missed, expected fault line, table to check with. It needs the routed
+# level, so the full sign-off runs it and CI does not.
+SPARE_FAULT = LEVEL=$(LEVEL) DATABASE=$(SPARE_DB) PATCH=$(SPARE_PATCH) FAULT=$(1) \
+        FAULTY=$(SPARE_TEST)/$(LEVEL)_$(1).odb FAULTY_TABLE=$(SPARE_TEST)/$(LEVEL)_$(1).csv \
         $(RUN_ROAD) scripts/spare_faults.tcl $(call RUN_LOGGED,$(SPARE_TEST)/$(LEVEL)_$(1)_plant.log); \
-    if $(call SPARE_RUN,$(LEVEL),$(SPARE_TEST)/$(LEVEL)_$(1).odb,$(SPARE_TEST)/$(LEVEL)_$(1).log); then \
+    if $(call SPARE_RUN,$(LEVEL),$(SPARE_TEST)/$(LEVEL)_$(1).odb,$(SPARE_TEST)/$(LEVEL)_$(1).log,$(4)); then \
         echo "selftest: $(2) was not caught"; exit 1; fi; \
     grep -E '^fault: $(3)' $(SPARE_TEST)/$(LEVEL)_$(1).log || \
         { echo "selftest: $(1) failed for another reason"; tail -n 5 $(SPARE_TEST)/$(LEVEL)_$(1).log; exit 1; }
 
+# Tables that cannot be read: the check must stop before the database
+SPARE_TABLE_FAULT = if $(call SPARE_RUN,$(LEVEL),$(SPARE_DB),$(SPARE_TEST)/$(LEVEL)_$(1).log,$(2)); then \
+        echo "selftest: $(3) was not caught"; exit 1; fi; \
+    grep '^FAIL spares $(LEVEL): cannot run, .*$(4)' $(SPARE_TEST)/$(LEVEL)_$(1).log
+
 check-spares-selftest:
 	@mkdir -p $(SPARE_TEST)
-	$(call SPARE_FAULT,input,an input on a logic net,spare_g[0-9]+_nand2_1_[0-9]+: input A not tied)
-	$(call SPARE_FAULT,load,an output with a load,spare_g[0-9]+_nor2_1_[0-9]+: output Y drives spare_fault_net)
-	$(call SPARE_FAULT,chain,a flop in a scan chain,spare_g[0-9]+_sdfrbpq_1_[0-9]+: in a scan chain, SCD on)
-	$(call SPARE_FAULT,pitch,groups that are not full,[0-9]+ own cells beyond 150 um of a full group)
-	if $(call SPARE_RUN,$(LEVEL),$(SPARE_TEST)/absent.odb,$(SPARE_TEST)/$(LEVEL)_absent.log); then \
+	$(call SPARE_FAULT,input,an input on a logic net,spare_g[0-9]+_nand2_1_[0-9]+: input A not tied,$(SPARE_PATCH))
+	$(call SPARE_FAULT,load,an output with a load,spare_g[0-9]+_nor2_1_[0-9]+: output Y drives spare_fault_net,$(SPARE_PATCH))
+	$(call SPARE_FAULT,chain,a flop in a scan chain,spare_g[0-9]+_sdfrbpq_1_[0-9]+: in a scan chain. SCD on,$(SPARE_PATCH))
+	$(call SPARE_FAULT,pitch,groups that are not full,[0-9]+ own cells beyond 150 um of a full group,$(SPARE_PATCH))
+	$(call SPARE_FAULT,unlisted,a connected spare outside the table,spare_g[0-9]+_buf_2_[0-9]+: connected but not in the patch table,$(SPARE_TEST)/$(LEVEL)_unlisted.csv)
+	$(call SPARE_FAULT,mismatch,a listed spare left as the base,fault_gate: spare_g[0-9]+_buf_2_[0-9]+/A on spare_g[0-9]+_tie_net_[0-9]+.*the table says,$(SPARE_TEST)/$(LEVEL)_mismatch.csv)
+	$(call SPARE_FAULT,ghost,a row on a missing instance,fault_gate: no instance spare_g0_ghost_0,$(SPARE_TEST)/$(LEVEL)_ghost.csv)
+	printf 'gate,instance,cell,pin,from_net,to_net\nfault_gate,spare_g0_buf_2_0,sg13g2_buf_2\n' > $(SPARE_TEST)/$(LEVEL)_short.csv
+	$(call SPARE_TABLE_FAULT,no_table,$(SPARE_TEST)/absent.csv,a missing patch table,patch table .* is missing)
+	$(call SPARE_TABLE_FAULT,short_row,$(SPARE_TEST)/$(LEVEL)_short.csv,a row of three fields,line 2: 3 fields)
+	if $(call SPARE_RUN,$(LEVEL),$(SPARE_TEST)/absent.odb,$(SPARE_TEST)/$(LEVEL)_absent.log,$(SPARE_PATCH)); then \
 	    echo "selftest: a missing database was not caught"; exit 1; fi
 	grep '^FAIL spares $(LEVEL): cannot run' $(SPARE_TEST)/$(LEVEL)_absent.log
-	$(call SPARE_RUN,$(LEVEL),$(SPARE_DB),$(SPARE_TEST)/$(LEVEL)_clean.log)
+	$(call SPARE_RUN,$(LEVEL),$(SPARE_DB),$(SPARE_TEST)/$(LEVEL)_clean.log,$(SPARE_PATCH))
 	grep '^PASS spares $(LEVEL)' $(SPARE_TEST)/$(LEVEL)_clean.log
-	@echo "selftest: untied input, loaded output, chained flop, partial groups and a missing database caught, $(LEVEL) passes"
+	@echo "selftest: untied input, loaded output, chained flop, partial groups, a spare outside the patch table, a listed spare left as the base, a row on a missing instance, a missing or short table and a missing database caught, $(LEVEL) passes"

@@ -46,8 +46,11 @@ run_step build-part make -j1 route-part gds-part views-part handoff-part
 start_drc_extra part
 run_step signoff-part signoff run signoff/xpi_part.toml --out build/signoff/xpi_part -j 8 "${flags[@]}"
 
-# Top, on the partition's routed views
-run_step build-top make -j1 route-top gds-top handoff-top
+# Top, on the partition's routed views: release 1.2's base from 1.2's top
+# function, the metal-only change of release 1.3 on it, and the netlist of
+# the current RTL that sign-off's equivalence check reads
+run_step build-top make -j1 route-top gds-top handoff-top build/xpi_top/patch/synth.v \
+    build/handoff/xpi_top/xpi_top_masks.csv
 start_drc_extra top
 run_step signoff-top signoff run signoff/xpi_top.toml --out build/signoff/xpi_top -j 8 "${flags[@]}"
 
@@ -67,6 +70,8 @@ done
 
 run_step spares-selftest-part make -j1 check-spares-selftest LEVEL=xpi_part
 run_step spares-selftest-top make -j1 check-spares-selftest LEVEL=xpi_top
+run_step mask-list-selftest make -j1 check-mask-list-selftest
+run_step scan-chains-selftest make -j1 check-scan-chains-selftest
 
 run_step handoff make -j1 handoff
 

@@ -3,8 +3,9 @@
 # Faulty copy of a routed database for the spare check
 # =============================================================================
 
-# Run as LEVEL=<level> DATABASE=<odb> FAULT=<input|load|chain|pitch>
-# FAULTY=<odb> openroad -exit
+# Run as LEVEL=<level> DATABASE=<odb> [PATCH=<csv>] FAULTY=<odb>
+# [FAULTY_TABLE=<csv>] FAULT=<input|load|chain|pitch|unlisted|mismatch|ghost>
+# openroad -exit
 
 set level $::env(LEVEL)
 source flow/settings_common.tcl
@@ -12,15 +13,40 @@ source flow/settings_$level.tcl
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
+# Patch table rows and the instances they name, which the faults leave alone
+set patch [expr {[info exists ::env(PATCH)] ? $::env(PATCH) : ""}]
+set table {gate,instance,cell,pin,from_net,to_net}
+set in_table {}
+if {$patch ne ""} {
+    set file [open $patch r]
+    set table {}
+    foreach line [split [read $file] \n] {
+        set fields [split $line ,]
+        if {[string trim $line] eq ""} continue
+        lappend table $line
+        if {[string index [string trim $line] 0] ne "#" && [llength $fields] == 6} {
+            lappend in_table [string trim [lindex $fields 1]]
+        }
+    }
+    close $file
+}
+
 # A spare and its tie nets, open to edits
 proc spare_of {master} {
+    set inst [idle_spare_of $master]
+    release $inst
+    return $inst
+}
+
+# A spare that the table leaves unused
+proc idle_spare_of {master} {
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $::spare_prefix* [$inst getName]] && [[$inst getMaster] getName] eq $master} {
-            release $inst
+        if {[string match $::spare_prefix* [$inst getName]] && [[$inst getMaster] getName] eq $master
+            && [$inst getName] ni $::in_table} {
             return $inst
         }
     }
-    utl::error FLW 180 "no spare of $master"
+    utl::error FLW 180 "no spare of $master outside the patch table"
 }
 
 proc release {inst} {
@@ -82,8 +108,37 @@ switch $::env(FAULT) {
         }
         puts "fault: $removed spare delay cells removed"
     }
+    unlisted {
+        # A spare buffer's output on a new net without a load, which the
+        # base's rules allow, while the table does not list the buffer
+        set spare [spare_of sg13g2_buf_2]
+        set net [odb::dbNet_create $block spare_fault_net]
+        [$spare findITerm X] connect $net
+        $spare setDoNotTouch 1
+        puts "fault: [$spare getName]/X on [$net getName], not in the table"
+    }
+    mismatch {
+        # A row that moves a spare buffer's input onto a logic net, which
+        # the database does not follow
+        set spare [idle_spare_of sg13g2_buf_2]
+        set tie [[[$spare findITerm A] getNet] getName]
+        set net [[[logic_of sg13g2_nand2_1] findITerm Y] getNet]
+        lappend table "fault_gate,[$spare getName],sg13g2_buf_2,A,$tie,[$net getName]"
+        puts "fault: [$spare getName]/A left on $tie, the table moves it to [$net getName]"
+    }
+    ghost {
+        # A row on an instance that the database does not hold
+        lappend table "fault_gate,${spare_prefix}g0_ghost_0,sg13g2_buf_2,A,-,-"
+        puts "fault: row on ${spare_prefix}g0_ghost_0"
+    }
     default {
         utl::error FLW 182 "unknown fault $::env(FAULT)"
     }
 }
 write_db $::env(FAULTY)
+
+if {[info exists ::env(FAULTY_TABLE)]} {
+    set file [open $::env(FAULTY_TABLE) w]
+    puts $file [join $table \n]
+    close $file
+}

@@ -2,7 +2,7 @@ include = "signoff/xpi_top.limits.toml"
 design = "designs/xpi_top.json"
 
 [files]
-synth = "build/xpi_top/synth.v"
+synth = "build/xpi_top/patch/synth.v"
 odb   = "build/xpi_top/final.odb"
 gds   = "build/xpi_top/final.gds"
 
@@ -140,13 +140,32 @@ extra_rules = false
 # Spare cells
 # ---------------------------------------------------------------------------
 
-# The spare stage adds its groups into the fill of the routed and repaired
-# database and routes their tie nets; nothing else may move or change
+# Release 1.3 is a metal-only change on release 1.2's layout: the patch
+# table connects spares of 1.2's pool, and the base layers, the placement
+# with its fill, the clock tree and the top metal stay as built
 [frozen]
-start  = "build/xpi_top/repaired.odb"
-keep   = ["placement", "clock_tree", "pins", "outline", "ports"]
-except = ["spare_*"]
-reason = "the spare stage adds the spare_ cells and their tie cells; their flops and clock gates, whose clock pins are tied low, count as clock-tree changes"
+start  = "build/xpi_top/base.odb"
+keep   = ["base_layers", "placement", "pins", "outline", "ports", "clock_tree"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+except = [
+          "spare_g0_antennanp_0", "spare_g0_antennanp_1", "spare_g0_buf_2_1", "spare_g0_buf_8_0",
+          "spare_g0_buf_8_1", "spare_g0_buf_8_2", "spare_g0_buf_8_3", "spare_g0_mux2_1_1",
+          "spare_g0_mux2_1_2", "spare_g0_sdfrbpq_1_0", "spare_g0_sdfrbpq_1_3",
+          "spare_g1_antennanp_0", "spare_g1_antennanp_1", "spare_g1_inv_1_0", "spare_g1_mux2_1_0",
+          "spare_g1_mux2_1_1", "spare_g1_sdfrbpq_1_0", "spare_g1_sdfrbpq_1_1",
+          "spare_g2_a21oi_1_0", "spare_g2_a21oi_1_1", "spare_g2_antennanp_0",
+          "spare_g2_antennanp_2", "spare_g2_buf_2_0", "spare_g2_buf_2_1", "spare_g2_inv_1_0",
+          "spare_g2_inv_1_1", "spare_g3_a21oi_1_0", "spare_g3_a21oi_1_1", "spare_g3_antennanp_0",
+          "spare_g3_antennanp_1", "spare_g3_buf_2_0", "spare_g3_buf_2_1", "spare_g3_inv_1_0",
+          "spare_g3_inv_1_1", "spare_g4_antennanp_0", "spare_g4_antennanp_1", "spare_g4_inv_1_0",
+          "spare_g4_nor2_1_0", "spare_g5_antennanp_0", "spare_g5_antennanp_1", "spare_g5_inv_1_0",
+          "spare_g5_nor2_1_0", "spare_g6_antennanp_0", "spare_g6_antennanp_1", "spare_g6_buf_8_0",
+          "spare_g6_inv_1_0", "spare_g6_nor2_1_0", "spare_g7_antennanp_0", "spare_g7_antennanp_1",
+          "spare_g7_inv_1_0", "spare_g7_nor2_1_0", "spare_g9_buf_8_0", "spare_g14_buf_8_0",
+          "spare_g15_buf_8_0", "spare_g23_antennanp_1", "spare_g23_nor2_1_0",
+          "spare_g36_antennanp_0", "spare_g36_buf_8_0", "spare_g37_buf_8_0"
+]
+reason = "the spares that the patch table connects: the four hold flops join two clock leaves of the register tree, and every used spare leaves its tie nets for the change's nets"
 
 # ---------------------------------------------------------------------------
 # Committed hand-off views
@@ -169,3 +188,7 @@ built     = "build/handoff/xpi_top/*.sdc"
 [[rebuilt]]
 committed = "views/xpi_top/xpi_top_spares.csv"
 built     = "build/handoff/xpi_top/xpi_top_spares.csv"
+
+[[rebuilt]]
+committed = "views/xpi_top/xpi_top_masks.csv"
+built     = "build/handoff/xpi_top/xpi_top_masks.csv"
