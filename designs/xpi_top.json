@@ -79,7 +79,7 @@
       "+test=reset_smp",
       "+test=reset_host",
       "+test=cleared",
-      "+test=regs",
+      "+test=regs +then=hold",
       "+test=meet",
       "+test=alarm",
       "+test=arith",

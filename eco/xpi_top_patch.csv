@@ -161,3 +161,5 @@ run_diode_2_0,spare_g9_antennanp_0,sg13g2_antennanp,A,-,hold_run_2_0
 run_diode_3_0,spare_g15_antennanp_0,sg13g2_antennanp,A,-,hold_run_3_0
 run_diode_3_1,spare_g6_antennanp_2,sg13g2_antennanp,A,-,hold_run_3_1
 run_diode_3_2,spare_g37_antennanp_0,sg13g2_antennanp,A,-,hold_run_3_2
+run_diode_1_0,spare_g5_antennanp_2,sg13g2_antennanp,A,-,hold_run_1_0
+adapt_run_diode_1,spare_g33_antennanp_0,sg13g2_antennanp,A,-,net13171

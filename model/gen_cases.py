@@ -595,7 +595,7 @@ class TopCase:
         self.top_two_lanes, self.expect_two_lanes = self.simulate(self.reads, lanes=2)
         return self.top
 
-    def write(self, purpose):
+    def write_files(self):
         folder = os.path.join(CASES, "top_%s" % self.name)
         os.makedirs(folder, exist_ok=True)
         stream_lines = []
@@ -615,7 +615,10 @@ class TopCase:
                     ["%03x%08x" % (address, value) for address, value in self.expect])
         write_lines(os.path.join(folder, "expect_two_lanes.hex"),
                     ["%03x%08x" % (address, value) for address, value in self.expect_two_lanes])
+        return folder
 
+    def write(self, purpose):
+        folder = self.write_files()
         first = min(self.streams)
         last = max(self.streams)
         lines = [HEADER, "", "case top_%s" % self.name, ""] + purpose + [""]
@@ -876,6 +879,280 @@ def case_top_collide():
         "turn counter, holding registers and drops. Host timing is not exercised."])
 
 
+# -----------------------------------------------------------------------------
+# top hold
+# -----------------------------------------------------------------------------
+
+HOLD_FIRST_CYCLE = 600
+HOLD_CARRIERS = 9
+HOLD_ADAPT_CYCLES = 300
+HOLD_SETTLE = 120
+HOLD_ACCESS = 30
+
+# A read acknowledged by this many cycles after the window closes is granted
+# ahead of the first take of an adapted export, so two lanes refuse none
+HOLD_READ_AFTER = 10
+
+HOLD_PHASES = [
+    (0x0103, "none held"),
+    (0x0303, "partition 0 held"),
+    (0x0103, "partition 0 released"),
+    (0x0503, "partition 1 held"),
+    (0x0903, "partition 2 held, partition 1 released"),
+    (0x1103, "partition 3 held, partition 2 released"),
+    (0x1F03, "all four held"),
+    (0x1503, "partitions 1 and 3 held, 0 and 2 released"),
+    (0x0A03, "bit 8 at 0 with hold bits 9 and 11"),
+    (0x0103, "all released"),
+]
+
+HOLD_EVENT_FORMAT = "%06x%06x%x%03x%08x"
+
+
+def adapting(control):
+    return [int((control >> 8) & 1 and not (control >> (9 + p)) & 1) for p in range(xm.PARTITIONS)]
+
+
+# Wrong rules that the case must tell from the model
+
+class IgnoredHold(xm.Top):
+    def adapt_of(self, partition):
+        return (self.control >> 8) & 1
+
+
+class ShiftedHold(xm.Top):
+    def adapt_of(self, partition):
+        return xm.Top.adapt_of(self, (partition + 1) % xm.PARTITIONS)
+
+
+class ToggledHold(xm.Top):
+    def adapt_of(self, partition):
+        return ((self.control >> 8) ^ (self.control >> (9 + partition))) & 1
+
+
+class UnreadHold(xm.Top):
+    def read_register(self, address):
+        value = xm.Top.read_register(self, address)
+        return value & ~0x1E00 if address == xm.REG_CONTROL else value
+
+
+def gated_read_back(partition):
+    """A top whose CONTROL bit 8 reads back as one partition's cfg_adapt."""
+    class GatedReadBack(xm.Top):
+        def read_register(self, address):
+            value = xm.Top.read_register(self, address)
+            if address == xm.REG_CONTROL:
+                value = (value & ~0x100) | (self.adapt_of(partition) << 8)
+            return value
+    GatedReadBack.__name__ = "GatedReadBack%d" % partition
+    return GatedReadBack
+
+
+HOLD_VARIANTS = [IgnoredHold, ShiftedHold, ToggledHold, UnreadHold] + [
+    gated_read_back(p) for p in range(xm.PARTITIONS)]
+
+
+def peek(top, address):
+    """What a host read of address returns at the current edge."""
+    if address >= 0x800:
+        return top.read_register(address)
+    word = top.table[(address >> 9) & 3][(address >> 1) & 0xFF]
+    return word & 0xFFFFFFFF if address & 1 else (word >> 32) & 0xFFFF
+
+
+class HoldCase(TopCase):
+    """Top case with host accesses timed against the streams."""
+
+    def __init__(self, name, seed):
+        super().__init__(name, seed)
+        self.events = []
+        self.windows = []
+
+    def access(self, start, deadline, address, data=None):
+        self.events.append((start, deadline, address, data))
+
+    def simulate_events(self, reads, lanes=1, model=xm.Top):
+        """Values of the timed reads and of the final reads.
+
+        A timed write is granted in the model at its start cycle. A timed read
+        must see one value over its whole window, from its start cycle to its
+        deadline, because the bench's host edges fall anywhere in it.
+        """
+        top = model(lanes)
+        idle = [None] * xm.PARTITIONS
+        for address, data in self.setup:
+            top.host_write(address, data)
+        while top.edge < SETUP_EDGE:
+            top.clock(idle)
+
+        # Streams and timed accesses
+        first = min(self.streams)
+        last = max(self.streams)
+        seen = [set() for _ in self.events]
+        while top.edge <= last:
+            edge = top.edge
+            for start, _, address, data in self.events:
+                if data is not None and start == edge:
+                    top.host_write(address, data)
+            top.clock(self.streams.get(edge, idle))
+            if top.edge == first and not top.host_idle():
+                raise ValueError("%s: setup not finished at the first stream cycle" % self.name)
+            for index, (start, deadline, address, data) in enumerate(self.events):
+                if data is None and start <= edge <= deadline:
+                    seen[index].add(peek(top, address))
+        values = []
+        for (start, deadline, address, data), found in zip(self.events, seen):
+            if data is not None:
+                values.append(data)
+                continue
+            if len(found) != 1:
+                raise ValueError("%s, %d lanes, %s: 0x%03x takes %d values from cycle %d to %d"
+                                 % (self.name, lanes, model.__name__, address, len(found),
+                                    start, deadline))
+            values.append(found.pop())
+
+        # Final reads
+        while top.edge <= last + READ_GAP:
+            top.clock(idle)
+        done = len(top.host_done)
+        for address in reads:
+            top.host_read(address)
+        while not top.host_idle():
+            top.clock(idle)
+        final = [value for _, _, _, value in top.host_done[done:]]
+        return top, values, list(zip(reads, final))
+
+    def run_events(self, reads):
+        self.reads = list(reads)
+        self.top, self.values, self.expect = self.simulate_events(self.reads)
+        self.top_two_lanes, self.values_two_lanes, expect = self.simulate_events(self.reads, lanes=2)
+
+        # Mid-stream table reads refuse takes under two lanes at edges that
+        # the model cannot place, so only the two lanes' arrivals are read
+        counted = [base + p for base in (xm.REG_TAKEN, xm.REG_DROPPED) for p in range(xm.PARTITIONS)]
+        self.expect_two_lanes = [(address, value) for address, value in expect
+                                 if address not in counted]
+
+        # Each wrong rule of adaptation or read-back must change some read
+        for variant in HOLD_VARIANTS:
+            _, values, final = self.simulate_events(self.reads, model=variant)
+            if values == self.values and final == self.expect:
+                raise ValueError("%s: the reads do not tell %s from the model"
+                                 % (self.name, variant.__name__))
+
+    def event_lines(self, values):
+        return [HOLD_EVENT_FORMAT % (start, deadline, int(data is not None), address, value)
+                for (start, deadline, address, data), value in zip(self.events, values)]
+
+    def write(self, purpose, notes):
+        folder = self.write_files()
+        write_lines(os.path.join(folder, "events.hex"), self.event_lines(self.values))
+        write_lines(os.path.join(folder, "events_two_lanes.hex"),
+                    self.event_lines(self.values_two_lanes))
+        first = min(self.streams)
+        last = max(self.streams)
+        lines = [HEADER, "", "case top_%s" % self.name, ""] + purpose + [""]
+        lines += ["stream cycles %d to %d (%d listed), %d setup writes, %d timed accesses, "
+                  "%d reads" % (first, last, len(self.streams), len(self.setup),
+                                len(self.events), len(self.expect)),
+                  "reads start after cycle %d" % (last + READ_GAP), ""]
+        lines += notes + [""]
+        lines += self.counter_lines(self.top) + [""] + self.figure_lines(self.top)
+        lines += ["", "With LANES = 2 (events_two_lanes.hex, expect_two_lanes.hex):", ""]
+        lines += self.counter_lines(self.top_two_lanes) + [""] + self.figure_lines(self.top_two_lanes)
+        with open(os.path.join(folder, "info.txt"), "w") as handle:
+            handle.write("\n".join(lines).rstrip() + "\n")
+        return "top_%-9s %5d stream lines %4d writes %4d timed %4d reads" % (
+            self.name, len(self.streams), len(self.setup), len(self.events), len(self.expect))
+
+
+def case_top_hold():
+    case = HoldCase("hold", 24)
+    rng = case.rng
+    case.write_register(xm.REG_CONTROL, HOLD_PHASES[0][0])
+    slots = [[(29 * index + 61 * partition + 7) % xm.SLOTS for index in range(HOLD_CARRIERS)]
+             for partition in range(xm.PARTITIONS)]
+    carriers = [carriers_for(rng, HOLD_CARRIERS) for _ in range(xm.PARTITIONS)]
+    results = [table_address(p, slot, True) for p in range(xm.PARTITIONS) for slot in slots[p]]
+    cycle = HOLD_FIRST_CYCLE
+
+    # Zero samples leave the taps alone whether or not the partition adapts
+    def traffic(cycles, adapt):
+        nonlocal cycle
+        for _ in range(cycles):
+            index = (cycle - HOLD_FIRST_CYCLE) % HOLD_CARRIERS
+            for partition in range(xm.PARTITIONS):
+                carrier = carriers[partition][index]
+                co, xp = carrier.samples() if adapt else ((0, 0), (0, 0))
+                case.stream(cycle, partition, slots[partition][index], co, xp, carrier.psk8)
+            cycle += 1
+
+    # Adapting stretches, each closed by a window of zero samples
+    traffic(HOLD_ADAPT_CYCLES, True)
+    for control, _ in HOLD_PHASES[1:]:
+        opened = cycle
+        closed = opened + HOLD_SETTLE + (len(results) + 2) * HOLD_ACCESS
+        case.access(opened + 2, closed - 1, xm.REG_CONTROL, control)
+        case.access(opened + 2 + HOLD_ACCESS, closed + HOLD_READ_AFTER, xm.REG_CONTROL)
+        for address in results:
+            case.access(opened + HOLD_SETTLE, closed + HOLD_READ_AFTER, address)
+        case.windows.append((opened, closed))
+        traffic(closed - opened, False)
+        traffic(HOLD_ADAPT_CYCLES, True)
+
+    case.run_events(results + REGISTER_READS)
+
+    # Results at the end of each stretch: those of a held partition stay, the
+    # others move
+    identity = xm.result_word(xm.report(xm.unpack_taps(xm.pack_taps(xm.IDENTITY))), False)
+    notes = ["stretch  cycles          CONTROL  adapting  results changed per partition"]
+    for lanes, values, expect in ((1, case.values, case.expect),
+                                  (2, case.values_two_lanes, case.expect_two_lanes)):
+        ends = []
+        for index in range(len(case.windows)):
+            base = index * (len(results) + 2) + 2
+            ends.append(values[base:base + len(results)])
+        final = dict(expect)
+        ends.append([final[address] for address in results])
+        before = [identity] * len(results)
+        start = HOLD_FIRST_CYCLE
+        for index, (control, purpose) in enumerate(HOLD_PHASES):
+            stop = case.windows[index][0] if index < len(case.windows) else max(case.streams) + 1
+            changed = []
+            for partition, adapt in enumerate(adapting(control)):
+                span = slice(partition * HOLD_CARRIERS, (partition + 1) * HOLD_CARRIERS)
+                count = sum(1 for old, new in zip(before[span], ends[index][span]) if old != new)
+                if adapt and count < HOLD_CARRIERS - 2 or not adapt and count:
+                    raise ValueError("top hold, %d lanes, stretch %d (%s): partition %d changed "
+                                     "%d results" % (lanes, index, purpose, partition, count))
+                changed.append(count)
+            if lanes == 1:
+                notes.append("%7d  %5d to %5d  0x%04x   %-8s  %s (%s)" % (
+                    index, start, stop - 1, control,
+                    "".join(str(p) for p, adapt in enumerate(adapting(control)) if adapt) or "none",
+                    " ".join("%d" % count for count in changed), purpose))
+            before = ends[index]
+            if index < len(case.windows):
+                start = case.windows[index][1]
+    notes += ["", "Each stretch ends in a window of zero samples, in which CONTROL is written",
+              "and read back and the %d result words are read." % len(results)]
+    return case.write([
+        "Four streams, 9 carriers each, every stream valid in every cycle, step 3.",
+        "Stretches of %d cycles adapt under CONTROL values that hold each partition" % HOLD_ADAPT_CYCLES,
+        "alone, release it, hold all four, hold two, set hold bits with bit 8 at 0 and",
+        "release all. Between two stretches every stream carries zero samples, which leave",
+        "the taps alone with adaptation on or off. The CONTROL write lands somewhere in",
+        "that window, and the results read there are constant over it.",
+        "",
+        "events.hex holds the timed accesses, one a line: start cycle in bits 95:72,",
+        "latest acknowledge cycle in bits 71:48, 1 for a write in bits 47:44, address in",
+        "bits 43:32 and data in bits 31:0 (the value to write, or the value a read",
+        "returns). The bench makes each access from its start cycle, in order, and",
+        "fails one acknowledged after its latest cycle. Under LANES = 2 the final reads",
+        "leave out EXP_TAKEN and EXP_DROPPED, because the mid-stream table reads refuse",
+        "takes at edges that the model does not place."], notes)
+
+
 # =============================================================================
 # Main
 # =============================================================================
@@ -883,7 +1160,8 @@ def case_top_collide():
 def main():
     os.makedirs(CASES, exist_ok=True)
     for builder in (case_workload, case_early, case_psk, case_saturate, case_steps, case_reset,
-                    case_test_mode, case_top_workload, case_top_loss, case_top_collide):
+                    case_test_mode, case_top_workload, case_top_loss, case_top_collide,
+                    case_top_hold):
         print(builder())
     return 0
 

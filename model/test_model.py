@@ -95,5 +95,42 @@ class TimingTest(unittest.TestCase):
             self.assertEqual((top.taken[0], top.dropped[0]), (taken, 2 - taken), spacing)
 
 
+class ControlTest(unittest.TestCase):
+
+    def write_control(self, top, data):
+        top.host_write(xm.REG_CONTROL, data)
+        while not top.host_idle():
+            top.clock([None] * 4)
+
+    def test_hold_bits_read_back(self):
+        top = xm.Top()
+        self.assertEqual(top.read_register(xm.REG_CONTROL), xm.CONTROL_INIT)
+        for data, expected in ((0xFFFFFFFF, 0x1F0F), (0xFFFFE0F0, 0), (0x505, 0x505),
+                               (0x405, 0x405), (0x2A03, 0xA03)):
+            self.write_control(top, data)
+            self.assertEqual(top.read_register(xm.REG_CONTROL), expected, hex(data))
+
+    def test_hold_gates_each_partition(self):
+        top = xm.Top()
+        for data, adapt in ((0x103, [1, 1, 1, 1]), (0x303, [0, 1, 1, 1]), (0x503, [1, 0, 1, 1]),
+                            (0x903, [1, 1, 0, 1]), (0x1103, [1, 1, 1, 0]), (0x1F03, [0, 0, 0, 0]),
+                            (0xA03, [0, 0, 0, 0]), (0x3, [0, 0, 0, 0])):
+            self.write_control(top, data)
+            self.assertEqual(top.config(), (3, adapt), hex(data))
+
+    def test_held_partition_exports_identity(self):
+        top = xm.Top()
+        self.write_control(top, 0x503)
+        exports = [[] for _ in range(4)]
+        stream = [(9, (64, -64), (32, 16), 0)] * 4
+        for _ in range(40):
+            top.clock(stream)
+            for partition, export in enumerate(top.outputs):
+                if export is not None:
+                    exports[partition].append(export.taps)
+        self.assertTrue(exports[1] and all(taps == xm.IDENTITY for taps in exports[1]))
+        self.assertTrue(all(taps != xm.IDENTITY for taps in exports[0][1:]))
+
+
 if __name__ == "__main__":
     unittest.main()

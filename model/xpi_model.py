@@ -31,6 +31,7 @@ ACTIVE_EDGE  = 2
 
 ID_VALUE     = 0x58504931
 CONTROL_INIT = 0x108
+CONTROL_BITS = 0x1F0F
 MARGIN_INIT  = 0x30
 
 REG_ID           = 0x800
@@ -360,7 +361,7 @@ class Top:
 
     def _write_register(self, address, data, loss_set):
         if address == REG_CONTROL:
-            self.control = data & 0x10F
+            self.control = data & CONTROL_BITS
         elif address == REG_LOSS_MARGIN:
             self.margin = data & 0xFF
         elif address == REG_ALARM_STATUS:
@@ -462,15 +463,21 @@ class Top:
     # One edge
     # -------------------------------------------------------------------------
 
+    def adapt_of(self, partition):
+        """CONTROL bit 8, unless hold bit 9 + partition is set."""
+        enable = (self.control >> 8) & 1
+        hold = (self.control >> (9 + partition)) & 1
+        return enable & (1 - hold)
+
     def config(self):
-        return self.control & 0xF, (self.control >> 8) & 1
+        return self.control & 0xF, [self.adapt_of(p) for p in range(PARTITIONS)]
 
     def clock(self, streams, rst_n=1):
         """streams holds four (slot, co, xp, psk8) tuples or None."""
         edge = self.edge
         step, adapt = self.config()
-        symbols = [None if s is None else Symbol(s[0], s[1], s[2], s[3], step, adapt)
-                   for s in streams]
+        symbols = [None if s is None else Symbol(s[0], s[1], s[2], s[3], step, adapt[p])
+                   for p, s in enumerate(streams)]
         in_reset = self.sync.clock(rst_n)
 
         if in_reset:

@@ -80,9 +80,11 @@ check-scan-part: $(call PLACED_VIEWS,$(PART_NETLIST))
 # the partition, which the change leaves alone.
 TOP_SCAN_REPORT ?= $(if $(filter build/xpi_top/place.v,$(TOP_NETLIST)),build/xpi_top/scan_chains.rpt,build/xpi_top/final_scan_chains.rpt)
 
+# A session that ends without its verdict line counts as failed
 build/%/final_scan_chains.rpt build/%/final_scan_order.csv: build/%/final.odb scripts/scan_chains.tcl
 	LEVEL=$* DATABASE=$< OUT=build/$* $(RUN_ROAD) scripts/scan_chains.tcl \
 	    $(call RUN_LOGGED,build/$*/final_scan_chains.log)
+	@grep '^PASS scan chains $*: ' build/$*/final_scan_chains.log
 
 check-scan-top: $(call PLACED_VIEWS,$(TOP_NETLIST)) $(filter build/xpi_top/final_%,$(TOP_SCAN_REPORT))
 	$(PYTHON) scripts/scan_flush.py --top xpi_top --netlist $(TOP_NETLIST) \

@@ -192,3 +192,11 @@ built     = "build/handoff/xpi_top/xpi_top_spares.csv"
 [[rebuilt]]
 committed = "views/xpi_top/xpi_top_masks.csv"
 built     = "build/handoff/xpi_top/xpi_top_masks.csv"
+
+[[rebuilt]]
+committed = "views/xpi_top/xpi_top_scan_chains.rpt"
+built     = "build/handoff/xpi_top/xpi_top_scan_chains.rpt"
+
+[[rebuilt]]
+committed = "views/xpi_top/xpi_top_scan_order.csv"
+built     = "build/handoff/xpi_top/xpi_top_scan_order.csv"

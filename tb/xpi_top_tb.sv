@@ -2248,6 +2248,181 @@ module xpi_top_tb;
   endtask
 
   // ===========================================================================
+  // Adaptation hold
+  // ===========================================================================
+
+  localparam logic [31:0] HOLD_BITS     = 32'h0000_1E00;
+  localparam logic [11:0] ADDR_UNMAPPED = 12'h807;
+
+  string then_name = "";
+
+  task automatic test_hold_registers();
+    logic [31:0] value;
+
+    start_run();
+    wait_cycle(SWEEP_END + 2);
+
+    // Reset value
+    check_read(ADDR_CONTROL, 32'h0, HOLD_BITS, "hold bits after reset");
+    check_read(ADDR_CONTROL, CONTROL_RESET, '1, "CONTROL reset with the hold bits");
+
+    // Each hold bit alone, with bit 8 set and clear
+    for (int p = 0; p < 4; p++)
+      for (int enable = 0; enable < 2; enable++) begin
+        value = (32'h200 << p) | (32'(enable) << 8) | 32'(4 * p + enable + 1);
+        host_write(ADDR_CONTROL, value);
+        check_read(ADDR_CONTROL, value, '1,
+                   $sformatf("hold bit %0d alone with bit 8 at %0d", 9 + p, enable));
+      end
+
+    // Bit 8 reads as written, not as partition 1's gated enable
+    host_write(ADDR_CONTROL, 32'h0000_0505);
+    check_read(ADDR_CONTROL, 32'h0000_0100, 32'h0000_0100, "bit 8 with bit 10 set");
+    check_read(ADDR_CONTROL, 32'h0000_0505, '1, "CONTROL with bits 10 and 8 set");
+    host_write(ADDR_CONTROL, 32'h0000_0405);
+    check_read(ADDR_CONTROL, 32'h0000_0405, '1, "CONTROL with bit 10 set and bit 8 clear");
+
+    // Bits outside the fields
+    host_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    check_read(ADDR_CONTROL, 32'h0000_1F0F, '1, "CONTROL after writing ones");
+    host_write(ADDR_CONTROL, 32'hFFFF_E0F0);
+    check_read(ADDR_CONTROL, 32'h0, '1, "CONTROL after writing ones outside its fields");
+
+    // Writes to other registers leave the hold bits alone
+    host_write(ADDR_CONTROL, 32'h0000_1503);
+    host_write(ADDR_LOSS_MARGIN, 32'h0000_1E5A);
+    host_write(ADDR_ALARM_MASK, 32'h0000_1E00);
+    host_write(ADDR_UNMAPPED, 32'hFFFF_FFFF);
+    check_read(ADDR_UNMAPPED, 32'h0, '1, "0x807 after a write");
+    check_read(ADDR_CONTROL, 32'h0000_1503, '1, "CONTROL after writes to other registers");
+    check_read(ADDR_LOSS_MARGIN, 32'h0000_005A, '1, "LOSS_MARGIN written with bits 12:9");
+    check_read(ADDR_ALARM_MASK, 32'h0, '1, "ALARM_MASK written with bits 12:9");
+
+    // A host reset keeps them and a sample reset clears them
+    pulse_host_reset(3);
+    check_read(ADDR_CONTROL, 32'h0000_1503, '1, "CONTROL after a host reset");
+    host_write(ADDR_CONTROL, 32'h0000_1E0F);
+    pulse_smp_reset(3);
+    wait_cycle(SWEEP_END + 2);
+    check_read(ADDR_CONTROL, CONTROL_RESET, '1, "CONTROL after a sample reset");
+  endtask
+
+  // A timed case adds events.hex to the files of run_case. Each line holds a
+  // start cycle, the latest acknowledge cycle, a write flag, an address and
+  // the data to write or to read.
+  logic [215:0] hold_stream_lines [0:16383];
+  logic [95:0]  event_lines       [0:1023];
+
+  task automatic run_timed_case(input string name);
+    string       folder;
+    int          stream_count, setup_count, event_count, expect_count;
+    int          first_cycle, last_cycle;
+    int          mismatches, least_margin;
+    logic [31:0] data;
+
+    folder = {"tests/cases/top_", name, "/"};
+
+    // Load the case
+    foreach (hold_stream_lines[i]) hold_stream_lines[i] = '1;
+    foreach (setup_lines[i])       setup_lines[i]       = '1;
+    foreach (event_lines[i])       event_lines[i]       = '1;
+    foreach (expect_lines[i])      expect_lines[i]      = '1;
+    $readmemh({folder, "streams.hex"}, hold_stream_lines);
+    $readmemh({folder, "setup.hex"},   setup_lines);
+    $readmemh({folder, lanes == 2 ? "events_two_lanes.hex" : "events.hex"}, event_lines);
+    $readmemh({folder, lanes == 2 ? "expect_two_lanes.hex" : "expect.hex"}, expect_lines);
+
+    stream_count = 0;
+    while (stream_count < 16384 && hold_stream_lines[stream_count][215:192] != 24'hFFFFFF)
+      stream_count++;
+    setup_count = 0;
+    while (setup_count < 1024 && setup_lines[setup_count][43:32] != 12'hFFF)
+      setup_count++;
+    event_count = 0;
+    while (event_count < 1024 && event_lines[event_count][43:32] != 12'hFFF)
+      event_count++;
+    expect_count = 0;
+    while (expect_count < 4096 && expect_lines[expect_count][43:32] != 12'hFFF)
+      expect_count++;
+    if (stream_count == 0 || event_count == 0 || expect_count == 0)
+      fatal($sformatf("case %s is missing or empty (%0d stream lines, %0d events, %0d reads)",
+                      name, stream_count, event_count, expect_count));
+    $display("INFO case top_%s: %0d stream lines, %0d setup writes, %0d timed accesses, %0d reads",
+             name, stream_count, setup_count, event_count, expect_count);
+
+    first_cycle = int'(hold_stream_lines[0][215:192]);
+    last_cycle  = int'(hold_stream_lines[stream_count - 1][215:192]);
+    for (int i = 1; i < stream_count; i++)
+      if (hold_stream_lines[i][215:192] <= hold_stream_lines[i - 1][215:192])
+        fatal($sformatf("case %s: stream line %0d is out of order", name, i));
+    if (first_cycle < SWEEP_END + 40)
+      fatal($sformatf("case %s starts its streams at cycle %0d, inside the sweep", name, first_cycle));
+
+    // Reset and plan the streams
+    start_run();
+    for (int i = 0; i < stream_count; i++)
+      for (int p = 0; p < 4; p++)
+        schedule(p, int'(hold_stream_lines[i][215:192]), hold_stream_lines[i][48 * p +: 48]);
+
+    // Setup writes after the sweep
+    wait_cycle(SWEEP_END + 2);
+    for (int i = 0; i < setup_count; i++)
+      host_write(setup_lines[i][43:32], setup_lines[i][31:0]);
+    if (cycle_now() >= first_cycle)
+      error($sformatf("setup writes ended at cycle %0d, after the first stream cycle %0d",
+                      cycle_now(), first_cycle));
+
+    // Timed accesses while the streams run
+    mismatches   = 0;
+    least_margin = 1 << 30;
+    for (int i = 0; i < event_count; i++) begin
+      int          start, deadline;
+      logic [11:0] address;
+      logic [31:0] value;
+      start    = int'(event_lines[i][95:72]);
+      deadline = int'(event_lines[i][71:48]);
+      address  = event_lines[i][43:32];
+      value    = event_lines[i][31:0];
+      wait_cycle(start);
+      if (event_lines[i][44]) begin
+        host_write(address, value);
+      end else begin
+        host_read(address, data);
+        if (data != value) begin
+          mismatches++;
+          error($sformatf("case %s: 0x%03h reads 0x%08h at cycle %0d, model 0x%08h",
+                          name, address, data, last_ack_cycle, value));
+        end
+      end
+      if (last_ack_cycle > deadline)
+        error($sformatf("case %s: access %0d to 0x%03h acknowledged at cycle %0d, after cycle %0d",
+                        name, i, address, last_ack_cycle, deadline));
+      if (deadline - last_ack_cycle < least_margin) least_margin = deadline - last_ack_cycle;
+    end
+    $display("INFO case top_%s: %0d of %0d timed accesses differ, least margin %0d cycles",
+             name, mismatches, event_count, least_margin);
+
+    // Final reads
+    wait_cycle(last_cycle + 201);
+    mismatches = 0;
+    for (int i = 0; i < expect_count; i++) begin
+      host_read(expect_lines[i][43:32], data);
+      if (data != expect_lines[i][31:0]) begin
+        mismatches++;
+        error($sformatf("case %s: 0x%03h reads 0x%08h, model 0x%08h",
+                        name, expect_lines[i][43:32], data, expect_lines[i][31:0]));
+      end
+    end
+    $display("INFO case top_%s: %0d of %0d final reads differ", name, mismatches, expect_count);
+    read_counters("counters after the case");
+  endtask
+
+  task automatic test_hold();
+    test_hold_registers();
+    run_timed_case("hold");
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -2264,9 +2439,12 @@ module xpi_top_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("lanes=%d", lanes));
     void'($value$plusargs("fault=%s", fault_name));
+    void'($value$plusargs("then=%s", then_name));
     if (!(lanes inside {1, 2})) fatal($sformatf("LANES of %0d given, the bench knows 1 and 2", lanes));
     if (fault_name != "" && !(test_name == "engine" && fault_name inside {"steered", "ranges"}))
       fatal($sformatf("no fault %s in test %s", fault_name, test_name));
+    if (!(then_name inside {"", "hold"}))
+      fatal($sformatf("unknown test %s to follow test %s", then_name, test_name));
     watchdog_ns = test_name inside {"workload", "reset_smp", "arith", "engine"} ? 1500000.0 : 400000.0;
     $display("INFO test %s with %0d lane%s%s", test_name, lanes, lanes == 1 ? "" : "s",
              fault_name == "" ? "" : {" and fault ", fault_name});
@@ -2293,6 +2471,10 @@ module xpi_top_tb;
       "test_mode":  test_test_mode();
       default:      fatal($sformatf("unknown test %s", test_name));
     endcase
+
+    // A second test in the same run, because sign-off allows twelve runs
+    if (then_name != "") $display("INFO test %s follows", then_name);
+    if (then_name == "hold") test_hold();
 
     wait_host(10);
     finish_run();
