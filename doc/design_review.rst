@@ -348,3 +348,130 @@ so.
        ``clknet_4_4_0_clk_smp_regs`` 6), and the flat skew is judged on the
        change.
      - Left to the change's own flat timing.
+
+3. Metal-only change of release 1.3
+===================================
+
+The patch plan of release 1.3 (the patch table ``eco/xpi_top_patch.csv`` and
+the stage ``flow/metal_eco.tcl``, specification section 9.7) was reviewed
+once before its first full run, from the requirements and the specification
+and apart from the work that wrote it. The evidence was release 1.2's top
+netlist, placement and spare inventory and the slow Liberty. The review ran
+no tool on the layout, so its slews and delays are estimates from the
+Liberty tables and the placed distances. The following table gives the
+findings, with the fix that the change carries and the run or test that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R33
+     - Each partition's ``cfg_adapt`` pin was driven by a spare
+       ``sg13g2_nor2_1``, which with the pin's 0.0356 pF and its diode
+       would rise in 0.57 to 0.69 ns at slow, over the 0.6 ns limit.
+     - high
+     - A spare ``sg13g2_buf_2`` of the pin's group drives the pin, and the
+       NOR drives only the buffer.
+     - Run M1 saw 0.73 and 0.75 ns at the pins of partitions 1 and 3
+       without the buffers. The limits of the release run.
+   * - R34
+     - The read select (address 0x801 and not ``read_load``) was a
+       ``sg13g2_nor2_1`` driving four gates 311 to 363 um away, 1.0 to
+       1.3 ns of slew at slow, with no diode.
+     - high
+     - A spare ``sg13g2_buf_8`` after the NOR drives the four read-back
+       gates, with a spare diode at their end.
+     - Run M1 saw 1.26 ns there. The limits of the release run.
+   * - R35
+     - The inverted decode ``control_select_n`` ran 415 um from a
+       ``sg13g2_inv_1``, 0.49 to 0.62 ns of slew.
+     - medium
+     - The group's ``sg13g2_inv_4`` drives it.
+     - The limits of the release run.
+   * - R36
+     - The four held write-data bits ran 650 to 784 um from
+       ``sg13g2_buf_2`` cells to the hold muxes, close to the held 0.5989 ns.
+     - medium
+     - The bridge groups' ``sg13g2_buf_8`` cells drive them.
+     - The limits of the release run.
+   * - R37
+     - ``_19664_`` (read data bit 10) runs 171 um to its read-back gate,
+       and the read-back adds two gates to the read-data paths of bits 12:9.
+     - medium
+     - Judged on the routed change. The read-data paths are timed by
+       sign-off in both modes.
+     - Setup of ``u_bridge_sample.read_data[9..12]`` in the release run.
+   * - R38
+     - Five repeater inputs at the end of runs of 547 to 990 um had no
+       diode, while section 9.1 plans one at each gate input.
+     - medium
+     - A spare diode at each: ``hold_run_0_0``, ``hold_run_2_0``,
+       ``hold_run_3_0``, ``hold_run_3_1`` and ``hold_run_3_2``.
+     - The stage's antenna check (it stops on any violation) and sign-off's
+       antenna check.
+   * - R39
+     - The stage rips up and reroutes every touched net whole, the clock
+       leaves and the bit-8 runs among them, so base paths change timing.
+     - medium
+     - Kept, because the incremental router needs the changed nets
+       unrouted. Run M1 showed that the trunks must be rerouted too. Both
+       clock leaves are routed on one layer range.
+     - Sign-off's timing and the flat skew of the release run. Frozen
+       ``clock_tree`` holds the tree's cells, places and sinks.
+   * - R40
+     - Nothing showed that the rebuilt base equals release 1.2 as made, and
+       the stage had no guard of its own against an added or moved cell.
+     - medium
+     - The base's digest is compared with release 1.2's final top database
+       (specification section 9.7). The stage compares every cell's name,
+       master, place and orientation with the base and stops on any
+       difference.
+     - The digest in the release note. The stage's line FLW-0215.
+   * - R41
+     - The 1.2 bench masks CONTROL reads to bits 8 and 3:0, so it can't see
+       bits 12:9.
+     - medium
+     - New tests in the top's bench read bits 12:9 exactly (the run
+       ``+test=regs +then=hold`` with the case ``top_hold``). The 1.2 lines
+       stay as they are.
+     - The bench at RTL and on the final netlist (sign-off's bench and
+       gatesim).
+   * - R42
+     - Sign-off's equivalence check must pair four spare flops with
+       ``u_registers.adapt_hold[0..3]`` by structure alone.
+     - low
+     - Left to the check. ``points.txt`` of the release run is read.
+     - Sign-off's ``equiv`` and ``rtl`` in the release run.
+   * - R43
+     - The chain that holds CONTROL grows from 885 to 889 flops, and the
+       shift path crosses between two clock leaves. The flop for bit 12 sat
+       186 um from its leaf driver.
+     - low
+     - The chain description is traced on the final database
+       (``scripts/scan_chains.tcl``) and feeds the scan flush. The flops
+       for bits 10 and 12 swapped leaves, so that each flop is at most
+       145 um from its leaf driver.
+     - The scan flush and sign-off's shift mode at fast.
+   * - R44
+     - ``net10460`` and ``clknet_4_4_0_clk_smp_regs`` reach 8 loads, the
+       fanout limit.
+     - low
+     - None. A later change that joins them must split them.
+     - Sign-off's fanout check.
+
+The findings of section 2 that this change was to close stand as follows.
+
+- R24 is closed: each run is gated at its partition's pin from the group
+  placed there, and the hold bits reach the pins over runs repeated by spare
+  buffers.
+- R25 is closed: bit 8 reads back from the ungated run. The test with bits 8
+  and 10 set (``+test=regs +then=hold``) reads bit 8 as written.
+- R29 is closed: the scan-enable net gets its own spare buffer for the four
+  new flops, and the other nets stay at 8 loads or fewer (R44).
+- R32 is closed by the flat skew of the change, given in the release note.

@@ -831,3 +831,67 @@ The spares' power is the power breakdown's part "spare cells and their
 ties" (``make power-breakdown``): their inputs are constant and their
 outputs unloaded, so only leakage is left. The rest of the change in level
 power comes from the routes that the tie nets and the rerouted trunks moved.
+
+9.7 Release 1.3: the adaptation hold in metal
+---------------------------------------------
+
+Release 1.3 makes change (a) on release 1.2's layout with new metal and via
+masks only. The committed patch table ``eco/xpi_top_patch.csv`` lists every
+pin that the change moves: the gate it belongs to, the instance (a spare of
+1.2's inventory, or an own cell whose pin is cut from its net), the pin,
+the net it leaves (a spare input's tie net) and the net it joins. The stage
+``metal_eco`` (``flow/metal_eco.tcl``) starts from the top's base
+(``build/xpi_top/base.odb``), which the spare stage writes and which is
+byte for byte release 1.2's final top database, applies the table, reroutes
+the nets that it touches and writes the final database, GDS and views. It
+adds, removes, moves and resizes no cell, and it stops if any cell differs
+from the base or if an antenna or routing violation is left.
+
+The change uses 74 spares. The following table gives them by function.
+
+========================================  ==========================================  =====
+Function                                  Cells                                       Count
+========================================  ==========================================  =====
+Hold registers, bits 12:9                 ``sg13g2_sdfrbpq_1``                        4
+Load on a CONTROL write                   ``sg13g2_mux2_1``                           4
+Held write data bits 12:9 to the muxes    ``sg13g2_buf_8``                            4
+Scan enable of the four flops             ``sg13g2_buf_2``                            1
+Hold runs to the pins                     ``sg13g2_buf_8``                            11
+Gate at each pin                          ``sg13g2_inv_1``, ``sg13g2_nor2_1``,        4, 4, 4
+                                          ``sg13g2_buf_2``
+Read select (0x801, not ``read_load``)    ``sg13g2_inv_4``, ``sg13g2_nor2_1``,        1, 1, 1
+                                          ``sg13g2_buf_8``
+Read-back of bits 12:9                    ``sg13g2_a21oi_1``, ``sg13g2_inv_1``        4, 4
+Table write data bit 38 (repair)          ``sg13g2_buf_8``                            1
+Antenna diodes                            ``sg13g2_antennanp``                        26
+========================================  ==========================================  =====
+
+The function is built from nets of the base as follows.
+
+- Hold flop p loads ``held_data[9+p]`` through its mux when the inverted
+  CONTROL write strobe ``net10460`` is low, and holds its Q otherwise. It is
+  reset by ``net13086``, the net that resets CONTROL bit 8, and clocked by
+  ``clknet_4_6_0_clk_smp_regs`` (bits 9 and 12) or
+  ``clknet_4_4_0_clk_smp_regs`` (bits 10 and 11).
+- Partition p's pin is cut from its bit-8 run and takes
+  NOR(NOT run, hold run p) through a buffer. The hold bit reaches the pin
+  over a run repeated by ``sg13g2_buf_8`` cells about every 0.5 to 1 mm
+  (about 2.0, 0.5, 1.6 and 3.2 mm to partitions 0 to 3).
+- Read data bit 9+p of the host bridge takes its base term OR (hold bit p
+  AND the read select), by an AOI21 and an inverter at the register's D
+  pin. The read select is ``_16907_`` (address 0x801) AND NOT ``read_load``,
+  so a table read is never touched. Bit 8 still reads from the ungated run.
+- The four flops join the chain that holds CONTROL, right after the
+  CONTROL bit 8 register, in the order of bits 9 to 12. That chain grows
+  from 885 to 889 flops. Their SCE takes a buffered copy of ``net16662``.
+- The write data bit 38 of the first table SRAM gets its own buffer,
+  because the held data run of bit 12 couples 38 fF onto its net
+  (``net11061``), which took the pin's slew to 0.64 ns (run M4).
+
+The stage reroutes the touched nets whole, since the incremental router
+needs a changed net unrouted, and it reroutes the clock trunks as the spare
+stage does: left alone, the detailed router cut the trunks' double-width
+runs and took partition 2's clock pin 0.156 ns early (run M1). The new
+runs are routed on Metal2 to Metal5. The mask list
+(``views/xpi_top/xpi_top_masks.csv``) gives the layers that differ from
+release 1.2's GDS, and so the masks that the change makes again.

@@ -72,15 +72,17 @@ adapt_diode_0,spare_g4_antennanp_0,sg13g2_antennanp,A,-,hold_run_0_2
 pin_diode_0,spare_g4_antennanp_1,sg13g2_antennanp,A,-,part_adapt_0
 run_buffer_1_0,spare_g0_buf_8_1,sg13g2_buf_8,A,spare_g0_tie_net_5,hold_q_1
 run_buffer_1_0,spare_g0_buf_8_1,sg13g2_buf_8,X,-,hold_run_1_0
+run_buffer_1_1,spare_g5_buf_8_0,sg13g2_buf_8,A,spare_g5_tie_net_2,hold_run_1_0
+run_buffer_1_1,spare_g5_buf_8_0,sg13g2_buf_8,X,-,hold_run_1_1
 adapt_inverter_1,spare_g5_inv_1_0,sg13g2_inv_1,A,spare_g5_tie_net_3,net13171
 adapt_inverter_1,spare_g5_inv_1_0,sg13g2_inv_1,Y,-,adapt_run_n_1
 adapt_gate_1,spare_g5_nor2_1_0,sg13g2_nor2_1,A,spare_g5_tie_net_3,adapt_run_n_1
-adapt_gate_1,spare_g5_nor2_1_0,sg13g2_nor2_1,B,spare_g5_tie_net_3,hold_run_1_0
+adapt_gate_1,spare_g5_nor2_1_0,sg13g2_nor2_1,B,spare_g5_tie_net_3,hold_run_1_1
 adapt_gate_1,spare_g5_nor2_1_0,sg13g2_nor2_1,Y,-,adapt_gate_1
 adapt_buffer_1,spare_g5_buf_2_0,sg13g2_buf_2,A,spare_g5_tie_net_1,adapt_gate_1
 adapt_buffer_1,spare_g5_buf_2_0,sg13g2_buf_2,X,-,part_adapt_1
 adapt_pin_1,u_part1,xpi_part,cfg_adapt,net13171,part_adapt_1
-adapt_diode_1,spare_g5_antennanp_0,sg13g2_antennanp,A,-,hold_run_1_0
+adapt_diode_1,spare_g5_antennanp_0,sg13g2_antennanp,A,-,hold_run_1_1
 pin_diode_1,spare_g5_antennanp_1,sg13g2_antennanp,A,-,part_adapt_1
 run_buffer_2_0,spare_g0_buf_8_2,sg13g2_buf_8,A,spare_g0_tie_net_2,hold_q_2
 run_buffer_2_0,spare_g0_buf_8_2,sg13g2_buf_8,X,-,hold_run_2_0
@@ -163,3 +165,8 @@ run_diode_3_1,spare_g6_antennanp_2,sg13g2_antennanp,A,-,hold_run_3_1
 run_diode_3_2,spare_g37_antennanp_0,sg13g2_antennanp,A,-,hold_run_3_2
 run_diode_1_0,spare_g5_antennanp_2,sg13g2_antennanp,A,-,hold_run_1_0
 adapt_run_diode_1,spare_g33_antennanp_0,sg13g2_antennanp,A,-,net13171
+table_data_buffer_38,spare_g46_buf_8_0,sg13g2_buf_8,A,spare_g46_tie_net_1,net11061
+table_data_buffer_38,spare_g46_buf_8_0,sg13g2_buf_8,X,-,table_data_38
+table_data_38,u_table0.u_sram,RM_IHPSG13_1P_256x48_c2_bm_bist,A_DIN[38],net11061,table_data_38
+table_data_diode_38,spare_g53_antennanp_1,sg13g2_antennanp,A,-,table_data_38
+table_data_diode_38,spare_g53_antennanp_0,sg13g2_antennanp,A,-,table_data_38

@@ -151,19 +151,24 @@ except = [
           "spare_g0_antennanp_0", "spare_g0_antennanp_1", "spare_g0_buf_2_1", "spare_g0_buf_8_0",
           "spare_g0_buf_8_1", "spare_g0_buf_8_2", "spare_g0_buf_8_3", "spare_g0_mux2_1_1",
           "spare_g0_mux2_1_2", "spare_g0_sdfrbpq_1_0", "spare_g0_sdfrbpq_1_3",
-          "spare_g1_antennanp_0", "spare_g1_antennanp_1", "spare_g1_inv_1_0", "spare_g1_mux2_1_0",
+          "spare_g1_antennanp_0", "spare_g1_antennanp_1", "spare_g1_inv_4_0", "spare_g1_mux2_1_0",
           "spare_g1_mux2_1_1", "spare_g1_sdfrbpq_1_0", "spare_g1_sdfrbpq_1_1",
           "spare_g2_a21oi_1_0", "spare_g2_a21oi_1_1", "spare_g2_antennanp_0",
-          "spare_g2_antennanp_2", "spare_g2_buf_2_0", "spare_g2_buf_2_1", "spare_g2_inv_1_0",
+          "spare_g2_antennanp_2", "spare_g2_buf_8_0", "spare_g2_buf_8_1", "spare_g2_inv_1_0",
           "spare_g2_inv_1_1", "spare_g3_a21oi_1_0", "spare_g3_a21oi_1_1", "spare_g3_antennanp_0",
-          "spare_g3_antennanp_1", "spare_g3_buf_2_0", "spare_g3_buf_2_1", "spare_g3_inv_1_0",
-          "spare_g3_inv_1_1", "spare_g4_antennanp_0", "spare_g4_antennanp_1", "spare_g4_inv_1_0",
-          "spare_g4_nor2_1_0", "spare_g5_antennanp_0", "spare_g5_antennanp_1", "spare_g5_inv_1_0",
-          "spare_g5_nor2_1_0", "spare_g6_antennanp_0", "spare_g6_antennanp_1", "spare_g6_buf_8_0",
-          "spare_g6_inv_1_0", "spare_g6_nor2_1_0", "spare_g7_antennanp_0", "spare_g7_antennanp_1",
-          "spare_g7_inv_1_0", "spare_g7_nor2_1_0", "spare_g9_buf_8_0", "spare_g14_buf_8_0",
-          "spare_g15_buf_8_0", "spare_g23_antennanp_1", "spare_g23_nor2_1_0",
-          "spare_g36_antennanp_0", "spare_g36_buf_8_0", "spare_g37_buf_8_0"
+          "spare_g3_antennanp_1", "spare_g3_antennanp_2", "spare_g3_buf_8_0", "spare_g3_buf_8_1",
+          "spare_g3_inv_1_0", "spare_g3_inv_1_1", "spare_g4_antennanp_0", "spare_g4_antennanp_1",
+          "spare_g4_buf_2_0", "spare_g4_inv_1_0", "spare_g4_nor2_1_0", "spare_g5_antennanp_0",
+          "spare_g5_antennanp_1", "spare_g5_antennanp_2", "spare_g5_buf_2_0", "spare_g5_buf_8_0",
+          "spare_g5_inv_1_0", "spare_g5_nor2_1_0", "spare_g6_antennanp_0", "spare_g6_antennanp_1",
+          "spare_g6_antennanp_2", "spare_g6_buf_2_0", "spare_g6_buf_8_0", "spare_g6_inv_1_0",
+          "spare_g6_nor2_1_0", "spare_g7_antennanp_0", "spare_g7_antennanp_1", "spare_g7_buf_2_0",
+          "spare_g7_inv_1_0", "spare_g7_nor2_1_0", "spare_g9_antennanp_0", "spare_g9_buf_8_0",
+          "spare_g14_antennanp_0", "spare_g14_buf_8_0", "spare_g15_antennanp_0",
+          "spare_g15_buf_8_0", "spare_g23_antennanp_1", "spare_g23_buf_8_0", "spare_g23_nor2_1_0",
+          "spare_g33_antennanp_0", "spare_g36_antennanp_0", "spare_g36_buf_8_0",
+          "spare_g37_antennanp_0", "spare_g37_buf_8_0", "spare_g46_buf_8_0",
+          "spare_g53_antennanp_0", "spare_g53_antennanp_1"
 ]
 reason = "the spares that the patch table connects: the four hold flops join two clock leaves of the register tree, and every used spare leaves its tie nets for the change's nets"
 
