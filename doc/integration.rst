@@ -765,7 +765,10 @@ A metal-only change uses them as follows:
 3. Route only the changed nets (``global_route -start_incremental``, the
    edits, ``global_route -end_incremental``, ``detailed_route``), connect a
    spare diode to any new run that breaks the antenna rule, and check that
-   the GDS differs from the base in metal and via layers only.
+   the GDS differs from the base in metal and via layers only
+   (``scripts/mask_list.py``). At the top, reroute the clock trunks with the
+   changed nets, as ``flow/metal_eco.tcl`` does: left alone, the detailed
+   router cuts their double-width runs and moves a partition's clock.
 4. Sign off the change with the level's configuration and a ``[frozen]``
    table with ``base_layers`` kept against this release's database.
 
@@ -782,3 +785,31 @@ slow       1,682 of 6,557  7.0 ps           0.0042 pF (``exp_slot[1]``)
 typical    1,679 of 6,557  3.9 ps           0.0037 pF (``exp_slot[1]``)
 fast       1,377 of 6,557  3.2 ps           0.0032 pF (``exp_slot[1]``)
 =========  ==============  ===============  ===========================
+
+14. Release 1.3 at the boundary
+===============================
+
+Release 1.3 changes the top's function in metal alone (specification,
+section 9.7). Its ports, pins, outline and LEF are those of release 1.2, and
+the partition's views, GDS and netlist are byte for byte those of 1.2. The
+top's timing models change by the rerouted nets. The hand-off gains the
+following views of the top.
+
+==================================  ==============================================================
+View                                Content
+==================================  ==============================================================
+``xpi_top_masks.csv``               Each GDS layer of 1.3 against 1.2 (``scripts/mask_list.py``):
+                                    class, whether it differs, differing objects and XOR area.
+                                    The masks that 1.3 makes again are the layers that differ.
+``xpi_top_scan_chains.rpt``         Length, clock, first and last flop of each top chain, traced
+                                    on the final database (``scripts/scan_chains.tcl``)
+``xpi_top_scan_order.csv``          Every flop of each top chain in shift order
+``xpi_top_spares.csv``              The inventory, with two more columns: ``use`` names the gate
+                                    of the change that a spare serves, and ``drives`` its output
+                                    nets
+==================================  ==============================================================
+
+The chain that holds CONTROL (chain 0) is 889 flops long in 1.3 against 885
+in 1.2, with the four hold registers right after the CONTROL bit 8 register.
+A tester program written for 1.2 must take the new length and order. The
+address map's only change is CONTROL bits 12:9 (interface, section 4).

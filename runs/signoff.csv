@@ -19,13 +19,13 @@ xpi_top,bench_symbols_per_kcycle,4000
 xpi_top,cell_area_um2,525066
 xpi_top,core_area_um2,7.72589e+06
 xpi_top,die_area_um2,7.78258e+06
-xpi_top,excepted_endpoints,1108
+xpi_top,excepted_endpoints,1124
 xpi_top,exceptions,18
-xpi_top,hold_slack_ns,0.041083
+xpi_top,hold_slack_ns,0.042417
 xpi_top,max_delays_ns,7.407
 xpi_top,period_ns,7.407
-xpi_top,power_mw,312.505
-xpi_top,setup_slack_ns,0.040286
-xpi_top,synth_cells,23180
-xpi_top,timed_endpoints,13666
-xpi_top,wire_length_um,2.69021e+06
+xpi_top,power_mw,312.539
+xpi_top,setup_slack_ns,0.041505
+xpi_top,synth_cells,23085
+xpi_top,timed_endpoints,13690
+xpi_top,wire_length_um,2.70509e+06
