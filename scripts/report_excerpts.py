@@ -11,7 +11,7 @@ import re
 import sys
 from pathlib import Path
 
-CHECKS = ["slack", "clocks", "electrical", "ir", "grid", "power", "drc", "lvs", "routing"]
+CHECKS = ["slack", "clocks", "electrical", "ir", "grid", "power", "drc", "lvs", "routing", "frozen", "equiv", "rtl"]
 SLACK_KINDS = ("setup/", "hold/")
 # An absolute path: a slash at the start of a word, then a folder name
 MACHINE_PATH = re.compile(r"(?<![\w.$])/(?:[\w.-]+/)+[\w.-]*")
@@ -26,6 +26,9 @@ def excerpt_level(report, run, commit):
             raise SystemExit(f"{report}: no {name} check")
         check = checks[name]
         lines.append(f"{name}: {check['status']}")
+        for figure, value in sorted(check.get("figures", {}).items()):
+            value = value["value"] if isinstance(value, dict) else value
+            lines.append(f"  figure {figure}: {value}")
         for item in check["items"]:
             if name == "slack" and not item["name"].startswith(SLACK_KINDS):
                 continue
