@@ -142,35 +142,15 @@ extra_rules = false
 
 # Release 1.3 is a metal-only change on release 1.2's layout: the patch
 # table connects spares of 1.2's pool, and the base layers, the placement
-# with its fill, the clock tree and the top metal stay as built
+# with its fill, the clock tree and the top metal stay as built. The except
+# names the used spares that change a kept item, since an entry that
+# matches no change fails.
 [frozen]
 start  = "build/xpi_top/base.odb"
 keep   = ["base_layers", "placement", "pins", "outline", "ports", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-except = [
-          "spare_g0_antennanp_0", "spare_g0_antennanp_1", "spare_g0_buf_2_1", "spare_g0_buf_8_0",
-          "spare_g0_buf_8_1", "spare_g0_buf_8_2", "spare_g0_buf_8_3", "spare_g0_mux2_1_1",
-          "spare_g0_mux2_1_2", "spare_g0_sdfrbpq_1_0", "spare_g0_sdfrbpq_1_3",
-          "spare_g1_antennanp_0", "spare_g1_antennanp_1", "spare_g1_inv_4_0", "spare_g1_mux2_1_0",
-          "spare_g1_mux2_1_1", "spare_g1_sdfrbpq_1_0", "spare_g1_sdfrbpq_1_1",
-          "spare_g2_a21oi_1_0", "spare_g2_a21oi_1_1", "spare_g2_antennanp_0",
-          "spare_g2_antennanp_2", "spare_g2_buf_8_0", "spare_g2_buf_8_1", "spare_g2_inv_1_0",
-          "spare_g2_inv_1_1", "spare_g3_a21oi_1_0", "spare_g3_a21oi_1_1", "spare_g3_antennanp_0",
-          "spare_g3_antennanp_1", "spare_g3_antennanp_2", "spare_g3_buf_8_0", "spare_g3_buf_8_1",
-          "spare_g3_inv_1_0", "spare_g3_inv_1_1", "spare_g4_antennanp_0", "spare_g4_antennanp_1",
-          "spare_g4_buf_2_0", "spare_g4_inv_1_0", "spare_g4_nor2_1_0", "spare_g5_antennanp_0",
-          "spare_g5_antennanp_1", "spare_g5_antennanp_2", "spare_g5_buf_2_0", "spare_g5_buf_8_0",
-          "spare_g5_inv_1_0", "spare_g5_nor2_1_0", "spare_g6_antennanp_0", "spare_g6_antennanp_1",
-          "spare_g6_antennanp_2", "spare_g6_buf_2_0", "spare_g6_buf_8_0", "spare_g6_inv_1_0",
-          "spare_g6_nor2_1_0", "spare_g7_antennanp_0", "spare_g7_antennanp_1", "spare_g7_buf_2_0",
-          "spare_g7_inv_1_0", "spare_g7_nor2_1_0", "spare_g9_antennanp_0", "spare_g9_buf_8_0",
-          "spare_g14_antennanp_0", "spare_g14_buf_8_0", "spare_g15_antennanp_0",
-          "spare_g15_buf_8_0", "spare_g23_antennanp_1", "spare_g23_buf_8_0", "spare_g23_nor2_1_0",
-          "spare_g33_antennanp_0", "spare_g36_antennanp_0", "spare_g36_buf_8_0",
-          "spare_g37_antennanp_0", "spare_g37_buf_8_0", "spare_g46_buf_8_0",
-          "spare_g53_antennanp_0", "spare_g53_antennanp_1"
-]
-reason = "the spares that the patch table connects: the four hold flops join two clock leaves of the register tree, and every used spare leaves its tie nets for the change's nets"
+except = ["spare_g0_sdfrbpq_1_0", "spare_g0_sdfrbpq_1_3", "spare_g1_sdfrbpq_1_0", "spare_g1_sdfrbpq_1_1"]
+reason = "the four spare flops that hold CONTROL bits 12:9 join two clock leaves of the register tree, which the clock tree's sinks count as a change; the other spares that the patch table connects change no kept item"
 
 # ---------------------------------------------------------------------------
 # Committed hand-off views
