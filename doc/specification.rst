@@ -783,7 +783,13 @@ lies further than the pitch from a kind of every full group. ``make
 check-spares-selftest LEVEL=...`` plants each fault in a copy of the routed
 database and shows the check failing on it. The hand-off's spare inventory
 (``views/LEVEL/LEVEL_spares.csv``) is written by the same script: instance,
-cell, place, group and the tie net of each input.
+cell, place, group and the tie net of each input. Where a metal change uses
+spares (the top from release 1.3), the check reads the change's patch table:
+it judges the unused pool as above, fails on a connected spare that the
+table does not list and on a listed pin that is not on the net the table
+gives, and lists and counts the own cells that lose their full group within
+the pitch because the change took a group's last cell of a kind. The
+inventory then gives each used spare's gate and the nets it drives.
 
 9.6 What was built
 ------------------
@@ -891,7 +897,16 @@ The function is built from nets of the base as follows.
 The stage reroutes the touched nets whole, since the incremental router
 needs a changed net unrouted, and it reroutes the clock trunks as the spare
 stage does: left alone, the detailed router cut the trunks' double-width
-runs and took partition 2's clock pin 0.156 ns early (run M1). The new
-runs are routed on Metal2 to Metal5. The mask list
+runs and took partition 2's clock pin 0.156 ns early (run M1). The mask list
 (``views/xpi_top/xpi_top_masks.csv``) gives the layers that differ from
-release 1.2's GDS, and so the masks that the change makes again.
+release 1.2's GDS, and so the masks that the change makes again: Metal1 to
+Metal5 and Via1 to Via4. The rerouted trunks came out on TopMetal1 as
+before, so TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged, and so
+is every base layer.
+
+With the four new sinks on two leaves of the register tree, the skew
+across the hierarchy is 0.613 ns at slow against 0.618 ns at release 1.2
+(run X5, flat check), between two sinks that the change does not touch
+(``u_part0/u_loop.visited[252]`` and ``g_lane[0].u_lane.slot_s7[7]``). The change's costs in the sign-off of run X5 are 0.03 mW of design
+power on the workload (312.54 against 312.51 mW) and 1 ps on the top's worst
+data slew (0.5959 against 0.5949 ns).
