@@ -446,3 +446,58 @@ these:
 - The power bar of 1.1 (300.0 mW) stays missed: 312.51 mW on the flow's
   library, where 1.1 read 309.10 mW on the older one and 312.44 mW on the
   flow's.
+
+9. Release 1.3
+==============
+
+Release 1.3 of Amiensel-XPI is commit ``d95ac33`` of this repository
+(``d95ac3390941c8cb6b2fd4bdf3e9d74578ffb63b``). It adds a per-stream adaptation hold: CONTROL bits
+12:9 hold each partition's taps while the others adapt (interface, section
+4). The change is made on release 1.2's layout in metal and via masks only,
+from 1.2's spare cells (specification, section 9.7). The partition is 1.2's
+byte for byte, and the top's base layers, placement, fill, pins and
+outline are 1.2's.
+
+- The top's RTL changes in its register file and its ``cfg_adapt``
+  outputs alone (specification, section 7.4). The top's bench gains the
+  hold tests in its ``regs`` run with the case ``top_hold``, and every line
+  of 1.2's bench stays as it was.
+- The top's flow builds 1.2's base from 1.2's top function
+  (``rtl/release_1_2``) through its spare stage, which now writes
+  ``build/xpi_top/base.odb``. The new stage ``metal_eco``
+  (``flow/metal_eco.tcl``) applies the patch table
+  ``eco/xpi_top_patch.csv`` to it and writes the top's final database.
+- Sign-off's ``[frozen]`` at the top runs against the base and keeps
+  ``base_layers``, ``placement``, ``pins``, ``outline``, ``ports`` and
+  ``clock_tree``, with the layers TopMetal1, TopVia1, TopMetal2 and
+  TopVia2. Its ``files.synth`` is the netlist of the current RTL
+  (``build/xpi_top/patch/synth.v``), so ``equiv`` and ``rtl`` judge the
+  patched layout against the new function.
+- New hand-off views of the top: the mask list, the scan chain report and
+  order (integration notes, section 14). The spare inventory marks the used
+  spares.
+
+The masks that 1.3 makes again are those of the layers that differ from
+1.2's GDS in the mask list (``views/xpi_top/xpi_top_masks.csv``): Metal1 to
+Metal5 and Via1 to Via4. Every base layer, and TopVia1, TopMetal1, TopVia2
+and TopMetal2, is as in 1.2. The change uses 76 spares (table below). Of the
+top's 1,217 spares, 1,141 are left, and 1,125 own cells lost a full group
+within 150 um because a group gave up the last cell of a kind; the spare
+check lists them.
+
+=====================================  ======  ======================================
+Kind                                   Used    Where
+=====================================  ======  ======================================
+``sg13g2_sdfrbpq_1``                   4       control group and CONTROL bit 8 group
+``sg13g2_mux2_1``                      4       control group and CONTROL bit 8 group
+``sg13g2_buf_8``                       17      bridge groups, runs, pin group 1, read
+                                               select, table write data bit 38
+``sg13g2_buf_2``                       5       four pin groups, scan enable
+``sg13g2_nor2_1``                      5       four pin groups, read select
+``sg13g2_inv_1``, ``sg13g2_inv_4``     8, 1    pin groups, read-back, read select
+``sg13g2_a21oi_1``                     4       bridge groups (read-back)
+``sg13g2_antennanp``                   28      run ends, pins and repeater inputs
+=====================================  ======  ======================================
+
+Run R6 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+``d95ac33`` beside the working checkout, with an empty build folder.

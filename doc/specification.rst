@@ -853,7 +853,13 @@ the nets that it touches and writes the final database, GDS and views. It
 adds, removes, moves and resizes no cell, and it stops if any cell differs
 from the base or if an antenna or routing violation is left.
 
-The change uses 74 spares. The following table gives them by function.
+The table is written by ``eco/xpi_top_patch.py`` from the plan below and
+release 1.2's spare inventory at commit ``c43c42e`` (the tie nets that the
+inputs leave), and ``python3 eco/xpi_top_patch.py --check`` compares the
+committed table with it. The table itself carries no line that says so,
+because the stage reads its header from the first line.
+
+The change uses 76 spares. The following table gives them by function.
 
 ========================================  ==========================================  =====
 Function                                  Cells                                       Count
@@ -869,7 +875,7 @@ Read select (0x801, not ``read_load``)    ``sg13g2_inv_4``, ``sg13g2_nor2_1``,  
                                           ``sg13g2_buf_8``
 Read-back of bits 12:9                    ``sg13g2_a21oi_1``, ``sg13g2_inv_1``        4, 4
 Table write data bit 38 (repair)          ``sg13g2_buf_8``                            1
-Antenna diodes                            ``sg13g2_antennanp``                        26
+Antenna diodes                            ``sg13g2_antennanp``                        28
 ========================================  ==========================================  =====
 
 The function is built from nets of the base as follows.

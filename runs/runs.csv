@@ -93,3 +93,9 @@ part_D5,2026-12-24,c43c42e,xpi_part,drc,,,,,0,,"make drc-extra-part in run R5 on
 ci_c43c42e,2026-12-24,c43c42e,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed"
 top_D6,2026-12-24,c43c42e,xpi_top,drc,,,,,0,,"make drc-extra-top in run R5 on its final GDS (sha256 42e26525...2a2c6e): the kit's main and extra rules, 862 rules, 0 failed items in 4721 s; density not checked (no fill)"
 ci_ba6f1c1,2026-12-24,ba6f1c1,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed"
+top_M1,2026-12-24,0a90de9,xpi_top,metal_eco,0.044,0.000,-0.034,,0,,"first patch table on release 1.2's base, trunks left alone: 16 slew violations (NOR2 at the pins, read select 1.26 ns), hold -0.034 ns at the intake of partition 2 (its clock pin 0.156 ns early, trunks cut by the router); one antenna violation fixed by a spare diode"
+top_M2,2026-12-24,0a90de9,xpi_top,metal_eco,,,,,0,,"review's buffers, inverter and diodes in the table, trunks rerouted: 2 antenna violations (net13171 at place13170/A, hold_run_1_0 at the pin group's NOR2)"
+top_M3,2026-12-24,0a90de9,xpi_top,metal_eco,,,,,0,,"a spare diode on each: 1 antenna violation left (hold_run_1_0, Metal4 cumulative 213.8 against 200 at the NOR2)"
+top_M4,2026-12-24,0a90de9,xpi_top,metal_eco,0.042,0.000,0.111,,0,,"pin group 1's buf_8 ahead of the NOR2: no antenna or routing violation; 2 slew violations at the table SRAMs' A_DIN[38] (0.64 ns, 38 fF coupled from hold_data_12)"
+top_M5,2026-12-24,d272e50,xpi_top,metal_eco,0.042,0.000,0.110,,0,,"buf_8 and two diodes for u_table0's A_DIN[38]: clean, 76 spares used, every cell as in the base; equiv and rtl pass against the new RTL; frozen fails only on 72 except names that match no change"
+top_X5,2026-12-24,2aa7e30,xpi_top,signoff,0.042,0.000,0.042,0,0,525066,"working run of release 1.3 (frozen except of the four hold flops): SIGNOFF PASS 32 checks with frozen keeping base layers and TopMetal1/TopVia1/TopMetal2/TopVia2; design power 312.54 mW; worst data slew 0.5959 ns; own checks all pass (flat func slow setup +0.018 ns, skew 0.613 ns, scan flush 11,541 flops); mask list Metal1-5 and Via1-4"
