@@ -855,9 +855,11 @@ from the base or if an antenna or routing violation is left.
 
 The table is written by ``eco/xpi_top_patch.py`` from the plan below and
 release 1.2's spare inventory at commit ``c43c42e`` (the tie nets that the
-inputs leave), and ``python3 eco/xpi_top_patch.py --check`` compares the
-committed table with it. The table itself carries no line that says so,
-because the stage reads its header from the first line.
+inputs leave), and its first line says so; the stage and the spare check
+skip lines that start with ``#``. ``python3 eco/xpi_top_patch.py --check``
+compares the committed table with the plan, and the full sign-off script
+runs it with a self-test that changes one row and expects the comparison
+to fail.
 
 The change uses 76 spares. The following table gives them by function.
 

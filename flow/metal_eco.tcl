@@ -28,7 +28,13 @@ set table [expr {[info exists ::env(PATCH_TABLE)] ? $::env(PATCH_TABLE) : "eco/x
 # -----------------------------------------------------------------------------
 
 set file [open $table]
-set lines [split [string trim [read $file]] \n]
+set lines {}
+foreach line [split [string trim [read $file]] \n] {
+    # The generator's note leads the table
+    if {[string index $line 0] ne "#"} {
+        lappend lines $line
+    }
+}
 close $file
 set header [lindex $lines 0]
 if {$header ne "gate,instance,cell,pin,from_net,to_net"} {

@@ -41,6 +41,20 @@ start_drc_extra() {
     fi
 }
 
+# The top's patch table against its generator, and the comparison seen to
+# fail on a table with one row changed
+run_step patch-table python3 eco/xpi_top_patch.py --check
+patch_selftest() {
+    mkdir -p build/own
+    sed '3s/,hold_d_0$/,hold_d_1/' eco/xpi_top_patch.csv > build/own/patch_changed.csv
+    if python3 eco/xpi_top_patch.py --check --table build/own/patch_changed.csv; then
+        echo "FAIL the comparison passed a table with a changed row"
+        return 1
+    fi
+    echo "PASS the comparison fails on a table with a changed row"
+}
+run_step patch-table-selftest patch_selftest
+
 # Partition
 run_step build-part make -j1 route-part gds-part views-part handoff-part
 start_drc_extra part
