@@ -93,7 +93,8 @@ STAGE_INPUTS_gds_base  = flow/stream.py build/$(1)/base.def $(call STREAM_LEFS,$
 STAGE_INPUTS_report_cts   = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/cts.odb
 STAGE_INPUTS_report_final = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb
 STAGE_INPUTS_image_final  = flow/image.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb
-STAGE_INPUTS_pictures     = flow/image.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb
+STAGE_INPUTS_pictures     = flow/image.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb \
+                            $(if $(filter xpi_top,$(1)),$(PATCH_TABLE))
 STAGE_INPUTS_gds       = flow/stream.py build/$(1)/final.def $(call STREAM_LEFS,$(1)) $(call STREAM_GDS,$(1))
 STAGE_INPUTS_views     = flow/views.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb build/$(1)/final.gds \
                          $(FINAL_VIEWS_$(1))
@@ -259,10 +260,10 @@ build/%/final.png: build/%/image_final.inputs
 
 # Zoomed routed views for the documents, written as build/<level>/final_<view>.png
 PICTURES_xpi_part := trunk spares
-PICTURES_xpi_top  := riser stream_bay south_band spares
+PICTURES_xpi_top  := riser stream_bay south_band patch spares
 
 build/%/pictures.done: build/%/pictures.inputs
-	QT_QPA_PLATFORM=offscreen ZOOM=1 LEVEL=$* STAGE=final $(RUN_ROAD) flow/image.tcl \
+	QT_QPA_PLATFORM=offscreen ZOOM=1 LEVEL=$* STAGE=final PATCH_TABLE=$(PATCH_TABLE) $(RUN_ROAD) flow/image.tcl \
 	    $(call RUN_LOGGED,build/$*/pictures.log)
 	@touch $@
 

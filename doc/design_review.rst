@@ -406,7 +406,10 @@ covers each.
      - medium
      - Judged on the routed change. The read-data paths are timed by
        sign-off in both modes.
-     - Setup of ``u_bridge_sample.read_data[9..12]`` in the release run.
+     - Setup of ``u_bridge_sample.read_data[9..12]`` in the release run:
+       in R6 ``read_data[11]`` is the worst shift path at slow, +0.274 ns
+       under the crossing's 7.407 ns, the read-back gate and inverter
+       taking 0.472 ns of it.
    * - R38
      - Five repeater inputs at the end of runs of 547 to 990 um had no
        diode, while section 9.1 plans one at each gate input.
@@ -447,7 +450,9 @@ covers each.
        ``u_registers.adapt_hold[0..3]`` by structure alone.
      - low
      - Left to the check. ``points.txt`` of the release run is read.
-     - Sign-off's ``equiv`` and ``rtl`` in the release run.
+     - Sign-off's ``equiv`` and ``rtl`` in the release run: in R6 both
+       ``points.txt`` files, which list all that is not proved, are empty,
+       with 2,733 and 2,761 registers proved.
    * - R43
      - The chain that holds CONTROL grows from 885 to 889 flops, and the
        shift path crosses between two clock leaves. The flop for bit 12 sat
@@ -469,9 +474,21 @@ The findings of section 2 that this change was to close stand as follows.
 
 - R24 is closed: each run is gated at its partition's pin from the group
   placed there, and the hold bits reach the pins over runs repeated by spare
-  buffers.
+  buffers. Covered by release run R6: sign-off's ``electrical`` check passes
+  at every corner with no pin over its slew, capacitance or fanout limit
+  (worst data slew 0.5959 ns at slow), its ``slack`` check in both modes,
+  and ``equiv`` and ``rtl`` prove the gated pins against the new RTL.
 - R25 is closed: bit 8 reads back from the ungated run. The test with bits 8
-  and 10 set (``+test=regs +then=hold``) reads bit 8 as written.
+  and 10 set (``+test=regs +then=hold``) reads bit 8 as written; it passes
+  on the RTL (sign-off's ``bench``) and on the synthesized and final
+  netlists (``gatesim``) in R6.
 - R29 is closed: the scan-enable net gets its own spare buffer for the four
-  new flops, and the other nets stay at 8 loads or fewer (R44).
-- R32 is closed by the flat skew of the change, given in the release note.
+  new flops, and the other nets stay at 8 loads or fewer (R44). Covered by
+  sign-off's fanout check in R6 (worst 8 of 8) and by the scan flush of
+  11,541 flops.
+- R32 is closed: in R6's flat check the skew across the hierarchy is
+  0.613 ns at slow and 0.277 ns at fast over 11,503 sinks, the four new
+  ones among them (release 1.2: 0.618 ns over 11,499), against the held
+  0.681 ns. Its extremes at both corners are sinks that the change does
+  not touch, so the new sinks lie inside the spread; the top's own clock
+  check reads 2,741 clock pins (1.2: 2,737) with a pin slew of 127.4 ps.

@@ -450,8 +450,8 @@ these:
 9. Release 1.3
 ==============
 
-Release 1.3 of Amiensel-XPI is commit ``d95ac33`` of this repository
-(``d95ac3390941c8cb6b2fd4bdf3e9d74578ffb63b``). It adds a per-stream adaptation hold: CONTROL bits
+Release 1.3 of Amiensel-XPI is commit ``b1e4b32`` of this repository
+(``b1e4b32420a49a1ba736b734e11cb2d1daa3ce0b``). It adds a per-stream adaptation hold: CONTROL bits
 12:9 hold each partition's taps while the others adapt (interface, section
 4). The change is made on release 1.2's layout in metal and via masks only,
 from 1.2's spare cells (specification, section 9.7). The partition is 1.2's
@@ -500,4 +500,149 @@ Kind                                   Used    Where
 =====================================  ======  ======================================
 
 Run R6 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
-``d95ac33`` beside the working checkout, with an empty build folder.
+``b1e4b32`` beside the working checkout, with an empty build folder, on
+2026-12-25. It built the partition at 8 threads and the top at 12 and took
+151 minutes, the extra DRC of both levels included. Its partition
+came out byte for byte as release 1.2's: the final GDS, netlist and SPEF
+have R5's digests (table below), and the LEF, timing models, constraints
+and spare inventory equal the views committed at ``c43c42e``. The top's
+base (``build/xpi_top/base.odb``, SHA-256 ``eb8104a1...5a9fd4``) equals
+release 1.2's final top database, and its GDS (``base.gds``,
+``42e26525...2a2c6e``) equals R5's final top GDS. The stage ``metal_eco``
+read 171 pin changes, used 76 spares, created 48 nets, rerouted 118 nets
+with the clock trunks among them, and left 0 antenna and 0 routing
+violations, with each of the 189,349 cells as in the base. Its final
+database (``ec12f0d0...de8780a``) equals that of the working run X5. The
+following table gives its results.
+
+=====================================  ===========================================
+Step                                   Result
+=====================================  ===========================================
+Patch table and its self-test          the table equals its generator's plan; a
+                                       table with one row changed fails
+``xpi_part`` sign-off, release bars    SIGNOFF PASS, 32 checks (levels and
+                                       faults not applicable), frozen among them;
+                                       setup +0.018 ns, hold +0.054 ns, IR 0.27%,
+                                       power 73.94 mW
+``xpi_top`` sign-off, release bars     SIGNOFF PASS, 33 checks (faults not
+                                       applicable); frozen against the base with
+                                       0 changes to base layers, placement, pins,
+                                       outline, ports, clock tree (4 excepted
+                                       flops) and TopMetal1, TopVia1, TopMetal2,
+                                       TopVia2, 146 nets rerouted; equiv 2,733
+                                       and rtl 2,761 registers proved against the
+                                       new RTL; setup +0.042 ns at slow, hold
+                                       +0.042 ns at fast, shift setup +0.274 ns
+                                       at slow, IR 0.80%, clock pin slew
+                                       127.4 ps, worst data slew 0.5959 ns,
+                                       design power 312.54 mW
+Top's bench, hold tests                ``+test=regs +then=hold`` passes on the RTL
+                                       (bench) and on the synthesized and final
+                                       netlists (gatesim, 24 of 24)
+Flat timing, func and shift            pass at slow and fast; func slow setup
+                                       +0.018 ns, hold +0.110 ns; func fast
+                                       hold +0.042 ns; shift slow setup
+                                       +0.274 ns
+``clk_smp`` skew across the hierarchy  0.613 ns at slow, 0.277 ns at fast (0.7),
+                                       over 11,503 sinks (1.2: 11,499)
+Outline geometry                       partition 53.6% (53 +/- 3), channels
+                                       40.32 um, die 5.002:1
+Grid current density                   27.1% and 36.5% of the limit (70%)
+Clock trunks                           pass, 52 runs over 15 um at the top
+Scan flush                             pass, 20 chains, 11,541 flops (1.2:
+                                       11,537); the top's chain 0 holds 889
+Four-state simulation                  pass, RTL and the final netlists
+Spare check and its self-test          pass at both levels; each planted fault
+                                       fails; at the top 171 table rows, 76
+                                       spares used, 1,125 own cells listed as
+                                       losing their full group
+Mask list and its self-test            Metal1 to Metal5 and Via1 to Via4 differ
+                                       from 1.2's GDS, no base layer; a planted
+                                       Activ rectangle, a moved cell and a
+                                       missing GDS fail, a planted Metal3
+                                       rectangle lists Metal3 alone
+Scan chain tracer and its self-test    pass at both levels; a moved SCD pin
+                                       (a stopped and a branched chain) and a
+                                       missing database fail
+Liberty lists                          every timing and power step read the
+                                       long-life copies, the same files as R5
+Hand-off and abstract read-back        35 files with their manifest, the spare
+                                       inventories, the mask list and the scan
+                                       chain report and order among them; the
+                                       top's abstract placed as a macro, 296 pins
+Extra DRC rules, both GDS files        0 failed items (table below)
+=====================================  ===========================================
+
+Sign-off's ``rebuilt`` check held R6's views, spare inventories, mask list
+and scan views equal to those committed from run X5, and its ``record``
+check held R6's figures to X5's rows of ``runs/signoff.csv``. The slowest
+path in shift mode at slow is the read-back of CONTROL bit 11: from
+``u_bridge_host.held_address[9]`` to ``u_bridge_sample.read_data[11]``
+under the crossing's 7.407 ns maximum delay, +0.274 ns with the read-back
+gate and inverter taking 0.472 ns of it (1.2: +0.743 ns on this mode's
+worst path). In func mode the crossing's paths are not the worst.
+
+The kit's extra DRC rules on R6's GDS files:
+
+==========  ==========================  =======  =========  ===========  =================
+Run         GDS                         Rules    Markers    Time         SHA-256 read
+==========  ==========================  =======  =========  ===========  =================
+D7          ``xpi_part/final.gds``      862      0          719 s        df1490f5...9cde1ae
+D8          ``xpi_top/final.gds``       862      0          4,221 s      fb425259...e5e7cc7
+==========  ==========================  =======  =========  ===========  =================
+
+The manifest of R6 (``build/handoff/manifest.tsv``) gave these sizes and
+digests of the views that are not committed. The partition's are R5's.
+
+==================================  ============  ================================================================
+File                                Bytes         SHA-256
+==================================  ============  ================================================================
+``xpi_part/xpi_part.gds``           26,059,958    df1490f5004a587c1971c5312f9cf1f6424d5cff53a235d94bd2674649cde1ae
+``xpi_part/xpi_part.v``             2,882,428     4ba1173cabd1ccc5226931b16d467ff5030e945284837deaed94e114f526681f
+``xpi_part/xpi_part_slow.spef``     21,788,658    b430b62f206b5e0f9bea723ec755192ce5da1a26e9e31997472797de2998f388
+``xpi_part/xpi_part_typical.spef``  21,788,657    e8ae19c20be3891c118fc509c2989f5712253975083b9da68d09efe6cbba4e09
+``xpi_part/xpi_part_fast.spef``     21,788,658    00a56f7d2264b5327c99961f93b249550a8d0c28fc69da0bbd6525d89edd0b7e
+``xpi_top/xpi_top.gds``             73,628,658    fb4252594d0b86f2ead004388c155644f3aa0dbab642e8a04406cfe9ec5e7cc7
+``xpi_top/xpi_top.v``               4,452,506     37d14ebcbd3e04397a8857e5c84ac232df3ac385d8606dfc8a00ba5703d7644b
+``xpi_top/xpi_top_slow.spef``       35,108,723    776b398acb152907017e428e3aec0c14157c90a700c3cd23505b702e8d5886f0
+``xpi_top/xpi_top_typical.spef``    35,108,722    2db7160c311aed92554cccaf08458256e07b8c55ad251e3cdd9df8b419768d4b
+``xpi_top/xpi_top_fast.spef``       35,108,723    0458613e0dfcb943286be041b83c9dce5da11943599304f8712723d809304382
+==================================  ============  ================================================================
+
+Short excerpts of R6's reports, its power breakdown by part and its
+Liberty lists are in ``runs/reports/release_1_3/``. ``bash .ci/run`` on a
+clean clone of ``b1e4b32`` with an empty HOME passed 22 steps.
+
+What 1.3 did not do, and its weaknesses (``signoff/pending`` is empty). The
+items of sections 6 to 8 stand, with the figures above. Besides these:
+
+- The pool after the change: of the top's 1,217 spares, 1,141 are left, and
+  72 groups are still full, but 1,125 own cells lost a full group within
+  150 um of every kind, because the change took a group's last cell of a
+  kind (four flops, four muxes, most ``sg13g2_buf_8`` cells of the bridge
+  and run groups). A second change near CONTROL must take its flops and
+  muxes from groups further off. The spare check lists the cells.
+- The stage reroutes each touched net whole, since the incremental router
+  needs a changed net unrouted, and the clock trunks afresh: 146 nets of
+  the base are rerouted in all (sign-off's ``nets_rerouted``), not only the
+  new runs. This is why Metal1 to Metal5 and Via1 to Via4 are re-made,
+  where a change confined to the new runs might have spared some of them.
+  The trunks came back on TopMetal1 and their latency at the base's.
+- The four hold registers' ``clk_smp`` pins sit on two leaves of the
+  register tree (``clknet_4_4_0`` and ``clknet_4_6_0``), which now drive 8
+  loads, the fanout limit (finding R44): no further sink can join them in
+  metal.
+- Sign-off's ``excepted_endpoints`` rose from 1,108 to 1,124 with the same
+  18 exceptions, and no exception was added. The 16 endpoints were not
+  listed one by one. By the constraints' scope, the four new flops' reset
+  pins fall under the reset's maximum delay and their data inputs, fed
+  from the held write data, under the host crossing's, which would give
+  16 over the two modes; this is reasoning, not a reading.
+- The inventory's ``tie_nets`` column of a used spare shows the nets it now
+  drives, and its original tie nets are read from release 1.2's inventory
+  at ``c43c42e`` by the table's generator, which so needs the repository's
+  history (not a shallow clone).
+- The power bar of 1.1 (300.0 mW) stays missed: 312.54 mW, 0.03 mW over
+  release 1.2's 312.51 mW.
+- The findings R27 and R31 of the plan's review (design review, section 2)
+  stay open, and the pitch stays unmet on the exempt rows (section 8).

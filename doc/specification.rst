@@ -914,7 +914,9 @@ is every base layer.
 
 With the four new sinks on two leaves of the register tree, the skew
 across the hierarchy is 0.613 ns at slow against 0.618 ns at release 1.2
-(run X5, flat check), between two sinks that the change does not touch
-(``u_part0/u_loop.visited[252]`` and ``g_lane[0].u_lane.slot_s7[7]``). The change's costs in the sign-off of run X5 are 0.03 mW of design
+(flat check of the working run X5 and of the release run R6, over 11,503
+sinks against 11,499), between two sinks that the change does not touch
+(``u_part0/u_loop.visited[252]`` and ``g_lane[0].u_lane.slot_s7[7]``). The
+change's costs in the sign-off of runs X5 and R6 are 0.03 mW of design
 power on the workload (312.54 against 312.51 mW) and 1 ps on the top's worst
 data slew (0.5959 against 0.5949 ns).

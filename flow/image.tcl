@@ -340,6 +340,48 @@ proc spare_view {} {
 }
 
 # -----------------------------------------------------------------------------
+# Metal-only change
+# -----------------------------------------------------------------------------
+
+# The spares that the patch table uses and the nets that it joins them to,
+# drawn alone over the level's cells, with each partition's cfg_adapt pin
+# named
+proc patch_view {table} {
+    global out
+    set block [ord::get_db_block]
+    set file [open $table]
+    set insts {}
+    set nets {}
+    foreach line [split [string trim [read $file]] \n] {
+        set fields [split $line ,]
+        if {[string index $line 0] eq "#" || [lindex $fields 0] eq "gate"} continue
+        set inst [$block findInst [lindex $fields 1]]
+        set net [$block findNet [lindex $fields 5]]
+        if {$inst eq "NULL" || $net eq "NULL"} {
+            utl::error FLW 190 "patch view: [lindex $fields 1] or [lindex $fields 5] is not in the database"
+        }
+        if {[string match spare_* [$inst getName]] && $inst ni $insts} {
+            lappend insts $inst
+        }
+        if {$net ni $nets} {
+            lappend nets $net
+        }
+    }
+    close $file
+    plain_view
+    gui::set_display_controls "Instances/StdCells/*" visible true
+    show_insts 0 $insts
+    show_nets 1 $nets
+    set die [$block getDieArea]
+    set view [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] 1600]
+    foreach part {u_part0 u_part1 u_part2 u_part3} {
+        set pin [[$block findInst $part] findITerm cfg_adapt]
+        label $view [box_of [list $pin]] "$part/cfg_adapt" above
+    }
+    save_view $out/final_patch.png $view 5
+}
+
+# -----------------------------------------------------------------------------
 
 # ZOOM in the environment draws the zoomed views instead of the stage
 # pictures. Highlights, focus nets and labels exist only in a GUI session, so
@@ -352,6 +394,7 @@ if {[info exists ::env(ZOOM)]} {
             riser_view
             bay_view
             band_view
+            patch_view $::env(PATCH_TABLE)
         }
         spare_view
     } false

@@ -106,3 +106,35 @@ TopMetal1, TopVia1, TopMetal2 and TopVia2 among them, but failed on its
 ``except``: 72 of the names there matched no change. Only the four hold
 flops change a kept item (the clock tree's sinks), so the except names
 those four alone.
+
+4. Sign-off: working run X5 and release run R6
+===============================================
+
+X5 (commit ``2aa7e30`` with the four-name except, in the working build) and
+R6 (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+``b1e4b32``, 151 minutes) wrote the same final top database
+(``ec12f0d0...de8780a``), and sign-off's ``record`` check held R6's figures
+to X5's rows. R6's stage log read::
+
+    [INFO FLW-0202] 171 pin changes read from eco/xpi_top_patch.csv
+    [INFO FLW-0207] 76 spares used, 48 nets created, 107 nets touched
+    [INFO FLW-0212] 118 nets rerouted, clock trunks among them
+    [INFO FLW-0208] 0 antenna violations
+    [INFO FLW-0209] 0 routing violations
+    [INFO FLW-0215] 189349 cells, every one as in the base
+
+and sign-off's ``frozen`` check against the base::
+
+    frozen: pass
+      figure nets_rerouted: 146
+      pass  base_layers: 0 changes
+      pass  placement: 0 changes
+      pass  clock_tree: 0 changes
+      pass  layer/TopMetal2: 0 changes
+      pass  layer/TopVia2: 0 changes
+      pass  listed: 0 frozen.except names that match no change
+      note: clock_tree: frozen.except allows 4 changes
+
+Both levels read SIGNOFF PASS, the top at setup +0.042 ns (slow) and hold
++0.042 ns (fast), with shift setup at slow +0.274 ns on the read-back of
+bit 11. The release note, section 9, gives R6's full results.

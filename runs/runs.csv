@@ -99,3 +99,8 @@ top_M3,2026-12-24,0a90de9,xpi_top,metal_eco,,,,,0,,"a spare diode on each: 1 ant
 top_M4,2026-12-24,0a90de9,xpi_top,metal_eco,0.042,0.000,0.111,,0,,"pin group 1's buf_8 ahead of the NOR2: no antenna or routing violation; 2 slew violations at the table SRAMs' A_DIN[38] (0.64 ns, 38 fF coupled from hold_data_12)"
 top_M5,2026-12-24,d272e50,xpi_top,metal_eco,0.042,0.000,0.110,,0,,"buf_8 and two diodes for u_table0's A_DIN[38]: clean, 76 spares used, every cell as in the base; equiv and rtl pass against the new RTL; frozen fails only on 72 except names that match no change"
 top_X5,2026-12-24,2aa7e30,xpi_top,signoff,0.042,0.000,0.042,0,0,525066,"working run of release 1.3 (frozen except of the four hold flops): SIGNOFF PASS 32 checks with frozen keeping base layers and TopMetal1/TopVia1/TopMetal2/TopVia2; design power 312.54 mW; worst data slew 0.5959 ns; own checks all pass (flat func slow setup +0.018 ns, skew 0.613 ns, scan flush 11,541 flops); mask list Metal1-5 and Via1-4"
+part_R6,2026-12-25,b1e4b32,xpi_part,signoff,0.018,0.000,0.054,0,0,364350,"release run of 1.3: SIGNOFF PASS 32 checks with frozen; final GDS, netlist and SPEF equal to R5's, views equal to those at c43c42e; spare check and self-test pass; power 73.94 mW"
+top_R6,2026-12-25,b1e4b32,xpi_top,signoff,0.042,0.000,0.042,0,0,525066,"release run of 1.3: base equal to 1.2's final top database and GDS; metal_eco 76 spares, 118 nets rerouted, every cell as in the base; SIGNOFF PASS 33 checks, frozen keeping base layers and TopMetal1/TopVia1/TopMetal2/TopVia2 against the base, equiv 2733 and rtl 2761 registers against the new RTL; design power 312.54 mW; worst data slew 0.5959 ns; own checks all pass (flat func slow setup +0.018 ns, skew 0.613 ns, scan flush 11,541 flops); mask list Metal1-5 and Via1-4; make handoff 35 files; 151 minutes with the extra DRC"
+part_D7,2026-12-25,b1e4b32,xpi_part,drc,,,,,0,,"make drc-extra-part in run R6 on its final GDS (sha256 df1490f5...9cde1ae, as R5's): the kit's main and extra rules, 862 rules, 0 failed items in 719 s; density not checked (no fill)"
+top_D8,2026-12-25,b1e4b32,xpi_top,drc,,,,,0,,"make drc-extra-top in run R6 on its final GDS (sha256 fb425259...e5e7cc7): the kit's main and extra rules, 862 rules, 0 failed items in 4221 s; density not checked (no fill)"
+ci_b1e4b32,2026-12-25,b1e4b32,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed"
