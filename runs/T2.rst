@@ -1,6 +1,6 @@
-==========================================
+===========================================
 T2. Top placement, tree split at three rows
-==========================================
+===========================================
 
 The determinant trees were given an output of three carry-save rows, which
 the stage 1 register holds, and stage 2 takes the last carry-save level

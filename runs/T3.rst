@@ -1,6 +1,6 @@
-======================================
+=======================================
 T3. Top placement, Booth recoding early
-======================================
+=======================================
 
 The determinant's four multipliers (s21 and s22, real and imaginary) are now
 recoded into Booth digits from the selected held export, ahead of the stage

@@ -1,6 +1,6 @@
-=======================================
+==========================================
 T4. Top placement, tree split at four rows
-=======================================
+==========================================
 
 With the Booth digits registered at stage 0, the determinant trees now stop
 at four carry-save rows, and stage 2 takes the last two levels ahead of the

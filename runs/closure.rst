@@ -40,7 +40,7 @@ Run       Change                                       Sinks, p1 to     Worst sl
 ========  ===========================================  ===============  ==============
 final_1   partition as signed off                      1.992 to 2.402   0.119 / 0.097
 P1, P3    partition, gates cloned per 300 um           1.665 to 2.010   0.117 / 0.043
-P2        partition, leaves balanced, no clones        runaway, 669 buffers, stopped
+P2        partition, leaves balanced, no clones        runaway          669 buffers, stopped
 P4        partition, clones per 200 um, latest leaves  1.651 to 2.042   0.128 / 0.110
           upsized, balance 0.25 ns
 W         partition, clones per 300 um, balance on     1.923 to 2.171   0.105 / 0.120

@@ -1,6 +1,6 @@
-==================================
+===================================
 Full sign-off from a clean checkout
-==================================
+===================================
 
 1. Run
 ======
