@@ -616,18 +616,20 @@ clean clone of ``b1e4b32`` with an empty HOME passed 22 steps.
 What 1.3 did not do, and its weaknesses (``signoff/pending`` is empty). The
 items of sections 6 to 8 stand, with the figures above. Besides these:
 
-- The pool after the change: of the top's 1,217 spares, 1,141 are left, and
-  72 groups are still full, but 1,125 own cells lost a full group within
-  150 um of every kind, because the change took a group's last cell of a
-  kind (four flops, four muxes, most ``sg13g2_buf_8`` cells of the bridge
-  and run groups). A second change near CONTROL must take its flops and
-  muxes from groups further off. The spare check lists the cells.
+- The pool after the change: of the top's 1,217 spares, 1,141 are left,
+  but 1,125 own cells lost a full group within 150 um of every kind. A
+  group that gave up its last cell of a kind is no longer full, and the
+  check then counts none of its cells. Of the 1,125, the farthest kind is
+  now the scan flop ``sg13g2_sdfrbpq_1`` for 713, the clock gate
+  ``sg13g2_slgcp_1`` for 175 and ``sg13g2_nand2_1`` for 74 (R6's spare
+  check log). A second change near CONTROL must take its cells from groups
+  further off. The spare check lists the cells.
 - The stage reroutes each touched net whole, since the incremental router
   needs a changed net unrouted, and the clock trunks afresh: 146 nets of
   the base are rerouted in all (sign-off's ``nets_rerouted``), not only the
-  new runs. This is why Metal1 to Metal5 and Via1 to Via4 are re-made,
-  where a change confined to the new runs might have spared some of them.
-  The trunks came back on TopMetal1 and their latency at the base's.
+  new runs. Those masks carry more change than the runs alone; which of
+  Metal2 to Metal5 the new runs alone would have changed was not
+  measured. The trunks came back on TopMetal1, which is unchanged.
 - The four hold registers' ``clk_smp`` pins sit on two leaves of the
   register tree (``clknet_4_4_0`` and ``clknet_4_6_0``), which now drive 8
   loads, the fanout limit (finding R44): no further sink can join them in
