@@ -104,3 +104,4 @@ top_R6,2026-12-25,b1e4b32,xpi_top,signoff,0.042,0.000,0.042,0,0,525066,"release 
 part_D7,2026-12-25,b1e4b32,xpi_part,drc,,,,,0,,"make drc-extra-part in run R6 on its final GDS (sha256 df1490f5...9cde1ae, as R5's): the kit's main and extra rules, 862 rules, 0 failed items in 719 s; density not checked (no fill)"
 top_D8,2026-12-25,b1e4b32,xpi_top,drc,,,,,0,,"make drc-extra-top in run R6 on its final GDS (sha256 fb425259...e5e7cc7): the kit's main and extra rules, 862 rules, 0 failed items in 4221 s; density not checked (no fill)"
 ci_b1e4b32,2026-12-25,b1e4b32,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed"
+ci_3a9552c,2026-12-25,3a9552c,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed (1.3 records, patch picture view)"
