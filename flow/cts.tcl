@@ -335,7 +335,11 @@ if {[info exists clock_balance_window]} {
     if {[info procs centre_top_registers] ne ""} {
         centre_top_registers
     }
-    detailed_placement
+    if {[info procs legalize_off_spine] ne ""} {
+        legalize_off_spine
+    } else {
+        detailed_placement
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -374,7 +378,11 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_l
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_design -slew_margin $tree_slew_margin -cap_margin $tree_cap_margin -match_cell_footprint
 
-detailed_placement
+if {[info procs legalize_off_spine] ne ""} {
+    legalize_off_spine
+} else {
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

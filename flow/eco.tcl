@@ -113,6 +113,33 @@ set eco_slew_margin 4.0
 set_max_transition [expr {$longlife(max_transition_data) * (1.0 - $eco_slew_margin / 100.0)}] \
     [current_design]
 
+# Sign-off read an SRAM data output of the top 0.6% over this stage's load
+# (release run R7: u_table0.u_sram/A_DOUT[7] at 64.4 fF against its 64 fF,
+# where this stage read it under). A design-wide limit would bind every
+# standard cell, so the limit is set on the SRAM cells alone: 4% under the
+# lowest max_capacitance of the SRAM's slow Liberty view.
+set eco_cap_margin 4.0
+foreach master [list $tap_sram $table_sram] {
+    set insts [get_cells -quiet -hierarchical -filter "ref_name==$master"]
+    if {[llength $insts] == 0} continue
+    set limits {}
+    foreach lib $liberty(slow) {
+        if {![string match *$master* [file tail $lib]]} continue
+        set file [open $lib]
+        foreach {match value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} [read $file]] {
+            lappend limits $value
+        }
+        close $file
+    }
+    if {[llength $limits] == 0} {
+        utl::error FLW 76 "no max_capacitance found in the slow Liberty view of $master"
+    }
+    set limit [expr {[tcl::mathfunc::min {*}$limits] * (1.0 - $eco_cap_margin / 100.0)}]
+    sta::set_cell_capacitance_limit [sta::Instance_cell [lindex $insts 0]] max [sta::capacitance_ui_sta $limit]
+    utl::info FLW 77 [format "%s output load held to %.4f pF (%.0f%% under its Liberty limit)" \
+        $master $limit $eco_cap_margin]
+}
+
 set before [limit_violations $out/eco_limits_before.rpt]
 set nets [violating_nets $before]
 utl::info FLW 93 "[llength $before] pins over their limits on [llength $nets] nets before repair"

@@ -3,12 +3,10 @@
 # Top-level settings by flow stage
 # =============================================================================
 
-# The top's runs of record (W5 on) were made at 12 threads, and a run
-# repeats exactly only at its own count. THREADS in the environment still
-# overrides it.
-if {![info exists ::env(THREADS)]} {
-    set thread_count 12
-}
+# The top runs at the common thread count. Its timing-driven global placement
+# wrote equal databases at 1, 4 and 8 threads from one floorplan, and at 12
+# threads two runs with equal inputs (Y5 and R7) departed at the iteration
+# that keeps the resizer's changes.
 
 set design xpi_top
 

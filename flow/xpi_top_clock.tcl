@@ -98,9 +98,12 @@ set top_net   [clock_net ${clock_port}_top]
 # The root drives the spine and the top's own tree side by side. The root
 # stands 12 um from u_part1's riser buffer, and the tap 40 um, so each takes
 # rows of its own: on one rail the three loaded Metal1 to 75% of its limit.
+# The tap stands three rows below the spine's row: four rows (15.12 um) made
+# the spine's drop to its input a Metal4 run of over 15 um (run Y5), beyond
+# what the trunk rule lets run off the trunk's layers and width.
 set row_step [expr {round($row_height * $units)}]
 set root_y [expr {$spine_y - 2 * $row_step}]
-set tap_y  [expr {$spine_y - 4 * $row_step}]
+set tap_y  [expr {$spine_y - 3 * $row_step}]
 set trunk_cells {}
 lappend trunk_cells [clock_cell clk_trunk_root_buffer   $cts_root_buffer $root_x $root_y $port_net  $spine_net]
 lappend trunk_cells [clock_cell clk_trunk_node_buffer   $cts_root_buffer $node_x $spine_y $spine_net $node_net]
@@ -275,7 +278,69 @@ centre_top_registers
 # Legalize
 # -----------------------------------------------------------------------------
 
+# The band's TopMetal1 stripes stop short of the partitions' edge, so the
+# upper rail of the spine's row meets the grid only in the channels, 1,555 um
+# apart. The tree builder's latency balance puts chains of delay buffers (its
+# root buffer, sg13g2_buf_16) along the rows, and in runs Y5 and R7 a chain
+# of 21 on the spine's row beside the trunk took that rail to 73 to 76% of its
+# current limit. Each legalization here is therefore followed by a second one
+# that keeps the tree's cells off that row: they move to the row below, the
+# cells already on the row are held, and the row is closed by a placement
+# blockage while the legalizer runs. The trunk's cells stay.
+proc clock_tree_cell {inst} {
+    global trunk_cells
+    if {[lsearch -exact $trunk_cells $inst] >= 0 || [[$inst getMaster] isBlock]} {
+        return 0
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return 0
+    }
+    return [expr {[[$output getNet] getSigType] eq "CLOCK"}]
+}
+
+proc spine_row_cells {} {
+    global spine_y
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getBBox] yMin] == $spine_y && [clock_tree_cell $inst]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc legalize_off_spine {} {
+    global spine_y row_step
+    set block [ord::get_db_block]
+    detailed_placement
+    set moved [spine_row_cells]
+    foreach inst $moved {
+        $inst setLocation [[$inst getBBox] xMin] [expr {$spine_y - $row_step}]
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getBBox] yMin] == $spine_y} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    set core [$block getCoreArea]
+    set blockage [odb::dbBlockage_create $block [$core xMin] $spine_y [$core xMax] [expr {$spine_y + $row_step}]]
+    detailed_placement
+    odb::dbBlockage_destroy $blockage
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    set left [spine_row_cells]
+    if {[llength $left] > 0} {
+        utl::error FLW 135 "[llength $left] clock tree cell(s) on the spine's row after legalization: [lrange [lmap inst $left {$inst getName}] 0 9]"
+    }
+    utl::info FLW 134 "[llength $moved] clock tree cell(s) moved off the spine's row"
+}
+
 detailed_placement
 foreach inst $trunk_cells {
     $inst setPlacementStatus FIRM
 }
+legalize_off_spine
