@@ -119,3 +119,7 @@ ci_80fbc58,2026-12-25,80fbc58,all,ci,,,,,,,"bash .ci/run on a clean clone with a
 part_D9,2026-12-25,bd20891,xpi_part,drc,,,,,0,,"make drc-extra-part in run R7 on its final GDS (sha256 76306d8e...0bdc84e0, as Y5's): the kit's main and extra rules, 862 rules, 0 failed items in 791 s; density not checked (no fill)"
 ci_28e6955,2026-12-25,28e6955,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed"
 top_D10,2026-12-25,bd20891,xpi_top,drc,,,,,0,,"make drc-extra-top in run R7 on its final GDS (sha256 36843867...f89a4b13): the kit's main and extra rules, 862 rules, 0 failed items in 5770 s; density not checked (no fill)"
+top_P8a,2026-12-25,2fa5fc1,xpi_top,place,,,,,,,"repeat test: top place stage alone on Y5's grid database at 1, 4 and 8 threads, two runs each: all six place.odb equal (md5 05aeaab4...); Y5's own at 12 threads differs (4872c33e...), and R7's at 12 threads had departed from Y5's; the top moves to 8 threads"
+top_C8a,2026-12-25,6bfa06e,xpi_top,cts,0.066,0.000,0.041,,,,"tree stage test on top_P8a's placement with the tap three rows below the spine and the tree cells kept off the spine's row: 19, 2 and 0 tree cells moved off the row in the three legalizations, none left; slack as before the change"
+top_E8a,2026-12-25,6bfa06e,xpi_top,eco,0.031,,0.030,,0,,"ECO stage test on Y5's routed top with the SRAM load limit 4% under 64 fF (61.4 fF): same 105 pins over on 37 nets before repair as Y5's stage, 0 pins over after one round, 0 routing violations, slack as Y5's"
+ci_6bfa06e,2026-12-25,6bfa06e,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 24 minutes, beside the release run R8"
