@@ -395,33 +395,33 @@ the testbench's workload run at the typical corner, the current per rail at
 ==========  ==========  ==========  ============  ================  ================  ======
 Level       Run         Power (mW)  Current (mA)  Drop, VDD         Drop, VSS         Limit
 ==========  ==========  ==========  ============  ================  ================  ======
-xpi_part    R7 (1.4)    73.6        61.3          1.45 mV (0.12%)   3.09 mV (0.26%)   0.5%
-xpi_top     R7 (1.4)    310.6       258.8         22.7 mV (1.89%)   15.1 mV (1.25%)   2.5%
-xpi_top     Y5 (1.4)    310.8       259.0         24.2 mV (2.01%)   15.1 mV (1.25%)   2.5%
+xpi_part    R8 (1.4)    73.6        61.3          1.45 mV (0.12%)   3.09 mV (0.26%)   0.5%
+xpi_top     R8 (1.4)    310.6       258.9         15.6 mV (1.30%)   15.1 mV (1.25%)   2.5%
 ==========  ==========  ==========  ============  ================  ================  ======
 
-The top's VDD drop is worst in the band, 2.3 mm or more from the nearer
-feed: in R7 at the clock delay buffer ``delaybuf_92_clk_smp`` (x 2,787 um,
-y 446 um), in Y5 beside the trunk's node buffer (x 2,339 um). With the
-partition's 0.26% it makes 2.15% of the 3% limit (2.27% in Y5). R7's top
-is a layout of its own, because the top's timing-driven global placement
-did not repeat Y5's (release note, section 10). Releases
-1.0 to 1.3 held every pin shape of the top at the supply, and the LEF gives
-each strap whole as a pin, so their top figures (0.80% to 0.82%) left out
-the drop along the straps.
+The top's worst drops are over the partitions, 2.3 mm or more from the
+nearer feed: VDD at ``u_part1`` (x 2,358 um, y 837 um) and VSS at
+``u_part2``. With the partition's 0.26% the design reads 1.56% of the 3%
+limit. Releases 1.0 to 1.3 held every pin shape of the top at the supply,
+and the LEF gives each strap whole as a pin, so their top figures (0.80% to
+0.82%) left out the drop along the straps.
+
+The band's TopMetal1 stripes end 1.46 um short of the partitions' edge, so
+the upper Metal1 rail of the band's top row, the clock spine's row, meets
+the grid only in the channels and margins, 1,555 um apart; every other rail
+has a via stack every 64.8 um. Current drawn from that rail runs along it
+to the channels. The top's tree stage keeps the tree builder's cells off
+that row (``flow/xpi_top_clock.tcl``), where only the trunk's buffers and
+logic cells stand. Cells of high current on that row draw it along the
+rail: in the working run Y5 of 1.4 a chain of 21 delay buffers there took
+the rail to 76% of its current limit and the VDD drop to 2.01%.
 
 The project's current density script reads the worst grid segment at
-18.7% of the technology LEF's limit in the partition and 73.0% in the top
-(run R7; 76.3% in Y5), against a limit of 70%. The top's worst segment is
-a Metal1 VDD rail at (3,100.28, 446.04) um, in the row beside the clock trunk's root
-where the delay buffer ``delaybuf_75_clk_smp`` and the trunk's east
-repeater, both ``sg13g2_buf_16``, draw their current from one rail segment.
-This is a miss, listed in ``signoff/pending``. An IR run of the same layout
-with every pin shape held at the supply, as in releases 1.0 to 1.3, read
-77.7% at that segment and a VDD drop of 1.40%, so the miss comes from the
-layout's clock cells and not from the feed. The feed shows in the upper
-grid: TopMetal2 carries up to 16.5% of its limit fed at the ends, and
-nothing when every pin shape is held at the supply.
+18.7% of the technology LEF's limit in the partition and 40.9% in the top
+(run R8), against a limit of 70%. The top's worst segment is on a
+TopMetal1 VSS stripe beside the west feed, at (47.68, 837.27) um, and its
+worst Metal1 segment reads 25.4%. TopMetal2 carries up to 16.5% of its limit,
+fed at its ends.
 
 7. Port budgets
 ===============
@@ -642,32 +642,30 @@ Version 1.4 lays out both levels again from the repaired RTL (specification,
 section 7.4). Its LEF abstracts are those of release 1.3, so a parent's
 floorplan, pins and supply connections stay as they were, while the timing
 models, netlists, SPEF, GDS and spare inventories are new. Both levels read
-SIGNOFF PASS in the working run Y5. In the release run R7 the partition
-reads SIGNOFF PASS and the top fails one electrical item, with setup slack
-+0.044 ns at the slow corner and hold slack +0.041 ns at the fast corner.
-Flat timing of R7's final netlists passes at both corners (setup +0.029 ns
-and hold +0.053 ns at slow, hold +0.036 ns at fast, skew 0.692 ns against
-0.7). The design draws 310.57 mW on the workload.
+SIGNOFF PASS under the release bars in the release run R8 (the top's
+sign-off run again on R8's build with R8's views, R8c), with setup slack
++0.049 ns at the slow corner and hold slack +0.041 ns at the fast corner at
+the top, and the project's own checks pass. Flat timing of R8's final
+netlists passes at both corners (setup +0.029 ns and hold +0.010 ns at
+slow, hold +0.027 ns at fast, skew 0.696 ns against 0.7). The design draws
+310.62 mW on the workload. Nothing stands in ``signoff/pending``.
 
-One sign-off item and two of the project's own checks miss at the top and
-stand in ``signoff/pending``. The following table lists them with what a
-parent should know is near its limit, with R7's figures.
+The following table lists what a parent should know is near its limit,
+with R8's figures.
 
 ==================================  ================================================
 Item                                State
 ==================================  ================================================
-Load on an SRAM output, top         64.4 fF on ``u_table0.u_sram/A_DOUT[7]``
-                                    against the pin's 64 fF at slow, missed
-Grid current density, top           73.0% of the technology LEF's limit (70%
-                                    allowed) on a Metal1 VDD rail beside the
-                                    clock trunk's root (section 6.2), missed
-Clock trunk rule, top               ``clk_trunk_west`` runs 333 um on Metal3 at
-                                    minimum width instead of Metal5 at double
-                                    width, missed
-Skew across the hierarchy, slow     0.692 ns against 0.7 ns
-Data slew at the top, slow          0.5748 ns against 0.6 ns
-IR drop, straps fed at their ends   1.89% at the top and 0.26% in the partition,
-                                    2.15% against 3% (section 6.2)
+Skew across the hierarchy, slow     0.696 ns against 0.7 ns
+Flat hold, func slow                +0.010 ns, from ``scan_in[1]`` under its port
+                                    budget to ``u_bridge_sample.read_data[24]``
+Load on an SRAM output, top         61.5 fF on ``u_table2.u_sram/A_DOUT[7]``
+                                    against the pin's 64 fF at slow
+Data slew at the top, slow          0.5755 ns against 0.6 ns
+IR drop, straps fed at their ends   1.30% at the top and 0.26% in the partition,
+                                    1.56% against 3% (section 6.2)
+Spine row's upper rail              meets the grid only in the channels
+                                    (section 6.2)
 Spares out of the pitch             the partition's SRAM channels and the top's
                                     outer stream bays, section 13
 ==================================  ================================================
@@ -768,14 +766,14 @@ routed database and rebuilt by ``make handoff``: one row for each spare and
 tie cell, with its instance, cell, lower-left corner in um, group and the
 tie net of each input. ``doc/images/LEVEL_spares.png`` shows the groups
 (highlighted) over each level's cells. The following table gives the
-groups by level and recipe in the release run R7 of version 1.4 (the
-partition's equal those of the working run Y5).
+groups by level and recipe in the release run R8 of version 1.4 (the
+partition's equal those of runs Y5 and R7).
 
 ============  ================================  ======  ======  =========
 Level         Groups                            Spares  Ties    Area (um2)
 ============  ================================  ======  ======  =========
 ``xpi_part``  6 double, 4 port, 23 standard     636     150     10,767
-``xpi_top``   1 control, 7 double, 62 standard  1,187   308     20,889
+``xpi_top``   1 control, 7 double, 63 standard  1,202   312     21,154
 ============  ================================  ======  ======  =========
 
 A metal-only change uses them as follows:
@@ -814,7 +812,7 @@ typical    1,920 of 6,557  15.3 ps          0.0012 pF (``clk_smp``)
 fast       1,890 of 6,557  9.4 ps           0.0011 pF (``clk_smp``)
 =========  ==============  ===============  ===========================
 
-The figures are those of runs Y5 and R7, whose partitions are equal. Which of
+The figures are those of runs Y5, R7 and R8, whose partitions are equal. Which of
 the spare stage's cells and reroutes makes the largest change was not traced.
 The top's timing at sign-off, which reads the final views, passes with them.
 
@@ -833,7 +831,7 @@ View                                Content
 
 In version 1.4 the top's chains hold 887, 887, 888 and 74 flops (chain 3 on
 ``clk_host``), and the partition's 551, 552, 551 and 552, 11,560 flops in
-all (runs Y5 and R7). Release 1.3 also handed off the mask list of its metal-only
+all (runs Y5, R7 and R8). Release 1.3 also handed off the mask list of its metal-only
 change against 1.2 (``xpi_top_masks.csv``), which a layout built from the
 RTL has no use for. A tester program written for 1.3 must take the new
 lengths and order. The address map's only change in 1.4 is CONTROL's reset

@@ -649,13 +649,14 @@ items of sections 6 to 8 stand, with the figures above. Besides these:
 - The findings R27 and R31 of the plan's review (design review, section 2)
   stay open, and the pitch stays unmet on the exempt rows (section 8).
 
-10. Version 1.4
+10. Release 1.4
 ===============
 
-Version 1.4 of Amiensel-XPI repairs three faults of release 1.3 and lays
-out both levels again from their RTL. It is not signed off: its top misses
-one sign-off item and two of the project's own checks (below), and release
-1.3 stays the last signed-off release.
+Release 1.4 of Amiensel-XPI repairs three faults of release 1.3 and lays
+out both levels again from their RTL. Both levels read SIGNOFF PASS under
+the release bars, and the project's own checks pass. It is commit
+``5b29b31``: the build inputs of ``6bfa06e``, the top's views of the release
+run R8 (``1cae135``) and the record of R8b.
 
 - The tap update's shifted gradient is rounded to the nearest, halves away
   from zero (``xpi_part_gradient``), and CONTROL resets to 0x103, step 3
@@ -678,58 +679,61 @@ one sign-off item and two of the project's own checks (below), and release
 
 The partition's layout changes in its south channel, which a soft
 placement blockage now keeps free of the global placer's cells, and the ECO
-stage repairs every pin within 4% of the slew limit (``runs/repairs.rst``).
-The top is built from its RTL again, with the adaptation hold of 1.3
-synthesized. The metal-only stage of 1.3, its patch table and generator,
-release 1.2's top sources and the mask list stay in the tree outside the
-build and CI, and run at commit ``b1e4b32``. The LEF abstracts of both
-levels, and so their ports, pins and outlines, are those of release 1.3.
+stage repairs every pin within 4% of the slew limit and holds each SRAM's
+output load 4% under its limit. The top is built from its RTL again, with
+the adaptation hold of 1.3 synthesized; its tree stage keeps the tree
+builder's cells off the clock spine's row, whose upper rail meets the grid
+only in the channels (integration notes, section 6.2), its register tap
+stands three rows below the spine, and it runs at 8 threads, at which its
+placement repeats (``runs/repairs.rst``, sections 2 to 5). The metal-only
+stage of 1.3, its patch table and generator, release 1.2's top sources and
+the mask list stay in the tree outside the build and CI, and run at commit
+``b1e4b32``. The LEF abstracts of both levels, and so their ports, pins and
+outlines, are those of release 1.3.
 
-Run R7 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
-commit ``bd20891`` beside the working checkout, with an empty build folder,
-on 2026-12-25, at 8 threads for the partition and 12 for the top. It took
-162 minutes, the extra DRC of both levels included, and two of its steps
-failed: the top's sign-off and the own checks. Its
-partition came out byte for byte as that of the working run Y5 (final DEF,
-GDS and netlist). The top's timing-driven global placement did not repeat:
-with the same inputs and thread count, R7's placement departed from Y5's
-at the 363rd iteration, so R7's top is a layout of its own. Its sign-off
-failed ``rebuilt`` on Y5's committed views and ``electrical``. Commit
-``a265bfa`` carries R7's top views, and the top's sign-off was run again at
-that commit on R7's build (run R7b). The following table gives the results.
+Run R8 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit ``6bfa06e`` beside the working checkout, with an empty build folder,
+on 2026-12-25, at 8 threads for both levels. It took 133 minutes, the
+extra DRC of both levels included, and one of its steps failed: the top's
+sign-off, on ``rebuilt`` (the committed views were R7's) and on
+``electrical``'s pending row for an SRAM's load, under which nothing failed
+any more. Its partition came out byte for byte as those of the working run
+Y5 and the release run R7 (final DEF, GDS and netlist). Commit ``1cae135``
+carries R8's top views and an empty pending list. The top's sign-off was
+run again on R8's build at that commit with ``--record`` (R8b, SIGNOFF
+PASS), whose record is commit ``5b29b31``, and under the release bars at
+``5b29b31`` (R8c). The following table gives the results.
 
 =====================================  ===========================================
 Step                                   Result
 =====================================  ===========================================
-``xpi_part`` sign-off, release bars    SIGNOFF PASS, 32 checks (levels and
+``xpi_part`` sign-off, release bars    SIGNOFF PASS, 31 checks (lock, levels and
                                        faults not applicable); setup +0.029 ns,
                                        hold +0.036 ns, IR 0.26%, power 73.59 mW
-``xpi_top`` sign-off, release bars     SIGNOFF FAIL in R7b: electrical, with
-(R7b)                                  ``u_table0.u_sram/A_DOUT[7]`` at 64.4 fF
-                                       against 64 fF at slow in both modes; 32
-                                       checks pass, rebuilt and record among
-                                       them; setup +0.044 ns at slow, hold
-                                       +0.041 ns at fast, shift setup
-                                       +0.529 ns, IR 1.89% (VDD) and 1.25%
+``xpi_top`` sign-off, release bars     SIGNOFF PASS, 32 checks (lock and faults
+(R8c)                                  not applicable); setup +0.049 ns at slow,
+                                       hold +0.041 ns at fast, shift setup
+                                       +0.691 ns, IR 1.30% (VDD) and 1.25%
                                        (VSS) fed at the straps' ends, clock
-                                       pin slew 66.3 ps, worst data slew
-                                       0.5748 ns, design power 310.57 mW
+                                       pin slew 61.0 ps, worst data slew
+                                       0.5755 ns, worst SRAM output load
+                                       61.5 fF (64), design power 310.62 mW
 Flat timing, func and shift            pass at slow and fast; func slow setup
-                                       +0.029 ns, hold +0.053 ns; func fast
-                                       hold +0.036 ns; shift slow setup
-                                       +0.529 ns
-``clk_smp`` skew across the hierarchy  0.692 ns at slow, 0.261 ns at fast (0.7),
+                                       +0.029 ns, hold +0.010 ns; func fast
+                                       hold +0.027 ns; shift slow setup
+                                       +0.691 ns
+``clk_smp`` skew across the hierarchy  0.696 ns at slow, 0.258 ns at fast (0.7),
                                        over 11,522 sinks
 Outline geometry                       partition 54.2% (53 +/- 3), channels
                                        40.32 um, die 5.002:1
-Grid current density                   18.7% in the partition, 73.0% at the top
-                                       against 70%: missed
-Clock trunks                           partition pass; top 1 of 29 runs off the
-                                       rule: missed
+Grid current density                   18.7% in the partition, 40.9% at the top
+                                       (TopMetal1; Metal1 25.4%), against 70%
+Clock trunks                           pass at both levels; at the top 11 nets,
+                                       28 runs over 15 um on their layers
 Scan flush                             pass, 20 chains, 11,560 flops
 Four-state simulation                  pass, RTL and the final netlists
-Spare check                            pass at both levels; at the top 1,187
-                                       spares and 308 ties in 70 groups
+Spare check                            pass at both levels; at the top 1,202
+                                       spares and 312 ties in 71 groups
 Self-tests of the spare check and      pass at both levels; each planted fault
 the scan chain tracer                  fails
 Liberty lists                          every timing and power step read the
@@ -739,20 +743,22 @@ Hand-off and abstract read-back        34 files with their manifest; the top's
 Extra DRC rules, both GDS files        0 failed items (table below)
 =====================================  ===========================================
 
-Y5's top had read SIGNOFF PASS with setup +0.030 ns, hold +0.030 ns, IR
-2.01% and 310.79 mW, and missed the same two own checks (76.3%, and a
-15.12 um drop of the spine to the tap buffer).
+R7, the release run of ``bd20891`` before it, had failed the top's
+electrical check (``u_table0.u_sram/A_DOUT[7]`` at 64.4 fF), missed the
+grid current density (73.0%) and the trunk rule (``clk_trunk_west`` on
+Metal3), and its top had not repeated the working run Y5's layout at 12
+threads; ``runs/repairs.rst``, sections 4 and 5, gives those runs.
 
-The kit's extra DRC rules on R7's GDS files:
+The kit's extra DRC rules on R8's GDS files:
 
 ==========  ==========================  =======  =========  ===========  =================
 Run         GDS                         Rules    Markers    Time         SHA-256 read
 ==========  ==========================  =======  =========  ===========  =================
-D9          ``xpi_part/final.gds``      862      0          791 s        76306d8e...0bdc84e0
-D10         ``xpi_top/final.gds``       862      0          5,770 s      36843867...f89a4b13
+D11         ``xpi_part/final.gds``      862      0          690 s        76306d8e...0bdc84e0
+D12         ``xpi_top/final.gds``       862      0          4,406 s      f219e469...d58810e7
 ==========  ==========================  =======  =========  ===========  =================
 
-The manifest of R7 (``build/handoff/manifest.tsv``) gave these sizes and
+The manifest of R8 (``build/handoff/manifest.tsv``) gave these sizes and
 digests of the views that are not committed.
 
 ==================================  ============  ================================================================
@@ -763,43 +769,25 @@ File                                Bytes         SHA-256
 ``xpi_part/xpi_part_slow.spef``     22,134,107    8414c7b874dfe2efb8142c446564a6ed50b2868da6a90050b94fb20ccd1122f6
 ``xpi_part/xpi_part_typical.spef``  22,134,106    5ba1cd1ae33410867c1b420c57ff5f68879b08eb6bd72cdd6606ed873f79808d
 ``xpi_part/xpi_part_fast.spef``     22,134,107    3488ced1c402bf1c754b361ff8370b1f007ecc7134d7ec06b8f59919081e7ab8
-``xpi_top/xpi_top.gds``             73,780,866    36843867acc61a3b43756e32de4769e53af572c761d093646b9c2f42f89a4b13
-``xpi_top/xpi_top.v``               4,141,992     fe56a416c91e4ebc9309e6c808a43777817adac8ef674cbcf6b655858772d7c2
-``xpi_top/xpi_top_slow.spef``       34,790,360    bf67e85e55fa52e6c949b22914303e7e7ef8b1cede7ee70712e331880f42b246
-``xpi_top/xpi_top_typical.spef``    34,790,359    18e91a7e5294bf9c2038145c2bfd084c0b9884a7a362e7df39dfc7b85cdaa693
-``xpi_top/xpi_top_fast.spef``       34,790,360    878295f7fd43b02ceebeefa086d810a84c51b5e6119361acd5d3b0a036e51db4
+``xpi_top/xpi_top.gds``             73,086,144    f219e46983c8e1a7ed4a291d70feb3e976d21d71d92475191ec2cdd5458810e7
+``xpi_top/xpi_top.v``               4,142,261     ce60138917a125c4daf55c1320bb05ba6693a221d57ff175202b308f9c0c8067
+``xpi_top/xpi_top_slow.spef``       34,256,476    58aac4bedc2ae8411258f9b6d205f29913b2f281fabe53c6a6928eb1ffd15170
+``xpi_top/xpi_top_typical.spef``    34,256,475    cf838a28bbc1dabfc7b0efe5ecc176cb25a63a904b3462942813e24ccfb8e54d
+``xpi_top/xpi_top_fast.spef``       34,256,476    b60c6a20d10e69435cd1dd80dee70b15546ec09c3fb5d1631202feaa133ddfba
 ==================================  ============  ================================================================
 
-Short excerpts of R7's reports (the top's sign-off from R7b), its power
+Short excerpts of R8's reports (the top's sign-off from R8c), its power
 breakdown by part and its Liberty lists are in
 ``runs/reports/release_1_4/``.
 
 What 1.4 leaves open, and its weaknesses. The items of sections 6 to 9
-stand where this section does not replace them. The top misses one
-sign-off item and two of the project's own checks, which stand in
-``signoff/pending``:
+stand where this section does not replace them. Nothing stands in
+``signoff/pending``.
 
-- Electrical: ``u_table0.u_sram/A_DOUT[7]`` loads 64.4 fF at slow against
-  the SRAM pin's 64 fF. The ECO stage keeps a 4% margin on slew but none on
-  load, and its own extraction read the pin under the limit.
-- Grid current density: 73.0% of the technology LEF's limit (76.3% in Y5)
-  on a Metal1 VDD rail at (3,100.28, 446.04) um, where the clock delay
-  buffer ``delaybuf_75_clk_smp`` and the trunk's east repeater, both
-  ``sg13g2_buf_16``, sit in the row beside the trunk's root and draw their
-  current from one rail segment. Y5's layout fed over every pin shape, as
-  1.3 was, reads 77.7% there, so the feed is not the cause.
-- Clock trunks: in R7 ``clk_trunk_west`` runs 333.12 um horizontal on
-  Metal3 at minimum width, where the rule asks for Metal5 at double width.
-  In Y5 ``clk_trunk_spine`` dropped 15.12 um upright on Metal4 to the input
-  of ``clk_trunk_tap_buffer``, 0.12 um over the 15 um allowed as pin
-  access: the clock stage places that buffer four rows, 15.12 um, below the
-  spine's row (``flow/xpi_top_clock.tcl``).
-- The top's layout does not repeat from run to run at 12 threads, so a
-  rebuild can differ from R7 in any figure. The partition's did repeat.
 
-Besides these:
-
-- The skew across the hierarchy reads 0.692 ns against 0.7 ns at slow.
+- The skew across the hierarchy reads 0.696 ns against 0.7 ns at slow, and
+  flat hold at slow +0.010 ns, on the input port ``scan_in[1]`` under its
+  port budget.
 - The partition's placed setup reads -0.459 ns with ideal clocks against
   its target of -0.37 ns, on row 1's sign-error update; the tree and the
   repairs close it (+0.029 ns at sign-off).
@@ -818,4 +806,4 @@ Besides these:
 - The stale mark of a bridge access is taken at edge E3, where the
   synchronizer first samples the request, so a write of 1 raised in the
   first cycles after ``rst_smp_n`` rises is also stale and clears nothing.
-- The power bar of 1.1 (300.0 mW) stays missed: 310.57 mW.
+- The power bar of 1.1 (300.0 mW) stays missed: 310.62 mW.

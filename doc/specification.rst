@@ -852,10 +852,10 @@ Level           Groups                            Spares  Ties    Share       Ar
 ``xpi_top``     1 control, 7 double, 64 standard  1,217   316     4.7%        21,419
 ==============  ================================  ======  ======  ==========  =========
 
-The layout of version 1.4, built again from the RTL (release run R7),
+The layout of version 1.4, built again from the RTL (release run R8),
 carries 6 double, 4 port and 23 standard groups in the partition (636
-spares, 150 ties, 10,767 um2) and 1 control, 7 double and 62 standard
-groups at the top (1,187 spares, 308 ties, 20,889 um2), and every own cell
+spares, 150 ties, 10,767 um2) and 1 control, 7 double and 63 standard
+groups at the top (1,202 spares, 312 ties, 21,154 um2), and every own cell
 outside the exempt rows lies within the pitch. The figures below are release 1.2's.
 
 The count is over the plan's 1% to 2% at both levels, because the pitch

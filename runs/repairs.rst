@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. repairs.rst
-.. Version 1.4: the repairs' layout, runs Y1 to Y5 and R7
+.. Version 1.4: the repairs' layout, runs Y1 to Y5, R7 and R8
 .. ===========================================================================
 
 ===========================================
@@ -19,8 +19,9 @@ synthesis. The partition's synthesized cell area grew by 1.7% (252,517 um2
 without buffers against about 248,200 um2), from the rounding of the eight
 gradient candidates.
 
-All runs are in the working build at 8 threads for the partition and 12 for
-the top, the counts of every run of record.
+Runs Y1 to Y5 are in the working build at 8 threads for the partition and
+12 for the top, and R7 on a clean clone at the same counts. From R8 on the
+top runs at 8 threads too (section 5).
 
 2. The partition's south channel (runs Y1 to Y4)
 ================================================
@@ -139,6 +140,77 @@ Trunk runs off the rule                1 of 40         1 of 29
 
 R7's trunk miss is ``clk_trunk_west``, which runs 333.12 um horizontal on
 Metal3 at minimum width where the rule asks for Metal5 at double width.
-The three misses stand in ``signoff/pending``. Not tried: a load margin in
-the ECO stage, the tap buffer three rows below the spine, keeping the tree
-builder's delay buffers off the trunk rows, and a placement that repeats.
+The three misses stood in ``signoff/pending`` until R8 (section 5).
+
+5. Closure of the top (tests P8a, C8a and E8a, release run R8)
+==============================================================
+
+Each of R7's misses was traced on Y5's databases, and the flow was changed
+at its cause (commit ``6bfa06e``):
+
+- Load. The ECO stage repaired load only over the Liberty limit, and its
+  extraction read ``u_table0.u_sram/A_DOUT[7]`` under 64 fF where sign-off
+  read 64.4 fF. A design-wide limit would bind every standard cell, and
+  OpenSTA applies no limit set on a pin of a cell, so the stage now sets one
+  on each SRAM cell, 4% under the lowest ``max_capacitance`` of its slow
+  Liberty view (61.4 fF). Test E8a ran the ECO stage with it on Y5's routed
+  top: the same 105 pins on 37 nets were over before repair as in Y5, none
+  after one round, and the slack was Y5's (+0.031 ns, hold +0.030 ns).
+- Current density. The rail at y 446.04 um is the upper rail of the
+  spine's row, directly below the partitions. The band's TopMetal1 stripes
+  end at y 444.58 um, short of the partitions' edge, so that rail has via
+  stacks only in the channels and margins (x 11, 1,566, 3,120 um and so
+  on, 1,555 um apart), where the rail below it (y 442.26 um) has one every
+  64.8 um. The tree builder's latency balance inserted 100 delay buffers in
+  Y5 (96 on ``clk_smp``), each a copy of its root buffer, ``sg13g2_buf_16``
+  (23 uW each at the workload), and 21 of them in one chain
+  (``delaybuf_75`` to ``delaybuf_95``) stood on the spine's row. Sign-off's
+  IR currents on that rail grow by about 20 uA at each of them, from
+  0.141 mA at x 2,914 um to 0.336 mA at x 3,115 um beside the stack at
+  3,120.8 um. The tree stage now follows each of its three legalizations
+  with one that keeps the tree's cells off that row: they move to the row
+  below, the cells already on the row are held, and the row is closed by a
+  placement blockage while the legalizer runs. The trunk's cells stay.
+- Trunk. The tap buffer stands three rows below the spine's row in place
+  of four, so the spine's drop to it is 11.34 um and counts as pin access.
+- Repeat. The top's place stage alone, from Y5's grid database, wrote six
+  equal databases at 1, 4 and 8 threads, two runs each (test P8a), where
+  Y5 and R7 at 12 threads had differed. The top now runs at 8 threads.
+
+Test C8a ran the tree stage at 6 threads on P8a's placement: the three legalizations
+moved 19, 2 and 0 tree cells off the spine's row and left none, at the
+slack of the stage before the change (+0.066 ns, hold +0.041 ns).
+
+Run R8 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+``6bfa06e``, with an empty build folder, at 8 threads for both levels. It
+took 133 minutes, and one step failed, the top's sign-off. Its
+partition was Y5's and R7's byte for byte (final DEF and GDS) and read
+SIGNOFF PASS under the release bars. The top's grid, placement and tree
+databases came out byte for byte as those of P8a and C8a (C8a ran at 6
+threads). Its sign-off failed only ``rebuilt``, on R7's committed views, and
+``electrical`` on the pending row for the load, under which nothing failed
+any more. With R8's views committed and the pending list emptied
+(``1cae135``), the top's sign-off was run again on R8's build, once with
+``--record`` (R8b) and once under the release bars (R8c).
+
+=====================================  ==============  ==============
+Figure                                 R7, R7b         R8, R8c
+=====================================  ==============  ==============
+Top sign-off, release bars             FAIL,           PASS,
+                                       electrical      32 checks
+Setup slow, hold fast (ns)             +0.044, +0.041  +0.049, +0.041
+Worst load on an SRAM output (fF)      64.4            61.5
+IR drop, VDD and VSS                   1.89%, 1.25%    1.30%, 1.25%
+Design power (mW)                      310.57          310.62
+Flat skew at slow (ns)                 0.692           0.696
+Flat hold, func slow and fast (ns)     +0.053, +0.036  +0.010, +0.027
+Grid current density, top              73.0%           40.9%
+                                       (Metal1)        (TopMetal1)
+Trunk runs off the rule                1 of 29         0 of 28
+=====================================  ==============  ==============
+
+The VDD drop fell with the chain: in Y5 and R7 its worst point lay on the
+spine's row (at ``clk_trunk_node_buffer`` in Y5, 24.2 mV), and in R8 it is
+over ``u_part1`` (15.6 mV). The top's worst Metal1 segment reads 25.4%. The
+flat hold at slow, +0.010 ns, is on the input port ``scan_in[1]`` under its
+port budget to ``u_bridge_sample.read_data[24]``.

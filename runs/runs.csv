@@ -120,6 +120,12 @@ part_D9,2026-12-25,bd20891,xpi_part,drc,,,,,0,,"make drc-extra-part in run R7 on
 ci_28e6955,2026-12-25,28e6955,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed"
 top_D10,2026-12-25,bd20891,xpi_top,drc,,,,,0,,"make drc-extra-top in run R7 on its final GDS (sha256 36843867...f89a4b13): the kit's main and extra rules, 862 rules, 0 failed items in 5770 s; density not checked (no fill)"
 top_P8a,2026-12-25,2fa5fc1,xpi_top,place,,,,,,,"repeat test: top place stage alone on Y5's grid database at 1, 4 and 8 threads, two runs each: all six place.odb equal (md5 05aeaab4...); Y5's own at 12 threads differs (4872c33e...), and R7's at 12 threads had departed from Y5's; the top moves to 8 threads"
-top_C8a,2026-12-25,6bfa06e,xpi_top,cts,0.066,0.000,0.041,,,,"tree stage test on top_P8a's placement with the tap three rows below the spine and the tree cells kept off the spine's row: 19, 2 and 0 tree cells moved off the row in the three legalizations, none left; slack as before the change"
+top_C8a,2026-12-25,6bfa06e,xpi_top,cts,0.066,0.000,0.041,,,,"tree stage test at 6 threads on top_P8a's placement with the tap three rows below the spine and the tree cells kept off the spine's row: 19, 2 and 0 tree cells moved off the row in the three legalizations, none left; slack as before the change"
 top_E8a,2026-12-25,6bfa06e,xpi_top,eco,0.031,,0.030,,0,,"ECO stage test on Y5's routed top with the SRAM load limit 4% under 64 fF (61.4 fF): same 105 pins over on 37 nets before repair as Y5's stage, 0 pins over after one round, 0 routing violations, slack as Y5's"
 ci_6bfa06e,2026-12-25,6bfa06e,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 24 minutes, beside the release run R8"
+part_R8,2026-12-25,6bfa06e,xpi_part,signoff,0.029,0.000,0.036,0,0,368565,"release run of version 1.4 (clean clone, make signoff SIGNOFF_FLAGS=--release, 8 threads): partition byte for byte as Y5 and R7 (final DEF, GDS, netlist); SIGNOFF PASS 31 checks under the release bars (lock not applicable in the clone); own checks pass"
+top_R8,2026-12-25,6bfa06e,xpi_top,signoff,0.049,0.000,0.041,0,0,511788,"release run at 8 threads (133 minutes, 1 step failed: the top's sign-off): grid, placement and tree databases byte for byte as top_P8a's and top_C8a's; sign-off failed only rebuilt (R7's views) and electrical on its pending row (nothing failed under it: worst SRAM load 61.48 fF); own checks pass: current density 40.9% (TopMetal1), Metal1 25.4%, trunks 28 runs on rule, flat setup +0.029 ns, hold +0.010/+0.027 ns, skew 0.696 ns; top placed setup +0.259 ns"
+top_R8b,2026-12-25,1cae135,xpi_top,signoff,0.049,0.000,0.041,0,0,511788,"top sign-off on R8's build with R8's views and an empty pending list, with --record: SIGNOFF PASS 31 checks; record written (commit 5b29b31)"
+top_R8c,2026-12-25,5b29b31,xpi_top,signoff,0.049,0.000,0.041,0,0,511788,"top sign-off under the release bars on R8's build at the release commit: SIGNOFF PASS, 32 checks; IR 1.30% VDD, 1.25% VSS; design power 310.62 mW; worst data slew 0.5755 ns; clock pin slew 61.0 ps"
+part_D11,2026-12-25,6bfa06e,xpi_part,drc,,,,,0,,"make drc-extra-part in run R8 on its final GDS (sha256 76306d8e...0bdc84e0, as Y5's and R7's): the kit's main and extra rules, 862 rules, 0 failed items in 690 s; density not checked (no fill)"
+top_D12,2026-12-25,6bfa06e,xpi_top,drc,,,,,0,,"make drc-extra-top in run R8 on its final GDS (sha256 f219e469...d58810e7): the kit's main and extra rules, 862 rules, 0 failed items in 4406 s; density not checked (no fill)"
