@@ -129,3 +129,4 @@ top_R8b,2026-12-25,1cae135,xpi_top,signoff,0.049,0.000,0.041,0,0,511788,"top sig
 top_R8c,2026-12-25,5b29b31,xpi_top,signoff,0.049,0.000,0.041,0,0,511788,"top sign-off under the release bars on R8's build at the release commit: SIGNOFF PASS, 32 checks; IR 1.30% VDD, 1.25% VSS; design power 310.62 mW; worst data slew 0.5755 ns; clock pin slew 61.0 ps"
 part_D11,2026-12-25,6bfa06e,xpi_part,drc,,,,,0,,"make drc-extra-part in run R8 on its final GDS (sha256 76306d8e...0bdc84e0, as Y5's and R7's): the kit's main and extra rules, 862 rules, 0 failed items in 690 s; density not checked (no fill)"
 top_D12,2026-12-25,6bfa06e,xpi_top,drc,,,,,0,,"make drc-extra-top in run R8 on its final GDS (sha256 f219e469...d58810e7): the kit's main and extra rules, 862 rules, 0 failed items in 4406 s; density not checked (no fill)"
+ci_d729349,2026-12-25,d729349,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 22 minutes (release 1.4 with its records)"
