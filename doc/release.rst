@@ -784,7 +784,6 @@ What 1.4 leaves open, and its weaknesses. The items of sections 6 to 9
 stand where this section does not replace them. Nothing stands in
 ``signoff/pending``.
 
-
 - The skew across the hierarchy reads 0.696 ns against 0.7 ns at slow, and
   flat hold at slow +0.010 ns, on the input port ``scan_in[1]`` under its
   port budget.
@@ -807,3 +806,9 @@ stand where this section does not replace them. Nothing stands in
   synchronizer first samples the request, so a write of 1 raised in the
   first cycles after ``rst_smp_n`` rises is also stale and clears nothing.
 - The power bar of 1.1 (300.0 mW) stays missed: 310.62 mW.
+- The upper rail of the top's spine row meets the grid only in the
+  channels (integration notes, section 6.2). The tree stage keeps the tree
+  builder's cells off that row; other cells of high current there would
+  draw their current along the rail.
+- The top's timing-driven global placement repeats at 1, 4 and 8 threads
+  but did not at 12, so a rebuild must keep the thread count of 8.
