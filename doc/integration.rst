@@ -504,7 +504,9 @@ data must reach the pins within 8 ns of its clock edge and hold past it, and
 it has 8 ns of the period for its own wire and setup on ``host_ack``,
 ``host_rdata`` and ``alarm``. It must follow the four-phase handshake of
 ``doc/interface.rst``, section 3. ``alarm`` is a level from a ``clk_host``
-register.
+register. A slower ``clk_host`` is allowed down to 18 MHz, the lowest at
+which the bridge's stale window after ``rst_smp_n`` holds
+(``doc/interface.rst``, section 6.5).
 
 8. Resets and test
 ==================

@@ -371,18 +371,18 @@ counted in input edges between two symbols of one carrier.
        sweep or the register reset, or after the sweep.
      - ``reset_smp`` (table and register reads and writes cut at five
        offsets)
-   * - ``rst_smp_n`` while a write of 1 to ALARM_STATUS or EARLY_STATUS
-       waits or is in flight
-     - The sample side marks an access as stale when its request level is
-       already high at edge E3, where the synchronizer first samples it, and
-       keeps the mark until it sees the level low. A stale write is acknowledged after
-       the sweep but clears no bit of ALARM_STATUS or EARLY_STATUS, so the
+   * - Write of 1 to ALARM_STATUS or EARLY_STATUS around ``rst_smp_n``
+     - The write is stale, and clears no bit, when its ``host_req`` rose
+       before ``rst_smp_n`` rose, or within 10 ``clk_host`` cycles after
+       ``rst_smp_n`` rose, and was not acknowledged before the reset. A
+       write raised more than 12 ``clk_host`` cycles after ``rst_smp_n``
+       rose clears its bits, and one raised between the two bounds may do
+       either. A stale write is acknowledged after the sweep. The
        table-cleared bit that the reset set, and an EARLY_STATUS bit set
        during the sweep, stay 1, and ``alarm`` stays high, until a later
        write of 1. Other registers and the table take a stale write as
        above.
-     - ``reset_smp`` followed by ``w1c`` (six ALARM_STATUS and four
-       EARLY_STATUS trials)
+     - ``reset_smp`` followed by ``w1c``
    * - ``rst_smp_n`` during stream traffic
      - Symbols in flight are lost with no export, and the engine's results
        in flight are not written. The first symbol taken is that of E3.
@@ -416,6 +416,21 @@ counted in input edges between two symbols of one carrier.
      - The sample domain, the carrier table and the table-cleared bit are
        unaffected.
      - ``reset_host``, ``cleared``
+
+The bounds of the stale window hold for ``clk_smp`` at 135 MHz and
+``clk_host`` from 18 MHz to 50 MHz. The bridge accepts a request only when
+the returned acknowledge of the one before is low, so a request raised just
+before ``rst_smp_n`` falls can reach the request level up to four
+``clk_host`` edges after the reset falls: two for the acknowledge
+synchronizer, one for a metastable first stage and one to raise the level.
+The sample side marks every access as stale at the reset and first checks
+the request level at edge E34, which shows the level at edge E32, at least
+31 ``clk_smp`` periods (229.6 ns) after the reset fell. A request level seen
+high then keeps the mark until it is seen low. Four ``clk_host`` periods
+fit in that time down to 18 MHz. After the release, a write raised at most
+200 ns later is accepted by the next ``clk_host`` edge, before E32, and one
+raised more than 240 ns later is accepted after E32, which comes at most 32
+``clk_smp`` periods (237.0 ns) after ``rst_smp_n`` rises.
 
 7. Two report engine lanes
 ==========================

@@ -332,11 +332,13 @@ ends, so the first take and the first host grant can be made at edge E3 + 256.
 set and not masked. The loss status is set by any written result with the loss
 flag. The table-cleared bit is held in the ``clk_smp`` domain, set by
 ``rst_smp_n`` and cleared only by a host write of 1. ``rst_host_n`` leaves it
-alone. A write of 1 whose request was already up when the sample domain left
-reset clears no bit of ALARM_STATUS or EARLY_STATUS, because the host raised
-it before it could see the sets that the reset and its sweep made
-(interface, section 6.5). Its level, combined with the loss status, crosses into ``clk_host``
+alone. Its level, combined with the loss status, crosses into ``clk_host``
 through a two-flop synchronizer that drives ``alarm``.
+
+A write of 1 that the host raised before ``rst_smp_n`` rose, or shortly
+after, clears no bit of ALARM_STATUS or EARLY_STATUS, because the host raised
+it before it could see the sets that the reset and its sweep made. The
+interface, section 6.5, gives the window in ``clk_host`` cycles.
 
 5. Clocks, resets and test
 ==========================
@@ -494,6 +496,12 @@ Release  Change                                       Reason
          sample side left reset clears no status bit  the sweep and cleared the table-cleared bit that
          (``xpi_top_bridge_sample``: ``stale``,       the reset set, so the host never learned that its
          ``xpi_top_registers``)                       references were gone (section 4.3).
+1.5      The stale mark is kept until edge E34 and    The bridge accepts a request only once the
+         then until the request level is seen low     previous acknowledge is seen low, up to four
+         (``xpi_top_bridge_sample``: ``settled``)     ``clk_host`` edges after ``rst_smp_n`` falls, so a
+                                                      write raised just before the reset reached the
+                                                      sample side after E3 and still cleared the
+                                                      table-cleared bit (section 4.3).
 =======  ===========================================  ==================================================
 
 Release 1.3 was a metal-only change on release 1.2's layout (section 9.7),
@@ -502,7 +510,8 @@ whose base the flow built from release 1.2's top function, kept in
 both levels are laid out again from the current RTL, and the adaptation hold
 is synthesized with the rest of the top. The metal-only stage, its patch
 table and 1.2's sources stay in the tree outside the build and run at commit
-``b1e4b32``.
+``b1e4b32``. Version 1.5 changes only the top's RTL, so the top is laid out
+again on the partition of 1.4.
 
 8. Power
 ========

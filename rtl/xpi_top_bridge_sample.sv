@@ -34,7 +34,7 @@ module xpi_top_bridge_sample (
   logic       read_result;
   logic       load_enable;
   logic       clk_read_data;
-  logic [1:0] settled;
+  logic [4:0] settled;
 
   // ---------------------------------------------------------------------------
   // Request synchronizer
@@ -53,17 +53,23 @@ module xpi_top_bridge_sample (
   // Requests from before the reset
   // ---------------------------------------------------------------------------
 
-  // The synchronized request is valid from the third edge after reset. A
-  // request level that is high then was raised before this side left
-  // reset, and the access that it makes is stale until the level is seen
-  // low. A stale write of 1 clears no status bit (xpi_top_registers).
+  // The host side accepts a request only once it has seen the acknowledge of
+  // the one before fall, so a request that the host raised before this side
+  // went into reset can reach the request level up to four clk_host edges
+  // after the reset fell. The mark is therefore kept for 31 edges from E3:
+  // a request level that is high at the first check, edge E34, or at any
+  // later edge before it is seen low, belongs to a request raised before the
+  // reset or in the first clk_host cycles after it (interface, section 6.5).
+  // The access that it makes is stale, and a stale write of 1 clears no
+  // status bit (xpi_top_registers).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settled <= 2'b00;
+      settled <= 5'd0;
       stale   <= 1'b1;
     end else begin
-      settled <= {settled[0], 1'b1};
-      if (settled[1] && !request_sync) begin
+      if (settled != 5'd31) begin
+        settled <= settled + 5'd1;
+      end else if (!request_sync) begin
         stale <= 1'b0;
       end
     end

@@ -2602,6 +2602,144 @@ module xpi_top_tb;
     alarm_low_cycles = 0;
   endtask
 
+  real smp_rise_ns = 0.0;
+
+  always @(posedge clk_smp) smp_rise_ns = $realtime;
+
+  // The host drops host_req as soon as it sees host_ack, and raises the next
+  // write right after the edge at which host_ack falls (interface, section
+  // 3). The bridge accepts that write only once the returned acknowledge of
+  // the write before is low, two or three clk_host cycles later, so a reset
+  // that falls just after the raise comes before the request level rises.
+  // The write before starts at a clk_host edge that follows a clk_smp edge
+  // by start_phase, which moves the reset through the clk_smp cycle.
+  task automatic stale_write_at_fall(input logic [11:0] first_address,
+                                     input logic [31:0] first_data,
+                                     input logic [11:0] address, input logic [31:0] data,
+                                     input real start_phase, input int early_stream);
+    int waited;
+
+    // Clock phase. Successive clk_host edges step through the clk_smp cycle
+    // in tenths of a period, so a window of an eighth is met within ten edges.
+    waited = 0;
+    do begin
+      @(posedge clk_host);
+      waited++;
+      if (waited > 50)
+        fatal($sformatf("no clk_host edge %0.2f ns after a clk_smp edge", start_phase));
+    end while ($realtime - smp_rise_ns < start_phase ||
+               $realtime - smp_rise_ns >= start_phase + period_ns / 8.0);
+
+    // Write before
+    #1;
+    host_we    = 1'b1;
+    host_addr  = first_address;
+    host_wdata = first_data;
+    host_req   = 1'b1;
+    waited     = 0;
+    forever begin
+      @(negedge clk_host);
+      if (host_ack) break;
+      waited++;
+      if (waited > host_timeout)
+        fatal($sformatf("no host_ack for a write to 0x%03h", first_address));
+    end
+    #1;
+    host_req = 1'b0;
+
+    // Raise at the edge where host_ack falls
+    waited = 0;
+    forever begin
+      @(posedge clk_host);
+      #1;
+      if (!host_ack) break;
+      waited++;
+      if (waited > host_timeout)
+        fatal($sformatf("host_ack stuck high after a write to 0x%03h", first_address));
+    end
+    host_addr  = address;
+    host_wdata = data;
+    host_req   = 1'b1;
+
+    // Sample reset before the accept
+    #0.2;
+    pulse_smp_reset(2);
+    if (early_stream >= 0) begin
+      schedule(early_stream, 20, symbol(40, 32'h40C0_C040, 1'b0));
+      schedule(early_stream, 23, symbol(40, 32'hC040_4040, 1'b0));
+    end
+    wait_host(3);
+    alarm_watch = 1'b1;
+
+    // Request phase
+    waited = 0;
+    forever begin
+      @(negedge clk_host);
+      if (host_ack) break;
+      waited++;
+      if (waited > host_timeout)
+        fatal($sformatf("no host_ack for a write to 0x%03h raised as host_ack fell", address));
+    end
+    last_ack_cycle = cycle_now();
+
+    // Release phase
+    @(posedge clk_host);
+    #1;
+    host_req = 1'b0;
+    waited   = 0;
+    forever begin
+      @(negedge clk_host);
+      if (!host_ack) break;
+      waited++;
+      if (waited > host_timeout)
+        fatal($sformatf("host_ack stuck high after a write to 0x%03h", address));
+    end
+
+    if (last_ack_cycle < SWEEP_END)
+      error($sformatf("write to 0x%03h raised as host_ack fell acknowledged in the sweep, cycle %0d",
+                      address, last_ack_cycle));
+  endtask
+
+  real host_rise_ns = 0.0;
+
+  always @(posedge clk_host) host_rise_ns = $realtime;
+
+  // Last clk_host rising edge at or before time_ns
+  function automatic real host_edge_before(input real time_ns);
+    return host_rise_ns + HOST_PERIOD_NS * $floor((time_ns - host_rise_ns) / HOST_PERIOD_NS);
+  endfunction
+
+  // Called at a clk_smp falling edge, pulse_smp_reset(2) releases the reset
+  // 3.1 periods later. The falling edge is chosen so that the release comes
+  // phase_ns to phase_ns + 1 after a clk_host rising edge.
+  task automatic pulse_smp_reset_at(input real phase_ns, output real release_ns);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk_smp);
+      release_ns = $realtime + 3.1 * period_ns;
+      waited++;
+      if (waited > 60)
+        fatal($sformatf("no release %0.1f ns after a clk_host edge", phase_ns));
+    end while (release_ns - host_edge_before(release_ns) < phase_ns ||
+               release_ns - host_edge_before(release_ns) >= phase_ns + 1.0);
+    pulse_smp_reset(2);
+    release_ns = $realtime;
+  endtask
+
+  // host_write raises host_req 1 ns after the first clk_host edge that follows
+  // the call, so the call is made at the edge before edge_ns
+  task automatic status_write_at(input real edge_ns, input string what);
+    do @(posedge clk_host);
+    while ($realtime < edge_ns - 1.5 * HOST_PERIOD_NS);
+    host_write(ADDR_ALARM_STATUS, 32'h2);
+    if (last_raise_ns < edge_ns + 0.5 || last_raise_ns > edge_ns + 1.5)
+      fatal($sformatf("%s: host_req rose at %0.3f ns, not 1 ns after the edge at %0.3f ns",
+                      what, last_raise_ns, edge_ns));
+    if (last_ack_cycle < SWEEP_END)
+      error($sformatf("%s: acknowledged at cycle %0d, inside the sweep", what, last_ack_cycle));
+  endtask
+
   task automatic test_w1c();
     logic [11:0] reference_address;
 
@@ -2652,6 +2790,84 @@ module xpi_top_tb;
     host_write(ADDR_ALARM_STATUS, 32'h2);
     check_read(ADDR_ALARM_STATUS, 32'h0, '1, "ALARM_STATUS after a later write of 1");
     check_alarm(1'b0, "alarm after a later write of 1");
+
+    // Table-cleared bit, write raised as host_ack fell
+    for (int trial = 0; trial < 6; trial++) begin
+      real   start_phase;
+      string what;
+      start_phase = period_ns * trial / 6.0;
+      what        = $sformatf("write of 1 raised as host_ack fell (trial %0d, phase %0.2f ns)",
+                              trial, start_phase);
+      for (int p = 0; p < 3; p++)
+        host_write(table_address(p, 7, 1'b0), 32'h0000_8123);
+      stale_write_at_fall(table_address(3, 7, 1'b0), 32'h0000_8123, ADDR_ALARM_STATUS, 32'h2,
+                          start_phase, -1);
+      for (int p = 0; p < 4; p++)
+        check_read(table_address(p, 7, 1'b0), 32'h0, '1, {"enabled reference after a ", what});
+      check_read(ADDR_ALARM_STATUS, 32'h2, '1, {"ALARM_STATUS after a ", what});
+      check_alarm(1'b1, {"alarm after a ", what});
+      end_alarm_watch(what);
+      host_write(ADDR_ALARM_STATUS, 32'h2);
+      check_read(ADDR_ALARM_STATUS, 32'h0, '1, {"ALARM_STATUS after a later write of 1, ", what});
+      check_alarm(1'b0, {"alarm after a later write of 1, ", what});
+    end
+
+    // EARLY_STATUS bit p, write raised as host_ack fell
+    for (int p = 0; p < 4; p++) begin
+      real   start_phase;
+      string what;
+      start_phase = period_ns * (2 * p + 1) / 8.0;
+      what        = $sformatf("write of 1 to bit %0d raised as host_ack fell (phase %0.2f ns)",
+                              p, start_phase);
+      stale_write_at_fall(ADDR_EARLY_STATUS, 32'hF, ADDR_EARLY_STATUS, 32'(1 << p), start_phase, p);
+      check_read(ADDR_EARLY_STATUS, 32'(1 << p), '1, {"EARLY_STATUS after a ", what});
+      read_counters("counters after a return in the sweep");
+      if (arrived[p] != 2 || taken[p] != 0)
+        error($sformatf("partition %0d after a return in the sweep: %0d arrived, %0d taken",
+                        p, arrived[p], taken[p]));
+      host_write(ADDR_EARLY_STATUS, 32'(1 << p));
+      check_read(ADDR_EARLY_STATUS, 32'h0, '1, {"EARLY_STATUS after a later write of 1, ", what});
+      end_alarm_watch(what);
+      host_write(ADDR_ALARM_STATUS, 32'h2);
+      check_alarm(1'b0, {"alarm after clearing the table-cleared bit, ", what});
+    end
+
+    // Window after the release
+    for (int trial = 0; trial < 6; trial++) begin
+      real   phase_ns, release_ns, edge_ns, stale_ns, fresh_ns;
+      string what;
+      phase_ns = 0.2 + 3.7 * trial;
+
+      // Stale side
+      pulse_smp_reset_at(phase_ns, release_ns);
+      wait_host(3);
+      alarm_watch = 1'b1;
+      edge_ns  = host_edge_before(release_ns + 10 * HOST_PERIOD_NS - 1.0);
+      stale_ns = edge_ns + 1.0 - release_ns;
+      what     = $sformatf("window trial %0d, stale side, raised %0.2f ns after the release",
+                           trial, stale_ns);
+      status_write_at(edge_ns, what);
+      check_read(ADDR_ALARM_STATUS, 32'h2, '1, {"ALARM_STATUS, ", what});
+      check_alarm(1'b1, {"alarm, ", what});
+      end_alarm_watch(what);
+      host_write(ADDR_ALARM_STATUS, 32'h2);
+      check_read(ADDR_ALARM_STATUS, 32'h0, '1, {"ALARM_STATUS after a later write of 1, ", what});
+      check_alarm(1'b0, {"alarm after a later write of 1, ", what});
+
+      // Fresh side
+      pulse_smp_reset_at(phase_ns, release_ns);
+      edge_ns  = host_edge_before(release_ns + 12 * HOST_PERIOD_NS) + HOST_PERIOD_NS;
+      fresh_ns = edge_ns + 1.0 - release_ns;
+      what     = $sformatf("window trial %0d, fresh side, raised %0.2f ns after the release",
+                           trial, fresh_ns);
+      check_alarm(1'b1, {"alarm before the write, ", what});
+      status_write_at(edge_ns, what);
+      check_read(ADDR_ALARM_STATUS, 32'h0, '1, {"ALARM_STATUS, ", what});
+      check_alarm(1'b0, {"alarm, ", what});
+
+      $display("INFO window trial %0d: writes raised %0.2f ns and %0.2f ns after the release",
+               trial, stale_ns, fresh_ns);
+    end
   endtask
 
   // ===========================================================================
