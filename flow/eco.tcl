@@ -309,6 +309,62 @@ if {$level eq "xpi_top"} {
     }
 }
 
+# Top only: the tree builder balances on placement estimates, and in run T1
+# its delay buffers ahead of one clock gate copy brought
+# g_lane[0].u_lane.select_s8[0] 0.046 ns after every other register on the
+# extracted route, which took the skew across the hierarchy to 0.713 ns. A
+# leaf whose latest sink comes over leaf_outlier after every other leaf's,
+# and over clock_skew_limit after the partitions' window, loses the delay
+# buffer nearest to it on a chain that feeds it alone.
+set leaf_outlier     0.03
+set clock_skew_limit 0.7
+set trimmed_nets {}
+if {$level eq "xpi_top"} {
+    set latest [dict create]
+    foreach pin [get_pins -of_objects [all_registers -clock $clock_port] -filter "is_clock==1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {[[[$db_pin getInst] getMaster] isBlock]} continue
+        set driver [[$db_pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set leaf [[$driver getInst] getName]
+        if {![dict exists $latest $leaf] || $arrival > [dict get $latest $leaf]} {
+            dict set latest $leaf $arrival
+        }
+    }
+    lassign [lsort -real -decreasing -stride 2 -index 1 $latest] first first_arrival - second_arrival
+    if {$first_arrival - $second_arrival > $leaf_outlier && $first_arrival - $window_min > $clock_skew_limit} {
+        set inst [$block findInst $first]
+        set delay_buffer NULL
+        for {set hop 0} {$hop < 8 && $delay_buffer eq "NULL"} {incr hop} {
+            set input [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+            set net [[$inst findITerm $input] getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [llength [$net getITerms]] != 2} break
+            set inst [$driver getInst]
+            if {[string match delaybuf_* [$inst getName]]} {
+                set delay_buffer $inst
+            }
+        }
+        if {$delay_buffer eq "NULL"} {
+            utl::error FLW 155 "clock leaf $first is [format %.3f [expr {$first_arrival - $window_min}]] ns after the partitions' window, with no delay buffer that feeds it alone"
+        }
+        set feed [[$delay_buffer findITerm A] getNet]
+        set fed  [[$delay_buffer findITerm X] getNet]
+        set loads [lmap iterm [$fed getITerms] {expr {[$iterm getInst] eq $delay_buffer ? [continue] : $iterm}}]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $feed
+        }
+        utl::info FLW 156 [format "clock leaf %s at %.3f ns, %.3f ns after the next leaf and %.3f ns after the partitions' window: %s removed" \
+            $first $first_arrival [expr {$first_arrival - $second_arrival}] [expr {$first_arrival - $window_min}] [$delay_buffer getName]]
+        odb::dbInst_destroy $delay_buffer
+        odb::dbNet_destroy $fed
+        lappend trimmed_nets $feed
+    }
+}
+
 # Fanout on the extracted route, where antenna diodes on a net's gate pins
 # can take it over the limit. Half of its loads, the eastern half, get a
 # buffer of their own.
@@ -399,6 +455,9 @@ foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
         dict set rerouted [$net getName] $net
     }
+}
+foreach net $trimmed_nets {
+    dict set rerouted [$net getName] $net
 }
 foreach net [dict values $rerouted] {
     set wire [$net getWire]
