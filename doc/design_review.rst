@@ -90,8 +90,8 @@ in normal operation, and medium where a corner case or a budget fails.
      - The 3% IR limit is shared as 0.5% in the partition and 2.5% at the
        top, and the TopMetal2 straps are about 10 um wide on a 75.6 um pitch.
      - Sign-off's ir check with the top's straps fed at their east and west
-       ends only (``power.sources``): VDD 1.30% and VSS 1.25% at the top,
-       0.26% in the partition (release run R8 of version 1.4), 1.56% in all
+       ends only (``power.sources``): VDD 1.31% and VSS 1.26% at the top,
+       0.26% in the partition (release run R10 of version 1.5), 1.57% in all
        against 3%. Releases 1.0 to 1.3 held every pin shape of the top at the
        supply, and the LEF gives each strap whole as a pin, so their top
        figures (0.80% to 0.92%) left out the drop along the straps.
@@ -110,8 +110,11 @@ in normal operation, and medium where a corner case or a budget fails.
        the trunk and risers are TopMetal1 and the spine Metal5 at double
        width, as the specification states.
      - Floorplan check (pin side and layer), and the trunk check on the
-       routed databases (``make check-trunks``). In the release run R8 of
-       version 1.4 both levels pass (at the top 11 nets, 28 runs over 15 um).
+       routed databases (``make check-trunks``). In the release run R10 of
+       version 1.5 the partition passes, and the top misses one of its 48
+       runs over 15 um: ``clk_trunk_pair_east`` 33.60 um upright on Metal4
+       (``runs/stale_mark.rst``, section 7). In R8 of 1.4 both levels
+       passed.
    * - R11
      - The planned partition outline gives 48% utilization unless the SRAM
        halos count as blocked area.

@@ -397,12 +397,14 @@ Level       Run         Power (mW)  Current (mA)  Drop, VDD         Drop, VSS   
 ==========  ==========  ==========  ============  ================  ================  ======
 xpi_part    R8 (1.4)    73.6        61.3          1.45 mV (0.12%)   3.09 mV (0.26%)   0.5%
 xpi_top     R8 (1.4)    310.6       258.9         15.6 mV (1.30%)   15.1 mV (1.25%)   2.5%
+xpi_top     R10 (1.5)   311.9       259.9         15.7 mV (1.31%)   15.1 mV (1.26%)   2.5%
 ==========  ==========  ==========  ============  ================  ================  ======
 
-The top's worst drops are over the partitions, 2.3 mm or more from the
-nearer feed: VDD at ``u_part1`` (x 2,358 um, y 837 um) and VSS at
-``u_part2``. With the partition's 0.26% the design reads 1.56% of the 3%
-limit. Releases 1.0 to 1.3 held every pin shape of the top at the supply,
+In R8 the top's worst drops were over the partitions, 2.3 mm or more from
+the nearer feed: VDD at ``u_part1`` (x 2,358 um, y 837 um) and VSS at
+``u_part2``. In R10 the worst VDD drop is at ``clk_trunk_east_buffer`` on
+the spine's row (x 3,897 um) and the worst VSS drop over ``u_part2``. With
+the partition's 0.26% the design reads 1.57% of the 3% limit. Releases 1.0 to 1.3 held every pin shape of the top at the supply,
 and the LEF gives each strap whole as a pin, so their top figures (0.80% to
 0.82%) left out the drop along the straps.
 
@@ -417,10 +419,10 @@ rail: in the working run Y5 of 1.4 a chain of 21 delay buffers there took
 the rail to 76% of its current limit and the VDD drop to 2.01%.
 
 The project's current density script reads the worst grid segment at
-18.7% of the technology LEF's limit in the partition and 40.9% in the top
-(run R8), against a limit of 70%. The top's worst segment is on a
-TopMetal1 VSS stripe beside the west feed, at (47.68, 837.27) um, and its
-worst Metal1 segment reads 25.4%. TopMetal2 carries up to 16.5% of its limit,
+18.7% of the technology LEF's limit in the partition and 41.0% in the top
+(run R10; 40.9% in R8), against a limit of 70%. The top's worst segment is
+on a TopMetal1 VSS stripe beside the west feed, at (47.68, 837.27) um, and
+its worst Metal1 segment reads 27.3%, on the spine row's lower rail. TopMetal2 carries up to 16.5% of its limit,
 fed at its ends.
 
 7. Port budgets
@@ -640,34 +642,39 @@ long-life set (``build/longlife/longlife.tcl``) and the sign-off command's
 11. Open items at the boundary
 ==============================
 
-Version 1.4 lays out both levels again from the repaired RTL (specification,
-section 7.4). Its LEF abstracts are those of release 1.3, so a parent's
-floorplan, pins and supply connections stay as they were, while the timing
-models, netlists, SPEF, GDS and spare inventories are new. Both levels read
-SIGNOFF PASS under the release bars in the release run R8 (the top's
-sign-off run again on R8's build with R8's views, R8c), with setup slack
-+0.049 ns at the slow corner and hold slack +0.041 ns at the fast corner at
-the top, and the project's own checks pass. Flat timing of R8's final
-netlists passes at both corners (setup +0.029 ns and hold +0.010 ns at
-slow, hold +0.027 ns at fast, skew 0.696 ns against 0.7). The design draws
-310.62 mW on the workload. Nothing stands in ``signoff/pending``.
+Version 1.5 lays out the top again for the repaired stale mark
+(specification, section 7.4) on the partition of 1.4, which is unchanged
+byte for byte. The LEF abstracts of both levels are those of release 1.3,
+so a parent's floorplan, pins and supply connections stay as they were,
+while the top's timing models, netlist, SPEF, GDS and spare inventory are
+new. Both levels read SIGNOFF PASS under the release bars in the release
+run R10, with setup slack +0.016 ns at the slow corner and hold slack
++0.026 ns (shift, fast) at the top. Flat timing of R10's final netlists
+passes at both corners (setup +0.016 ns and hold +0.059 ns at slow, hold
++0.036 ns at fast, skew 0.670 ns against 0.7). The trunk check misses one
+run of the top (specification, section 7.2, gives the rule): 33.60 um
+of ``clk_trunk_pair_east`` upright on Metal4 at x 3,895.68 um, between
+y 410.34 and 443.94 um. The design draws 311.91 mW on the workload.
+Nothing stands in ``signoff/pending``.
 
 The following table lists what a parent should know is near its limit,
-with R8's figures.
+with R10's figures.
 
 ==================================  ================================================
 Item                                State
 ==================================  ================================================
-Skew across the hierarchy, slow     0.696 ns against 0.7 ns
-Flat hold, func slow                +0.010 ns, from ``scan_in[1]`` under its port
-                                    budget to ``u_bridge_sample.read_data[24]``
-Load on an SRAM output, top         61.5 fF on ``u_table2.u_sram/A_DOUT[7]``
-                                    against the pin's 64 fF at slow
-Data slew at the top, slow          0.5755 ns against 0.6 ns
-IR drop, straps fed at their ends   1.30% at the top and 0.26% in the partition,
-                                    1.56% against 3% (section 6.2)
+Setup at the top, slow              +0.016 ns on the lane's determinant rows
+                                    (``taps_s0[13]`` to ``det_rows_s1[147]``)
+Skew across the hierarchy, slow     0.670 ns against 0.7 ns
+Trunk run off the rule              ``clk_trunk_pair_east``, 33.60 um on Metal4 at
+                                    0.20 um beside ``clk_trunk_east_buffer``
+Data slew at the top, slow          0.5741 ns against 0.6 ns
+IR drop, straps fed at their ends   1.31% at the top and 0.26% in the partition,
+                                    1.57% against 3% (section 6.2)
 Spine row's upper rail              meets the grid only in the channels
                                     (section 6.2)
+Stale window after ``rst_smp_n``    holds for ``clk_host`` from 18 MHz
+                                    (interface, section 6.5)
 Spares out of the pitch             the partition's SRAM channels and the top's
                                     outer stream bays, section 13
 ==================================  ================================================
@@ -768,8 +775,8 @@ routed database and rebuilt by ``make handoff``: one row for each spare and
 tie cell, with its instance, cell, lower-left corner in um, group and the
 tie net of each input. ``doc/images/LEVEL_spares.png`` shows the groups
 (highlighted) over each level's cells. The following table gives the
-groups by level and recipe in the release run R8 of version 1.4 (the
-partition's equal those of runs Y5 and R7).
+groups by level and recipe in the release run R10 of version 1.5, whose
+counts equal those of the release run R8 of 1.4 at both levels.
 
 ============  ================================  ======  ======  =========
 Level         Groups                            Spares  Ties    Area (um2)
@@ -831,10 +838,10 @@ View                                Content
 ``xpi_top_scan_order.csv``          Every flop of each top chain in shift order
 ==================================  ==============================================================
 
-In version 1.4 the top's chains hold 887, 887, 888 and 74 flops (chain 3 on
-``clk_host``), and the partition's 551, 552, 551 and 552, 11,560 flops in
-all (runs Y5, R7 and R8). Release 1.3 also handed off the mask list of its metal-only
+In version 1.5 the top's chains hold 888, 888, 889 and 74 flops (chain 3 on
+``clk_host``), and the partition's 551, 552, 551 and 552, 11,563 flops in
+all (run R10). Version 1.4 had 887, 887 and 888 in the top's first three. Release 1.3 also handed off the mask list of its metal-only
 change against 1.2 (``xpi_top_masks.csv``), which a layout built from the
 RTL has no use for. A tester program written for 1.3 must take the new
 lengths and order. The address map's only change in 1.4 is CONTROL's reset
-value, 0x103 (interface, section 4).
+value, 0x103 (interface, section 4). Version 1.5 changes no address, register or port.

@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. release.rst
-.. Releases 1.0 to 1.4: what they are, how they were run, what they leave open
+.. Releases 1.0 to 1.5: what they are, how they were run, what they leave open
 .. ===========================================================================
 
 =========================================
@@ -812,3 +812,129 @@ stand where this section does not replace them. Nothing stands in
   draw their current along the rail.
 - The top's timing-driven global placement repeats at 1, 4 and 8 threads
   but did not at 12, so a rebuild must keep the thread count of 8.
+
+11. Release 1.5
+===============
+
+Release 1.5 of Amiensel-XPI repairs the stale mark of the host bridge and
+lays out the top again. Both levels read SIGNOFF PASS under the release
+bars. The project's own checks pass except the trunk rule, which one run
+of ``clk_trunk_pair_east`` misses (below). It is commit ``f5e8bb7``: the
+build inputs of ``15c7988``, the top's views of run T3 (``35b9b1a``) and
+the record of T3b.
+
+- A write of 1 to ALARM_STATUS or EARLY_STATUS that the host raised before
+  ``rst_smp_n`` rose, or within 10 ``clk_host`` cycles after, clears no
+  bit (``xpi_top_bridge_sample``; interface, section 6.5). Release 1.4
+  took the mark from the request level at E3, which a write raised just as
+  the previous ``host_ack`` fell reached only after E3, because the bridge
+  accepts it once the returned acknowledge is low. The mark is now kept
+  until edge E34. The top bench's test ``w1c`` gained ten trials of that
+  write and twelve trials on both sides of the window after the release.
+- The top's ECO stage removes the delay buffer nearest to a clock leaf
+  that the tree builder's delay chain took over 0.03 ns past every other
+  leaf and over 0.7 ns past the partitions' window, and routes the clock
+  port's net afresh down its column on TopMetal1 (``runs/stale_mark.rst``,
+  section 5).
+
+The partition is that of 1.4, byte for byte (final DEF, GDS and netlist).
+The top was built from synthesis in run T1 and taken through the new ECO
+stage in run T3, both in the working build at 8 threads. Its abstract is
+that of 1.4, so a parent's floorplan, pins and supply connections stay as
+they were, while its timing models, netlist, SPEF, GDS and spare inventory
+are new.
+
+Run R10 was ``make signoff SIGNOFF_FLAGS=--release`` in the working
+checkout at ``f5e8bb7``, on 2026-12-26, at 8 threads, on the build of runs
+T1 and T3, whose stages all found their inputs unchanged. Unlike R8 it did
+not start from a clean clone with an empty build folder. One of its steps
+failed: the own checks, on the trunk rule alone. The following table gives
+the results.
+
+=====================================  ===========================================
+Step                                   Result
+=====================================  ===========================================
+``xpi_part`` sign-off, release bars    SIGNOFF PASS, 32 checks; setup +0.029 ns,
+                                       hold +0.036 ns, IR 0.26%, power 73.59 mW
+``xpi_top`` sign-off, release bars     SIGNOFF PASS, 33 checks (record compared);
+                                       setup +0.016 ns at slow, hold +0.026 ns
+                                       (shift, fast), shift setup +0.853 ns, IR
+                                       1.31% (VDD) and 1.26% (VSS), clock pin
+                                       slew 78.0 ps, worst data slew 0.5741 ns,
+                                       worst SRAM output load 59.0 fF (64),
+                                       design power 311.91 mW
+Flat timing, func and shift            pass at slow and fast; func slow setup
+                                       +0.016 ns, hold +0.059 ns; func fast
+                                       hold +0.036 ns; shift slow setup
+                                       +0.853 ns
+``clk_smp`` skew across the hierarchy  0.670 ns at slow, 0.325 ns at fast (0.7),
+                                       over 11,525 sinks
+Outline geometry                       partition 54.2% (53 +/- 3), channels
+                                       40.32 um, die 5.002:1
+Grid current density                   18.7% in the partition, 41.0% at the top
+                                       (TopMetal1; Metal1 27.3%), against 70%
+Clock trunks                           partition pass; top FAIL, 1 of 48 runs
+                                       over 15 um off the rule
+Scan flush                             pass, 20 chains, 11,563 flops
+Four-state simulation                  pass, RTL and the final netlists
+Spare check                            pass at both levels; at the top 1,202
+                                       spares and 312 ties in 71 groups
+Self-tests of the spare check and      pass at both levels; each planted fault
+the scan chain tracer                  fails
+Liberty lists                          every timing and power step read the
+                                       long-life copies
+Hand-off and abstract read-back        34 files with their manifest; the top's
+                                       abstract placed as a macro, 296 pins
+Extra DRC rules                        partition: 0 failed items (D15); top:
+                                       running when this was written
+=====================================  ===========================================
+
+The manifest of R10 (``build/handoff/manifest.tsv``) gave these sizes and
+digests of the top's views that are not committed. The partition's are
+those of R8 (section 10).
+
+==================================  ============  ================================================================
+File                                Bytes         SHA-256
+==================================  ============  ================================================================
+``xpi_top/xpi_top.gds``             74,129,088    3378d398c6ef407a4c1906863e582bedae255656db7717df4ba4d28eac176ce5
+``xpi_top/xpi_top.v``               4,280,394     d1ac295200507a8d08141702b2a1f6df44673dfa5a9b9d4c7e710f9ebc7ec116
+``xpi_top/xpi_top_slow.spef``       35,497,030    69f94f1319142dc4edb884f4286648903153cd0e34ce45ff9b12294976490adb
+``xpi_top/xpi_top_typical.spef``    35,497,029    c1968ad8760f207014ec15c1bc912f5f9eb1c7f1db90363cab712e9bc2eb2a29
+``xpi_top/xpi_top_fast.spef``       35,497,030    66a7916e9c85f26a3cd97b142d5248a85a600ef0413d8f652cdd4714c22d48e2
+==================================  ============  ================================================================
+
+Short excerpts of R10's reports, the trunk check's lines, its power split
+by part and its Liberty lists are in ``runs/reports/release_1_5/``.
+
+R9, the same command at ``ad21833`` on T1's build, had passed both
+sign-offs and missed the skew (0.713 ns) and the trunk rule (2 runs).
+``runs/stale_mark.rst`` gives runs T1 to T3, R9 and R10 and the trials
+on the trunk runs.
+
+What 1.5 leaves open, and its weaknesses. The items of sections 6 to 10
+stand where this section does not replace them. Nothing stands in
+``signoff/pending``.
+
+- The trunk rule is missed by one run of ``clk_trunk_pair_east``,
+  33.60 um upright on Metal4 at x 3,895.68 um beside
+  ``clk_trunk_east_buffer``. The global router runs the pair south of the
+  crowded spine row and climbs back in a column where a VSS and a VDD
+  stripe leave no TopMetal1 track for the double-width rule. Moving the
+  buffer in the ECO stage traded the run for one on Metal3, and a fix at
+  the tree stage, which places the buffer, was not tried.
+- The top's setup slack at slow is +0.016 ns, and its hold +0.026 ns on a
+  shift path at fast.
+- The stale window after the release holds for ``clk_host`` from 18 MHz
+  with ``clk_smp`` at 135 MHz (interface, section 6.5). A write of 1 raised
+  in the first 10 ``clk_host`` cycles after ``rst_smp_n`` rises is taken as
+  stale and clears nothing, and one raised 10 to 12 cycles after may go
+  either way. The bench releases the reset at one phase of ``clk_smp``
+  only.
+- The ECO stage's leaf trim acts on one leaf a round, and only on a delay
+  buffer that feeds that leaf alone; a late leaf without one stops the
+  stage.
+- The power bar of 1.1 (300.0 mW) stays missed: 311.91 mW. The tree
+  builder's 128 delay buffers, each a copy of its root buffer, take
+  3.47 mW of it (101 and 2.73 mW in R8).
+- The items of release 1.4 on the one-lane latency, the rounding dead
+  zone, the spine row's upper rail and the thread count stand.

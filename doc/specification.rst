@@ -391,7 +391,9 @@ plan allowed. After the clock tree, routing and repair (run final_1) the
 partition holds 24,345 placed cells and the top 31,167, or 128,547 in all.
 The rounded tap update of version 1.4 takes the partition to 17,682 cells
 (252,087 um2) and the top to 21,488 cells of its own (304,507 um2) at
-synthesis (run Y5).
+synthesis (run Y5). The stale mark of version 1.5 adds three flops and
+their incrementer to the top, which synthesizes to 21,540 cells
+(304,719 um2, run T1).
 
 7. Floorplan and clock
 ======================
@@ -865,7 +867,8 @@ The layout of version 1.4, built again from the RTL (release run R8),
 carries 6 double, 4 port and 23 standard groups in the partition (636
 spares, 150 ties, 10,767 um2) and 1 control, 7 double and 63 standard
 groups at the top (1,202 spares, 312 ties, 21,154 um2), and every own cell
-outside the exempt rows lies within the pitch. The figures below are release 1.2's.
+outside the exempt rows lies within the pitch. The top of version 1.5
+(release run R10) carries the same groups and counts. The figures below are release 1.2's.
 
 The count is over the plan's 1% to 2% at both levels, because the pitch
 sets it: the standard groups go where the pitch needs one, and the review's

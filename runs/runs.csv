@@ -130,3 +130,20 @@ top_R8c,2026-12-25,5b29b31,xpi_top,signoff,0.049,0.000,0.041,0,0,511788,"top sig
 part_D11,2026-12-25,6bfa06e,xpi_part,drc,,,,,0,,"make drc-extra-part in run R8 on its final GDS (sha256 76306d8e...0bdc84e0, as Y5's and R7's): the kit's main and extra rules, 862 rules, 0 failed items in 690 s; density not checked (no fill)"
 top_D12,2026-12-25,6bfa06e,xpi_top,drc,,,,,0,,"make drc-extra-top in run R8 on its final GDS (sha256 f219e469...d58810e7): the kit's main and extra rules, 862 rules, 0 failed items in 4406 s; density not checked (no fill)"
 ci_d729349,2026-12-25,d729349,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 22 minutes (release 1.4 with its records)"
+top_T1,2026-12-25,36351b9,xpi_top,route,0.027,0.000,0.026,0,0,525764,"top laid out again from synthesis for the stale mark (RTL c833289) at 8 threads on the partition views of 1.4: placed setup +0.195 ns, global route overflow 0, ECO stage 179 pins on 71 nets in two rounds; slacks from its sign-off T1b"
+top_T1b,2026-12-25,36351b9,xpi_top,signoff,0.027,0.000,0.026,0,0,525764,"top sign-off on T1's build with T1's views and --record: SIGNOFF PASS 32 checks; record written (commit ad21833); 311.93 mW, IR 1.32%, clock pin slew 76.6 ps"
+part_R9,2026-12-26,ad21833,xpi_part,signoff,0.029,0.000,0.036,0,0,368565,"make signoff SIGNOFF_FLAGS=--release in the working checkout on T1's build: partition of 1.4 byte for byte, SIGNOFF PASS 32 checks under the release bars"
+top_R9,2026-12-26,ad21833,xpi_top,signoff,0.027,0.000,0.026,0,0,525764,"same run, top: SIGNOFF PASS 33 checks under the release bars; own checks failed flat skew at slow (0.713 ns against 0.7, latest sink g_lane[0].u_lane.select_s8[0]) and the trunk rule (2 of 49 runs: clk_trunk_pair_east 33.60 um and clk_smp 17.22 um upright on Metal4); 82 minutes"
+part_D13,2026-12-26,ad21833,xpi_part,drc,,,,,0,,"make drc-extra-part in run R9 on the partition's final GDS (sha256 76306d8e...0bdc84e0, as R8's): 862 rules, 0 failed items"
+top_D14,2026-12-26,ad21833,xpi_top,drc,,,,,0,,"make drc-extra-top in run R9 on T1's final GDS (sha256 a071c723...ac6368ba): 862 rules, 0 failed items in about 71 minutes; density not checked (no fill)"
+top_E9a,2026-12-26,ad21833,xpi_top,eco,,,,,0,,"ECO stage test on T1's route with each upright trunk guide over 15 um moved to a TopMetal1 column with a track for the rule: the trunk check read the same two runs (the router kept Metal4 in the old column; clk_smp, held from its rule, not rerouted); not kept"
+top_E9b,2026-12-26,ad21833,xpi_top,eco,,,,,0,,"ECO stage test on T1's route with the spine nets guided on Metal5 along their pins' row and the port's net down its column: 14 of 83 trunk runs off the rule (Metal3 up to 78.72 um where Metal5 was full); not kept"
+top_T2b,2026-12-26,cfdaf41,xpi_top,signoff,0.018,0.000,0.026,0,0,525780,"top sign-off on run T2 (T1's route through the ECO stage of cfdaf41, which removed delaybuf_67_clk_smp ahead of select_s8[0]'s clock gate copy): SIGNOFF PASS 33 checks, 311.91 mW; partition rebuilt byte for byte; superseded by T3"
+top_E9c,2026-12-26,cfdaf41,xpi_top,eco,,,,,0,,"ECO stage test on T1's route at 6 threads with the port's net rerouted and guided down its column on TopMetal1: clk_smp on the rule (TopMetal1 808.52 um, Metal4 4.32 um); clk_trunk_pair_east's 33.60 um Metal4 run left; kept (15c7988)"
+top_E9d,2026-12-26,cfdaf41,xpi_top,eco,,,,,0,,"same with the trunk buffers whose output column has no TopMetal1 track for the rule moved to one (5 buffers, 4.3 to 7.7 um) and the cells in their way moved aside: 1 run off, now clk_trunk_pair_east 30.72 um on Metal3 beside clk_trunk_riser_buffer2; not kept"
+top_T3,2026-12-26,15c7988,xpi_top,eco,0.016,0.000,0.026,0,0,525780,"T1's route through the ECO stage of 15c7988 in three rounds at 8 threads (delaybuf_67_clk_smp removed, clk_smp rerouted down its column on TopMetal1): flow's last round +0.030 ns setup and hold; partition byte for byte as R8; slacks from T3b"
+top_T3b,2026-12-26,35b9b1a,xpi_top,signoff,0.016,0.000,0.026,0,0,525780,"top sign-off on T3's build with T3's views and --record: SIGNOFF PASS 32 checks; record written (commit f5e8bb7); 311.91 mW"
+part_R10,2026-12-26,f5e8bb7,xpi_part,signoff,0.029,0.000,0.036,0,0,368565,"release 1.5: make signoff SIGNOFF_FLAGS=--release in the working checkout on the build of T1 and T3 (every stage's inputs unchanged): SIGNOFF PASS 32 checks under the release bars"
+top_R10,2026-12-26,f5e8bb7,xpi_top,signoff,0.016,0.000,0.026,0,0,525780,"same run, top: SIGNOFF PASS 33 checks (record compared); own checks pass but the trunk rule (1 of 48 runs: clk_trunk_pair_east 33.60 um upright on Metal4); flat skew 0.670 ns, flat hold +0.059 slow and +0.036 fast; current density 41.0%; 311.91 mW"
+part_D15,2026-12-26,f5e8bb7,xpi_part,drc,,,,,0,,"make drc-extra-part in run R10 on the partition's final GDS (sha256 76306d8e...0bdc84e0, as R8's): 862 rules, 0 failed items"
+ci_f5e8bb7,2026-12-26,f5e8bb7,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 26 minutes (release 1.5), beside run R10's extra DRC"
