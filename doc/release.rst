@@ -845,7 +845,7 @@ they were, while its timing models, netlist, SPEF, GDS and spare inventory
 are new.
 
 Run R10 was ``make signoff SIGNOFF_FLAGS=--release`` in the working
-checkout at ``f5e8bb7``, on 2026-12-26, at 8 threads, on the build of runs
+checkout at ``f5e8bb7``, on 2026-12-26, at 8 threads, in 81 minutes, on the build of runs
 T1 and T3, whose stages all found their inputs unchanged. Unlike R8 it did
 not start from a clean clone with an empty build folder. One of its steps
 failed: the own checks, on the trunk rule alone. The following table gives
@@ -885,8 +885,7 @@ Liberty lists                          every timing and power step read the
                                        long-life copies
 Hand-off and abstract read-back        34 files with their manifest; the top's
                                        abstract placed as a macro, 296 pins
-Extra DRC rules                        partition: 0 failed items (D15); top:
-                                       running when this was written
+Extra DRC rules, both GDS files        0 failed items (table below)
 =====================================  ===========================================
 
 The manifest of R10 (``build/handoff/manifest.tsv``) gave these sizes and
@@ -902,6 +901,16 @@ File                                Bytes         SHA-256
 ``xpi_top/xpi_top_typical.spef``    35,497,029    c1968ad8760f207014ec15c1bc912f5f9eb1c7f1db90363cab712e9bc2eb2a29
 ``xpi_top/xpi_top_fast.spef``       35,497,030    66a7916e9c85f26a3cd97b142d5248a85a600ef0413d8f652cdd4714c22d48e2
 ==================================  ============  ================================================================
+
+The kit's extra DRC rules on R10's GDS files (times from the log, to the
+minute):
+
+==========  ==========================  =======  =========  ===========  =================
+Run         GDS                         Rules    Markers    Time         SHA-256 read
+==========  ==========================  =======  =========  ===========  =================
+D15         ``xpi_part/final.gds``      862      0          12 min       76306d8e...0bdc84e0
+D16         ``xpi_top/final.gds``       862      0          73 min       3378d398...ac176ce5
+==========  ==========================  =======  =========  ===========  =================
 
 Short excerpts of R10's reports, the trunk check's lines, its power split
 by part and its Liberty lists are in ``runs/reports/release_1_5/``.

@@ -147,3 +147,4 @@ part_R10,2026-12-26,f5e8bb7,xpi_part,signoff,0.029,0.000,0.036,0,0,368565,"relea
 top_R10,2026-12-26,f5e8bb7,xpi_top,signoff,0.016,0.000,0.026,0,0,525780,"same run, top: SIGNOFF PASS 33 checks (record compared); own checks pass but the trunk rule (1 of 48 runs: clk_trunk_pair_east 33.60 um upright on Metal4); flat skew 0.670 ns, flat hold +0.059 slow and +0.036 fast; current density 41.0%; 311.91 mW"
 part_D15,2026-12-26,f5e8bb7,xpi_part,drc,,,,,0,,"make drc-extra-part in run R10 on the partition's final GDS (sha256 76306d8e...0bdc84e0, as R8's): 862 rules, 0 failed items"
 ci_f5e8bb7,2026-12-26,f5e8bb7,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 26 minutes (release 1.5), beside run R10's extra DRC"
+top_D16,2026-12-26,f5e8bb7,xpi_top,drc,,,,,0,,"make drc-extra-top in run R10 on T3's final GDS (sha256 3378d398...ac176ce5): 862 rules, 0 failed items in about 73 minutes; density not checked (no fill); R10 took 81 minutes with one failed step, the own checks (trunk rule)"
