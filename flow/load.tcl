@@ -376,10 +376,14 @@ proc steer_trunk_guides {held} {
             [expr {$c / double($units)}] [expr {$d / double($units)}]]
     }
 
-    # An upright guide of a trunk net on a lower layer, taller than the
-    # trunk check's allowance, is put on the trunk layer where its column
-    # has a track for the rule. Run W5 ran clk_trunk_west 25 um upright on
-    # Metal4 in the band, where its guide was.
+    # An upright guide of a trunk net, taller than the trunk check's
+    # allowance, stands on the trunk layer in a column with a track for the
+    # net's rule. A guide on a lower layer is put on the trunk layer. A guide
+    # whose column has no such track moves to the nearest column that has
+    # one over the same rows, and the net's guides that end in the rows it
+    # spans are stretched to the new column, or copied there where their
+    # layer is upright, so that the route still meets its pins in the old
+    # column.
     if {![info exists trunk_lift_pattern]} {
         return
     }
@@ -391,32 +395,100 @@ proc steer_trunk_guides {held} {
         if {![string match $trunk_lift_pattern [$net getName]]} continue
         set rule [expr {[info exists held_rule([$net getName])] ? $held_rule([$net getName]) : [$net getNonDefaultRule]}]
         if {$rule eq "NULL"} continue
-        foreach guide [$net getGuides] {
-            set guide_layer [$guide getLayer]
-            if {$guide_layer eq $layer || [$guide_layer getDirection] ne "VERTICAL"} continue
-            if {[$guide_layer getRoutingLevel] >= [$layer getRoutingLevel]} continue
-            set r [$guide getBox]
-            if {[$r yMax] - [$r yMin] <= $limit} continue
-            set free 0
-            foreach t $tracks {
-                if {$t >= [$r xMin] && $t < [$r xMax] &&
-                    [rule_track_free $layer $rule $t [$r yMin] [$r yMax] $obstacles]} {
-                    set free 1
+        # Each change destroys guides, so the net's guides are read afresh
+        # until none is off its column or layer
+        while 1 {
+            set found {}
+            foreach guide [$net getGuides] {
+                set guide_layer [$guide getLayer]
+                if {[$guide_layer getDirection] ne "VERTICAL"} continue
+                if {[$guide_layer getRoutingLevel] > [$layer getRoutingLevel]} continue
+                set r [$guide getBox]
+                if {[$r yMax] - [$r yMin] <= $limit} continue
+                set free 0
+                foreach t $tracks {
+                    if {$t >= [$r xMin] && $t < [$r xMax] &&
+                        [rule_track_free $layer $rule $t [$r yMin] [$r yMax] $obstacles]} {
+                        set free 1
+                        break
+                    }
+                }
+                if {!$free || $guide_layer ne $layer} {
+                    set found [list $guide $free]
                     break
                 }
             }
-            if {!$free} {
-                utl::warn FLW 153 "[$net getName]: no $trunk_guide_layer track for its upright guide at x [expr {[$r xMin] / double($units)}] um"
+            if {$found eq ""} break
+            lassign $found guide free
+            set guide_layer [$guide getLayer]
+            set r [$guide getBox]
+            set a [$r xMin]
+            set b [$r xMax]
+            set y0 [$r yMin]
+            set y1 [$r yMax]
+            set congested [$guide isCongested]
+            if {$free} {
+                odb::dbGuide_destroy $guide
+                set box [odb::Rect]
+                $box init $a $y0 $b $y1
+                odb::dbGuide_create $net $layer $layer $box $congested
+                utl::info FLW 154 [format "%s: %s guide at x %.2f, y %.2f-%.2f um put on %s" [$net getName] \
+                    [$guide_layer getName] [expr {$a / double($units)}] [expr {$y0 / double($units)}] \
+                    [expr {$y1 / double($units)}] $trunk_guide_layer]
                 continue
             }
-            set box [odb::Rect]
-            $box init [$r xMin] [$r yMin] [$r xMax] [$r yMax]
-            set congested [$guide isCongested]
+
+            # Nearest column with a track for the rule over the same rows
+            set best {}
+            foreach c [lrange $columns 0 end-1] d [lrange $columns 1 end] {
+                set distance [expr {abs($c - $a)}]
+                if {$best ne "" && $distance >= [lindex $best 0]} continue
+                foreach t $tracks {
+                    if {$t >= $c && $t < $d && [rule_track_free $layer $rule $t $y0 $y1 $obstacles]} {
+                        set best [list $distance $c $d]
+                        break
+                    }
+                }
+            }
+            if {$best eq ""} {
+                utl::error FLW 153 [format "%s: no %s column with a track for its rule over y %.2f-%.2f um" \
+                    [$net getName] $trunk_guide_layer [expr {$y0 / double($units)}] [expr {$y1 / double($units)}]]
+            }
+            lassign $best - c d
             odb::dbGuide_destroy $guide
+            set meeting {}
+            foreach other [$net getGuides] {
+                set o [$other getBox]
+                if {[$o xMax] <= $a || [$o xMin] >= $b || [$o yMin] < $y0 || [$o yMax] > $y1} continue
+                lappend meeting $other
+            }
+            foreach other $meeting {
+                set o [$other getBox]
+                set other_layer [$other getLayer]
+                set via_layer [$other getViaLayer]
+                set other_congested [$other isCongested]
+                set oy0 [$o yMin]
+                set oy1 [$o yMax]
+                if {[$other_layer getDirection] eq "VERTICAL"} {
+                    # A taller upright guide is judged on its own
+                    if {$oy1 - $oy0 > $limit} continue
+                    set x0 $c
+                    set x1 $d
+                } else {
+                    set x0 [expr {min([$o xMin], $c)}]
+                    set x1 [expr {max([$o xMax], $d)}]
+                    odb::dbGuide_destroy $other
+                }
+                set box [odb::Rect]
+                $box init $x0 $oy0 $x1 $oy1
+                odb::dbGuide_create $net $other_layer $via_layer $box $other_congested
+            }
+            set box [odb::Rect]
+            $box init $c $y0 $d $y1
             odb::dbGuide_create $net $layer $layer $box $congested
-            utl::info FLW 154 [format "%s: %s guide at x %.2f, y %.2f-%.2f um put on %s" [$net getName] \
-                [$guide_layer getName] [expr {[$r xMin] / double($units)}] [expr {[$r yMin] / double($units)}] \
-                [expr {[$r yMax] / double($units)}] $trunk_guide_layer]
+            utl::info FLW 157 [format "%s: %s guide at x %.2f, y %.2f-%.2f um moved to %s at x %.2f" \
+                [$net getName] [$guide_layer getName] [expr {$a / double($units)}] [expr {$y0 / double($units)}] \
+                [expr {$y1 / double($units)}] $trunk_guide_layer [expr {$c / double($units)}]]
         }
     }
 }

@@ -116,8 +116,8 @@ set trunk_rule_detailed_only 1
 # for the trunk rule (steer_trunk_guides in the common procedures)
 set trunk_guide_pattern clk_trunk_riser*
 set trunk_guide_layer   TopMetal1
-# and the trunk's upright guides on lower layers, taller than the trunk
-# check's allowance, go to TopMetal1 too
+# and every upright guide of a trunk net taller than the trunk check's
+# allowance goes to TopMetal1, in a column with a track for the rule
 set trunk_lift_pattern  clk_trunk_*
 set trunk_lift_height   15.0
 
