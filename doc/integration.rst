@@ -507,8 +507,10 @@ it has 8 ns of the period for its own wire and setup on ``host_ack``,
 ``host_rdata`` and ``alarm``. It must follow the four-phase handshake of
 ``doc/interface.rst``, section 3. ``alarm`` is a level from a ``clk_host``
 register. A slower ``clk_host`` is allowed down to 18 MHz, the lowest at
-which the bridge's stale window after ``rst_smp_n`` holds
-(``doc/interface.rst``, section 6.5).
+which a write raised just before ``rst_smp_n`` falls is still taken as
+stale. The stale window after ``rst_smp_n`` rises is bounded in time, so it
+spans fewer ``clk_host`` cycles at a slower clock (the interface, section
+6.5).
 
 8. Resets and test
 ==================
@@ -673,8 +675,10 @@ IR drop, straps fed at their ends   1.31% at the top and 0.26% in the partition,
                                     1.57% against 3% (section 6.2)
 Spine row's upper rail              meets the grid only in the channels
                                     (section 6.2)
-Stale window after ``rst_smp_n``    holds for ``clk_host`` from 18 MHz
-                                    (interface, section 6.5)
+Stale window around ``rst_smp_n``   holds for ``clk_host`` from 18 MHz; after
+                                    the release it is bounded in time, 10
+                                    ``clk_host`` cycles at 50 MHz and 3 at
+                                    18 MHz (interface, section 6.5)
 Spares out of the pitch             the partition's SRAM channels and the top's
                                     outer stream bays, section 13
 ==================================  ================================================

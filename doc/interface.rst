@@ -372,17 +372,20 @@ counted in input edges between two symbols of one carrier.
      - ``reset_smp`` (table and register reads and writes cut at five
        offsets)
    * - Write of 1 to ALARM_STATUS or EARLY_STATUS around ``rst_smp_n``
-     - The write is stale, and clears no bit, when its ``host_req`` rose
-       before ``rst_smp_n`` rose, or within 10 ``clk_host`` cycles after
-       ``rst_smp_n`` rose, and was not acknowledged before the reset. A
-       write raised more than 12 ``clk_host`` cycles after ``rst_smp_n``
-       rose clears its bits, and one raised between the two bounds may do
-       either. A stale write is acknowledged after the sweep. The
-       table-cleared bit that the reset set, and an EARLY_STATUS bit set
-       during the sweep, stay 1, and ``alarm`` stays high, until a later
-       write of 1. Other registers and the table take a stale write as
-       above.
-     - ``reset_smp`` followed by ``w1c``
+     - The write is stale, and clears no bit, when it was not
+       acknowledged before the reset and its ``host_req`` rose before
+       ``rst_smp_n`` rose, or less than 229 ns minus one ``clk_host``
+       period after ``rst_smp_n`` rose (within 10 ``clk_host`` cycles at
+       50 MHz, 3 at 18 MHz). A write raised more than 240 ns after
+       ``rst_smp_n`` rose (more than 12 cycles at 50 MHz, 5 or more at
+       18 MHz) clears its bits, and one raised between the two bounds may
+       do either. A request raised, or kept high, while the bridge waits
+       after ``rst_host_n`` (section 5) counts as raised when the wait ends.
+       A stale write is acknowledged after the sweep. The table-cleared bit
+       that the reset set, and an EARLY_STATUS bit set during the sweep,
+       stay 1, and ``alarm`` stays high, until a later write of 1. Other
+       registers and the table take a stale write as above.
+     - ``reset_smp`` followed by ``w1c``, with ``clk_host`` at 50 MHz
    * - ``rst_smp_n`` during stream traffic
      - Symbols in flight are lost with no export, and the engine's results
        in flight are not written. The first symbol taken is that of E3.
@@ -427,10 +430,16 @@ The sample side marks every access as stale at the reset and first checks
 the request level at edge E34, which shows the level at edge E32, at least
 31 ``clk_smp`` periods (229.6 ns) after the reset fell. A request level seen
 high then keeps the mark until it is seen low. Four ``clk_host`` periods
-fit in that time down to 18 MHz. After the release, a write raised at most
-200 ns later is accepted by the next ``clk_host`` edge, before E32, and one
-raised more than 240 ns later is accepted after E32, which comes at most 32
-``clk_smp`` periods (237.0 ns) after ``rst_smp_n`` rises.
+fit in that time down to 18 MHz, which sets the lowest ``clk_host``.
+
+Edge E32 comes 229.6 to 237.0 ns after ``rst_smp_n`` rises. After the
+release, the bridge raises the request level at the first ``clk_host`` edge
+after ``host_req`` rises, so a write raised less than 229 ns minus one
+``clk_host`` period after the release reaches the level before E32, and one
+raised more than 240 ns after the release reaches it after E32. While the
+bridge waits after ``rst_host_n`` it keeps the level low, and a request
+raised or kept high meanwhile reaches the level at the end of the wait, as
+if raised then.
 
 7. Two report engine lanes
 ==========================

@@ -823,9 +823,9 @@ of ``clk_trunk_pair_east`` misses (below). It is commit ``f5e8bb7``: the
 build inputs of ``15c7988``, the top's views of run T3 (``35b9b1a``) and
 the record of T3b.
 
-- A write of 1 to ALARM_STATUS or EARLY_STATUS that the host raised before
-  ``rst_smp_n`` rose, or within 10 ``clk_host`` cycles after, clears no
-  bit (``xpi_top_bridge_sample``; interface, section 6.5). Release 1.4
+- A write of 1 to ALARM_STATUS or EARLY_STATUS that the host raised in the
+  stale window around ``rst_smp_n`` clears no bit
+  (``xpi_top_bridge_sample``; interface, section 6.5). Release 1.4
   took the mark from the request level at E3, which a write raised just as
   the previous ``host_ack`` fell reached only after E3, because the bridge
   accepts it once the returned acknowledge is low. The mark is now kept
@@ -933,12 +933,12 @@ stand where this section does not replace them. Nothing stands in
   the tree stage, which places the buffer, was not tried.
 - The top's setup slack at slow is +0.016 ns, and its hold +0.026 ns on a
   shift path at fast.
-- The stale window after the release holds for ``clk_host`` from 18 MHz
-  with ``clk_smp`` at 135 MHz (interface, section 6.5). A write of 1 raised
-  in the first 10 ``clk_host`` cycles after ``rst_smp_n`` rises is taken as
-  stale and clears nothing, and one raised 10 to 12 cycles after may go
-  either way. The bench releases the reset at one phase of ``clk_smp``
-  only.
+- The stale window holds for ``clk_host`` from 18 MHz with ``clk_smp`` at
+  135 MHz, and after the release it is bounded in time (interface, section
+  6.5). A write of 1 raised early in that window is taken as stale and
+  clears nothing, and one raised near its end may go either way. The bench
+  releases the reset at one phase of ``clk_smp`` only, with ``clk_host`` at
+  50 MHz.
 - The ECO stage's leaf trim acts on one leaf a round, and only on a delay
   buffer that feeds that leaf alone; a late leaf without one stops the
   stage.

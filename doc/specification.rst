@@ -335,10 +335,10 @@ flag. The table-cleared bit is held in the ``clk_smp`` domain, set by
 alone. Its level, combined with the loss status, crosses into ``clk_host``
 through a two-flop synchronizer that drives ``alarm``.
 
-A write of 1 that the host raised before ``rst_smp_n`` rose, or shortly
-after, clears no bit of ALARM_STATUS or EARLY_STATUS, because the host raised
-it before it could see the sets that the reset and its sweep made. The
-interface, section 6.5, gives the window in ``clk_host`` cycles.
+A write of 1 to ALARM_STATUS or EARLY_STATUS that the host raised before it
+could see the sets that ``rst_smp_n`` and its sweep made is stale and clears
+no bit. The interface, section 6.5, gives the window in which a write is
+taken as stale.
 
 5. Clocks, resets and test
 ==========================
