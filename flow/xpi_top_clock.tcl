@@ -275,6 +275,115 @@ proc centre_top_registers {} {
 centre_top_registers
 
 # -----------------------------------------------------------------------------
+# Trunk cells clear of the TopMetal1 stripes
+# -----------------------------------------------------------------------------
+
+# The band's TopMetal1 stripes stand in VSS and VDD pairs at the pitch of the
+# spine's nodes, so every trunk cell would stand under a pair. A trunk net
+# that meets such a cell from below, where the global router took it round a
+# crowded stretch of the spine's row, then finds no TopMetal1 track for its
+# rule beside the pin, and the detailed router climbs on a lower layer. Each
+# trunk cell therefore stands where every TopMetal1 track over it keeps the
+# rule clear of the stripes: it moves along its row by whole sites to the
+# nearest such place that no fixed cell or blockage holds, and is held there.
+proc stripe_bands {} {
+    global trunk_guide_layer
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $trunk_guide_layer]
+    set rule [[$block findNonDefaultRule trunk] getLayerRule $layer]
+    set reach [expr {[$rule getWidth] / 2 + [$rule getSpacing]}]
+    set bands {}
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $layer} {
+                    lappend bands [list [expr {[$box xMin] - $reach}] [$box yMin] \
+                        [expr {[$box xMax] + $reach}] [$box yMax]]
+                }
+            }
+        }
+    }
+    return $bands
+}
+
+proc overlaps {x0 y0 x1 y1 boxes} {
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc clear_trunk_columns {} {
+    global trunk_cells units
+    set block [ord::get_db_block]
+    set bands [stripe_bands]
+    set reach [expr {round(200.0 * $units)}]
+    set moved 0
+    foreach inst $trunk_cells {
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        set width [expr {$x1 - $x0}]
+        $inst setPlacementStatus FIRM
+        if {![overlaps $x0 $y0 $x1 $y1 $bands]} continue
+        set row {}
+        foreach candidate [$block getRows] {
+            set row_box [$candidate getBBox]
+            if {[$row_box yMin] == $y0 && [$row_box xMin] <= $x0 && [$row_box xMax] >= $x1} {
+                set row $candidate
+                break
+            }
+        }
+        if {$row eq ""} {
+            utl::error FLW 137 "[$inst getName] stands in no row"
+        }
+        set row_box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set held {}
+        foreach other [$block getInsts] {
+            if {$other eq $inst} continue
+            set other_box [$other getBBox]
+            if {[$other_box yMax] <= $y0 || [$other_box yMin] >= $y1} continue
+            if {[$other getPlacementStatus] in {FIRM LOCKED FIXED COVER} || [[$other getMaster] isBlock] ||
+                [lsearch -exact $trunk_cells $other] >= 0} {
+                lappend held [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+            }
+        }
+        foreach blockage [$block getBlockages] {
+            if {[$blockage isSoft]} continue
+            set blockage_box [$blockage getBBox]
+            lappend held [list [$blockage_box xMin] [$blockage_box yMin] [$blockage_box xMax] [$blockage_box yMax]]
+        }
+        set start [expr {[$row_box xMin] + round(double($x0 - [$row_box xMin]) / $site) * $site}]
+        set found {}
+        for {set step 0} {$step * $site <= $reach && $found eq ""} {incr step} {
+            foreach x [list [expr {$start - $step * $site}] [expr {$start + $step * $site}]] {
+                if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
+                if {[overlaps $x $y0 [expr {$x + $width}] $y1 $bands]} continue
+                if {[overlaps $x $y0 [expr {$x + $width}] $y1 $held]} continue
+                set found $x
+                break
+            }
+        }
+        if {$found eq ""} {
+            utl::error FLW 137 "[$inst getName]: no place clear of the TopMetal1 stripes within 200 um"
+        }
+        $inst setPlacementStatus PLACED
+        $inst setLocation $found $y0
+        $inst setPlacementStatus FIRM
+        incr moved
+        utl::info FLW 136 [format "%s moved from x %.2f to %.2f um, clear of the TopMetal1 stripes" \
+            [$inst getName] [expr {$x0 / double($units)}] [expr {$found / double($units)}]]
+    }
+    return $moved
+}
+
+# -----------------------------------------------------------------------------
 # Legalize
 # -----------------------------------------------------------------------------
 
@@ -314,6 +423,9 @@ proc legalize_off_spine {} {
     global spine_y row_step
     set block [ord::get_db_block]
     detailed_placement
+    if {[clear_trunk_columns] > 0} {
+        detailed_placement
+    }
     set moved [spine_row_cells]
     foreach inst $moved {
         $inst setLocation [[$inst getBBox] xMin] [expr {$spine_y - $row_step}]
@@ -339,8 +451,4 @@ proc legalize_off_spine {} {
     utl::info FLW 134 "[llength $moved] clock tree cell(s) moved off the spine's row"
 }
 
-detailed_placement
-foreach inst $trunk_cells {
-    $inst setPlacementStatus FIRM
-}
 legalize_off_spine
