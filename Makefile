@@ -65,10 +65,13 @@ STAGE_INPUTS_report    = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build
 STAGE_INPUTS_image     = flow/image.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/place.odb
 STAGE_INPUTS_cts       = flow/cts.tcl flow/$(1)_clock.tcl $(call OPENROAD_FLOW,$(1)) \
                          build/$(1)/place.odb $(CLOCK_VIEWS_$(1))
-STAGE_INPUTS_grt       = flow/grt.tcl $(wildcard flow/$(1)_grt.tcl) $(call OPENROAD_FLOW,$(1)) build/$(1)/cts.odb
+STAGE_INPUTS_grt       = flow/grt.tcl flow/trunk_route.tcl $(wildcard flow/$(1)_grt.tcl) $(call OPENROAD_FLOW,$(1)) \
+                         build/$(1)/cts.odb
 STAGE_INPUTS_drt       = flow/drt.tcl flow/extract.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/grt.odb
-STAGE_INPUTS_eco       = flow/eco.tcl flow/extract.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/route.odb
-STAGE_INPUTS_spare     = flow/spare.tcl flow/spare_lib.tcl flow/extract.tcl $(call OPENROAD_FLOW,$(1)) \
+STAGE_INPUTS_eco       = flow/eco.tcl flow/trunk_route.tcl flow/extract.tcl $(call OPENROAD_FLOW,$(1)) \
+                         build/$(1)/route.odb
+STAGE_INPUTS_spare     = flow/spare.tcl flow/spare_lib.tcl flow/trunk_route.tcl flow/extract.tcl \
+                         $(call OPENROAD_FLOW,$(1)) \
                          build/$(1)/repaired.odb
 STAGE_INPUTS_report_cts   = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/cts.odb
 STAGE_INPUTS_report_final = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb

@@ -442,7 +442,8 @@ check_placement -verbose
 # Every net on a changed cell loses its wires, so that the router connects
 # the moved pins afresh. The clock trunk is routed afresh too, because the
 # router kept its wire but dropped the segment into the port, which left
-# clk_smp open.
+# clk_smp open, unless its wires are fixed (trunk_route.tcl).
+source flow/trunk_route.tcl
 set rerouted {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -452,15 +453,15 @@ foreach inst $changed {
     }
 }
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getNonDefaultRule] ne "NULL" && ![wire_fixed $net]} {
         dict set rerouted [$net getName] $net
     }
 }
 foreach net $trimmed_nets {
     dict set rerouted [$net getName] $net
 }
-if {$level eq "xpi_top"} {
-    set port_net [[$block findBTerm $clock_port] getNet]
+set port_net [[$block findBTerm $clock_port] getNet]
+if {$level eq "xpi_top" && ![wire_fixed $port_net]} {
     dict set rerouted [$port_net getName] $port_net
 }
 foreach net [dict values $rerouted] {
@@ -476,7 +477,8 @@ steer_trunk_guides $held_rules
 foreach {net rule} $held_rules {
     $net setNonDefaultRule $rule
 }
-# Top only: the port's net is routed afresh, on TopMetal1 straight down its
+# Top only, where its wires are not fixed: the port's net is routed afresh,
+# on TopMetal1 straight down its
 # column to the gcell row of its lowest pin and on Metal5 along that row. In
 # run T1 the global router ended it 15 um above the root buffer, whose input
 # lies under a VSS stripe, and the router joined the two on Metal4 for
@@ -490,7 +492,7 @@ proc gcell_span {edges value} {
     }
     utl::error FLW 160 "[expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] um lies outside the gcell grid"
 }
-if {$level eq "xpi_top"} {
+if {$level eq "xpi_top" && [dict exists $rerouted [$port_net getName]]} {
     set tech       [ord::get_db_tech]
     set top_layer  [$tech findLayer $trunk_guide_layer]
     set link_layer [$tech findLayer $clock_wire_layer]

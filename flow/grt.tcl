@@ -127,4 +127,11 @@ steer_trunk_guides $held_rules
 foreach {net rule} $held_rules {
     $net setNonDefaultRule $rule
 }
+
+# Where the level's file names the trunk nets, they are routed alone, ahead
+# of the others (trunk_route.tcl)
+if {[info exists trunk_route_first]} {
+    source flow/trunk_route.tcl
+    route_trunk_first
+}
 write_db $out/grt.odb

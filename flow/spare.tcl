@@ -430,13 +430,15 @@ utl::info FLW 169 "$spare_count spare cells and $tie_count tie cells in [llength
 # Route the tie nets and fill again
 # -----------------------------------------------------------------------------
 
-# The clock trunks are routed afresh: left alone, the detailed router kept
-# the partition's trunk wire but dropped its segment into the clk_smp port,
-# which took the port's capacitance in the partition's timing model from
-# 0.058 to 0.017 pF (run X2)
+# The clock trunks are routed afresh, unless their wires are fixed
+# (trunk_route.tcl): left alone, the detailed router kept the partition's
+# trunk wire but dropped its segment into the clk_smp port, which took the
+# port's capacitance in the partition's timing model from 0.058 to 0.017 pF
+# (run X2)
+source flow/trunk_route.tcl
 set rerouted 0
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getNonDefaultRule] ne "NULL" && ![wire_fixed $net]} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire

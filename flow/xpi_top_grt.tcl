@@ -39,3 +39,7 @@ incr edge_diodes $count
 # Metal2 and Metal4, 20% and 6% used at the top, keep more of their tracks.
 set route_adjustment(Metal2) 0.3
 set route_adjustment(Metal4) 0.0
+
+# The clock trunk's nets are routed alone at the end of the stage, ahead of
+# the others (trunk_route.tcl)
+set trunk_route_first {clk_smp clk_trunk_*}
