@@ -16,16 +16,16 @@ xpi_part,wire_length_um,1.06388e+06
 xpi_top,bench_cycles,61977
 xpi_top,bench_exports_per_kcycle,1000
 xpi_top,bench_symbols_per_kcycle,4000
-xpi_top,cell_area_um2,525780
+xpi_top,cell_area_um2,527285
 xpi_top,core_area_um2,7.72589e+06
 xpi_top,die_area_um2,7.78258e+06
 xpi_top,excepted_endpoints,1128
 xpi_top,exceptions,18
-xpi_top,hold_slack_ns,0.025972
+xpi_top,hold_slack_ns,0.048283
 xpi_top,max_delays_ns,7.407
 xpi_top,period_ns,7.407
-xpi_top,power_mw,311.91
-xpi_top,setup_slack_ns,0.01643
+xpi_top,power_mw,311.93
+xpi_top,setup_slack_ns,0.033126
 xpi_top,synth_cells,23083
 xpi_top,timed_endpoints,13760
-xpi_top,wire_length_um,2.80775e+06
+xpi_top,wire_length_um,2.72544e+06
