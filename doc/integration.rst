@@ -230,6 +230,14 @@ the release run R1 the four risers climb on TopMetal1 at 3.28 um, at
 x = 24.60, 1,576.04, 3,130.76 and 4,685.48 um, from the band's top row to
 y = 837.90 um, where each turns east on Metal5 into its partition's pin.
 
+From version 1.6 every trunk cell stands clear of the band's TopMetal1
+stripe pairs, which lie at the pitch of the spine's nodes, so the cells
+stand 2.4 to 15.8 um from the positions above, and a TopMetal1 track for
+the rule lies over each trunk pin. The trunk nets are routed alone at the
+end of global routing, globally and in detail, the other nets are routed
+around them, and their wires are fixed for the later stages
+(specification, section 7.2).
+
 The top's registers are centred on the partitions' window (section 5.2) in
 two passes, one before and one after the leaf balance. The following table
 gives the delay steps of the top's tree, from its ``cts.log`` (slow corner,
@@ -398,13 +406,16 @@ Level       Run         Power (mW)  Current (mA)  Drop, VDD         Drop, VSS   
 xpi_part    R8 (1.4)    73.6        61.3          1.45 mV (0.12%)   3.09 mV (0.26%)   0.5%
 xpi_top     R8 (1.4)    310.6       258.9         15.6 mV (1.30%)   15.1 mV (1.25%)   2.5%
 xpi_top     R10 (1.5)   311.9       259.9         15.7 mV (1.31%)   15.1 mV (1.26%)   2.5%
+xpi_top     U5b (1.6)   311.9       259.9         16.7 mV (1.39%)   15.1 mV (1.26%)   2.5%
 ==========  ==========  ==========  ============  ================  ================  ======
 
 In R8 the top's worst drops were over the partitions, 2.3 mm or more from
 the nearer feed: VDD at ``u_part1`` (x 2,358 um, y 837 um) and VSS at
 ``u_part2``. In R10 the worst VDD drop is at ``clk_trunk_east_buffer`` on
-the spine's row (x 3,897 um) and the worst VSS drop over ``u_part2``. With
-the partition's 0.26% the design reads 1.57% of the 3% limit. Releases 1.0 to 1.3 held every pin shape of the top at the supply,
+the spine's row (x 3,897 um) and the worst VSS drop over ``u_part2``; in
+U5b the worst VDD drop is again at ``clk_trunk_east_buffer``, now clear of
+the stripe pair at x 3,911 um. With the partition's 0.26% the design reads
+1.65% of the 3% limit in U5b (1.57% in R10). Releases 1.0 to 1.3 held every pin shape of the top at the supply,
 and the LEF gives each strap whole as a pin, so their top figures (0.80% to
 0.82%) left out the drop along the straps.
 
@@ -420,7 +431,7 @@ the rail to 76% of its current limit and the VDD drop to 2.01%.
 
 The project's current density script reads the worst grid segment at
 18.7% of the technology LEF's limit in the partition and 41.0% in the top
-(run R10; 40.9% in R8), against a limit of 70%. The top's worst segment is
+(runs R10 and U5c; 40.9% in R8), against a limit of 70%. The top's worst segment is
 on a TopMetal1 VSS stripe beside the west feed, at (47.68, 837.27) um, and
 its worst Metal1 segment reads 27.3%, on the spine row's lower rail. TopMetal2 carries up to 16.5% of its limit,
 fed at its ends.
@@ -644,35 +655,34 @@ long-life set (``build/longlife/longlife.tcl``) and the sign-off command's
 11. Open items at the boundary
 ==============================
 
-Version 1.5 lays out the top again for the repaired stale mark
-(specification, section 7.4) on the partition of 1.4, which is unchanged
-byte for byte. The LEF abstracts of both levels are those of release 1.3,
-so a parent's floorplan, pins and supply connections stay as they were,
-while the top's timing models, netlist, SPEF, GDS and spare inventory are
-new. Both levels read SIGNOFF PASS under the release bars in the release
-run R10, with setup slack +0.016 ns at the slow corner and hold slack
-+0.026 ns (shift, fast) at the top. Flat timing of R10's final netlists
-passes at both corners (setup +0.016 ns and hold +0.059 ns at slow, hold
-+0.036 ns at fast, skew 0.670 ns against 0.7). The trunk check misses one
-run of the top (specification, section 7.2, gives the rule): 33.60 um
-of ``clk_trunk_pair_east`` upright on Metal4 at x 3,895.68 um, between
-y 410.34 and 443.94 um. The design draws 311.91 mW on the workload.
-Nothing stands in ``signoff/pending``.
+Version 1.6 lays out the top again so that its clock trunk keeps the
+trunk rule (specification, section 7.2), on the RTL of 1.5 and the
+partition of 1.4, which is unchanged byte for byte. The LEF abstracts of
+both levels are those of release 1.3, so a parent's floorplan, pins and
+supply connections stay as they were, while the top's timing models,
+netlist, SPEF, GDS and spare inventory are new. On run U5's build both
+levels read SIGNOFF PASS without the release bars (U5b), with setup slack
++0.033 ns at the slow corner and hold slack +0.048 ns at the top. Flat
+timing of U5's final netlists passes at both corners (setup +0.029 ns and
+hold +0.048 ns at slow, hold +0.036 ns at fast, skew 0.652 ns against 0.7),
+and the trunk check passes at both levels (U5c). The design draws
+311.93 mW on the workload. Version 1.6 has not had its release run from a
+clean clone; release 1.5 stays the last release. Nothing stands in
+``signoff/pending``.
 
 The following table lists what a parent should know is near its limit,
-with R10's figures.
+with U5's figures.
 
 ==================================  ================================================
 Item                                State
 ==================================  ================================================
-Setup at the top, slow              +0.016 ns on the lane's determinant rows
-                                    (``taps_s0[13]`` to ``det_rows_s1[147]``)
-Skew across the hierarchy, slow     0.670 ns against 0.7 ns
-Trunk run off the rule              ``clk_trunk_pair_east``, 33.60 um on Metal4 at
-                                    0.20 um beside ``clk_trunk_east_buffer``
-Data slew at the top, slow          0.5741 ns against 0.6 ns
-IR drop, straps fed at their ends   1.31% at the top and 0.26% in the partition,
-                                    1.57% against 3% (section 6.2)
+Setup at the top, slow              +0.033 ns on the lane's determinant rows
+                                    (``digits_s0[6]`` to ``det_rows_s1[41]``)
+Skew across the hierarchy, slow     0.652 ns against 0.7 ns
+Data slew at the top, slow          0.5743 ns against 0.6 ns
+SRAM output load at the top, slow   62.4 fF against 64 fF
+IR drop, straps fed at their ends   1.39% at the top and 0.26% in the partition,
+                                    1.65% against 3% (section 6.2)
 Spine row's upper rail              meets the grid only in the channels
                                     (section 6.2)
 Stale window around ``rst_smp_n``   holds for ``clk_host`` from 18 MHz; after

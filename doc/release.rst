@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. release.rst
-.. Releases 1.0 to 1.5: what they are, how they were run, what they leave open
+.. Releases 1.0 to 1.5 and version 1.6: what they are, how they were run, what they leave open
 .. ===========================================================================
 
 =========================================
@@ -947,3 +947,86 @@ stand where this section does not replace them. Nothing stands in
   3.47 mW of it (101 and 2.73 mW in R8).
 - The items of release 1.4 on the one-lane latency, the rounding dead
   zone, the spine row's upper rail and the thread count stand.
+
+12. Version 1.6
+===============
+
+Version 1.6 of Amiensel-XPI lays out the top again so that its clock trunk
+keeps the trunk rule, which release 1.5 missed at one run. It is not a
+release: its release run from a clean clone has not been made, and
+release 1.5 stays the last release. The RTL is that of 1.5, the partition
+that of 1.4 byte for byte (final DEF, GDS and netlist), and the top's
+abstract that of 1.3.
+
+- The top's tree stage moves each trunk cell along its row to the nearest
+  place where every TopMetal1 track over it keeps the trunk rule clear of
+  the band's stripe pairs, which stand at the pitch of the spine's nodes.
+- Global routing steers an upright trunk guide taller than 15 um to
+  TopMetal1 in a column with a track for the rule.
+- At the end of global routing the top's trunk nets are routed alone,
+  globally and in detail, the other nets are routed globally again around
+  a copy of the trunk's wires, and the trunk's wires are marked fixed, so
+  that the detailed route and the ECO and spare stages keep them
+  (``flow/trunk_route.tcl``). The ECO and spare stages reroute only trunk
+  nets whose wires are not fixed, so at the top the ECO stage no longer
+  routes the clock port's net afresh.
+
+Run U5 was ``make`` in the working checkout at ``7699a8b``, at 8 threads,
+on the build folder that runs U2 and U3 had filled from empty in this work.
+On its build, the following steps ran, without the release bars:
+
+=====================================  ===========================================
+Step                                   Result
+=====================================  ===========================================
+``xpi_part`` sign-off                  SIGNOFF PASS, 32 checks (record compared);
+                                       setup +0.029 ns, hold +0.036 ns, IR 0.26%,
+                                       73.60 mW
+``xpi_top`` sign-off, ``--record``     SIGNOFF PASS, 32 checks; setup +0.033 ns
+(U5b, record of ``de414a9``)           at slow, hold +0.048 ns (func, slow),
+                                       shift setup +0.824 ns, IR 1.39% (VDD) and
+                                       1.26% (VSS), clock pin slew 78.1 ps,
+                                       worst data slew 0.5743 ns, worst SRAM
+                                       output load 62.4 fF (64), design power
+                                       311.93 mW
+Flat timing, func and shift (U5c)      pass at slow and fast; func slow setup
+                                       +0.029 ns, hold +0.048 ns; func fast
+                                       hold +0.036 ns; shift slow setup
+                                       +0.824 ns
+``clk_smp`` skew across the hierarchy  0.652 ns at slow, 0.245 ns at fast (0.7),
+                                       over 11,525 sinks
+Outline geometry                       partition 54.2% (53 +/- 3), channels
+                                       40.32 um, die 5.002:1
+Grid current density                   18.7% in the partition, 41.0% at the top
+                                       (TopMetal1), against 70%
+Clock trunks                           pass at both levels; at the top 17 runs
+                                       over 15 um, all on the rule
+Scan flush                             pass, 20 chains, 11,563 flops
+Four-state simulation                  pass, RTL
+Spare check                            pass at both levels; at the top 1,202
+                                       spares and 312 ties in 71 groups
+=====================================  ===========================================
+
+``runs/trunk_route.rst`` gives runs U1 to U5 and the trials between them.
+
+What 1.6 leaves open, and its weaknesses. The items of sections 6 to 11
+stand where this section does not replace them. Nothing stands in
+``signoff/pending``.
+
+- 1.6 has had no release run from a clean clone. With it, the release
+  bars, the self-tests of the spare check and the scan tracer, the
+  hand-off's abstract read-back, the four-state simulation of the final
+  netlists and the Liberty lists have not run on 1.6's layout.
+- The ECO stage keeps its code that routes the top's clock port net afresh
+  down its column, which runs only on a port net whose wires are not
+  fixed; at the top, since 1.6, it does not run.
+- ``flow/trunk_route.tcl`` gives a trunk net's guides back with the same
+  lines as the riser guide steering in ``flow/load.tcl``, and the ECO
+  stage's port-net guides repeat the stripe search of ``flow/load.tcl``;
+  sharing them would change ``flow/load.tcl`` and rebuild every stage of
+  both levels.
+- A trunk routed alone is fixed before the signal nets are routed, so the
+  detailed router must route every other net around it. In U5 it did, with
+  0 violations at each stage; the route stages report their violations,
+  and sign-off's routing and DRC checks judge them.
+- The top's setup slack at slow is +0.033 ns, and the SRAM output load
+  62.4 fF against 64 fF.

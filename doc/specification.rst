@@ -445,6 +445,14 @@ registers are centred on the partitions' clock latency window at the slow
 corner, which each partition's hand-off views give. In the partition the
 trunk runs on Metal5 from the west-edge pin to the root of its tree.
 
+At the top, each trunk cell stands clear of the band's TopMetal1 stripe
+pairs, so that a TopMetal1 track for the rule lies over every trunk pin.
+The trunk nets are routed alone at the end of global routing, globally and
+in detail, before the other nets are routed around them, and their wires
+are fixed for the later stages. A trunk routed among the signal nets lost
+its Metal5 tracks along the spine's row, where the lane's buffered nets
+crowd it (``runs/trunk_route.rst``).
+
 7.3 Clock skew budget
 ---------------------
 

@@ -148,3 +148,18 @@ top_R10,2026-12-26,f5e8bb7,xpi_top,signoff,0.016,0.000,0.026,0,0,525780,"same ru
 part_D15,2026-12-26,f5e8bb7,xpi_part,drc,,,,,0,,"make drc-extra-part in run R10 on the partition's final GDS (sha256 76306d8e...0bdc84e0, as R8's): 862 rules, 0 failed items"
 ci_f5e8bb7,2026-12-26,f5e8bb7,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 26 minutes (release 1.5), beside run R10's extra DRC"
 top_D16,2026-12-26,f5e8bb7,xpi_top,drc,,,,,0,,"make drc-extra-top in run R10 on T3's final GDS (sha256 3378d398...ac176ce5): 862 rules, 0 failed items in about 73 minutes; density not checked (no fill); R10 took 81 minutes with one failed step, the own checks (trunk rule)"
+top_U1,2026-12-26,9f97b7c,xpi_top,drt,,,,0,0,,"scratch copy at 6 threads: T1's tree through the global route stage of 9f97b7c (clk_trunk_pair_east's TopMetal1 guide moved from x 3895.2 to 3902.4 um, a column with a track for the rule) and detailed routing: trunk check 2 of 49 off (clk_trunk_pair_east 33.60 um on Metal4 in the old column beside its driver under the stripe pair; clk_smp 17.22 um)"
+part_U2,2026-12-26,9f97b7c,xpi_part,final,0.029,0.000,0.036,0,0,368565,"make from an empty build folder at 8 threads: final DEF, GDS (76306d8e...0bdc84e0) and netlist byte for byte as R8's, in 17 minutes"
+top_U2,2026-12-26,9f97b7c,xpi_top,drt,,,,0,0,,"same make: top synthesis and tree equal to T1's byte for byte, route equal to U1's byte for byte; stopped in the ECO stage"
+top_U3,2026-12-26,38d29c3,xpi_top,drt,,,,0,0,,"make, top from the tree stage with every trunk cell moved clear of the TopMetal1 stripe pairs (2.4 to 15.8 um; placed slack unchanged): trunk check 2 of 43 off (clk_trunk_east 72.00 and 56.64 um on Metal3 along the spine's row, x 3441.6 to 3571.2 um); stopped in the ECO stage"
+top_U4a,2026-12-26,,xpi_top,drt,,,,,,,"trial in a scratch copy on U3's global route: trunk nets routed alone in detail, other nets special: 1 of 36 off (clk_trunk_east 108.00 um on Metal3 where its guide lay on Metal3)"
+top_U4b,2026-12-26,,xpi_top,drt,,,,,,,"trial: U4a with level trunk guides over 15 um put on Metal5 (code not kept): 1 of 38 off (clk_trunk_east 19.32 um upright on Metal4 beside a TopMetal1 guide)"
+top_U4c,2026-12-26,,xpi_top,drt,,,,0,0,,"trial: trunk routed alone globally and in detail (17 runs, all on the rule), then the full detailed route from its wires: 6 of 36 off, on Metal3, where the router ripped the trunk up"
+top_U4d,2026-12-26,,xpi_top,drt,,,,,,,"trial: U4c with the trunk nets held as special nets with a copy of their wires during the full route (code not kept): 0 violations, then the router crashed (signal 11 in updateDbAccessPoints)"
+top_U4e,2026-12-26,,xpi_top,drt,,,,0,0,,"trial at 6 threads on U3's tree: 0.6 of the spine row's Metal5 capacity held back in global routing (code not kept): 1 of 34 off (clk_trunk_spine 49.92 um on Metal3 in the row above the spine's)"
+top_U4f,2026-12-26,,xpi_top,drt,,,,0,0,,"trial: U4c with the other nets routed globally again around a special copy of the trunk's wires: 4 of 22 off, on Metal3 beside repeaters and riser buffers"
+top_U4g,2026-12-26,7699a8b,xpi_top,drt,,,,0,0,,"trial at 6 threads: U4f with the trunk's wires marked fixed: 17 runs, all on the rule; 0 routing and 0 antenna violations"
+top_U5,2026-12-26,7699a8b,xpi_top,final,0.033,0.000,0.048,0,0,527285,"make at 8 threads, top from the global route stage (partition stages rerun, byte for byte as R8's): trunk routed alone and fixed; ECO two rounds (delaybuf_67_clk_smp removed); spare stage rerouted no trunk net; slacks from U5b"
+part_U5b,2026-12-26,de414a9,xpi_part,signoff,0.029,0.000,0.036,0,0,368565,"partition sign-off on U5's build without the release bars: SIGNOFF PASS 32 checks, record compared"
+top_U5b,2026-12-26,de414a9,xpi_top,signoff,0.033,0.000,0.048,0,0,527285,"top sign-off on U5's build with --record, without the release bars: SIGNOFF PASS 32 checks; 311.93 mW; IR 1.39% VDD, 1.26% VSS; SRAM load 62.35 fF; slew 0.5743 ns; clock pin slew 78.1 ps (a first run beside the partition's stopped on five checks that read the partition's report before it existed)"
+top_U5c,2026-12-26,de414a9,all,own,0.029,,0.036,,,,"make own-checks on U5's final netlists with U5b's parasitics: all pass; flat func slow +0.029/+0.048, fast hold +0.036, skew 0.652 ns (slow); trunks pass at both levels (top 17 runs, partition 5); current density 18.7% and 41.0%; scan 20 chains 11563 flops; spares pass"
