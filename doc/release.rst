@@ -973,7 +973,8 @@ abstract that of 1.3.
 
 Run U5 was ``make`` in the working checkout at ``7699a8b``, at 8 threads,
 on the build folder that runs U2 and U3 had filled from empty in this work.
-On its build, the following steps ran, without the release bars:
+On its build the steps of a release run ran one by one, in the working
+checkout and without the release bars:
 
 =====================================  ===========================================
 Step                                   Result
@@ -1001,9 +1002,15 @@ Grid current density                   18.7% in the partition, 41.0% at the top
 Clock trunks                           pass at both levels; at the top 17 runs
                                        over 15 um, all on the rule
 Scan flush                             pass, 20 chains, 11,563 flops
-Four-state simulation                  pass, RTL
+Four-state simulation                  pass, RTL and the final netlists
 Spare check                            pass at both levels; at the top 1,202
                                        spares and 312 ties in 71 groups
+Self-tests of the spare check and      pass at both levels; each planted fault
+the scan chain tracer                  fails
+Liberty lists                          every timing and power step read the
+                                       long-life copies
+Hand-off and abstract read-back        ``make handoff``; the top's abstract
+                                       placed as a macro, 296 pins
 =====================================  ===========================================
 
 ``runs/trunk_route.rst`` gives runs U1 to U5 and the trials between them.
@@ -1012,10 +1019,10 @@ What 1.6 leaves open, and its weaknesses. The items of sections 6 to 11
 stand where this section does not replace them. Nothing stands in
 ``signoff/pending``.
 
-- 1.6 has had no release run from a clean clone. With it, the release
-  bars, the self-tests of the spare check and the scan tracer, the
-  hand-off's abstract read-back, the four-state simulation of the final
-  netlists and the Liberty lists have not run on 1.6's layout.
+- 1.6 has had no release run from a clean clone, and its sign-offs have
+  not run under the release bars. U5 and its steps ran in the working
+  checkout, where the build folder had been filled from empty by U2, U3 and
+  U5 in turn.
 - The ECO stage keeps its code that routes the top's clock port net afresh
   down its column, which runs only on a port net whose wires are not
   fixed; at the top, since 1.6, it does not run.
