@@ -968,8 +968,10 @@ abstract that of 1.3.
   a copy of the trunk's wires, and the trunk's wires are marked fixed, so
   that the detailed route and the ECO and spare stages keep them
   (``flow/trunk_route.tcl``). The ECO and spare stages reroute only trunk
-  nets whose wires are not fixed, so at the top the ECO stage no longer
-  routes the clock port's net afresh.
+  nets whose wires are not fixed. The ECO stage's code that routed the
+  top's clock port net afresh down its column each round, which 1.6 no
+  longer needs, is ``eco/port_net_guide.tcl``, outside the build and CI; it
+  runs at ``f5e8bb7``, inside ``flow/eco.tcl``.
 
 Run U5 was ``make`` in the working checkout at ``7699a8b``, at 8 threads,
 on the build folder that runs U2 and U3 had filled from empty in this work.
@@ -1023,14 +1025,9 @@ stand where this section does not replace them. Nothing stands in
   not run under the release bars. U5 and its steps ran in the working
   checkout, where the build folder had been filled from empty by U2, U3 and
   U5 in turn.
-- The ECO stage keeps its code that routes the top's clock port net afresh
-  down its column, which runs only on a port net whose wires are not
-  fixed; at the top, since 1.6, it does not run.
 - ``flow/trunk_route.tcl`` gives a trunk net's guides back with the same
-  lines as the riser guide steering in ``flow/load.tcl``, and the ECO
-  stage's port-net guides repeat the stripe search of ``flow/load.tcl``;
-  sharing them would change ``flow/load.tcl`` and rebuild every stage of
-  both levels.
+  lines as the riser guide steering in ``flow/load.tcl``; sharing them
+  would change ``flow/load.tcl`` and rebuild every stage of both levels.
 - A trunk routed alone is fixed before the signal nets are routed, so the
   detailed router must route every other net around it. In U5 it did, with
   0 violations at each stage; the route stages report their violations,
