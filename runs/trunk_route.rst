@@ -116,6 +116,13 @@ rerouted no trunk net. On U5's build:
   was run again after it.
 - U5c: ``make own-checks`` on the final netlists and U5b's parasitics and
   currents passed every check.
+- The self-tests of the spare check and the scan tracer, ``make handoff``
+  with the abstract read-back (296 pins), the four-state simulation of the
+  final netlists and the Liberty lists passed on the same build.
+- After the ECO stage's port-net code moved to ``eco/port_net_guide.tcl``
+  (commit ``be0c5d3``), the ECO stage ran again on U5's build and wrote both
+  levels' repaired databases byte for byte as before, so the later stages
+  did not run again and U5's results stand for that commit.
 
 Lines from U5's logs:
 
