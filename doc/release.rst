@@ -1013,6 +1013,8 @@ Liberty lists                          every timing and power step read the
                                        long-life copies
 Hand-off and abstract read-back        ``make handoff``; the top's abstract
                                        placed as a macro, 296 pins
+Extra DRC rules, top GDS (D17)         0 failed items of 862 rules, in about
+                                       80 minutes, on GDS c855a7e8...0dcbddc8
 =====================================  ===========================================
 
 ``runs/trunk_route.rst`` gives runs U1 to U5 and the trials between them.

@@ -119,6 +119,8 @@ rerouted no trunk net. On U5's build:
 - The self-tests of the spare check and the scan tracer, ``make handoff``
   with the abstract read-back (296 pins), the four-state simulation of the
   final netlists and the Liberty lists passed on the same build.
+- D17: the kit's main and extra DRC rules on U5's top GDS (``make
+  drc-extra-top``) found 0 failed items of 862 rules, in about 80 minutes.
 - After the ECO stage's port-net code moved to ``eco/port_net_guide.tcl``
   (commit ``be0c5d3``), the ECO stage ran again on U5's build and wrote both
   levels' repaired databases byte for byte as before, so the later stages
