@@ -163,5 +163,5 @@ top_U5,2026-12-26,7699a8b,xpi_top,final,0.033,0.000,0.048,0,0,527285,"make at 8 
 part_U5b,2026-12-26,de414a9,xpi_part,signoff,0.029,0.000,0.036,0,0,368565,"partition sign-off on U5's build without the release bars: SIGNOFF PASS 32 checks, record compared"
 top_U5b,2026-12-26,de414a9,xpi_top,signoff,0.033,0.000,0.048,0,0,527285,"top sign-off on U5's build with --record, without the release bars: SIGNOFF PASS 32 checks; 311.93 mW; IR 1.39% VDD, 1.26% VSS; SRAM load 62.35 fF; slew 0.5743 ns; clock pin slew 78.1 ps (a first run beside the partition's stopped on five checks that read the partition's report before it existed)"
 top_U5c,2026-12-26,de414a9,all,own,0.029,,0.036,,,,"make own-checks on U5's final netlists with U5b's parasitics: all pass; flat func slow +0.029/+0.048, fast hold +0.036, skew 0.652 ns (slow); trunks pass at both levels (top 17 runs, partition 5); current density 18.7% and 41.0%; scan 20 chains 11563 flops; spares pass"
-ci_de414a9,2026-12-26,de414a9,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 23 minutes (version 1.6 with the top's record; later commits change only records and pictures)"
+ci_de414a9,2026-12-26,de414a9,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 23 minutes (version 1.6 with the top's record; later commits change records and pictures, and move the ECO stage's unused port-net code out of the build, after which the ECO stage rewrote both levels' repaired databases byte for byte)"
 top_D17,2026-12-26,7699a8b,xpi_top,drc,,,,,0,,"make drc-extra-top on U5's final GDS (sha256 c855a7e8...0dcbddc8): the kit's main and extra rules, 862 rules, 0 failed items in about 80 minutes; density not checked (no fill)"
