@@ -110,8 +110,8 @@ in normal operation, and medium where a corner case or a budget fails.
        the trunk and risers are TopMetal1 and the spine Metal5 at double
        width, as the specification states.
      - Floorplan check (pin side and layer), and the trunk check on the
-       routed databases (``make check-trunks``). On version 1.6's layout
-       (run U5c) both levels pass, the top with 17 runs over 15 um. The
+       routed databases (``make check-trunks``). In the release run R11 of
+       1.6 both levels pass, the top with 17 runs over 15 um. The
        release run R10 of 1.5 missed one of the top's 48 runs
        (``clk_trunk_pair_east`` 33.60 um upright on Metal4), which 1.6
        mends (``runs/trunk_route.rst``). In R8 of 1.4 both levels passed.

@@ -230,7 +230,7 @@ the release run R1 the four risers climb on TopMetal1 at 3.28 um, at
 x = 24.60, 1,576.04, 3,130.76 and 4,685.48 um, from the band's top row to
 y = 837.90 um, where each turns east on Metal5 into its partition's pin.
 
-From version 1.6 every trunk cell stands clear of the band's TopMetal1
+From release 1.6 every trunk cell stands clear of the band's TopMetal1
 stripe pairs, which lie at the pitch of the spine's nodes, so the cells
 stand 2.4 to 15.8 um from the positions above, and a TopMetal1 track for
 the rule lies over each trunk pin. The trunk nets are routed alone at the
@@ -406,16 +406,16 @@ Level       Run         Power (mW)  Current (mA)  Drop, VDD         Drop, VSS   
 xpi_part    R8 (1.4)    73.6        61.3          1.45 mV (0.12%)   3.09 mV (0.26%)   0.5%
 xpi_top     R8 (1.4)    310.6       258.9         15.6 mV (1.30%)   15.1 mV (1.25%)   2.5%
 xpi_top     R10 (1.5)   311.9       259.9         15.7 mV (1.31%)   15.1 mV (1.26%)   2.5%
-xpi_top     U5b (1.6)   311.9       259.9         16.7 mV (1.39%)   15.1 mV (1.26%)   2.5%
+xpi_top     R11 (1.6)   311.9       259.9         16.7 mV (1.39%)   15.1 mV (1.26%)   2.5%
 ==========  ==========  ==========  ============  ================  ================  ======
 
 In R8 the top's worst drops were over the partitions, 2.3 mm or more from
 the nearer feed: VDD at ``u_part1`` (x 2,358 um, y 837 um) and VSS at
 ``u_part2``. In R10 the worst VDD drop is at ``clk_trunk_east_buffer`` on
 the spine's row (x 3,897 um) and the worst VSS drop over ``u_part2``; in
-U5b the worst VDD drop is again at ``clk_trunk_east_buffer``, now clear of
+R11 the worst VDD drop is again at ``clk_trunk_east_buffer``, now clear of
 the stripe pair at x 3,911 um. With the partition's 0.26% the design reads
-1.65% of the 3% limit in U5b (1.57% in R10). Releases 1.0 to 1.3 held every pin shape of the top at the supply,
+1.65% of the 3% limit in R11 (1.57% in R10). Releases 1.0 to 1.3 held every pin shape of the top at the supply,
 and the LEF gives each strap whole as a pin, so their top figures (0.80% to
 0.82%) left out the drop along the straps.
 
@@ -431,9 +431,10 @@ the rail to 76% of its current limit and the VDD drop to 2.01%.
 
 The project's current density script reads the worst grid segment at
 18.7% of the technology LEF's limit in the partition and 41.0% in the top
-(runs R10 and U5c; 40.9% in R8), against a limit of 70%. The top's worst segment is
+(runs R10 and R11; 40.9% in R8), against a limit of 70%. The top's worst segment is
 on a TopMetal1 VSS stripe beside the west feed, at (47.68, 837.27) um, and
-its worst Metal1 segment reads 27.3%, on the spine row's lower rail. TopMetal2 carries up to 16.5% of its limit,
+its worst Metal1 segment reads 25.9% in R11, at (1495.28, 434.7) um
+(27.3% in R10, on the spine row's lower rail). TopMetal2 carries up to 16.5% of its limit,
 fed at its ends.
 
 7. Port budgets
@@ -655,23 +656,22 @@ long-life set (``build/longlife/longlife.tcl``) and the sign-off command's
 11. Open items at the boundary
 ==============================
 
-Version 1.6 lays out the top again so that its clock trunk keeps the
+Release 1.6 lays out the top again so that its clock trunk keeps the
 trunk rule (specification, section 7.2), on the RTL of 1.5 and the
 partition of 1.4, which is unchanged byte for byte. The LEF abstracts of
 both levels are those of release 1.3, so a parent's floorplan, pins and
 supply connections stay as they were, while the top's timing models,
-netlist, SPEF, GDS and spare inventory are new. On run U5's build both
-levels read SIGNOFF PASS without the release bars (U5b), with setup slack
-+0.033 ns at the slow corner and hold slack +0.048 ns at the top. Flat
-timing of U5's final netlists passes at both corners (setup +0.029 ns and
-hold +0.048 ns at slow, hold +0.036 ns at fast, skew 0.652 ns against 0.7),
-and the trunk check passes at both levels (U5c). The design draws
-311.93 mW on the workload. Version 1.6 has not had its release run from a
-clean clone; release 1.5 stays the last release. Nothing stands in
+netlist, SPEF, GDS and spare inventory are new. In its release run R11,
+from a clean clone, both levels read SIGNOFF PASS under the release bars,
+with setup slack +0.033 ns at the slow corner and hold slack +0.048 ns at
+the top. Flat timing of the final netlists passes at both corners (setup
++0.029 ns and hold +0.048 ns at slow, hold +0.036 ns at fast, skew
+0.652 ns against 0.7), and the trunk check passes at both levels. The
+design draws 311.93 mW on the workload. Nothing stands in
 ``signoff/pending``.
 
 The following table lists what a parent should know is near its limit,
-with U5's figures.
+with R11's figures.
 
 ==================================  ================================================
 Item                                State

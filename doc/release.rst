@@ -1,10 +1,10 @@
 .. ===========================================================================
 .. release.rst
-.. Releases 1.0 to 1.5 and version 1.6: what they are, how they were run, what they leave open
+.. Releases 1.0 to 1.6: what they are, how they were run, what they leave open
 .. ===========================================================================
 
 =========================================
-Amiensel-XPI releases 1.0 to 1.4
+Amiensel-XPI releases 1.0 to 1.6
 =========================================
 
 1. Release
@@ -948,15 +948,16 @@ stand where this section does not replace them. Nothing stands in
 - The items of release 1.4 on the one-lane latency, the rounding dead
   zone, the spine row's upper rail and the thread count stand.
 
-12. Version 1.6
+12. Release 1.6
 ===============
 
-Version 1.6 of Amiensel-XPI lays out the top again so that its clock trunk
-keeps the trunk rule, which release 1.5 missed at one run. It is not a
-release: its release run from a clean clone has not been made, and
-release 1.5 stays the last release. The RTL is that of 1.5, the partition
-that of 1.4 byte for byte (final DEF, GDS and netlist), and the top's
-abstract that of 1.3.
+Release 1.6 of Amiensel-XPI lays out the top again so that its clock trunk
+keeps the trunk rule, which release 1.5 missed at one run. It is commit
+``4b5f843``; the commits after it hold its records only. The RTL is that of
+1.5, the partition that of 1.4 byte for byte (final DEF, GDS and netlist),
+and the top's abstract that of 1.3, so a parent's floorplan, pins and
+supply connections stay as they were, while the top's timing models,
+netlist, SPEF, GDS and spare inventory are new.
 
 - The top's tree stage moves each trunk cell along its row to the nearest
   place where every TopMetal1 track over it keeps the trunk rule clear of
@@ -973,25 +974,30 @@ abstract that of 1.3.
   longer needs, is ``eco/port_net_guide.tcl``, outside the build and CI; it
   runs at ``f5e8bb7``, inside ``flow/eco.tcl``.
 
-Run U5 was ``make`` in the working checkout at ``7699a8b``, at 8 threads,
-on the build folder that runs U2 and U3 had filled from empty in this work.
-On its build the steps of a release run ran one by one, in the working
-checkout and without the release bars:
+Run R11 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+``4b5f843`` with an empty build folder, on 2026-12-26, at 8 threads, in
+134 minutes. It reported 0 failed steps. Its partition is R8's byte
+for byte, and its top U5's (final databases, DEF, GDS, netlists and SPEF),
+the run that first built this layout in the working checkout at
+``7699a8b``. In the clone, sign-off found no locked limits beside the
+checkout and marked its lock check not applicable, as in R8; ``signoff run
+--only lock`` in the working checkout at ``4b5f843`` compared both levels'
+limits and passed. The following table gives the results.
 
 =====================================  ===========================================
 Step                                   Result
 =====================================  ===========================================
-``xpi_part`` sign-off                  SIGNOFF PASS, 32 checks (record compared);
+``xpi_part`` sign-off, release bars    SIGNOFF PASS, 31 checks (record compared);
                                        setup +0.029 ns, hold +0.036 ns, IR 0.26%,
                                        73.60 mW
-``xpi_top`` sign-off, ``--record``     SIGNOFF PASS, 32 checks; setup +0.033 ns
-(U5b, record of ``de414a9``)           at slow, hold +0.048 ns (func, slow),
-                                       shift setup +0.824 ns, IR 1.39% (VDD) and
-                                       1.26% (VSS), clock pin slew 78.1 ps,
-                                       worst data slew 0.5743 ns, worst SRAM
-                                       output load 62.4 fF (64), design power
-                                       311.93 mW
-Flat timing, func and shift (U5c)      pass at slow and fast; func slow setup
+``xpi_top`` sign-off, release bars     SIGNOFF PASS, 32 checks (record compared);
+                                       setup +0.033 ns at slow, hold +0.048 ns
+                                       (func, slow), shift setup +0.824 ns, IR
+                                       1.39% (VDD) and 1.26% (VSS), clock pin
+                                       slew 78.1 ps, worst data slew 0.5743 ns,
+                                       worst SRAM output load 62.4 fF (64),
+                                       design power 311.93 mW
+Flat timing, func and shift            pass at slow and fast; func slow setup
                                        +0.029 ns, hold +0.048 ns; func fast
                                        hold +0.036 ns; shift slow setup
                                        +0.824 ns
@@ -1002,7 +1008,8 @@ Outline geometry                       partition 54.2% (53 +/- 3), channels
 Grid current density                   18.7% in the partition, 41.0% at the top
                                        (TopMetal1), against 70%
 Clock trunks                           pass at both levels; at the top 17 runs
-                                       over 15 um, all on the rule
+                                       over 15 um, in the partition 5, all on
+                                       the rule
 Scan flush                             pass, 20 chains, 11,563 flops
 Four-state simulation                  pass, RTL and the final netlists
 Spare check                            pass at both levels; at the top 1,202
@@ -1011,28 +1018,55 @@ Self-tests of the spare check and      pass at both levels; each planted fault
 the scan chain tracer                  fails
 Liberty lists                          every timing and power step read the
                                        long-life copies
-Hand-off and abstract read-back        ``make handoff``; the top's abstract
-                                       placed as a macro, 296 pins
-Extra DRC rules, top GDS (D17)         0 failed items of 862 rules, in about
-                                       80 minutes, on GDS c855a7e8...0dcbddc8
+Hand-off and abstract read-back        34 files with their manifest (tree
+                                       clean); the top's abstract placed as a
+                                       macro, 296 pins
+Extra DRC rules, both GDS files        0 failed items (table below)
 =====================================  ===========================================
 
-``runs/trunk_route.rst`` gives runs U1 to U5 and the trials between them.
+The manifest of R11 (``build/handoff/manifest.tsv``) gave these sizes and
+digests of the top's views that are not committed. The partition's are
+those of R8 (section 10).
+
+==================================  ============  ================================================================
+File                                Bytes         SHA-256
+==================================  ============  ================================================================
+``xpi_top/xpi_top.gds``             74,163,026    c855a7e8ea38e4a373dcac2b95327296b34a85c75e5a404b2d770e6d0dcbddc8
+``xpi_top/xpi_top.v``               4,292,236     dfa7f2d4d4d5623d8006f35ba5adc2829904bb32c78cfd75e868b106374e973f
+``xpi_top/xpi_top_slow.spef``       35,016,314    6615fad22fd243817ed88007da0cac79a5c429f3a54490bc6eb9ff44feb5de75
+``xpi_top/xpi_top_typical.spef``    35,016,313    83ef43209ede4b8268efc6154d6270a4a9e027b5d5361bcedebcfc0eca48ad31
+``xpi_top/xpi_top_fast.spef``       35,016,314    0f6cbffecc92105674457c37ff3ebeb9977a508ec2a9b2df8de2507c143209db
+==================================  ============  ================================================================
+
+The kit's extra DRC rules on R11's GDS files (times from the logs, to the
+minute):
+
+==========  ==========================  =======  =========  ===========  =================
+Run         GDS                         Rules    Markers    Time         SHA-256 read
+==========  ==========================  =======  =========  ===========  =================
+D18         ``xpi_part/final.gds``      862      0          11 min       76306d8e...0bdc84e0
+D19         ``xpi_top/final.gds``       862      0          69 min       c855a7e8...0dcbddc8
+==========  ==========================  =======  =========  ===========  =================
+
+Short excerpts of R11's reports, the trunk check's lines, its power split
+by part and its Liberty lists are in ``runs/reports/release_1_6/``; those
+of U5 in ``runs/reports/version_1_6/``. ``runs/trunk_route.rst`` gives runs
+U1 to U5, the trials between them, and R11.
 
 What 1.6 leaves open, and its weaknesses. The items of sections 6 to 11
 stand where this section does not replace them. Nothing stands in
 ``signoff/pending``.
 
-- 1.6 has had no release run from a clean clone, and its sign-offs have
-  not run under the release bars. U5 and its steps ran in the working
-  checkout, where the build folder had been filled from empty by U2, U3 and
-  U5 in turn.
 - ``flow/trunk_route.tcl`` gives a trunk net's guides back with the same
   lines as the riser guide steering in ``flow/load.tcl``; sharing them
   would change ``flow/load.tcl`` and rebuild every stage of both levels.
+- ``flow/trunk_route.tcl`` reads the patch rectangles of a trunk wire from
+  the wire's raw stream to mark it fixed, since the Tcl decoder does not
+  return them.
 - A trunk routed alone is fixed before the signal nets are routed, so the
-  detailed router must route every other net around it. In U5 it did, with
-  0 violations at each stage; the route stages report their violations,
-  and sign-off's routing and DRC checks judge them.
+  detailed router must route every other net around it. In U5 and R11 it
+  did, with 0 violations at each stage; the route stages report their
+  violations, and sign-off's routing and DRC checks judge them.
 - The top's setup slack at slow is +0.033 ns, and the SRAM output load
   62.4 fF against 64 fF.
+- The power bar of 1.1 (300.0 mW) stays missed: 311.93 mW.

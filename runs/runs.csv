@@ -165,3 +165,8 @@ top_U5b,2026-12-26,de414a9,xpi_top,signoff,0.033,0.000,0.048,0,0,527285,"top sig
 top_U5c,2026-12-26,de414a9,all,own,0.029,,0.036,,,,"make own-checks on U5's final netlists with U5b's parasitics: all pass; flat func slow +0.029/+0.048, fast hold +0.036, skew 0.652 ns (slow); trunks pass at both levels (top 17 runs, partition 5); current density 18.7% and 41.0%; scan 20 chains 11563 flops; spares pass"
 ci_de414a9,2026-12-26,de414a9,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 23 minutes (version 1.6 with the top's record; later commits change records and pictures, and move the ECO stage's unused port-net code out of the build, after which the ECO stage rewrote both levels' repaired databases byte for byte)"
 top_D17,2026-12-26,7699a8b,xpi_top,drc,,,,,0,,"make drc-extra-top on U5's final GDS (sha256 c855a7e8...0dcbddc8): the kit's main and extra rules, 862 rules, 0 failed items in about 80 minutes; density not checked (no fill)"
+part_R11,2026-12-26,4b5f843,xpi_part,signoff,0.029,0.000,0.036,0,0,368565,"release 1.6: make signoff SIGNOFF_FLAGS=--release on a clean clone of 4b5f843 with an empty build folder, 8 threads, 134 minutes, 0 failed steps; partition built in 13 minutes, byte for byte as R8's (final DEF, GDS, netlist); SIGNOFF PASS 31 checks under the release bars, record compared, lock not applicable in the clone (signoff run --only lock in the working checkout at 4b5f843 passes)"
+top_R11,2026-12-26,4b5f843,xpi_top,signoff,0.033,0.000,0.048,0,0,527285,"same run, top built in 47 minutes, byte for byte as U5's (grt, repaired and final databases, DEF, GDS, netlist, SPEF); SIGNOFF PASS 32 checks under the release bars, record compared; 311.93 mW; IR 1.39% VDD, 1.26% VSS; SRAM load 62.4 fF; slew 0.5743 ns; clock pin slew 78.1 ps"
+own_R11,2026-12-26,4b5f843,all,own,0.029,,0.036,,,,"same run, own checks all pass: flat func slow +0.029/+0.048, fast hold +0.036, skew 0.652 ns (slow); trunks pass (top 11 nets 17 runs, partition 5, all on the rule); current density 18.7% and 41.0%; scan 20 chains 11,563 flops; spares pass; Liberty lists, spare and scan self-tests, hand-off (34 files, abstract 296 pins) and four-state netlist simulation pass"
+part_D18,2026-12-26,4b5f843,xpi_part,drc,,,,,0,,"make drc-extra-part in run R11 on the partition's final GDS (sha256 76306d8e...0bdc84e0, as R8's): 862 rules, 0 failed items in 11 minutes; density not checked (no fill)"
+top_D19,2026-12-26,4b5f843,xpi_top,drc,,,,,0,,"make drc-extra-top in run R11 on the top's final GDS (sha256 c855a7e8...0dcbddc8, as U5's): 862 rules, 0 failed items in 69 minutes; density not checked (no fill)"

@@ -32,9 +32,9 @@ trials ran stages by hand in a scratch copy of the checkout, on databases of
 the runs named; U2, U3 and U5 are ``make`` in the working checkout with
 its build folder emptied before U2.
 
-=====  ==========  ==================================================  ==========================================
+=====  =========== ==================================================  ==========================================
 Run    Commit      What                                                Trunk check on the route
-=====  ==========  ==================================================  ==========================================
+=====  =========== ==================================================  ==========================================
 U1     ``9f97b7c`` T1's tree through global and detailed routing at    2 of 49 off: ``clk_trunk_pair_east``
                    6 threads, the upright trunk guide in a column      33.60 um on Metal4 in the old column
                    without a TopMetal1 track for the rule moved to     beside its driver, which stands under
@@ -61,7 +61,7 @@ U4g    ``7699a8b`` U4f with the trunk's wires marked fixed             17 runs, 
                    (6 threads)                                         violations, 0 antenna violations
 U5     ``7699a8b`` ``make``: the top from global routing to its        see section 4
                    views
-=====  ==========  ==================================================  ==========================================
+=====  =========== ==================================================  ==========================================
 
 The trials' scripts were changes to the stage scripts in the scratch copy;
 those of U4b, U4d and U4e were not kept.
@@ -159,12 +159,44 @@ x 3,911 um. The power split counts 128 of the tree builder's delay buffers
 (3.49 mW). Short excerpts of U5's reports, the trunk check's lines, the
 power split and the Liberty lists are in ``runs/reports/version_1_6/``.
 
-5. Misses and what was not checked
+5. Release run R11
+==================
+
+R11 was ``make signoff SIGNOFF_FLAGS=--release`` (``scripts/signoff_all.sh``)
+on a clean clone of ``4b5f843`` with an empty build folder, on 2026-12-26,
+at 8 threads (``THREADS=8``), in 134 minutes. It reported 0 failed
+steps. The partition's build took 13 minutes and the top's 47.
+
+- Every final database, DEF, GDS, netlist and SPEF of both levels is byte
+  for byte that of U5 (GDS ``76306d8e...0bdc84e0`` and
+  ``c855a7e8...0dcbddc8``), and so are the top's global route and repaired
+  databases.
+- Sign-off under the release bars::
+
+     SIGNOFF PASS xpi_part: 31 passed; not applicable: lock, levels, faults
+     SIGNOFF PASS xpi_top: 32 passed; not applicable: lock, faults
+
+  Each record check passed. Sign-off found no locked limits beside the
+  clone and marked its lock check not applicable; ``signoff run --only
+  lock`` in the working checkout at ``4b5f843`` passed at both levels.
+- The own checks passed, with U5c's figures; the trunk check read::
+
+     PASS trunks xpi_part: 1 net, 5 runs over 15 um, Metal5 at 0.40 um or more
+     PASS trunks xpi_top: 11 nets, 17 runs over 15 um, Metal5 at 0.40 um or
+          more, TopMetal1 at 3.28 um or more
+
+- The Liberty lists, the self-tests of the spare check and the scan chain
+  tracer, the hand-off (34 files, tree clean) with the abstract read-back
+  and the four-state simulation of the final netlists passed.
+- The kit's extra DRC rules found 0 failed items on both GDS files: D18 on
+  the partition's in 11 minutes, D19 on the top's in 69 minutes.
+
+Excerpts of R11's reports are in ``runs/reports/release_1_6/``; the power
+split and the trunk lines equal U5's line for line.
+
+6. Misses and what was not checked
 ==================================
 
-- No release run from a clean clone has been made on 1.6. U5 ran in the
-  working checkout, on a build folder that U2 and U3 had filled from empty
-  in this work, and its sign-offs ran without the release bars.
 - The trials U4a to U4g changed the stage scripts in a scratch copy and
   ran stages by hand; their figures come from the trunk check alone.
 - The top's setup slack is +0.033 ns and its worst SRAM output load
