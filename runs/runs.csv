@@ -170,3 +170,4 @@ top_R11,2026-12-26,4b5f843,xpi_top,signoff,0.033,0.000,0.048,0,0,527285,"same ru
 own_R11,2026-12-26,4b5f843,all,own,0.029,,0.036,,,,"same run, own checks all pass: flat func slow +0.029/+0.048, fast hold +0.036, skew 0.652 ns (slow); trunks pass (top 11 nets 17 runs, partition 5, all on the rule); current density 18.7% and 41.0%; scan 20 chains 11,563 flops; spares pass; Liberty lists, spare and scan self-tests, hand-off (34 files, abstract 296 pins) and four-state netlist simulation pass"
 part_D18,2026-12-26,4b5f843,xpi_part,drc,,,,,0,,"make drc-extra-part in run R11 on the partition's final GDS (sha256 76306d8e...0bdc84e0, as R8's): 862 rules, 0 failed items in 11 minutes; density not checked (no fill)"
 top_D19,2026-12-26,4b5f843,xpi_top,drc,,,,,0,,"make drc-extra-top in run R11 on the top's final GDS (sha256 c855a7e8...0dcbddc8, as U5's): 862 rules, 0 failed items in 69 minutes; density not checked (no fill)"
+ci_0de312d,2026-12-26,0de312d,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 24 minutes (release 1.6 with the records of R11)"
