@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. trunk_route.rst
-.. Version 1.6: the top's clock trunk back on its rule, runs U1 to U5 and R11
+.. Release 1.6: the top's clock trunk back on its rule, runs U1 to U5 and R11
 .. ===========================================================================
 
 ==============================================
