@@ -80,7 +80,12 @@ read_parasitics
 set ::env(SIGNOFF_ROLE) $role
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-foreach sdc [list constraints/xpi_top/$mode.sdc constraints/clock_driver.sdc] {
+# EXTRA_SDC, for the self-test, adds a file after them
+set sdc_files [list constraints/xpi_top/$mode.sdc constraints/clock_driver.sdc]
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+    lappend sdc_files $::env(EXTRA_SDC)
+}
+foreach sdc $sdc_files {
     if {[catch {read_sdc $sdc} message]} {
         fail "$sdc: $message"
     }
@@ -118,6 +123,19 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > ${prefix}_hold.rpt
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# -----------------------------------------------------------------------------
+# Slew and capacitance
+# -----------------------------------------------------------------------------
+
+# Against the SDC's limits, the clock-path limit among them, with sign-off's
+# drivers on the clock ports
+report_check_types -max_slew -max_capacitance -violators -digits 3 > ${prefix}_electrical.rpt
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+if {![string is integer -strict $slew_misses] || ![string is integer -strict $cap_misses]} {
+    fail "slew or capacitance misses could not be counted"
+}
 
 # -----------------------------------------------------------------------------
 # clk_smp skew across the hierarchy
@@ -170,12 +188,13 @@ close $skew_file
 # Verdict
 # -----------------------------------------------------------------------------
 
-set figures [format "setup %.3f ns, hold %.3f ns, clk_smp skew %.3f ns over %d sinks (%s to %s), target %.1f ns" \
-    $setup $hold $skew [llength $arrivals] [lindex $earliest 1] [lindex $latest 1] $skew_target]
+set figures [format "setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses, clk_smp skew %.3f ns over %d sinks (%s to %s), target %.1f ns" \
+    $setup $hold $slew_misses $cap_misses $skew [llength $arrivals] [lindex $earliest 1] [lindex $latest 1] $skew_target]
 if {[llength $bare] > 0} {
     append figures "; [llength $bare] loaded nets without parasitics ([join [lrange $bare 0 2] {, }])"
 }
-set verdict [expr {$setup >= 0 && $hold >= 0 && $skew <= $skew_target && [llength $bare] == 0 ? "PASS" : "FAIL"}]
+set verdict [expr {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0 && $skew <= $skew_target &&
+    [llength $bare] == 0 ? "PASS" : "FAIL"}]
 puts "$verdict $label: $figures"
 if {$verdict ne "PASS"} {
     exit 1

@@ -232,7 +232,7 @@ check-geometry-selftest: build/$(LEVEL)/place.odb
 # -----------------------------------------------------------------------------
 
 FLAT_VIEWS = $(TOP_NETLIST) $(PART_NETLIST) $(TOP_SPEF_slow) $(TOP_SPEF_fast) $(PART_SPEF_slow) $(PART_SPEF_fast)
-FLAT_RUN   = MODE=$(1) ROLE=$(2) TOP_NETLIST=$(3) PART_NETLIST=$(4) TOP_SPEF=$(5) PART_SPEF=$(6) \
+FLAT_RUN   = MODE=$(1) ROLE=$(2) TOP_NETLIST=$(3) PART_NETLIST=$(4) TOP_SPEF=$(5) PART_SPEF=$(6) EXTRA_SDC=$(7) \
              REPORTS=$(OWN)/flat $(STA) -threads $(STA_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl
 
 # One session per mode and corner. A session that stops before its verdict
@@ -264,7 +264,11 @@ check-flat-timing-selftest: $(call PLACED_VIEWS,$(TOP_NETLIST) $(PART_NETLIST) $
 	if $(call FLAT_RUN,func,slow,$(FLAT_TEST)/unlinked.v,$(PART_NETLIST),$(TOP_SPEF_slow),$(PART_SPEF_slow)) \
 	    > $(FLAT_TEST)/unlinked.log 2>&1; then echo "selftest: an unlinked partition was not caught"; exit 1; fi
 	grep -E '^FAIL flat timing func slow: cannot run' $(FLAT_TEST)/unlinked.log
-	@echo "selftest: missing SPEF and unlinked partition caught"
+	printf '%s\n' 'set_max_transition -clock_path 0.02 [all_clocks]' > $(FLAT_TEST)/tight_clock_slew.sdc
+	if $(call FLAT_RUN,func,slow,$(TOP_NETLIST),$(PART_NETLIST),$(TOP_SPEF_slow),$(PART_SPEF_slow),$(FLAT_TEST)/tight_clock_slew.sdc) \
+	    > $(FLAT_TEST)/tight_clock_slew.log 2>&1; then echo "selftest: clock slews over 0.02 ns were not caught"; exit 1; fi
+	grep -E '^FAIL flat timing func slow: .* [1-9][0-9]* slew and ' $(FLAT_TEST)/tight_clock_slew.log
+	@echo "selftest: missing SPEF, unlinked partition and clock slews over a limit caught"
 
 # -----------------------------------------------------------------------------
 # Clock trunks
@@ -331,9 +335,62 @@ own-checks: check-xprop check-scan-part check-scan-top check-scan-flat
 	test $$failed -eq 0
 
 own-checks-selftest: check-xprop-selftest check-scan-selftest check-current-density-selftest \
-                     check-flat-timing-selftest check-trunks-selftest
+                     check-flat-timing-selftest check-trunks-selftest check-antenna-selftest
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-geometry-selftest LEVEL=xpi_part
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-geometry-selftest LEVEL=xpi_top
+
+# -----------------------------------------------------------------------------
+# Strict antenna check
+# -----------------------------------------------------------------------------
+
+# The kit's antenna deck, edited at run time so that a driver or diode counts
+# only from the metal that joins it (scripts/antenna_strict.py), on a level's
+# final GDS. The kit's deck lets a net pass whose diode only a higher metal
+# joins. The top's run takes over half an hour.
+ANTENNA         := $(OWN)/antenna
+ANTENNA_TEST    := $(OWN)/antenna/selftest
+ANTENNA_THREADS ?= 4
+ANTENNA_GDS     ?= build/$(LEVEL)/final.gds
+ANTENNA_DB      ?= build/$(LEVEL)/final.odb
+ANTENNA_DECK     = $(PYTHON_EXE) scripts/antenna_strict.py deck --out $(1)/strict.drc
+ANTENNA_RUN      = klayout -b -r $(1)/strict.drc -rd input=$(abspath $(2)) -rd topcell=$(3) -rd report=$(abspath $(4)).lyrdb \
+                   -rd threads=$(ANTENNA_THREADS) > $(4).log 2>&1 || { tail -n 20 $(4).log; exit 1; }
+ANTENNA_VERDICT  = $(PYTHON_EXE) scripts/antenna_strict.py verdict --report $(1).lyrdb --log $(1).log --gds $(2)
+
+.PHONY: check-antenna check-antenna-selftest
+# The GDS and database are read as they are, never rebuilt here
+check-antenna:
+	@mkdir -p $(ANTENNA)
+	@for file in $(ANTENNA_GDS) $(ANTENNA_DB); do test -f $$file || \
+	    { echo "FAIL antenna_strict $(LEVEL): cannot run, $$file is missing"; exit 1; }; done
+	$(call ANTENNA_DECK,$(ANTENNA))
+	DATABASE=$(ANTENNA_DB) OUT=$(ANTENNA)/$(LEVEL)_instances.txt $(RUN_ROAD) scripts/instance_boxes.tcl \
+	    $(call RUN_LOGGED,$(ANTENNA)/$(LEVEL)_instances.log)
+	$(call ANTENNA_RUN,$(ANTENNA),$(ANTENNA_GDS),$(LEVEL),$(ANTENNA)/$(LEVEL))
+	$(call ANTENNA_VERDICT,$(ANTENNA)/$(LEVEL),$(ANTENNA_GDS)) --names $(ANTENNA)/$(LEVEL)_instances.txt \
+	    | tee $(ANTENNA)/$(LEVEL)_verdict.txt
+
+# One inverter with a 400 um Metal3 wire on its input: bare it must fail, and
+# so with a diode that only Metal4 joins, which the kit's own deck passes; with
+# the diode joined on Metal2 it must pass, and bare with a wire of 253 um,
+# whose sum of about 210 stands.
+check-antenna-selftest:
+	@mkdir -p $(ANTENNA_TEST)
+	$(call ANTENNA_DECK,$(ANTENNA_TEST))
+	for case in bare within diode_m2 diode_m4; do \
+	    PDK_ROOT=$(PDK_ROOT) $(PYTHON_EXE) scripts/antenna_strict.py case --variant $$case --out $(ANTENNA_TEST)/$$case.gds; \
+	    $(call ANTENNA_RUN,$(ANTENNA_TEST),$(ANTENNA_TEST)/$$case.gds,antenna_case,$(ANTENNA_TEST)/$$case); \
+	done
+	if $(call ANTENNA_VERDICT,$(ANTENNA_TEST)/bare,$(ANTENNA_TEST)/bare.gds) > $(ANTENNA_TEST)/bare.txt; then \
+	    echo "selftest: a 400 um Metal3 wire without diode was not caught"; exit 1; fi
+	grep -q '^  over   Metal3 33[0-9] at ' $(ANTENNA_TEST)/bare.txt
+	if $(call ANTENNA_VERDICT,$(ANTENNA_TEST)/diode_m4,$(ANTENNA_TEST)/diode_m4.gds) > $(ANTENNA_TEST)/diode_m4.txt; then \
+	    echo "selftest: a diode that only Metal4 joins was counted on Metal3"; exit 1; fi
+	grep -q '^  over   Metal3 33[0-9] at ' $(ANTENNA_TEST)/diode_m4.txt
+	$(call ANTENNA_VERDICT,$(ANTENNA_TEST)/diode_m2,$(ANTENNA_TEST)/diode_m2.gds)
+	$(call ANTENNA_VERDICT,$(ANTENNA_TEST)/within,$(ANTENNA_TEST)/within.gds) > $(ANTENNA_TEST)/within.txt
+	grep -q '^  stands Metal3 21[0-9] at ' $(ANTENNA_TEST)/within.txt
+	@echo "selftest: bare wire and a diode joined on Metal4 caught, diode joined on Metal2 and a sum of 210 pass"
 
 # -----------------------------------------------------------------------------
 # Power by part

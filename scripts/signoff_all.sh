@@ -21,34 +21,49 @@ run_step() {
     fi
 }
 
+# Background steps: each writes build/<name>.out, which is printed and
+# counted at the end, in the order the steps started
+background_pids=()
+background_names=()
+start_background() {
+    local name=$1
+    shift
+    mkdir -p build
+    "$@" > build/$name.out 2>&1 &
+    background_pids+=($!)
+    background_names+=($name)
+}
+
 # A release runs the kit's extra DRC rules on both final GDS files, which the
-# release bars leave out at this size. Each level's run starts in the
-# background once its GDS is built, since the top's takes about an hour, and
-# its output is printed and counted at the end.
+# release bars leave out at this size. Each level's run starts once its GDS is
+# built, since the top's takes about an hour.
 release=0
 if [[ " ${flags[*]} " == *" --release "* ]]; then
     release=1
 fi
-drc_pids=()
-drc_levels=()
 start_drc_extra() {
-    local level=$1
     if [[ $release -eq 1 ]]; then
-        mkdir -p build
-        make -k -j1 drc-extra-$level > build/drc_extra_$level.out 2>&1 &
-        drc_pids+=($!)
-        drc_levels+=($level)
+        start_background drc_extra_$1 make -k -j1 drc-extra-$1
     fi
+}
+
+# The strict antenna check on each final GDS (make check-antenna), which
+# sign-off does not make, starts once the level's GDS is built; the top's
+# takes over half an hour
+start_antenna() {
+    start_background antenna_$1 make -j1 check-antenna LEVEL=$1
 }
 
 # Partition
 run_step build-part make -j1 route-part gds-part views-part handoff-part
 start_drc_extra part
+start_antenna xpi_part
 run_step signoff-part signoff run signoff/xpi_part.toml --out build/signoff/xpi_part -j 8 "${flags[@]}"
 
 # Top, on the partition's routed views
 run_step build-top make -j1 route-top gds-top handoff-top
 start_drc_extra top
+start_antenna xpi_top
 run_step signoff-top signoff run signoff/xpi_top.toml --out build/signoff/xpi_top -j 8 "${flags[@]}"
 
 # Own checks on the final netlists and sign-off's parasitics and currents
@@ -75,15 +90,15 @@ run_step handoff make -j1 handoff
 run_step xprop-netlists make -j1 check-xprop-netlist \
     XPROP_NETLISTS="build/xpi_top/final.v build/xpi_part/final.v"
 
-# The extra DRC runs, in the order they started
-for index in "${!drc_pids[@]}"; do
-    level=${drc_levels[$index]}
-    echo "=== drc-extra-$level"
-    if wait "${drc_pids[$index]}"; then
-        cat build/drc_extra_$level.out
-    else
-        cat build/drc_extra_$level.out
-        echo "*** drc-extra-$level failed"
+# The background steps, in the order they started
+for index in "${!background_pids[@]}"; do
+    name=${background_names[$index]}
+    echo "=== $name"
+    status=0
+    wait "${background_pids[$index]}" || status=$?
+    cat build/$name.out
+    if [[ $status -ne 0 ]]; then
+        echo "*** $name failed"
         failed=$((failed + 1))
     fi
 done
