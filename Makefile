@@ -60,17 +60,18 @@ STAGE_INPUTS_floorplan = flow/floorplan.tcl flow/$(1)_floorplan.tcl $(call OPENR
                          build/$(1)/synth.v $(BLOCK_VIEWS_$(1))
 STAGE_INPUTS_scan      = flow/scan.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/floorplan.odb
 STAGE_INPUTS_pdn       = flow/pdn.tcl flow/$(1)_pdn.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/scan.odb
-STAGE_INPUTS_place     = flow/place.tcl flow/stitch.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/pdn.odb
+STAGE_INPUTS_place     = flow/place.tcl flow/stitch.tcl flow/diodes.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/pdn.odb
 STAGE_INPUTS_report    = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/place.odb
 STAGE_INPUTS_image     = flow/image.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/place.odb
 STAGE_INPUTS_cts       = flow/cts.tcl flow/$(1)_clock.tcl $(call OPENROAD_FLOW,$(1)) \
                          build/$(1)/place.odb $(CLOCK_VIEWS_$(1))
-STAGE_INPUTS_grt       = flow/grt.tcl flow/trunk_route.tcl $(wildcard flow/$(1)_grt.tcl) $(call OPENROAD_FLOW,$(1)) \
+STAGE_INPUTS_grt       = flow/grt.tcl flow/diodes.tcl flow/trunk_route.tcl $(wildcard flow/$(1)_grt.tcl) $(call OPENROAD_FLOW,$(1)) \
                          build/$(1)/cts.odb
 STAGE_INPUTS_drt       = flow/drt.tcl flow/extract.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/grt.odb
 STAGE_INPUTS_eco       = flow/eco.tcl flow/trunk_route.tcl flow/extract.tcl $(call OPENROAD_FLOW,$(1)) \
                          build/$(1)/route.odb
-STAGE_INPUTS_spare     = flow/spare.tcl flow/spare_lib.tcl flow/trunk_route.tcl flow/extract.tcl \
+STAGE_INPUTS_spare     = flow/spare.tcl flow/spare_lib.tcl flow/trunk_route.tcl flow/trunk_clash.tcl \
+                         flow/diodes.tcl flow/extract.tcl \
                          $(call OPENROAD_FLOW,$(1)) \
                          build/$(1)/repaired.odb
 STAGE_INPUTS_report_cts   = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/cts.odb
@@ -196,7 +197,7 @@ build/%/repaired.odb: build/%/eco.inputs
 # nets routed incrementally; this stage writes the final database
 build/%/final.odb: build/%/spare.inputs
 	LEVEL=$* $(RUN_ROAD) flow/spare.tcl $(call RUN_LOGGED,build/$*/spare.log)
-	@grep -E 'FLW-01(69|71)|FLW-0178|ANT-000[12]' build/$*/spare.log
+	@grep -E 'FLW-01(69|71)|FLW-018[56]|FLW-0178|ANT-000[12]' build/$*/spare.log
 
 build/%/final_timing.rpt: build/%/report_final.inputs
 	for role in slow typical fast; do \

@@ -321,6 +321,57 @@ create_ndr -name trunk -width $widths -spacing $spacings
 
 set clock_bterm [$block findBTerm $clock_port]
 source flow/${level}_clock.tcl
+
+# The tree builder puts the root buffer of any other clock at its sinks'
+# centre, so the port's own net runs there. Sign-off drives a clock port with
+# sg13g2_buf_2 (constraints/clock_driver.sdc), which the flow leaves out, and
+# at the top that driver gave clk_host's root 0.53 ns of slew at the slow
+# corner, against the 0.3 ns clock-path limit. Each such port gets a root
+# buffer on the nearest row, which drives the port's former loads.
+proc buffer_clock_port {bterm master reach} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far 0
+    foreach iterm [$net getITerms] {
+        set load [[$iterm getInst] getBBox]
+        set far [expr {max($far, abs([$load xMin] - $x) + abs([$load yMin] - $y))}]
+    }
+    if {$far <= $reach * $units} {
+        return 0
+    }
+    set core [$block getCoreArea]
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set bx [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set by [expr {min(max($y, [$core yMin]), [$core yMax] - round($::row_height * $units))}]
+    set name [$bterm getName]
+    set loads [$net getITerms]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_port_buffer]
+    $buffer setLocation [expr {round($bx)}] [expr {round($by)}]
+    $buffer setPlacementStatus PLACED
+    set root [odb::dbNet_create $block ${name}_root]
+    $root setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $root
+    utl::info FLW 62 [format "%s: root buffer by the port, loads were up to %.1f um away" $name \
+        [expr {$far / double($units)}]]
+    return 1
+}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        if {$bterm eq "NULL" || [$bterm getName] eq $clock_port} continue
+        buffer_clock_port $bterm $cts_root_buffer $clock_port_reach
+    }
+}
+global_connect
 foreach net $trunk_nets {
     assign_ndr -ndr trunk -net [$net getName]
 }

@@ -15,12 +15,15 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
-# Diodes at the block's edge
+# Diodes
 # -----------------------------------------------------------------------------
 
-# The level above sees this block through an abstract with no antenna values,
-# so its wires to an input can break the rule unseen. Each input net gets a
-# diode beside its pin.
+# The diodes held at placement beside the input ports and the macros' inputs
+# join their pins' nets (diodes.tcl)
+source flow/diodes.tcl
+set edge_diodes [connect_held_diodes]
+
+# A diode placed here, for the level's own file, is legalized with the rest
 proc place_diode {block master name net x y} {
     set core [$block getCoreArea]
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
@@ -30,35 +33,7 @@ proc place_diode {block master name net x y} {
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
 }
-
-proc near_row {block x y reach} {
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach &&
-            $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
-            return 1
-        }
-    }
-    return 0
-}
-
 set diode_master [[ord::get_db] findMaster $antenna_diode]
-set edge_diodes 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-    if {[$bterm getName] eq $clock_port} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set box [$bterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    # A diode legalized far from its pin would pull the net along
-    if {![near_row $block $x $y [expr {round(50.0 * $units)}]]} continue
-    # Brackets in an instance name break its pins' names in the SPEF
-    set name "edge_diode_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"
-    place_diode $block $diode_master $name $net $x $y
-    incr edge_diodes
-}
 
 # Level-specific diodes
 if {[file exists flow/${level}_grt.tcl]} {

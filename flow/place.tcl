@@ -116,6 +116,11 @@ if {[info exists stream_port_pattern]} {
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
 
+# Antenna diodes held beside the input ports and the macros' inputs, FIXED
+# ahead of legalization and joined at global route (diodes.tcl)
+source flow/diodes.tcl
+hold_diodes
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -91,6 +91,9 @@ set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
 set clock_layer_bottom   Metal4
+# A clock port other than the trunk's gets a root buffer by the pin where its
+# loads stand farther than this, in um, from it (cts.tcl)
+set clock_port_reach     30.0
 
 # Clock gates are cloned where their registers spread wider than the span,
 # down to groups of the given size, and early leaves are delayed by one
@@ -131,6 +134,9 @@ set route_adjustment(Metal4)    0.15
 set route_adjustment(Metal5)    0.15
 set route_adjustment(TopMetal1) 0.15
 set antenna_diode   sg13g2_antennanp
+# A held diode takes the free site nearest its pin within this reach, in um,
+# along and across the rows (diodes.tcl)
+set diode_reach     20.0
 set antenna_rounds  5
 set antenna_margin  10
 set filler_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
