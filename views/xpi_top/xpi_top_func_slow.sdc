@@ -14,709 +14,709 @@ create_clock -name clk_host -period 20.0000 [get_ports {clk_host}]
 set_clock_uncertainty -setup 0.6000 clk_host
 set_clock_uncertainty -hold 0.0500 clk_host
 set_propagated_clock [get_clocks {clk_host}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[0]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[10]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[11]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[1]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[2]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[3]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[4]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[5]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[6]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[7]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[8]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[9]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_addr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_req}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_req}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[0]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[10]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[11]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[12]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[13]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[14]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[15]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[16]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[17]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[18]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[19]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[1]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[20]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[21]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[22]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[23]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[24]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[25]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[26]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[27]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[28]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[29]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[2]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[30]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[31]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[3]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[4]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[5]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[6]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[7]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[8]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[9]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_we}]
-set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_we}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[0]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[10]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[11]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[1]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[2]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[3]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[4]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[5]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[6]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[7]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[8]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[9]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_addr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_req}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_req}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[0]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[10]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[11]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[12]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[13]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[14]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[15]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[16]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[17]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[18]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[19]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[1]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[20]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[21]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[22]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[23]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[24]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[25]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[26]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[27]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[28]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[29]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[2]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[30]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[31]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[3]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[4]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[5]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[6]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[7]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[8]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[9]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_we}]
+set_input_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_we}]
 set_input_delay 0.0000 -clock [get_clocks {clk_host}] -add_delay [get_ports {rst_host_n}]
 set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -add_delay [get_ports {rst_smp_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[16]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[17]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[18]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[19]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_i[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_i[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_i[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_i[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_i[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_i[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_i[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_i[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_q[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_q[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_q[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_q[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_q[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_q[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_q[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_q[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_co_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_psk8}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_psk8}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_slot[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_slot[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_slot[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_slot[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_slot[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_slot[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_slot[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_slot[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_slot[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_slot[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_slot[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_slot[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_slot[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_slot[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_slot[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_slot[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_valid}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_i[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_i[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_i[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_i[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_i[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_i[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_i[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_i[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_q[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_q[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_q[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_q[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_q[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_q[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_q[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_q[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_co_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_psk8}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_psk8}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_slot[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_slot[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_slot[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_slot[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_slot[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_slot[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_slot[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_slot[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_slot[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_slot[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_slot[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_slot[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_slot[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_slot[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_slot[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_slot[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_valid}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_i[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_i[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_i[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_i[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_i[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_i[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_i[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_i[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_q[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_q[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_q[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_q[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_q[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_q[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_q[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_q[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_co_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_psk8}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_psk8}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_slot[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_slot[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_slot[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_slot[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_slot[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_slot[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_slot[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_slot[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_slot[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_slot[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_slot[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_slot[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_slot[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_slot[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_slot[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_slot[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_valid}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_i[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_i[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_i[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_i[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_i[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_i[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_i[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_i[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_q[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_q[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_q[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_q[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_q[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_q[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_q[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_q[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_co_q[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_psk8}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_psk8}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_slot[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_slot[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_slot[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_slot[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_slot[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_slot[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_slot[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_slot[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_slot[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_slot[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_slot[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_slot[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_slot[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_slot[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_slot[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_slot[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_valid}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[0]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[1]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[2]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[3]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[4]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[5]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[6]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[7]}]
-set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {alarm}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {alarm}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_ack}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_ack}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[0]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[10]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[11]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[12]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[13]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[14]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[15]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[16]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[17]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[18]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[19]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[1]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[20]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[21]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[22]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[23]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[24]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[25]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[26]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[27]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[28]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[29]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[2]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[30]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[31]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[3]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[4]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[5]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[6]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[7]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[8]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[9]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {host_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[16]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[17]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[18]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[19]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[16]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {u_intake.g_part[0].taps[36]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[16]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[17]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[18]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[19]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_i[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_i[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_i[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_i[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_i[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_i[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_i[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_i[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_q[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_q[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_q[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_q[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_q[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_q[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_q[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_q[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_co_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_psk8}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_psk8}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_slot[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_slot[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_slot[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_slot[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_slot[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_slot[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_slot[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_slot[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_slot[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_slot[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_slot[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_slot[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_slot[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_slot[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_slot[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_slot[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_valid}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym0_xp_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_i[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_i[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_i[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_i[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_i[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_i[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_i[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_i[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_q[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_q[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_q[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_q[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_q[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_q[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_q[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_q[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_co_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_psk8}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_psk8}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_slot[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_slot[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_slot[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_slot[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_slot[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_slot[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_slot[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_slot[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_slot[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_slot[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_slot[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_slot[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_slot[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_slot[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_slot[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_slot[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_valid}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym1_xp_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_i[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_i[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_i[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_i[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_i[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_i[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_i[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_i[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_q[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_q[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_q[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_q[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_q[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_q[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_q[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_q[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_co_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_psk8}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_psk8}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_slot[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_slot[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_slot[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_slot[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_slot[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_slot[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_slot[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_slot[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_slot[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_slot[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_slot[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_slot[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_slot[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_slot[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_slot[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_slot[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_valid}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym2_xp_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_i[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_i[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_i[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_i[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_i[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_i[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_i[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_i[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_q[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_q[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_q[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_q[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_q[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_q[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_q[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_q[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_co_q[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_psk8}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_psk8}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_slot[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_slot[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_slot[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_slot[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_slot[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_slot[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_slot[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_slot[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_slot[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_slot[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_slot[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_slot[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_slot[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_slot[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_slot[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_slot[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_valid}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_i[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[0]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[1]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[2]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[3]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[4]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[5]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[6]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[7]}]
+set_input_delay 3.3000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {sym3_xp_q[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {alarm}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {alarm}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_ack}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_ack}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[0]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[10]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[11]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[12]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[13]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[14]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[15]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[16]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[17]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[18]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[19]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[1]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[20]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[21]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[22]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[23]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[24]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[25]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[26]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[27]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[28]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[29]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[2]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[30]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[31]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[3]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[4]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[5]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[6]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[7]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[8]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[9]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {host_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[16]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[17]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[18]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[19]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_host}] -min -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_host}] -max -add_delay -reference_pin [get_pins {u_bridge_host.read_data[25]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_smp}] -min -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 2.0000 -clock [get_clocks {clk_smp}] -max -add_delay -reference_pin [get_pins {g_lane[0].u_lane.q_s3[16]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_bridge_host.held_address[0]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[0]$_DFF_P__15524}]\
+           [get_cells {u_bridge_host.held_address[0]$_DFF_P__15449}]\
            [get_cells {u_bridge_host.held_address[10]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[10]$_DFF_P__15525}]\
+           [get_cells {u_bridge_host.held_address[10]$_DFF_P__15450}]\
            [get_cells {u_bridge_host.held_address[11]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[11]$_DFF_P__15526}]\
+           [get_cells {u_bridge_host.held_address[11]$_DFF_P__15451}]\
            [get_cells {u_bridge_host.held_address[1]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[1]$_DFF_P__15527}]\
+           [get_cells {u_bridge_host.held_address[1]$_DFF_P__15452}]\
            [get_cells {u_bridge_host.held_address[2]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[2]$_DFF_P__15528}]\
+           [get_cells {u_bridge_host.held_address[2]$_DFF_P__15453}]\
            [get_cells {u_bridge_host.held_address[3]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[3]$_DFF_P__15529}]\
+           [get_cells {u_bridge_host.held_address[3]$_DFF_P__15454}]\
            [get_cells {u_bridge_host.held_address[4]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[4]$_DFF_P__15530}]\
+           [get_cells {u_bridge_host.held_address[4]$_DFF_P__15455}]\
            [get_cells {u_bridge_host.held_address[5]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[5]$_DFF_P__15531}]\
+           [get_cells {u_bridge_host.held_address[5]$_DFF_P__15456}]\
            [get_cells {u_bridge_host.held_address[6]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[6]$_DFF_P__15532}]\
+           [get_cells {u_bridge_host.held_address[6]$_DFF_P__15457}]\
            [get_cells {u_bridge_host.held_address[7]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[7]$_DFF_P__15533}]\
+           [get_cells {u_bridge_host.held_address[7]$_DFF_P__15458}]\
            [get_cells {u_bridge_host.held_address[8]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[8]$_DFF_P__15534}]\
+           [get_cells {u_bridge_host.held_address[8]$_DFF_P__15459}]\
            [get_cells {u_bridge_host.held_address[9]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[9]$_DFF_P__15535}]\
+           [get_cells {u_bridge_host.held_address[9]$_DFF_P__15460}]\
            [get_cells {u_bridge_host.held_data[0]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[0]$_DFF_P__15536}]\
+           [get_cells {u_bridge_host.held_data[0]$_DFF_P__15461}]\
            [get_cells {u_bridge_host.held_data[10]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[10]$_DFF_P__15537}]\
+           [get_cells {u_bridge_host.held_data[10]$_DFF_P__15462}]\
            [get_cells {u_bridge_host.held_data[11]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[11]$_DFF_P__15538}]\
+           [get_cells {u_bridge_host.held_data[11]$_DFF_P__15463}]\
            [get_cells {u_bridge_host.held_data[12]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[12]$_DFF_P__15539}]\
+           [get_cells {u_bridge_host.held_data[12]$_DFF_P__15464}]\
            [get_cells {u_bridge_host.held_data[13]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[13]$_DFF_P__15540}]\
+           [get_cells {u_bridge_host.held_data[13]$_DFF_P__15465}]\
            [get_cells {u_bridge_host.held_data[14]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[14]$_DFF_P__15541}]\
+           [get_cells {u_bridge_host.held_data[14]$_DFF_P__15466}]\
            [get_cells {u_bridge_host.held_data[15]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[15]$_DFF_P__15542}]\
+           [get_cells {u_bridge_host.held_data[15]$_DFF_P__15467}]\
            [get_cells {u_bridge_host.held_data[1]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[1]$_DFF_P__15543}]\
+           [get_cells {u_bridge_host.held_data[1]$_DFF_P__15468}]\
            [get_cells {u_bridge_host.held_data[2]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[2]$_DFF_P__15544}]\
+           [get_cells {u_bridge_host.held_data[2]$_DFF_P__15469}]\
            [get_cells {u_bridge_host.held_data[3]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[3]$_DFF_P__15545}]\
+           [get_cells {u_bridge_host.held_data[3]$_DFF_P__15470}]\
            [get_cells {u_bridge_host.held_data[4]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[4]$_DFF_P__15546}]\
+           [get_cells {u_bridge_host.held_data[4]$_DFF_P__15471}]\
            [get_cells {u_bridge_host.held_data[5]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[5]$_DFF_P__15547}]\
+           [get_cells {u_bridge_host.held_data[5]$_DFF_P__15472}]\
            [get_cells {u_bridge_host.held_data[6]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[6]$_DFF_P__15548}]\
+           [get_cells {u_bridge_host.held_data[6]$_DFF_P__15473}]\
            [get_cells {u_bridge_host.held_data[7]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[7]$_DFF_P__15549}]\
+           [get_cells {u_bridge_host.held_data[7]$_DFF_P__15474}]\
            [get_cells {u_bridge_host.held_data[8]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[8]$_DFF_P__15550}]\
+           [get_cells {u_bridge_host.held_data[8]$_DFF_P__15475}]\
            [get_cells {u_bridge_host.held_data[9]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[9]$_DFF_P__15551}]\
+           [get_cells {u_bridge_host.held_data[9]$_DFF_P__15476}]\
            [get_cells {u_bridge_host.held_write$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_write$_DFF_P__15552}]]\
+           [get_cells {u_bridge_host.held_write$_DFF_P__15477}]]\
     -to [get_clocks {clk_smp}] 7.4070
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_bridge_sample.read_data[0]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[0]$_DFF_P__15585}]\
+           [get_cells {u_bridge_sample.read_data[0]$_DFF_P__15510}]\
            [get_cells {u_bridge_sample.read_data[10]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[10]$_DFF_P__15586}]\
+           [get_cells {u_bridge_sample.read_data[10]$_DFF_P__15511}]\
            [get_cells {u_bridge_sample.read_data[11]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[11]$_DFF_P__15587}]\
+           [get_cells {u_bridge_sample.read_data[11]$_DFF_P__15512}]\
            [get_cells {u_bridge_sample.read_data[12]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[12]$_DFF_P__15588}]\
+           [get_cells {u_bridge_sample.read_data[12]$_DFF_P__15513}]\
            [get_cells {u_bridge_sample.read_data[13]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[13]$_DFF_P__15589}]\
+           [get_cells {u_bridge_sample.read_data[13]$_DFF_P__15514}]\
            [get_cells {u_bridge_sample.read_data[14]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[14]$_DFF_P__15590}]\
+           [get_cells {u_bridge_sample.read_data[14]$_DFF_P__15515}]\
            [get_cells {u_bridge_sample.read_data[15]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[15]$_DFF_P__15591}]\
+           [get_cells {u_bridge_sample.read_data[15]$_DFF_P__15516}]\
            [get_cells {u_bridge_sample.read_data[16]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[16]$_DFF_P__15592}]\
+           [get_cells {u_bridge_sample.read_data[16]$_DFF_P__15517}]\
            [get_cells {u_bridge_sample.read_data[17]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[17]$_DFF_P__15593}]\
+           [get_cells {u_bridge_sample.read_data[17]$_DFF_P__15518}]\
            [get_cells {u_bridge_sample.read_data[18]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[18]$_DFF_P__15594}]\
+           [get_cells {u_bridge_sample.read_data[18]$_DFF_P__15519}]\
            [get_cells {u_bridge_sample.read_data[19]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[19]$_DFF_P__15595}]\
+           [get_cells {u_bridge_sample.read_data[19]$_DFF_P__15520}]\
            [get_cells {u_bridge_sample.read_data[1]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[1]$_DFF_P__15596}]\
+           [get_cells {u_bridge_sample.read_data[1]$_DFF_P__15521}]\
            [get_cells {u_bridge_sample.read_data[20]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[20]$_DFF_P__15597}]\
+           [get_cells {u_bridge_sample.read_data[20]$_DFF_P__15522}]\
            [get_cells {u_bridge_sample.read_data[21]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[21]$_DFF_P__15598}]\
+           [get_cells {u_bridge_sample.read_data[21]$_DFF_P__15523}]\
            [get_cells {u_bridge_sample.read_data[22]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[22]$_DFF_P__15599}]\
+           [get_cells {u_bridge_sample.read_data[22]$_DFF_P__15524}]\
            [get_cells {u_bridge_sample.read_data[23]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[23]$_DFF_P__15600}]\
+           [get_cells {u_bridge_sample.read_data[23]$_DFF_P__15525}]\
            [get_cells {u_bridge_sample.read_data[24]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[24]$_DFF_P__15601}]\
+           [get_cells {u_bridge_sample.read_data[24]$_DFF_P__15526}]\
            [get_cells {u_bridge_sample.read_data[25]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[25]$_DFF_P__15602}]\
+           [get_cells {u_bridge_sample.read_data[25]$_DFF_P__15527}]\
            [get_cells {u_bridge_sample.read_data[26]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[26]$_DFF_P__15603}]\
+           [get_cells {u_bridge_sample.read_data[26]$_DFF_P__15528}]\
            [get_cells {u_bridge_sample.read_data[27]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[27]$_DFF_P__15604}]\
+           [get_cells {u_bridge_sample.read_data[27]$_DFF_P__15529}]\
            [get_cells {u_bridge_sample.read_data[28]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[28]$_DFF_P__15605}]\
+           [get_cells {u_bridge_sample.read_data[28]$_DFF_P__15530}]\
            [get_cells {u_bridge_sample.read_data[29]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[29]$_DFF_P__15606}]\
+           [get_cells {u_bridge_sample.read_data[29]$_DFF_P__15531}]\
            [get_cells {u_bridge_sample.read_data[2]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[2]$_DFF_P__15607}]\
+           [get_cells {u_bridge_sample.read_data[2]$_DFF_P__15532}]\
            [get_cells {u_bridge_sample.read_data[30]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[30]$_DFF_P__15608}]\
+           [get_cells {u_bridge_sample.read_data[30]$_DFF_P__15533}]\
            [get_cells {u_bridge_sample.read_data[31]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[31]$_DFF_P__15609}]\
+           [get_cells {u_bridge_sample.read_data[31]$_DFF_P__15534}]\
            [get_cells {u_bridge_sample.read_data[3]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[3]$_DFF_P__15610}]\
+           [get_cells {u_bridge_sample.read_data[3]$_DFF_P__15535}]\
            [get_cells {u_bridge_sample.read_data[4]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[4]$_DFF_P__15611}]\
+           [get_cells {u_bridge_sample.read_data[4]$_DFF_P__15536}]\
            [get_cells {u_bridge_sample.read_data[5]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[5]$_DFF_P__15612}]\
+           [get_cells {u_bridge_sample.read_data[5]$_DFF_P__15537}]\
            [get_cells {u_bridge_sample.read_data[6]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[6]$_DFF_P__15613}]\
+           [get_cells {u_bridge_sample.read_data[6]$_DFF_P__15538}]\
            [get_cells {u_bridge_sample.read_data[7]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[7]$_DFF_P__15614}]\
+           [get_cells {u_bridge_sample.read_data[7]$_DFF_P__15539}]\
            [get_cells {u_bridge_sample.read_data[8]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[8]$_DFF_P__15615}]\
+           [get_cells {u_bridge_sample.read_data[8]$_DFF_P__15540}]\
            [get_cells {u_bridge_sample.read_data[9]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[9]$_DFF_P__15616}]]\
+           [get_cells {u_bridge_sample.read_data[9]$_DFF_P__15541}]]\
     -to [get_clocks {clk_host}] 7.4070
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_smp}]\
@@ -732,129 +732,129 @@ set_max_delay -ignore_clock_latency\
            [get_ports {rst_smp_n}]] 7.4070
 set_false_path -hold\
     -from [list [get_cells {u_bridge_host.held_address[0]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[0]$_DFF_P__15524}]\
+           [get_cells {u_bridge_host.held_address[0]$_DFF_P__15449}]\
            [get_cells {u_bridge_host.held_address[10]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[10]$_DFF_P__15525}]\
+           [get_cells {u_bridge_host.held_address[10]$_DFF_P__15450}]\
            [get_cells {u_bridge_host.held_address[11]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[11]$_DFF_P__15526}]\
+           [get_cells {u_bridge_host.held_address[11]$_DFF_P__15451}]\
            [get_cells {u_bridge_host.held_address[1]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[1]$_DFF_P__15527}]\
+           [get_cells {u_bridge_host.held_address[1]$_DFF_P__15452}]\
            [get_cells {u_bridge_host.held_address[2]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[2]$_DFF_P__15528}]\
+           [get_cells {u_bridge_host.held_address[2]$_DFF_P__15453}]\
            [get_cells {u_bridge_host.held_address[3]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[3]$_DFF_P__15529}]\
+           [get_cells {u_bridge_host.held_address[3]$_DFF_P__15454}]\
            [get_cells {u_bridge_host.held_address[4]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[4]$_DFF_P__15530}]\
+           [get_cells {u_bridge_host.held_address[4]$_DFF_P__15455}]\
            [get_cells {u_bridge_host.held_address[5]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[5]$_DFF_P__15531}]\
+           [get_cells {u_bridge_host.held_address[5]$_DFF_P__15456}]\
            [get_cells {u_bridge_host.held_address[6]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[6]$_DFF_P__15532}]\
+           [get_cells {u_bridge_host.held_address[6]$_DFF_P__15457}]\
            [get_cells {u_bridge_host.held_address[7]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[7]$_DFF_P__15533}]\
+           [get_cells {u_bridge_host.held_address[7]$_DFF_P__15458}]\
            [get_cells {u_bridge_host.held_address[8]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[8]$_DFF_P__15534}]\
+           [get_cells {u_bridge_host.held_address[8]$_DFF_P__15459}]\
            [get_cells {u_bridge_host.held_address[9]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_address[9]$_DFF_P__15535}]\
+           [get_cells {u_bridge_host.held_address[9]$_DFF_P__15460}]\
            [get_cells {u_bridge_host.held_data[0]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[0]$_DFF_P__15536}]\
+           [get_cells {u_bridge_host.held_data[0]$_DFF_P__15461}]\
            [get_cells {u_bridge_host.held_data[10]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[10]$_DFF_P__15537}]\
+           [get_cells {u_bridge_host.held_data[10]$_DFF_P__15462}]\
            [get_cells {u_bridge_host.held_data[11]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[11]$_DFF_P__15538}]\
+           [get_cells {u_bridge_host.held_data[11]$_DFF_P__15463}]\
            [get_cells {u_bridge_host.held_data[12]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[12]$_DFF_P__15539}]\
+           [get_cells {u_bridge_host.held_data[12]$_DFF_P__15464}]\
            [get_cells {u_bridge_host.held_data[13]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[13]$_DFF_P__15540}]\
+           [get_cells {u_bridge_host.held_data[13]$_DFF_P__15465}]\
            [get_cells {u_bridge_host.held_data[14]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[14]$_DFF_P__15541}]\
+           [get_cells {u_bridge_host.held_data[14]$_DFF_P__15466}]\
            [get_cells {u_bridge_host.held_data[15]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[15]$_DFF_P__15542}]\
+           [get_cells {u_bridge_host.held_data[15]$_DFF_P__15467}]\
            [get_cells {u_bridge_host.held_data[1]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[1]$_DFF_P__15543}]\
+           [get_cells {u_bridge_host.held_data[1]$_DFF_P__15468}]\
            [get_cells {u_bridge_host.held_data[2]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[2]$_DFF_P__15544}]\
+           [get_cells {u_bridge_host.held_data[2]$_DFF_P__15469}]\
            [get_cells {u_bridge_host.held_data[3]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[3]$_DFF_P__15545}]\
+           [get_cells {u_bridge_host.held_data[3]$_DFF_P__15470}]\
            [get_cells {u_bridge_host.held_data[4]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[4]$_DFF_P__15546}]\
+           [get_cells {u_bridge_host.held_data[4]$_DFF_P__15471}]\
            [get_cells {u_bridge_host.held_data[5]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[5]$_DFF_P__15547}]\
+           [get_cells {u_bridge_host.held_data[5]$_DFF_P__15472}]\
            [get_cells {u_bridge_host.held_data[6]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[6]$_DFF_P__15548}]\
+           [get_cells {u_bridge_host.held_data[6]$_DFF_P__15473}]\
            [get_cells {u_bridge_host.held_data[7]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[7]$_DFF_P__15549}]\
+           [get_cells {u_bridge_host.held_data[7]$_DFF_P__15474}]\
            [get_cells {u_bridge_host.held_data[8]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[8]$_DFF_P__15550}]\
+           [get_cells {u_bridge_host.held_data[8]$_DFF_P__15475}]\
            [get_cells {u_bridge_host.held_data[9]$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_data[9]$_DFF_P__15551}]\
+           [get_cells {u_bridge_host.held_data[9]$_DFF_P__15476}]\
            [get_cells {u_bridge_host.held_write$_DFF_P_}]\
-           [get_cells {u_bridge_host.held_write$_DFF_P__15552}]]\
+           [get_cells {u_bridge_host.held_write$_DFF_P__15477}]]\
     -to [get_clocks {clk_smp}]
 set_false_path -hold\
     -from [list [get_cells {u_bridge_sample.read_data[0]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[0]$_DFF_P__15585}]\
+           [get_cells {u_bridge_sample.read_data[0]$_DFF_P__15510}]\
            [get_cells {u_bridge_sample.read_data[10]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[10]$_DFF_P__15586}]\
+           [get_cells {u_bridge_sample.read_data[10]$_DFF_P__15511}]\
            [get_cells {u_bridge_sample.read_data[11]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[11]$_DFF_P__15587}]\
+           [get_cells {u_bridge_sample.read_data[11]$_DFF_P__15512}]\
            [get_cells {u_bridge_sample.read_data[12]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[12]$_DFF_P__15588}]\
+           [get_cells {u_bridge_sample.read_data[12]$_DFF_P__15513}]\
            [get_cells {u_bridge_sample.read_data[13]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[13]$_DFF_P__15589}]\
+           [get_cells {u_bridge_sample.read_data[13]$_DFF_P__15514}]\
            [get_cells {u_bridge_sample.read_data[14]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[14]$_DFF_P__15590}]\
+           [get_cells {u_bridge_sample.read_data[14]$_DFF_P__15515}]\
            [get_cells {u_bridge_sample.read_data[15]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[15]$_DFF_P__15591}]\
+           [get_cells {u_bridge_sample.read_data[15]$_DFF_P__15516}]\
            [get_cells {u_bridge_sample.read_data[16]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[16]$_DFF_P__15592}]\
+           [get_cells {u_bridge_sample.read_data[16]$_DFF_P__15517}]\
            [get_cells {u_bridge_sample.read_data[17]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[17]$_DFF_P__15593}]\
+           [get_cells {u_bridge_sample.read_data[17]$_DFF_P__15518}]\
            [get_cells {u_bridge_sample.read_data[18]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[18]$_DFF_P__15594}]\
+           [get_cells {u_bridge_sample.read_data[18]$_DFF_P__15519}]\
            [get_cells {u_bridge_sample.read_data[19]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[19]$_DFF_P__15595}]\
+           [get_cells {u_bridge_sample.read_data[19]$_DFF_P__15520}]\
            [get_cells {u_bridge_sample.read_data[1]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[1]$_DFF_P__15596}]\
+           [get_cells {u_bridge_sample.read_data[1]$_DFF_P__15521}]\
            [get_cells {u_bridge_sample.read_data[20]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[20]$_DFF_P__15597}]\
+           [get_cells {u_bridge_sample.read_data[20]$_DFF_P__15522}]\
            [get_cells {u_bridge_sample.read_data[21]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[21]$_DFF_P__15598}]\
+           [get_cells {u_bridge_sample.read_data[21]$_DFF_P__15523}]\
            [get_cells {u_bridge_sample.read_data[22]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[22]$_DFF_P__15599}]\
+           [get_cells {u_bridge_sample.read_data[22]$_DFF_P__15524}]\
            [get_cells {u_bridge_sample.read_data[23]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[23]$_DFF_P__15600}]\
+           [get_cells {u_bridge_sample.read_data[23]$_DFF_P__15525}]\
            [get_cells {u_bridge_sample.read_data[24]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[24]$_DFF_P__15601}]\
+           [get_cells {u_bridge_sample.read_data[24]$_DFF_P__15526}]\
            [get_cells {u_bridge_sample.read_data[25]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[25]$_DFF_P__15602}]\
+           [get_cells {u_bridge_sample.read_data[25]$_DFF_P__15527}]\
            [get_cells {u_bridge_sample.read_data[26]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[26]$_DFF_P__15603}]\
+           [get_cells {u_bridge_sample.read_data[26]$_DFF_P__15528}]\
            [get_cells {u_bridge_sample.read_data[27]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[27]$_DFF_P__15604}]\
+           [get_cells {u_bridge_sample.read_data[27]$_DFF_P__15529}]\
            [get_cells {u_bridge_sample.read_data[28]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[28]$_DFF_P__15605}]\
+           [get_cells {u_bridge_sample.read_data[28]$_DFF_P__15530}]\
            [get_cells {u_bridge_sample.read_data[29]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[29]$_DFF_P__15606}]\
+           [get_cells {u_bridge_sample.read_data[29]$_DFF_P__15531}]\
            [get_cells {u_bridge_sample.read_data[2]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[2]$_DFF_P__15607}]\
+           [get_cells {u_bridge_sample.read_data[2]$_DFF_P__15532}]\
            [get_cells {u_bridge_sample.read_data[30]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[30]$_DFF_P__15608}]\
+           [get_cells {u_bridge_sample.read_data[30]$_DFF_P__15533}]\
            [get_cells {u_bridge_sample.read_data[31]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[31]$_DFF_P__15609}]\
+           [get_cells {u_bridge_sample.read_data[31]$_DFF_P__15534}]\
            [get_cells {u_bridge_sample.read_data[3]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[3]$_DFF_P__15610}]\
+           [get_cells {u_bridge_sample.read_data[3]$_DFF_P__15535}]\
            [get_cells {u_bridge_sample.read_data[4]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[4]$_DFF_P__15611}]\
+           [get_cells {u_bridge_sample.read_data[4]$_DFF_P__15536}]\
            [get_cells {u_bridge_sample.read_data[5]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[5]$_DFF_P__15612}]\
+           [get_cells {u_bridge_sample.read_data[5]$_DFF_P__15537}]\
            [get_cells {u_bridge_sample.read_data[6]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[6]$_DFF_P__15613}]\
+           [get_cells {u_bridge_sample.read_data[6]$_DFF_P__15538}]\
            [get_cells {u_bridge_sample.read_data[7]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[7]$_DFF_P__15614}]\
+           [get_cells {u_bridge_sample.read_data[7]$_DFF_P__15539}]\
            [get_cells {u_bridge_sample.read_data[8]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[8]$_DFF_P__15615}]\
+           [get_cells {u_bridge_sample.read_data[8]$_DFF_P__15540}]\
            [get_cells {u_bridge_sample.read_data[9]$_DFF_P_}]\
-           [get_cells {u_bridge_sample.read_data[9]$_DFF_P__15616}]]\
+           [get_cells {u_bridge_sample.read_data[9]$_DFF_P__15541}]]\
     -to [get_clocks {clk_host}]
 set_false_path -hold\
     -from [get_clocks {clk_smp}]\
