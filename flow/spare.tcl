@@ -25,22 +25,6 @@ proc um {value} {
 }
 
 # -----------------------------------------------------------------------------
-# Nets clear of the fixed trunk wires
-# -----------------------------------------------------------------------------
-
-# Other nets that break a rule against a fixed trunk wire are routed again
-# around it (trunk_clash.tcl). This comes first, before any detailed route
-# of this session and before the spares' plan reads the fill. At the end of
-# the stage, after its own route, the router's checker found the short
-# against the trunk but not the Metal5 spacing markers of run A2, which the
-# same check found from a freshly read database.
-source flow/trunk_route.tcl
-source flow/diodes.tcl
-source flow/trunk_clash.tcl
-set clashes [clear_trunk_clashes $out/spare_trunk_clashes $out/spare_trunk_violations.rpt]
-utl::info FLW 186 "$clashes violations left against the fixed trunk wires"
-
-# -----------------------------------------------------------------------------
 # Own logic and whitespace
 # -----------------------------------------------------------------------------
 
@@ -404,6 +388,21 @@ if {[info exists ::env(SPARE_PLAN_ONLY)]} {
 if {[llength $uncovered] > 0} {
     utl::error FLW 168 "[llength $uncovered] bins of own cells beyond the pitch of every group, at: [join $uncovered {; }]"
 }
+
+# -----------------------------------------------------------------------------
+# Nets clear of the fixed trunk wires
+# -----------------------------------------------------------------------------
+
+# Other nets that break a rule against a fixed trunk wire are routed again
+# around it (trunk_clash.tcl). This comes first, before any detailed route
+# of this session: at the end of the stage, after its own route, the
+# router's checker found the short against the trunk but not the Metal5
+# spacing markers of run A2, which the same check found from a freshly read
+# database.
+source flow/diodes.tcl
+source flow/trunk_clash.tcl
+set clashes [clear_trunk_clashes $out/spare_trunk_clashes $out/spare_trunk_violations.rpt]
+utl::info FLW 186 "$clashes violations left against the fixed trunk wires"
 
 # -----------------------------------------------------------------------------
 # Insertion
