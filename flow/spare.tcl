@@ -390,21 +390,6 @@ if {[llength $uncovered] > 0} {
 }
 
 # -----------------------------------------------------------------------------
-# Nets clear of the fixed trunk wires
-# -----------------------------------------------------------------------------
-
-# Other nets that break a rule against a fixed trunk wire are routed again
-# around it (trunk_clash.tcl). This comes first, before any detailed route
-# of this session: at the end of the stage, after its own route, the
-# router's checker found the short against the trunk but not the Metal5
-# spacing markers of run A2, which the same check found from a freshly read
-# database.
-source flow/diodes.tcl
-source flow/trunk_clash.tcl
-set clashes [clear_trunk_clashes $out/spare_trunk_clashes $out/spare_trunk_violations.rpt]
-utl::info FLW 186 "$clashes violations left against the fixed trunk wires"
-
-# -----------------------------------------------------------------------------
 # Insertion
 # -----------------------------------------------------------------------------
 
@@ -488,6 +473,14 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     detailed_route -output_drc $out/spare_violations.rpt -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas -report_file $out/spare_antennas.rpt
+
+# Other nets that break a rule against a fixed trunk wire are routed again
+# around it (trunk_clash.tcl)
+source flow/diodes.tcl
+source flow/trunk_clash.tcl
+set clashes [clear_trunk_clashes $out/spare_trunk_clashes $out/spare_violations.rpt]
+utl::info FLW 186 "$clashes violations left against the fixed trunk wires"
+check_antennas -report_file $out/spare_antennas_final.rpt
 
 set violations 0
 if {[file exists $out/spare_violations.rpt]} {
