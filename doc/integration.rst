@@ -200,6 +200,27 @@ abstract of run W4 (``xpi_top.lef``, written by ``make handoff``, section
 10) obstructs Metal1 to TopMetal2 over the whole die, and a chip must not
 route across it on any of them. Its pins are those of sections 3.2 and 6.1.
 
+4.5 Antenna diodes at the pins
+------------------------------
+
+Neither level's abstract carries antenna values, so a parent's checker
+cannot see the gates behind a pin. From release 1.7 each signal input port
+of either level, the trunk's clock port aside, has an ``sg13g2_antennanp``
+inside the level on the free site nearest its pin (``edge_diode_<port>``),
+held there from placement and joined by global routing (``flow/diodes.tcl``).
+The partition's north and south pins lie on Metal2 or Metal4. A parent run
+on the pin's layer or below reaches the gates behind a Metal2 pin only
+together with that diode, and a run below a Metal4 pin joins them only at
+Metal4, where the diode is joined too. The partition's stream pins are
+protected so, since the top has no rows beside them. The top also holds a
+diode beside each input of a partition that has rows near it, and beside
+each signal input of a table SRAM (``macro_diode_<instance>_<pin>``), and
+places one beside each gate that a partition drives.
+
+The kit's antenna deck counts a diode that only a higher metal joins; the
+project's strict check (``make check-antenna``, README) does not, and a
+parent that adds long runs to these pins can run it on its own GDS.
+
 5. Clocks
 =========
 
@@ -286,6 +307,10 @@ xpi_top     1.0      200 um      170           3.263 to 3.563     1,120
 
 ``clk_host`` enters the south edge on Metal2 and feeds only the host side of
 the bridge and the alarm synchronizer. It is asynchronous to ``clk_smp``.
+From release 1.7 the pin drives a root buffer, ``clk_host_port_buffer``
+(``sg13g2_buf_16``), on the row beside it, and that buffer drives the tree,
+whose sinks stand up to 564 um from the pin (run A1); a parent's driver
+sees that buffer's input and the pin's diode alone.
 
 5.2 Latency window
 ------------------

@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 =========================================
-Amiensel-XPI releases 1.0 to 1.6
+Amiensel-XPI releases 1.0 to 1.7
 =========================================
 
 1. Release
@@ -1070,3 +1070,133 @@ stand where this section does not replace them. Nothing stands in
 - The top's setup slack at slow is +0.033 ns, and the SRAM output load
   62.4 fF against 64 fF.
 - The power bar of 1.1 (300.0 mW) stays missed: 311.93 mW.
+
+13. Release 1.7
+===============
+
+Release 1.7 of Amiensel-XPI mends faults of 1.6's layout that sign-off
+does not show: antenna ratios above the limit in both GDS files, where a
+long run reaches a gate whose diode or driver only a higher metal joins,
+and the slew at the root of ``clk_host``, over the SDC's clock-path limit.
+Its code is commit ``8addd94``, with its views in ``f02f409``; the RTL,
+both levels' outlines, pins and LEF abstracts are those of 1.6. The layouts
+of both levels are new.
+
+- Placement holds an ``sg13g2_antennanp`` on the free site nearest each
+  signal input port and each signal input of an SRAM, and at the top of a
+  partition, tie and clock pins aside, fixed ahead of legalization; global
+  routing joins each to its pin's net (``flow/diodes.tcl``). In 1.6 the
+  partition's port diodes were placed at global routing and legalized up
+  to 130 um from their pins.
+- The tree stage puts a root buffer, ``clk_host_port_buffer``, by the
+  ``clk_host`` pin; the tree builder had put the root at its sinks'
+  centre, 564 um away, where sign-off's ``sg13g2_buf_2`` on the port gave
+  it 0.53 ns of slew at slow against 0.3 ns.
+- The spare stage moves a cell with a pin under a fixed trunk wire's
+  Metal1 or Metal2 and routes again the other nets that the router's
+  checker finds against a copy of the trunk's wires
+  (``flow/trunk_clash.tcl``): in run A1 the router had left a short and
+  four spacing markers against the fixed trunk and reported none.
+- Own checks: the strict antenna check on both final GDS files (``make
+  check-antenna``), and slew and load against the SDC's limits in flat
+  timing (README, own checks).
+
+Run A2 was ``make`` at 8 threads in a second checkout with the files of
+``5ca44fe`` (whose flow ``8addd94`` has again, after trial A3), on the build
+of run A1 from the spare stage on (``runs/antenna.rst``); the partition's
+final database, GDS and netlist are A1's byte for byte. Sign-off ran there
+without ``--release``, the partition's first and then the top's with
+``--record``; the lock check is not applicable in that checkout. No release
+run on a clean clone was made for 1.7. **The top is not signed off:** its
+sign-off reads SIGNOFF FAIL on four Metal5 spacing markers of the routing
+check and two M5.b markers of DRC, at the same two places beside the
+spine. The following table gives the results.
+
+=====================================  ===========================================
+Step                                   Result
+=====================================  ===========================================
+``xpi_part`` sign-off                  SIGNOFF PASS, 31 checks (record compared);
+                                       setup +0.103 ns, hold +0.041 ns, 74.22 mW
+``xpi_top`` sign-off                   SIGNOFF FAIL, 28 passed; failed: routing
+                                       (``xpi_top:routing:rules/Metal_Spacing/
+                                       Metal5``, 4 markers: ``exp_slot[6]`` and
+                                       ``net14018`` against
+                                       ``clk_trunk_pair_west`` at x 856.8 and
+                                       1,411.2 um, y 439.48 um), drc
+                                       (``xpi_top:drc:rule/M5.b``, 2 markers at
+                                       the same places), frozen (``hold19682``
+                                       moved; the exception is named since, and
+                                       ``signoff run --only frozen`` then
+                                       passed); setup +0.026 ns, hold
+                                       +0.028 ns, 314.15 mW, electrical 19 of 19
+Strict antenna check                   pass at both levels: no gate over 220;
+                                       the partition's ``hold10185`` input at
+                                       203 on Metal3 stands (in the partition
+                                       and in ``u_part0``)
+``clk_host`` root                      ``clk_host_port_buffer`` by the pin, its
+                                       loads up to 564.4 um away
+Flat timing (own check)                FAIL at slow: ``clk_smp`` skew across
+                                       the hierarchy 0.835 ns against 0.7 ns
+                                       (func and shift; earliest
+                                       ``u_part3/u_row1.tap_xp_s5[31]``, latest
+                                       ``g_lane[0].u_lane.margin_s0[6]``); pass
+                                       at fast (0.335 ns); func slow setup
+                                       +0.026 ns, hold +0.101 ns; 0 slew and 0
+                                       capacitance misses at either corner and
+                                       mode
+Other own checks                       pass: four-state RTL, scan flush (20
+                                       chains, 11,563 flops), geometry (54.7%),
+                                       current density (17.4% and 41.3%),
+                                       trunks (top 15 runs, partition 5, all on
+                                       the rule), spares at both levels
+=====================================  ===========================================
+
+What 1.7 leaves open, and its weaknesses. The items of sections 6 to 12
+stand where this section does not replace them. Nothing stands in
+``signoff/pending``.
+
+- Known issues, by their sign-off names: ``xpi_top:routing:rules/
+  Metal_Spacing/Metal5`` (4 markers) and ``xpi_top:drc:rule/M5.b`` (2),
+  where the Metal5 via pads of ``exp_slot[6]`` and ``net14018`` stand
+  0.12 um below the spine of ``clk_trunk_pair_west`` (x 856.8 and
+  1,411.2 um, y 439.48 um). The trunk check of the spare stage, run on A1's
+  final database read afresh, found them and cleared them (0 left in
+  306 s), and so it did at the start of the stage in A3, whose later route
+  then stopped (DRT-0218); at the end of the stage, where 1.7 runs it, the
+  router's checker did not report them.
+- The own flat timing check misses its skew target at slow: ``clk_smp``
+  skew across the hierarchy 0.835 ns against 0.7 ns (0.652 ns in 1.6).
+  Setup and hold pass there. The top's new placement moved its registers'
+  clock arrivals; the balance was not redone for 1.7.
+
+- One gate inside the partition, the input of ``hold10185`` on
+  ``u_tap21.write_data[27]``, reads 203 on Metal3 on the strict count, in
+  the partition's GDS and in ``u_part0`` of the top's; a ratio up to 220
+  stands on that count, and the check lists it. The flow's
+  ``check_antennas`` and the kit's deck pass it: its driver is joined only
+  above Metal3.
+- The strict antenna check runs only in ``make signoff`` (over half an hour
+  for the top); CI runs its self-test alone.
+- Flat timing's slew and load count runs at the slow and fast corners; the
+  typical corner is not run.
+- ``flow/trunk_clash.tcl`` moves a cell whose pin lies under a fixed trunk
+  wire in the spare stage, whose frozen check then names that cell
+  (``hold19682`` in A2 and A3) in its exceptions; a different layout may
+  move a different cell, which the frozen check then fails until it is
+  named. The move belongs in the ECO stage, before the frozen check's
+  starting database; that was not done for 1.7.
+- The trunk check copies the trunk's wires without their rule, so a clock
+  net beside a trunk is held to a wide wire's spacing; clock nets are left
+  out of its reroute, and a marker on one is only counted.
+- The detailed router does not report a spacing miss against a fixed trunk
+  wire, and its checker did not report it either after a route in the same
+  session (run A2); the stage's trunk check therefore runs first, and
+  sign-off's routing check judges the result.
+- ``flow/diodes.tcl`` has its own box-overlap procedure, of the same shape
+  as the one in ``flow/xpi_top_clock.tcl``; sharing it would change a file
+  that every stage reads.
+- The top's setup slack at slow and the SRAM output load are in the table
+  above; the power bar of 1.1 (300.0 mW) stays missed.
+- No release run on a clean clone was made for 1.7; A3 ran in a second
+  checkout on the build of A1 and A2.
+

@@ -171,3 +171,10 @@ own_R11,2026-12-26,4b5f843,all,own,0.029,,0.036,,,,"same run, own checks all pas
 part_D18,2026-12-26,4b5f843,xpi_part,drc,,,,,0,,"make drc-extra-part in run R11 on the partition's final GDS (sha256 76306d8e...0bdc84e0, as R8's): 862 rules, 0 failed items in 11 minutes; density not checked (no fill)"
 top_D19,2026-12-26,4b5f843,xpi_top,drc,,,,,0,,"make drc-extra-top in run R11 on the top's final GDS (sha256 c855a7e8...0dcbddc8, as U5's): 862 rules, 0 failed items in 69 minutes; density not checked (no fill)"
 ci_0de312d,2026-12-26,0de312d,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 24 minutes (release 1.6 with the records of R11)"
+part_A0,2026-12-26,6f06bc3,xpi_part,antenna,,,,,,,"release 1.6's partition from an empty build folder (GDS sha256 76306d8e..., as R11's) and make check-antenna's strict deck on it, 4 threads, 5.4 minutes: 13 gates over 200, 6 over 220 (u_tap11 and u_tap12 SRAM inputs at 252, 230 and 222, two gate polygons each)"
+part_A1,2026-12-26,5ca44fe,xpi_part,signoff,0.103,0.000,0.041,0,0,371960,"diodes held beside input ports and SRAM inputs at placement; make from an empty build folder at 8 threads in a second checkout; strict antenna check passes (hold10185 input 203 on Metal3 stands); sign-off passes but rebuilt (views not yet renewed)"
+top_A1,2026-12-26,5ca44fe,xpi_top,signoff,0.026,0.000,0.028,0,6,538430,"same run, without the spare stage's trunk check; clk_host root buffer by the pin (loads up to 564.4 um away); strict antenna check passes; sign-off: routing 4 Metal5 spacing markers and a Metal2 short against fixed trunk wires, which the router had not reported"
+top_A2,2026-12-26,5ca44fe,xpi_top,signoff,0.026,0.000,0.028,0,4,538430,"A1 from the spare stage with the trunk check at its end (hold19682 moved, 2 nets routed again, 0 left by the stage's own check); strict antenna check passes; SIGNOFF FAIL 28 passed: routing 4 Metal5 spacing markers (exp_slot[6], net14018 against clk_trunk_pair_west) and drc M5.b 2 at the same places, frozen on hold19682 (named since; --only frozen passes); 314.15 mW; recorded with --record"
+part_A2,2026-12-26,5ca44fe,xpi_part,signoff,0.103,0.000,0.041,0,0,371960,"same run, partition final equal to A1's; SIGNOFF PASS 31 checks, record compared, lock not applicable in the second checkout"
+top_A3,2026-12-26,a55650d,xpi_top,spare,,,,,,,"A2 from the spare stage with the trunk check first: 13 markers, hold19682 moved, 5 nets routed again, 0 left; the stage's own detailed route then stopped with DRT-0218 on clk_trunk_riser3's guide; not kept"
+ci_5ca44fe,2026-12-26,5ca44fe,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 32 minutes, beside runs A2's builds"
