@@ -1106,7 +1106,9 @@ Run A2 was ``make`` at 8 threads in a second checkout with the files of
 of run A1 from the spare stage on (``runs/antenna.rst``); the partition's
 final database, GDS and netlist are A1's byte for byte. Sign-off ran there
 without ``--release``, the partition's first and then the top's with
-``--record``; the lock check is not applicable in that checkout. No release
+``--record``; the lock check is not applicable in that checkout, and
+``signoff run --only lock`` in the working checkout at ``d04a444`` compared
+both levels' limits and passed. No release
 run on a clean clone was made for 1.7. **The top is not signed off:** its
 sign-off reads SIGNOFF FAIL on four Metal5 spacing markers of the routing
 check and two M5.b markers of DRC, at the same two places beside the
