@@ -206,7 +206,9 @@ route across it on any of them. Its pins are those of sections 3.2 and 6.1.
 Neither level's abstract carries antenna values, so a parent's checker
 cannot see the gates behind a pin. From release 1.7 each signal input port
 of either level, the trunk's clock port aside, has an ``sg13g2_antennanp``
-inside the level on the free site nearest its pin (``edge_diode_<port>``),
+inside the level on the free site nearest its pin (``edge_diode_<port>``)
+where rows lie within 20 um of the pin (at the top, not at the north
+stream ports, whose port buffers stand in the bays),
 held there from placement and joined by global routing (``flow/diodes.tcl``).
 The partition's north and south pins lie on Metal2 or Metal4. A parent run
 on the pin's layer or below reaches the gates behind a Metal2 pin only
