@@ -68,11 +68,11 @@ STAGE_INPUTS_cts       = flow/cts.tcl flow/$(1)_clock.tcl $(call OPENROAD_FLOW,$
 STAGE_INPUTS_grt       = flow/grt.tcl flow/diodes.tcl flow/trunk_route.tcl $(wildcard flow/$(1)_grt.tcl) $(call OPENROAD_FLOW,$(1)) \
                          build/$(1)/cts.odb
 STAGE_INPUTS_drt       = flow/drt.tcl flow/extract.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/grt.odb
-STAGE_INPUTS_eco       = flow/eco.tcl flow/trunk_route.tcl flow/extract.tcl $(call OPENROAD_FLOW,$(1)) \
-                         build/$(1)/route.odb
-STAGE_INPUTS_spare     = flow/spare.tcl flow/spare_lib.tcl flow/trunk_route.tcl flow/trunk_clash.tcl \
-                         flow/diodes.tcl flow/extract.tcl \
-                         $(call OPENROAD_FLOW,$(1)) \
+CLASH_INPUTS           = flow/clash.tcl flow/trunk_clash.tcl flow/diodes.tcl
+STAGE_INPUTS_eco       = flow/eco.tcl flow/trunk_route.tcl flow/extract.tcl $(CLASH_INPUTS) \
+                         $(call OPENROAD_FLOW,$(1)) build/$(1)/route.odb
+STAGE_INPUTS_spare     = flow/spare.tcl flow/spare_lib.tcl flow/trunk_route.tcl flow/extract.tcl \
+                         $(CLASH_INPUTS) $(call OPENROAD_FLOW,$(1)) \
                          build/$(1)/repaired.odb
 STAGE_INPUTS_report_cts   = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/cts.odb
 STAGE_INPUTS_report_final = flow/report_timing.tcl $(call OPENROAD_FLOW,$(1)) build/$(1)/final.odb
@@ -181,6 +181,20 @@ build/%/route.odb: build/%/drt.inputs
 # took over their limits: in run W13 the second round's route and hold cells
 # left an SRAM data input of the top 4 ps over its limit.
 ECO_ROUNDS := 4
+
+# Other nets are held clear of the fixed trunk wires after the ECO stage and
+# after the spare stage (clash.tcl), in rounds of a session each, until a
+# round finds nothing to change. A third round that still finds some stops
+# the build.
+CLASH_ROUNDS := 3
+CLEAR_TRUNK = @rm -f build/$(1)/clash_$(2)_[0-9].log; \
+    for round in $$(seq 1 $(CLASH_ROUNDS)); do \
+        log=build/$(1)/clash_$(2)_$$round.log; \
+        CLASH_STAGE=$(2) CLASH_ROUND=$$round LEVEL=$(1) $(RUN_ROAD) flow/clash.tcl $(call RUN_LOGGED,$$log); \
+        grep -E 'FLW-018[5789]|ANT-000[12]' $$log; \
+        if grep -q 'FLW-0187\]' $$log; then exit 0; fi; \
+    done; \
+    echo "clash: nets against the fixed trunk wires after $(CLASH_ROUNDS) rounds at the $(2) stage"; exit 1
 build/%/repaired.odb: build/%/eco.inputs
 	LEVEL=$* $(RUN_ROAD) flow/eco.tcl $(call RUN_LOGGED,build/$*/eco.log)
 	@grep -E 'FLW-009[0-9]|ANT-000[12]' build/$*/eco.log
@@ -192,12 +206,14 @@ build/%/repaired.odb: build/%/eco.inputs
 	    ECO_ROUND=$$round LEVEL=$* $(RUN_ROAD) flow/eco.tcl $(call RUN_LOGGED,$$log); \
 	    grep -E 'FLW-009[0-9]|ANT-000[12]' $$log; \
 	done
+	$(call CLEAR_TRUNK,$*,repaired)
 
 # Spare cells in the fill of the routed and repaired layout, with their tie
 # nets routed incrementally; this stage writes the final database
 build/%/final.odb: build/%/spare.inputs
 	LEVEL=$* $(RUN_ROAD) flow/spare.tcl $(call RUN_LOGGED,build/$*/spare.log)
-	@grep -E 'FLW-01(69|71)|FLW-018[56]|FLW-0178|ANT-000[12]' build/$*/spare.log
+	@grep -E 'FLW-01(69|71)|FLW-0183|FLW-0178|ANT-000[12]' build/$*/spare.log
+	$(call CLEAR_TRUNK,$*,final)
 
 build/%/final_timing.rpt: build/%/report_final.inputs
 	for role in slow typical fast; do \

@@ -14,7 +14,8 @@
 #
 # The held pins:
 #   - every signal input port with rows within diode_reach of it, the trunk's
-#     clock port aside;
+#     clock port aside; any other input port gets a diode beside each gate
+#     that it drives at global route (hold_gate_diodes, below);
 #   - every signal input of a hardened block, the SRAMs and at the top the
 #     partitions, beyond the halo on the pin's side, unless a tie cell drives
 #     it (each tie cell stands beside its one pin and joins it there as a
@@ -150,12 +151,17 @@ proc macro_pin_held {iterm} {
     return 1
 }
 
-proc hold_diodes {} {
-    global diode_boxes
+# The block, its units, the diode's master and diode_reach in units
+proc diode_context {} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster $::antenna_diode]
-    set reach [expr {round($::diode_reach * $units)}]
+    return [list $block $units [[ord::get_db] findMaster $::antenna_diode] \
+        [expr {round($::diode_reach * $units)}]]
+}
+
+proc hold_diodes {} {
+    global diode_boxes
+    lassign [diode_context] block units master reach
     set diode_boxes [diode_obstacles $block]
     set ports 0
     set missed 0
@@ -233,4 +239,96 @@ proc connect_held_diodes {} {
     }
     utl::info FLW 77 "held diodes: $joined joined to their pins' nets, $removed without a net removed"
     return $joined
+}
+
+# -----------------------------------------------------------------------------
+# Diodes beside the gates that an input drives
+# -----------------------------------------------------------------------------
+
+# An input port that holds no diode beside its pin, because no row lies
+# within diode_reach of it (the top's north stream inputs, and scan_in[9]
+# in the top's corner) or because its net is the trunk (the clock port),
+# gets one beside each gate that it drives instead. This is done at global
+# route, once the tree is built and every cell stands legal: each diode
+# takes the free site nearest the gate's pin within diode_reach, among all
+# the placed cells, is fixed there (FIRM) and joins the port's net. A gate
+# of a hardened block is left to the diodes beside the block's inputs.
+proc hold_gate_diodes {} {
+    global diode_boxes
+    lassign [diode_context] block units master reach
+
+    # Obstacles in bins of 50 um: the macros with their halos, the hard
+    # blockages and every placed cell
+    set bin [expr {50 * $units}]
+    set bins [dict create]
+    set boxes [diode_obstacles $block]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+            for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+                dict lappend bins $i,$j $box
+            }
+        }
+    }
+
+    set ports 0
+    set held 0
+    set missed 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ni {SIGNAL CLOCK}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set gates {}
+        set protected 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $::antenna_diode} {
+                set protected 1
+            } elseif {[$iterm isInputSignal] && ![[$inst getMaster] isBlock]} {
+                lappend gates $iterm
+            }
+        }
+        if {$protected || [llength $gates] == 0} continue
+        incr ports
+        foreach iterm $gates {
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set diode_boxes {}
+            set span [expr {$reach + [$master getWidth] + [$master getHeight]}]
+            for {set i [expr {max(0, $x - $span) / $bin}]} {$i <= ($x + $span) / $bin} {incr i} {
+                for {set j [expr {max(0, $y - $span) / $bin}]} {$j <= ($y + $span) / $bin} {incr j} {
+                    if {[dict exists $bins $i,$j]} {
+                        lappend diode_boxes {*}[dict get $bins $i,$j]
+                    }
+                }
+            }
+            set name [diode_name gate_diode "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+            if {![hold_diode $block $master $name $x $y $reach]} {
+                incr missed
+                continue
+            }
+            # The stream ports' nets are held from repair (place.tcl), and a
+            # held net takes no new pin until it is freed
+            set held_net [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            [[$block findInst $name] findITerm A] connect $net
+            $net setDoNotTouch $held_net
+            set diode [$block findInst $name]
+            set box [$diode getBBox]
+            dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] \
+                [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            incr held
+        }
+    }
+    utl::info FLW 191 "gate diodes: $held beside the gates of $ports input ports with no diode at the pin, $missed without a site"
+    if {$missed > 0} {
+        utl::error FLW 192 "$missed gate diodes found no free site within $::diode_reach um of their gates"
+    }
+    return $held
 }

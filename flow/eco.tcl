@@ -257,6 +257,114 @@ dict for {name clock_net} $slow_clock_nets {
 }
 utl::info FLW 88 "$clock_resized clock net driver(s) stepped up for their sinks' slew"
 
+# Top only: the tree stage centres the top's registers on the partitions'
+# window (xpi_top_clock.tcl) on placement estimates, with every clock wire
+# taken as Metal5. The registers' own tree routes lower and comes out later:
+# on run A2's extracted route the middle of their arrivals stood 0.388 ns
+# after the partitions' window at slow (trial B2), and flat timing read the
+# skew across the hierarchy at 0.835 ns. The centre is therefore measured
+# again here, on the extracted route, with the window taken as in the tree
+# stage (the partitions' pin arrivals plus the latency inside from their
+# views). While the gap is over recentre_tolerance, a delay cell goes ahead
+# of both pair buffers when the registers are late, or ahead of the tap
+# buffer when they are early, coarse cells first, each kept only where it
+# shortens the gap and leaves the other side within recentre_overshoot. A
+# cell goes at the end of the chain of delay cells ahead of its buffer,
+# never on a fixed trunk wire. A later round finds the gap within the
+# tolerance and adds nothing.
+set recentre_tolerance 0.05
+set recentre_overshoot 0.1
+set recentred 0
+if {$level eq "xpi_top"} {
+    source $partition_views/xpi_part_latency_slow.tcl
+    set recentre_parts [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq $partition_master ? [get_pins "[$inst getName]/$clock_port"] : [continue]}
+    }]
+    set recentre_registers {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock_port] -filter "is_clock==1"] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {$cell ni [list $partition_master $table_sram]} {
+            lappend recentre_registers $pin
+        }
+    }
+    proc recentre_arrivals {pins} {
+        set values {}
+        foreach pin $pins {
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+                utl::error FLW 104 "[get_full_name $pin] has no clock arrival"
+            }
+            lappend values $arrival
+        }
+        return [lsort -real $values]
+    }
+    proc recentre_offset {} {
+        global recentre_parts recentre_registers partition_latency
+        set pins [recentre_arrivals $recentre_parts]
+        set registers [recentre_arrivals $recentre_registers]
+        set window [expr {([lindex $pins 0] + [lindex $pins end]) / 2 + ($partition_latency(min) + $partition_latency(max)) / 2}]
+        return [expr {$window - ([lindex $registers 0] + [lindex $registers end]) / 2}]
+    }
+    source flow/trunk_route.tcl
+    set offset [recentre_offset]
+    utl::info FLW 105 [format "top registers %.3f ns from the partitions' window on the extracted route" $offset]
+    foreach master $tap_delay_cells {
+        while {abs($offset) > $recentre_tolerance} {
+            set feeds [expr {$offset > 0 ? {clk_trunk_tap_buffer} : {clk_trunk_west_buffer clk_trunk_east_buffer}}]
+            set added {}
+            foreach feed $feeds {
+                set inst [$block findInst $feed]
+                set input [$inst findITerm A]
+                if {[wire_fixed [$input getNet]]} {
+                    utl::warn FLW 106 "$feed: its input is a fixed trunk wire, no delay cell added"
+                    continue
+                }
+                set box [$inst getBBox]
+                set name clk_smp_recentre[incr recentred]_$feed
+                insert_buffer -net [get_nets -of_objects [get_pins $feed/A]] -load_pins [get_pins $feed/A] \
+                    -buffer_cell $master \
+                    -location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]] \
+                    -buffer_name $name -net_name ${name}_net
+                # The new cell drives the feed's input; insert_buffer may
+                # number its name
+                set cell [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+                if {[[$cell getMaster] getName] ne $master} {
+                    utl::error FLW 109 "$feed: no $master ahead of it after insertion"
+                }
+                lappend added $cell
+            }
+            if {[llength $added] == 0} break
+            set shifted [recentre_offset]
+            # A cell that takes the other side past recentre_overshoot is
+            # taken out too: in trial B2 a coarse cell ahead of the pair
+            # buffers took -0.388 ns to +0.36 ns, and the tap then needed
+            # one of its own, 1.1 ns of delay for 0.35 ns of centring
+            if {abs($shifted) >= abs($offset) ||
+                ($shifted * $offset < 0 && abs($shifted) > $recentre_overshoot)} {
+                # Taken out again: the feed's input goes back to the net
+                # ahead of the cell
+                foreach inst $added {
+                    set output_net [[$inst findITerm X] getNet]
+                    set input_net [[$inst findITerm A] getNet]
+                    foreach iterm [$output_net getITerms] {
+                        if {[$iterm getInst] ne $inst} {
+                            $iterm disconnect
+                            $iterm connect $input_net
+                        }
+                    }
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $output_net
+                    incr recentred -1
+                }
+                break
+            }
+            utl::info FLW 108 [format "%s ahead of %s: top registers %.3f ns from the window" $master [join $feeds ", "] $shifted]
+            set offset $shifted
+        }
+    }
+    utl::info FLW 107 [format "top registers %.3f ns from the partitions' window after %d delay cell(s)" $offset $recentred]
+}
+
 # Top only: the leaf balance leaves the table SRAMs' clock pins out, and in
 # run W12 the clock of u_table3.u_sram arrived 0.21 ns ahead of the
 # partitions' earliest register at slow, which took the skew across the

@@ -23,6 +23,10 @@ set units [$block getDbUnitsPerMicron]
 source flow/diodes.tcl
 set edge_diodes [connect_held_diodes]
 
+# Inputs with no diode beside the pin get one beside each gate that they
+# drive (diodes.tcl)
+incr edge_diodes [hold_gate_diodes]
+
 # A diode placed here, for the level's own file, is legalized with the rest
 proc place_diode {block master name net x y} {
     set core [$block getCoreArea]

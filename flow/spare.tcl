@@ -474,14 +474,6 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 }
 check_antennas -report_file $out/spare_antennas.rpt
 
-# Other nets that break a rule against a fixed trunk wire are routed again
-# around it (trunk_clash.tcl)
-source flow/diodes.tcl
-source flow/trunk_clash.tcl
-set clashes [clear_trunk_clashes $out/spare_trunk_clashes $out/spare_violations.rpt]
-utl::info FLW 186 "$clashes violations left against the fixed trunk wires"
-check_antennas -report_file $out/spare_antennas_final.rpt
-
 set violations 0
 if {[file exists $out/spare_violations.rpt]} {
     set report [open $out/spare_violations.rpt]

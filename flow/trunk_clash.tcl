@@ -1,29 +1,31 @@
 # =============================================================================
 # trunk_clash.tcl
-# Other nets held to the fixed trunk wires, at the end of the spare stage
+# Other nets held clear of the fixed trunk wires
 # =============================================================================
 
-# Sourced by spare.tcl after trunk_route.tcl, whose wire_fixed, copy_wires,
+# Sourced by clash.tcl after trunk_route.tcl, whose wire_fixed, copy_wires,
 # set_guides_aside and give_guides_back it uses, and diodes.tcl, whose
 # box_overlaps it uses.
 
 # The detailed router keeps a fixed trunk wire, but does not hold the other
-# nets to their spacing from it. In run A1 it left a signal's via on the
-# Metal2 of a trunk's jog, which lay over a hold buffer's input pin, and
-# Metal5 via pads 0.12 um from the spine, and reported no violation, while
-# sign-off's routing check, which reads every wire as routed, found them.
-# Here each fixed trunk wire is copied as special wiring and its net marked
-# special with its guides set aside, as for the global route above. A cell
-# with a signal pin under the trunk's Metal1 or Metal2 is moved out from
-# under it, the router's own checker finds the other nets that break a rule
-# against the copies, and those nets and the moved cells' nets are routed
-# again around the copies. A clock net is left: the copies carry no rule of
-# their own, and in run A1 the one clock net that the checker found beside
-# a trunk, sign-off's routing check did not report. Sourced in the spare
-# stage, whose fill is taken out and put back around the moves. Returns the
-# count of violations against the copies left.
-proc clear_trunk_clashes {prefix route_report} {
-    global route_iterations spare_fill_prefix filler_cells
+# nets to their spacing from it, and neither it nor its checker in the same
+# session reports such a net: in run A1 it left a signal's via on the Metal2
+# of a trunk's jog, over a hold buffer's input pin, and in run A2 Metal5 via
+# pads 0.12 um from the spine. The router's checker finds them only in a
+# session that reads the database afresh, before any route. So each fixed
+# trunk wire is copied as special wiring and its net marked special with its
+# guides set aside, as for the global route (trunk_route.tcl). A cell with a
+# signal pin under the trunk's Metal1 or Metal2 is moved out from under it,
+# the checker finds the other nets that break a rule against the copies, and
+# those nets and the moved cells' nets are routed again around the copies. A
+# clock net is left: the copies carry no rule of their own, and in run A1
+# the one clock net that the checker found beside a trunk, sign-off's
+# routing check did not report. The fill is taken out and put back around
+# the moves, with fill_prefix where it is given. Returns the count of
+# violations against the copies found and the count of moved cells and
+# rerouted nets; the layout is changed only where the second is not zero.
+proc clear_trunk_clashes {prefix route_report fill_prefix} {
+    global route_iterations filler_cells
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set held {}
@@ -34,7 +36,7 @@ proc clear_trunk_clashes {prefix route_report} {
         }
     }
     if {[llength $held] == 0} {
-        return 0
+        return {0 0}
     }
     set held_names [lmap {net guides copy} $held {$net getName}]
     global_route -start_incremental
@@ -110,7 +112,11 @@ proc clear_trunk_clashes {prefix route_report} {
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
-        filler_placement -prefix $spare_fill_prefix $filler_cells
+        if {$fill_prefix ne ""} {
+            filler_placement -prefix $fill_prefix $filler_cells
+        } else {
+            filler_placement $filler_cells
+        }
         global_connect
     }
 
@@ -136,8 +142,7 @@ proc clear_trunk_clashes {prefix route_report} {
             }
         }
     }
-    utl::info FLW 185 "trunk check: $found violations against the trunk's copies; $moved cell(s) moved from under it, $victims other net(s) in the violations, [llength $reroute] net(s) routed again"
-    set left $found
+    utl::info FLW 185 "trunk check: $found violations against the trunk's copies; $moved cell(s) moved from under it, $victims other net(s) in the violations, [llength $reroute] net(s) to route again"
     if {[llength $reroute] > 0} {
         foreach net $reroute {
             if {[$net getWire] ne "NULL"} {
@@ -146,22 +151,25 @@ proc clear_trunk_clashes {prefix route_report} {
         }
         global_route -end_incremental -congestion_iterations 100
         detailed_route -output_drc $route_report -droute_end_iter $route_iterations -verbose 1
-        drt::check_drc -output_file ${prefix}_2.rpt -marker_name trunk_clash_2
-        set file [open ${prefix}_2.rpt]
-        set left [regexp -all -line {^violation type} [read $file]]
-        close $file
     } else {
         global_route -end_incremental -congestion_iterations 100
     }
+    # The router leaves a special net's pins alone, and in trial B1 the trunk
+    # pins kept access points that its new pin access of the moved cells no
+    # longer held, so that the next session stopped on them (DRT-1011).
+    # They are cleared, and a later route computes them again.
     foreach {net guides copy} $held {
         odb::dbSWire_destroy $copy
         $net clearSpecial
         give_guides_back $net $guides
+        foreach iterm [$net getITerms] {
+            $iterm clearPrefAccessPoints
+        }
     }
     # Checked once the copies are gone, since they cover the trunk cells'
     # own pins
     if {$moved > 0} {
         check_placement -verbose
     }
-    return $left
+    return [list $found [expr {$moved + [llength $reroute]}]]
 }

@@ -145,8 +145,8 @@ extra_rules = false
 [frozen]
 start  = "build/xpi_top/repaired.odb"
 keep   = ["placement", "clock_tree", "pins", "outline", "ports"]
-except = ["spare_*", "hold19682"]
-reason = "the spare stage adds the spare_ cells and their tie cells; their flops and clock gates, whose clock pins are tied low, count as clock-tree changes. It also moves a cell whose pin lies under a fixed trunk wire's Metal1 or Metal2 (flow/trunk_clash.tcl): in run A2 the hold buffer hold19682, under the Metal2 of clk_trunk_pair_east's jog"
+except = ["spare_*"]
+reason = "the spare stage adds the spare_ cells and their tie cells; their flops and clock gates, whose clock pins are tied low, count as clock-tree changes"
 
 # ---------------------------------------------------------------------------
 # Supply feeds
