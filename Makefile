@@ -185,16 +185,24 @@ ECO_ROUNDS := 4
 # Other nets are held clear of the fixed trunk wires after the ECO stage and
 # after the spare stage (clash.tcl), in rounds of a session each, until a
 # round finds nothing to change. A third round that still finds some stops
-# the build.
+# the build. Where a round changed the layout, the stage's parasitics are
+# extracted again in a session of their own.
 CLASH_ROUNDS := 3
-CLEAR_TRUNK = @rm -f build/$(1)/clash_$(2)_[0-9].log; \
+CLEAR_TRUNK = @rm -f build/$(1)/clash_$(2)_*.log; \
+    changed=0; clear=0; \
     for round in $$(seq 1 $(CLASH_ROUNDS)); do \
         log=build/$(1)/clash_$(2)_$$round.log; \
         CLASH_STAGE=$(2) CLASH_ROUND=$$round LEVEL=$(1) $(RUN_ROAD) flow/clash.tcl $(call RUN_LOGGED,$$log); \
         grep -E 'FLW-018[5789]|ANT-000[12]' $$log; \
-        if grep -q 'FLW-0187\]' $$log; then exit 0; fi; \
+        if grep -q 'FLW-0187\]' $$log; then clear=1; break; fi; \
+        changed=1; \
     done; \
-    echo "clash: nets against the fixed trunk wires after $(CLASH_ROUNDS) rounds at the $(2) stage"; exit 1
+    if [ $$clear -eq 0 ]; then \
+        echo "clash: nets against the fixed trunk wires after $(CLASH_ROUNDS) rounds at the $(2) stage"; exit 1; fi; \
+    if [ $$changed -eq 1 ]; then \
+        log=build/$(1)/clash_$(2)_extract.log; \
+        CLASH_STAGE=$(2) CLASH_EXTRACT=1 LEVEL=$(1) $(RUN_ROAD) flow/clash.tcl $(call RUN_LOGGED,$$log); \
+        grep -E 'FLW-0186' $$log; fi
 build/%/repaired.odb: build/%/eco.inputs
 	LEVEL=$* $(RUN_ROAD) flow/eco.tcl $(call RUN_LOGGED,build/$*/eco.log)
 	@grep -E 'FLW-009[0-9]|ANT-000[12]' build/$*/eco.log

@@ -9,8 +9,11 @@
 # fixed trunk wire only in a session that reads the database afresh
 # (trunk_clash.tcl). A round that finds nothing to move or route again
 # writes nothing and reports FLW-0187; one that changes the layout writes
-# the stage's database, DEF and parasitics again (and at the final stage
-# its netlist), and make runs another round to check it.
+# the stage's database and DEF again (and at the final stage its netlist),
+# and make runs another round to check it. Once a round has changed the
+# layout, make extracts the stage's parasitics in a session that does
+# nothing else (CLASH_EXTRACT): in trial B3 the extraction crashed (heap
+# corruption, signal 6) in the session of a round that had routed.
 
 source flow/load.tcl
 source flow/extract.tcl
@@ -19,11 +22,16 @@ source flow/diodes.tcl
 source flow/trunk_clash.tcl
 
 set stage $::env(CLASH_STAGE)
-set round $::env(CLASH_ROUND)
 if {$stage ni {repaired final}} {
     utl::error FLW 188 "CLASH_STAGE must be repaired or final, not $stage"
 }
 read_stage $stage slow
+if {[info exists ::env(CLASH_EXTRACT)]} {
+    write_corner_spefs $stage
+    utl::info FLW 186 "$stage parasitics extracted again"
+    exit 0
+}
+set round $::env(CLASH_ROUND)
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top \
     -clock $clock_layer_bottom-$signal_layer_top
 
@@ -43,10 +51,8 @@ close $report
 utl::info FLW 189 "round $round: $changed cells and nets changed, $violations routing violations after the route"
 check_antennas -report_file $out/${stage}_clash_antennas_$round.rpt
 
-# Written before extraction, which drops the router's patches
 write_db  $out/$stage.odb
 write_def $out/$stage.def
 if {$stage eq "final"} {
     write_verilog -remove_cells [list {*}$filler_cells] $out/final.v
 }
-write_corner_spefs $stage
