@@ -178,3 +178,9 @@ top_A2,2026-12-26,5ca44fe,xpi_top,signoff,0.026,0.000,0.028,0,4,538430,"A1 from 
 part_A2,2026-12-26,5ca44fe,xpi_part,signoff,0.103,0.000,0.041,0,0,371960,"same run, partition final equal to A1's; SIGNOFF PASS 31 checks, record compared, lock not applicable in the second checkout"
 top_A3,2026-12-26,a55650d,xpi_top,spare,,,,,,,"A2 from the spare stage with the trunk check first: 13 markers, hold19682 moved, 5 nets routed again, 0 left; the stage's own detailed route then stopped with DRT-0218 on clk_trunk_riser3's guide; not kept"
 ci_5ca44fe,2026-12-26,5ca44fe,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 32 minutes, beside runs A2's builds"
+top_B3,2026-12-23,495637f,xpi_top,final,0.001,0.000,0.054,0,0,,placement setup guard; ECO hold repair without the stream nets and a second ECO round; top registers 0.42 ns late on the window; 7 clock pins at 199 ps
+top_B1,2026-12-27,9407297,xpi_top,clash,,,,,,,"flow/clash.tcl on A2's repaired top, second checkout, 8 threads, before the access points were cleared: round 1 found 13 violations against the trunk's copies, moved hold19682 and routed 5 nets again (0 routing violations, 328 s); round 2 stopped reading the design with DRT-1011 on a trunk pin"
+top_B2,2026-12-27,9407297,xpi_top,eco,-0.001,,-0.040,,,,"flow/eco.tcl with the clock centring on A2's routed top, before the overshoot rule: top registers -0.388 ns from the partitions' window, 5 delay cells to -0.040 ns; skew estimate on the repaired route 0.577 ns (A2's 0.874 on the same estimate); slacks are the first ECO round's own, which a second round repairs"
+top_B3,2026-12-27,9407297,xpi_top,clash,,,,,,,"B1 again with the trunk pins' access points cleared: repaired round 2 found 0; spare stage without DRT-0218; final round 1 moved a spare cell under clk_trunk_pair_east's jog and routed its tie net, then its extraction crashed (signal 6); extraction alone in a new session (b6c4624) finished; final round 2 found 0; signoff --only routing,frozen pass"
+top_B4,2026-12-27,9407297,xpi_top,eco,-0.002,,-0.040,,,,"B2 with the overshoot rule: two sg13g2_dlygate4sd1_1 pairs ahead of the pair buffers, -0.388 to +0.014 ns; slacks are the first ECO round's own, which a second round repairs"
+ci_b6c4624,2026-12-27,b6c4624,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 32 minutes, beside run R12"
