@@ -204,12 +204,16 @@ route across it on any of them. Its pins are those of sections 3.2 and 6.1.
 ------------------------------
 
 Neither level's abstract carries antenna values, so a parent's checker
-cannot see the gates behind a pin. From release 1.7 each signal input port
-of either level, the trunk's clock port aside, has an ``sg13g2_antennanp``
-inside the level on the free site nearest its pin (``edge_diode_<port>``)
-where rows lie within 20 um of the pin (at the top, not at the north
-stream ports, whose port buffers stand in the bays),
-held there from placement and joined by global routing (``flow/diodes.tcl``).
+cannot see the gates behind a pin. Each signal input port of either level,
+the trunk's clock port aside, has an ``sg13g2_antennanp`` inside the level
+on the free site nearest its pin (``edge_diode_<port>``) where rows lie
+within 20 um of the pin, held there from placement and joined by global
+routing (``flow/diodes.tcl``). Every other input port has one beside each
+gate that it drives instead (``gate_diode_<instance>_<pin>``), on the free
+site nearest the gate's pin within 20 um, placed at global routing: at the
+top the 168 north stream ports (beside their port buffers in the bays) and
+``scan_in[9]``, and at each level the ``clk_smp`` port (beside the trunk's
+root buffer).
 The partition's north and south pins lie on Metal2 or Metal4. A parent run
 on the pin's layer or below reaches the gates behind a Metal2 pin only
 together with that diode, and a run below a Metal4 pin joins them only at
@@ -222,6 +226,13 @@ places one beside each gate that a partition drives.
 The kit's antenna deck counts a diode that only a higher metal joins; the
 project's strict check (``make check-antenna``, README) does not, and a
 parent that adds long runs to these pins can run it on its own GDS.
+
+A gate that the ECO stage adds on a net that a partition drives, after
+global routing has placed these diodes, gets no diode of its own. In
+R13 the hold buffer ``hold19687``, 52 um south of ``u_part1``'s pin
+``exp_slot[2]`` on the top's net ``exp_slot[10]``, reads 255 on Metal2 on
+the strict count against the 220 that may stand, since the net's diodes
+join its Metal2 only through higher metal; ``signoff/pending`` lists it.
 
 5. Clocks
 =========
@@ -322,6 +333,13 @@ The flow therefore writes that latency beside each model
 (``xpi_part_latency_ROLE.tcl``), and the top centres its own registers on the
 partitions' window (pin arrival plus internal latency) with delay cells after
 its tap buffer, or ahead of both pair buffers when its registers are late.
+From release 1.8 the ECO stage measures that centre again on the extracted
+route at slow and adds delay cells the same way until it is within
+0.05 ns (``flow/eco.tcl``): the tree stage's estimate had left the
+registers 0.39 ns late in release 1.7's layout. In R13 the ECO stage read
+-0.321 ns and ended at -0.039 ns, with two ``sg13g2_dlygate4sd1_1`` pairs
+ahead of the pair buffers and one ``sg13g2_buf_4`` ahead of the tap buffer
+(``clk_smp_recentre*`` in the final netlist).
 
 The following table gives the late and early ``clk_smp`` arrival at the four
 partition pins, the latency inside a partition, and the late arrival at the
@@ -378,7 +396,11 @@ Partition port registers to mean       W13       0.148 ns    0.058 ns    0.5 ns
 Top port registers, ``clk_smp``        W13       0.129 ns    0.049 ns    0.5 ns
 Top port registers, ``clk_host``       W13       0.036 ns    0.010 ns    0.6 ns
 ``clk_smp`` skew across the hierarchy  W6 (1.0)  0.681 ns    0.301 ns    0.7 ns
+``clk_smp`` skew across the hierarchy  R13       0.575 ns    0.228 ns    0.7 ns
 =====================================  ========  ==========  ==========  ==========
+
+In R13 (1.8) the earliest sink at slow is the top register
+``g_lane[0].u_lane.slot_s0[4]`` and the latest ``u_part2/u_loop.visited[219]``.
 
 In run W13 the skew across the hierarchy passes at both corners. At the slow
 corner the earliest sink is ``u_part0/u_loop.visited[252]`` at 3.887 ns, and
@@ -434,6 +456,8 @@ xpi_part    R8 (1.4)    73.6        61.3          1.45 mV (0.12%)   3.09 mV (0.2
 xpi_top     R8 (1.4)    310.6       258.9         15.6 mV (1.30%)   15.1 mV (1.25%)   2.5%
 xpi_top     R10 (1.5)   311.9       259.9         15.7 mV (1.31%)   15.1 mV (1.26%)   2.5%
 xpi_top     R11 (1.6)   311.9       259.9         16.7 mV (1.39%)   15.1 mV (1.26%)   2.5%
+xpi_part    R13 (1.8)   74.2        61.9          1.58 mV (0.13%)   2.16 mV (0.18%)   0.5%
+xpi_top     R13 (1.8)   314.2       261.8         15.7 mV (1.31%)   15.2 mV (1.27%)   2.5%
 ==========  ==========  ==========  ============  ================  ================  ======
 
 In R8 the top's worst drops were over the partitions, 2.3 mm or more from
@@ -442,7 +466,9 @@ the nearer feed: VDD at ``u_part1`` (x 2,358 um, y 837 um) and VSS at
 the spine's row (x 3,897 um) and the worst VSS drop over ``u_part2``; in
 R11 the worst VDD drop is again at ``clk_trunk_east_buffer``, now clear of
 the stripe pair at x 3,911 um. With the partition's 0.26% the design reads
-1.65% of the 3% limit in R11 (1.57% in R10). Releases 1.0 to 1.3 held every pin shape of the top at the supply,
+1.65% of the 3% limit in R11 (1.57% in R10). In R13 (1.8) the top's
+worst drops are over ``u_part1`` (VDD) and ``u_part2`` (VSS), and with the
+partition's 0.18% the design reads 1.49%. Releases 1.0 to 1.3 held every pin shape of the top at the supply,
 and the LEF gives each strap whole as a pin, so their top figures (0.80% to
 0.82%) left out the drop along the straps.
 
@@ -458,7 +484,8 @@ the rail to 76% of its current limit and the VDD drop to 2.01%.
 
 The project's current density script reads the worst grid segment at
 18.7% of the technology LEF's limit in the partition and 41.0% in the top
-(runs R10 and R11; 40.9% in R8), against a limit of 70%. The top's worst segment is
+(runs R10 and R11; 40.9% in R8), and 17.4% and 41.3% in R13 (1.8),
+against a limit of 70%. The top's worst segment is
 on a TopMetal1 VSS stripe beside the west feed, at (47.68, 837.27) um, and
 its worst Metal1 segment reads 25.9% in R11, at (1495.28, 434.7) um
 (27.3% in R10, on the spine row's lower rail). TopMetal2 carries up to 16.5% of its limit,
@@ -683,33 +710,37 @@ long-life set (``build/longlife/longlife.tcl``) and the sign-off command's
 11. Open items at the boundary
 ==============================
 
-Release 1.6 lays out the top again so that its clock trunk keeps the
-trunk rule (specification, section 7.2), on the RTL of 1.5 and the
-partition of 1.4, which is unchanged byte for byte. The LEF abstracts of
-both levels are those of release 1.3, so a parent's floorplan, pins and
-supply connections stay as they were, while the top's timing models,
-netlist, SPEF, GDS and spare inventory are new. In its release run R11,
-from a clean clone, both levels read SIGNOFF PASS under the release bars,
-with setup slack +0.033 ns at the slow corner and hold slack +0.048 ns at
-the top. Flat timing of the final netlists passes at both corners (setup
-+0.029 ns and hold +0.048 ns at slow, hold +0.036 ns at fast, skew
-0.652 ns against 0.7), and the trunk check passes at both levels. The
-design draws 311.93 mW on the workload. Nothing stands in
-``signoff/pending``.
+Release 1.8 lays out both levels again, on the RTL of 1.5, with the
+antenna diodes and the ``clk_host`` root buffer of 1.7, the trunk check
+after the ECO and spare stages, the ECO stage's clock centring and a diode
+beside each gate that an input without one at its pin drives. The LEF
+abstracts of both levels are those of release 1.3, so a parent's
+floorplan, pins and supply connections stay as they were, while the timing
+models, netlists, SPEF, GDS and spare inventories are new. In its release
+run R13, from a clean clone, both levels read SIGNOFF PASS under the
+release bars, with setup slack +0.036 ns at the slow corner and hold slack
++0.040 ns at the top. Flat timing of the final netlists passes at both
+corners (setup +0.036 ns and hold +0.063 ns at slow, hold +0.045 ns at
+fast, skew 0.575 ns against 0.7), and the trunk check passes at both
+levels. The design draws 314.22 mW on the workload. The strict antenna
+check fails at the top on one hold buffer's input (255 against 220,
+section 4.5), which ``signoff/pending`` lists: the design is not signed
+off.
 
 The following table lists what a parent should know is near its limit,
-with R11's figures.
+with R13's figures.
 
 ==================================  ================================================
 Item                                State
 ==================================  ================================================
-Setup at the top, slow              +0.033 ns on the lane's determinant rows
-                                    (``digits_s0[6]`` to ``det_rows_s1[41]``)
-Skew across the hierarchy, slow     0.652 ns against 0.7 ns
+Setup at the top, slow              +0.036 ns
+Skew across the hierarchy, slow     0.575 ns against 0.7 ns
 Data slew at the top, slow          0.5743 ns against 0.6 ns
-SRAM output load at the top, slow   62.4 fF against 64 fF
-IR drop, straps fed at their ends   1.39% at the top and 0.26% in the partition,
-                                    1.65% against 3% (section 6.2)
+SRAM output load at the top, slow   61.0 fF against 64 fF
+IR drop, straps fed at their ends   1.31% at the top and 0.18% in the partition,
+                                    1.49% against 3% (section 6.2)
+Strict antenna count at the top     ``hold19687``'s input on ``exp_slot[10]``
+                                    at 255 on Metal2 against 220 (section 4.5)
 Spine row's upper rail              meets the grid only in the channels
                                     (section 6.2)
 Stale window around ``rst_smp_n``   holds for ``clk_host`` from 18 MHz; after

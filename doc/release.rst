@@ -1,10 +1,10 @@
 .. ===========================================================================
 .. release.rst
-.. Releases 1.0 to 1.6: what they are, how they were run, what they leave open
+.. Releases 1.0 to 1.8: what they are, how they were run, what they leave open
 .. ===========================================================================
 
 =========================================
-Amiensel-XPI releases 1.0 to 1.7
+Amiensel-XPI releases 1.0 to 1.8
 =========================================
 
 1. Release
@@ -1202,3 +1202,127 @@ stand where this section does not replace them. Nothing stands in
 - No release run on a clean clone was made for 1.7; A3 ran in a second
   checkout on the build of A1 and A2.
 
+
+14. Release 1.8
+===============
+
+Release 1.8 of Amiensel-XPI mends what release 1.7 left open on its
+layout: the top's Metal5 spacing and M5.b markers beside the clock spine,
+the ``clk_smp`` skew across the hierarchy over its 0.7 ns target, and the
+top's north stream inputs without a diode. Its code is commit ``b6c4624``,
+with its views in ``2b6e1cd``; the RTL, both levels' outlines, pins and
+LEF abstracts are those of 1.7, and 1.7's antenna and ``clk_host`` mends
+stay. The layouts of both levels are new. The faults' causes and the trials
+that led here are in ``runs/layout_1_8.rst``.
+
+- The trunk check (``flow/clash.tcl``, ``flow/trunk_clash.tcl``) runs after
+  the ECO stage, on the repaired database that the spare stage and the
+  frozen check start from, and after the spare stage, on the final one, in
+  sessions of its own, round after round until one finds nothing to move
+  or route again; a third round that still finds some stops the build.
+  The router's checker reports a net against a fixed trunk wire only in a
+  session that reads the database afresh. A round that changed the layout
+  writes the database, DEF and netlist, and the parasitics are extracted
+  again in a session of their own. The spare stage no longer runs the
+  check, and the top's frozen exceptions name the spare cells alone.
+- The ECO stage measures the top registers' centre against the partitions'
+  window again on the extracted route and adds delay cells ahead of both
+  pair buffers or the tap buffer until the gap is within 0.05 ns
+  (``flow/eco.tcl``); the tree stage's centring on placement estimates
+  left the registers 0.39 ns late on A2's route.
+- Each input port with no diode beside its pin gets one beside each gate
+  that it drives, at global routing (``flow/diodes.tcl``): at the top the
+  168 north stream inputs, beside their port buffers, and ``clk_smp`` at
+  both levels, beside the trunk's root buffer.
+
+Run R12 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+``b6c4624`` with an empty build folder, at 8 threads. It held 1.7's views
+and pending rows, so its sign-offs failed the rebuilt check at both levels
+and, at the top, the routing and DRC checks on those rows alone, under
+which nothing failed; every other check passed, and so did every own
+check but the top's strict antenna count. Commit ``2b6e1cd`` took R12's
+views and emptied the pending list, and run R13 was the same command on a
+clean clone of it. R13 rebuilt R12's databases, GDS, netlists and SPEF
+byte for byte. Its build, sign-offs, own checks, hand-off and strict
+antenna checks ended within 145 minutes; its top's extra DRC step was
+still running when this section was written, and R12 had run it on the
+same GDS with no marker. ``signoff run --only lock`` in the working
+checkout at ``2b6e1cd`` compared both levels' limits and passed. The
+following table gives R13's results.
+
+=====================================  ===========================================
+Step                                   Result
+=====================================  ===========================================
+``xpi_part`` sign-off                  SIGNOFF PASS, 31 checks under the release
+                                       bars (record compared); setup +0.098 ns,
+                                       hold +0.045 ns, 74.23 mW, IR 0.18%
+``xpi_top`` sign-off                   SIGNOFF PASS, 32 checks under the release
+                                       bars (record compared); routing and DRC
+                                       with no marker; setup +0.036 ns, hold
+                                       +0.040 ns, 314.22 mW, IR 1.31%, SRAM load
+                                       61.0 fF, data slew 0.5743 ns
+Trunk check                            repaired top: 10 violations against the
+                                       fixed trunk in round 1 (1 cell moved, 4
+                                       nets routed again), none in round 2; final
+                                       top: 5 in round 1 (a spare cell under
+                                       ``clk_trunk_pair_east``'s jog and
+                                       ``exp_taps[225]``), none in round 2; the
+                                       partition has no fixed trunk wire
+Clock centre, ECO stage                top registers -0.321 ns from the
+                                       partitions' window; two
+                                       ``sg13g2_dlygate4sd1_1`` pairs ahead of
+                                       the pair buffers took it to +0.084 ns,
+                                       and one ``sg13g2_buf_4`` ahead of the tap
+                                       buffer to -0.039 ns
+Flat timing (own check)                pass: ``clk_smp`` skew 0.575 ns at slow
+                                       and 0.228 ns at fast over 11,525 sinks;
+                                       func slow setup +0.036 ns, hold
+                                       +0.063 ns; 0 slew and 0 capacitance
+                                       misses
+Strict antenna check (own check)       partition pass (4 gate polygons from 200
+                                       to 220 stand); **top FAIL**: the input of
+                                       ``hold19687`` on ``exp_slot[10]`` at 255
+                                       on Metal2 (2 polygons); 6 from 200 to 220
+                                       stand
+Gate diodes                            169 at the top (168 stream inputs and
+                                       ``clk_smp``), 1 in the partition
+                                       (``clk_smp``)
+Other own checks                       pass: four-state RTL and netlists, scan
+                                       flush (20 chains, 11,563 flops),
+                                       geometry, current density (17.4% and
+                                       41.3%), trunks (top 16 runs, partition 5,
+                                       all on the rule), spares, Liberty lists,
+                                       self-tests, hand-off (34 files); the
+                                       kit's extra DRC rules on the partition's
+                                       GDS (0 failed items), and on the top's in
+                                       R12 (862 rules, no marker)
+=====================================  ===========================================
+
+What 1.8 leaves open, and its weaknesses. The items of sections 6 to 13
+stand where this section does not replace them.
+
+- **The design is not signed off**: the strict antenna check fails at the
+  top, and ``signoff/pending`` lists it. The ECO stage's hold repair put
+  ``hold19687`` on ``exp_slot[10]``, which ``u_part1`` drives, 52 um from
+  the pin and ahead of the register, after global routing had put a diode
+  beside each gate that a partition drives (``flow/xpi_top_grt.tcl``):
+  that diode stayed beside the register, 57 um further on, and the net's
+  diodes join the buffer's Metal2 only through higher metal. A gate that
+  the ECO stage adds on a net that a partition drives gets no diode of its
+  own; the ECO stage should give it one, which needs a new layout.
+- The trunk check relies on the router's checker in a session that reads
+  the database afresh; in the same session it did not report such nets.
+  It clears the trunk pins' stored access points whenever it runs, and the
+  next route computes them again.
+- At the final stage a spare cell landed under a trunk's Metal2 jog (in
+  R12 and in trial B3) and the check moved it; the spare stage does not
+  keep its groups off the trunk.
+- The ECO stage centres the top's registers at the slow corner alone, on
+  the views' latency inside a partition; flat timing judges the result at
+  slow and fast.
+- A round of the trunk check that routes does not extract: in trial B3 an
+  extraction crashed in such a session (heap corruption), so make extracts
+  in a session of its own.
+- ``flow/diodes.tcl`` keeps its own box-overlap procedure (section 13).
+- The top's setup slack at slow and the SRAM output load are in the table
+  above; the power bar of 1.1 (300.0 mW) stays missed.

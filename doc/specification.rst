@@ -442,7 +442,9 @@ its west edge, and the horizontal spine that joins them runs on Metal5. The
 spine is a balanced tree of five buffer stages from the port to each
 partition. The top's own tree is fed beside the trunk's root, and its
 registers are centred on the partitions' clock latency window at the slow
-corner, which each partition's hand-off views give. In the partition the
+corner, which each partition's hand-off views give, first on placement
+estimates in the tree stage and again on the extracted route in the ECO
+stage. In the partition the
 trunk runs on Metal5 from the west-edge pin to the root of its tree.
 
 At the top, each trunk cell stands clear of the band's TopMetal1 stripe
@@ -451,7 +453,12 @@ The trunk nets are routed alone at the end of global routing, globally and
 in detail, before the other nets are routed around them, and their wires
 are fixed for the later stages. A trunk routed among the signal nets lost
 its Metal5 tracks along the spine's row, where the lane's buffered nets
-crowd it (``runs/trunk_route.rst``).
+crowd it (``runs/trunk_route.rst``). The detailed router keeps the fixed
+wires but does not hold other nets to their spacing from them, so after
+the ECO stage and after the spare stage the trunk check, in sessions of
+its own, moves any cell with a pin under a trunk's Metal1 or Metal2 and
+routes again each net that breaks a rule against the trunk
+(``runs/layout_1_8.rst``).
 
 7.3 Clock skew budget
 ---------------------

@@ -184,3 +184,9 @@ top_B2,2026-12-27,9407297,xpi_top,eco,-0.001,,-0.040,,,,"flow/eco.tcl with the c
 top_B3,2026-12-27,9407297,xpi_top,clash,,,,,,,"B1 again with the trunk pins' access points cleared: repaired round 2 found 0; spare stage without DRT-0218; final round 1 moved a spare cell under clk_trunk_pair_east's jog and routed its tie net, then its extraction crashed (signal 6); extraction alone in a new session (b6c4624) finished; final round 2 found 0; signoff --only routing,frozen pass"
 top_B4,2026-12-27,9407297,xpi_top,eco,-0.002,,-0.040,,,,"B2 with the overshoot rule: two sg13g2_dlygate4sd1_1 pairs ahead of the pair buffers, -0.388 to +0.014 ns; slacks are the first ECO round's own, which a second round repairs"
 ci_b6c4624,2026-12-27,b6c4624,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 32 minutes, beside run R12"
+part_R12,2026-12-27,b6c4624,xpi_part,signoff,0.098,0.000,0.045,0,0,371996,"release 1.8's working run: make signoff SIGNOFF_FLAGS=--release on a clean clone of b6c4624 with an empty build folder, 8 threads, 218 minutes beside CI and trials; SIGNOFF FAIL on the rebuilt check alone (1.7's views), 30 passed, record compared; strict antenna pass (4 gate polygons from 200 to 220 stand); extra DRC 0 failed items"
+top_R12,2026-12-27,b6c4624,xpi_top,signoff,0.036,0.000,0.040,0,0,537489,"same run; trunk check: repaired 10 violations in round 1 (1 cell moved, 4 nets), 0 in round 2; final 5 in round 1 (spare cell under clk_trunk_pair_east's jog, exp_taps[225]), 0 in round 2; ECO centring -0.321 to -0.039 ns with 5 delay cells; SIGNOFF FAIL on rebuilt, levels and 1.7's pending rows of routing and drc (nothing under them), 28 passed, record compared; 314.22 mW; strict antenna FAIL: hold19687 input on exp_slot[10] at 255 on Metal2; extra DRC 862 rules with no marker (failed only on the pending row)"
+own_R12,2026-12-27,b6c4624,all,own,0.036,,0.063,,,,"same run, own checks: flat func slow +0.036/+0.063, fast hold +0.045, skew 0.575 ns (slow), 0.228 ns (fast); current density 17.4% and 41.3%; trunks pass (top 16 runs, partition 5); scan 20 chains 11,563 flops; spares, Liberty lists, self-tests, hand-off (34 files) and four-state netlists pass; strict antenna check fails at the top"
+part_R13,2026-12-27,2b6e1cd,xpi_part,signoff,0.098,0.000,0.045,0,0,371996,"release 1.8: make signoff SIGNOFF_FLAGS=--release on a clean clone of 2b6e1cd (R12's views, nothing pending) with an empty build folder, 8 threads; databases, GDS, netlist and SPEF byte for byte as R12's; SIGNOFF PASS 31 checks under the release bars, record compared; lock not applicable in the clone (signoff run --only lock in the working checkout passes); strict antenna pass; extra DRC 0 failed items"
+top_R13,2026-12-27,2b6e1cd,xpi_top,signoff,0.036,0.000,0.040,0,0,537489,"same run, top byte for byte as R12's; SIGNOFF PASS 32 checks under the release bars, record compared; routing and DRC with no marker; 314.22 mW; IR 1.31% VDD, 1.27% VSS; SRAM load 61.0 fF; slew 0.5743 ns; clock pin slew 69.1 ps; strict antenna FAIL (hold19687 at 255 on Metal2, listed in signoff/pending)"
+own_R13,2026-12-27,2b6e1cd,all,own,0.036,,0.063,,,,"same run, own checks as R12's: all pass but the top's strict antenna count; flat skew 0.575 ns (slow) and 0.228 ns (fast)"
