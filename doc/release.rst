@@ -1244,7 +1244,7 @@ check but the top's strict antenna count. Commit ``2b6e1cd`` took R12's
 views and emptied the pending list, and run R13 was the same command on a
 clean clone of it. R13 rebuilt R12's databases, GDS, netlists and SPEF
 byte for byte. Its build, sign-offs, own checks, hand-off and strict
-antenna checks ended within 145 minutes; its top's extra DRC step was
+antenna checks ended within 150 minutes; its top's extra DRC step was
 still running when this section was written, and R12 had run it on the
 same GDS with no marker. ``signoff run --only lock`` in the working
 checkout at ``2b6e1cd`` compared both levels' limits and passed. The
