@@ -213,20 +213,30 @@ proc repair_antennas_on_held_nets {args} {
 
 # At the top the global router can't keep the trunk rule in the channels
 # (GRT-0273), and an incremental route later stopped on congestion
-# (GRT-0232). The rule of each net that climbs a channel, to the port or to a
-# partition's pin, is taken off and returned as net and rule pairs, to be set
-# again ahead of detailed routing.
+# (GRT-0232). The rule of each net that climbs a channel, to the port, to a
+# partition's pin or to a cell above the partitions' foot (the clock port
+# buffer), is taken off and returned as net and rule pairs, to be set again
+# ahead of detailed routing.
 proc hold_trunk_rules {} {
     global trunk_rule_detailed_only partition_master
     set held {}
     if {![info exists trunk_rule_detailed_only] || !$trunk_rule_detailed_only} {
         return $held
     }
+    set foot {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $partition_master} {
+            set low [[$inst getBBox] yMin]
+            set foot [expr {$foot eq "" ? $low : min($foot, $low)}]
+        }
+    }
     foreach net [[ord::get_db_block] getNets] {
         set rule [$net getNonDefaultRule]
         set climbs [expr {[llength [$net getBTerms]] > 0}]
         foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $partition_master ||
+                ($foot ne "" && [[$inst getBBox] yMin] >= $foot)} {
                 set climbs 1
             }
         }

@@ -40,6 +40,9 @@ set pin_layers_vertical   {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
 set clock_pin_layer       TopMetal1
 set clock_port            clk_smp
+# Rows at the north end of the clock pin's channel, at the top of the stream
+# bays' band, for the buffer that takes the clock port's net (clock bay)
+set clock_bay_rows        2
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -138,5 +141,7 @@ set spare_regions {
 
 # The stream bays on the die's west and east margins are 16.32 um wide,
 # narrower than the spare flop (16.8 um), and the nearest other rows lie
-# 650 um south of them, so their port buffers are left out of the pitch
-set spare_exempt_rows {STREAM_BAY_0_* STREAM_BAY_3_*}
+# 650 um south of them, so their port buffers are left out of the pitch. So
+# is the clock port buffer in the clock bay, whose two rows of about 20 um
+# hold no group, for the same reason.
+set spare_exempt_rows {STREAM_BAY_0_* STREAM_BAY_3_* CLOCK_BAY_*}

@@ -105,7 +105,8 @@ set row_step [expr {round($row_height * $units)}]
 set root_y [expr {$spine_y - 2 * $row_step}]
 set tap_y  [expr {$spine_y - 3 * $row_step}]
 set trunk_cells {}
-lappend trunk_cells [clock_cell clk_trunk_root_buffer   $cts_root_buffer $root_x $root_y $port_net  $spine_net]
+set feed_net [clock_net clk_trunk_port]
+lappend trunk_cells [clock_cell clk_trunk_root_buffer   $cts_root_buffer $root_x $root_y $feed_net  $spine_net]
 lappend trunk_cells [clock_cell clk_trunk_node_buffer   $cts_root_buffer $node_x $spine_y $spine_net $node_net]
 lappend trunk_cells [clock_cell clk_trunk_west_repeater $cts_root_buffer [expr {($node_x + $west_x) / 2}] $spine_y $node_net $west_net]
 lappend trunk_cells [clock_cell clk_trunk_east_repeater $cts_root_buffer [expr {($node_x + $east_x) / 2}] $spine_y $node_net $east_net]
@@ -123,6 +124,38 @@ for {set index 0} {$index < $partition_count} {incr index} {
 foreach iterm $top_roots {
     $iterm connect $top_net
 }
+
+# The port's net ends at a buffer in the clock bay (xpi_top_floorplan.tcl),
+# beside the pin, and the buffer drives the trunk down the channel to the
+# root. Sign-off's sg13g2_buf_2 on the port (constraints/clock_driver.sdc)
+# then drives some 55 um and one buffer input, not the run down the channel. The buffer stands on the bay's top row, as near the pin's track as
+# the row allows, and is held there. It is left out of trunk_cells: the
+# channel's supply pair covers the whole bay, and both of its nets meet
+# TopMetal1 on the pin's track, which the pin's place keeps clear of the pair
+# at the trunk rule.
+set bay_row NULL
+foreach row [$block getRows] {
+    if {[string match CLOCK_BAY_* [$row getName]] &&
+        ($bay_row eq "NULL" || [[$row getBBox] yMin] > [[$bay_row getBBox] yMin])} {
+        set bay_row $row
+    }
+}
+if {$bay_row eq "NULL"} {
+    utl::error FLW 218 "no CLOCK_BAY row for the clock port buffer"
+}
+set bay_box [$bay_row getBBox]
+set site_step [[$bay_row getSite] getWidth]
+set port_width [[$db findMaster $cts_root_buffer] getWidth]
+set port_left [expr {[$bay_box xMin] + round(($root_x - $port_width / 2.0 - [$bay_box xMin]) / double($site_step)) * $site_step}]
+set port_left [expr {max([$bay_box xMin], min($port_left, [$bay_box xMax] - $port_width))}]
+set port_cell [clock_cell clk_trunk_port_buffer $cts_root_buffer [expr {$port_left + $port_width / 2.0}] \
+    [$bay_box yMin] $port_net $feed_net]
+$port_cell setOrient [$bay_row getOrient]
+$port_cell setLocation $port_left [$bay_box yMin]
+$port_cell setPlacementStatus FIRM
+utl::info FLW 219 [format "clock port buffer at x %.2f, y %.2f um, %.2f um below the pin" \
+    [expr {$port_left / double($units)}] [expr {[$bay_box yMin] / double($units)}] \
+    [expr {([[[$block findBTerm $clock_port] getBBox] yMin] - [$bay_box yMax]) / double($units)}]]
 global_connect
 
 set trunk_nets [list $port_net]
@@ -154,14 +187,15 @@ for {set index 1} {$index < $partition_count} {incr index} {
 }
 lappend gaps [list [expr {[$part_box([expr {$partition_count - 1}]) xMax] - $reach}] [$die xMax]]
 
-# A gap that holds a stream bay is closed only up to the bay, so that its
-# buffers reach their ports and the north strip.
+# A gap that holds a stream bay or the clock bay is closed only up to the
+# bay, so that its buffers reach their ports and the north strip.
 set gap_tops {}
 foreach gap $gaps {
     set top [$die yMax]
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[string match STREAM_BAY_* [$row getName]] && [$box xMin] < [lindex $gap 1] && [$box xMax] > [lindex $gap 0]} {
+        if {([string match STREAM_BAY_* [$row getName]] || [string match CLOCK_BAY_* [$row getName]]) &&
+            [$box xMin] < [lindex $gap 1] && [$box xMax] > [lindex $gap 0]} {
             set top [expr {min($top, [$box yMin])}]
         }
     }

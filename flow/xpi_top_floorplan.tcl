@@ -124,6 +124,29 @@ if {[llength $bay_rows] == 0} {
     utl::error FLW 38 [format "no whole row between %.2f and %.2f um for the stream bays" $bay_low $bay_top]
 }
 
+# The clock bay: the top clock_bay_rows rows of the same band in the channel
+# west of u_part2, where clk_smp enters, for the buffer that takes the port's
+# net. Sign-off drives the clock port with sg13g2_buf_2
+# (constraints/clock_driver.sdc), which can't drive the trunk down the channel
+# (some 750 um of TopMetal1 and the root buffer, 0.12 pF) within the 0.3 ns
+# clock-path slew limit at the slow corner.
+set x0 [expr {[[[$block findInst u_part1] getBBox] xMax] + $halo_units}]
+set x1 [expr {[[[$block findInst u_part2] getBBox] xMin] - $halo_units}]
+set x0 [expr {$core_x0 + ($x0 - $core_x0 + $site_units - 1) / $site_units * $site_units}]
+set x1 [expr {$core_x0 + ($x1 - $core_x0) / $site_units * $site_units}]
+set count 0
+foreach entry [lrange [lsort -integer -decreasing -index 0 $bay_rows] 0 [expr {$clock_bay_rows - 1}]] {
+    lassign $entry y orient site
+    odb::dbRow_create $block "CLOCK_BAY_[incr count]" $site $x0 $y $orient HORIZONTAL \
+        [expr {($x1 - $x0) / $site_units}] $site_units
+}
+if {$count != $clock_bay_rows} {
+    utl::error FLW 216 "the clock bay has $count of $clock_bay_rows rows"
+}
+lappend bay_edges [list $x0 $x1]
+utl::info FLW 217 [format "clock bay: %d rows, x %.2f to %.2f um, top at y %.2f um" \
+    $count [expr {$x0 / double($units)}] [expr {$x1 / double($units)}] $bay_top]
+
 # Hard blockages above the band around the bays, soft ones on the bays
 odb::dbBlockage_create $block 0 $band_top_units [$die_box xMax] $bay_low_units
 odb::dbBlockage_create $block 0 $bay_top_units [$die_box xMax] [$die_box yMax]

@@ -138,6 +138,105 @@ if {![string is integer -strict $slew_misses] || ![string is integer -strict $ca
 }
 
 # -----------------------------------------------------------------------------
+# Slew along the clock networks
+# -----------------------------------------------------------------------------
+
+# The check above holds the SDC's clock-path limit only at the registers'
+# clock pins: it reads the partitions' clock pins and the clock gates'
+# outputs against the data limit, and it does not judge the clock ports or
+# the inputs of the tree's buffers. So every pin of each clock's network,
+# from its source port through buffers, inverters, delay cells and clock
+# gates to the registers, SRAMs and diodes, within the partitions too, is
+# held here to the limit that the SDC sets on clock paths.
+# The SDC takes the limit from the long-life record, read here the same way
+if {[catch {source [file join $longlife_dir longlife.tcl]} message] ||
+    ![info exists longlife(max_transition_clock)]} {
+    fail "no clock-path slew limit in [file join $longlife_dir longlife.tcl]"
+}
+set clock_limit $longlife(max_transition_clock)
+set registers [dict create]
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+proc pin_slew {object} {
+    set slew 0.0
+    foreach edge {rise fall} {
+        set value [get_property $object slew_max_$edge]
+        if {![string is double -strict $value]} {
+            fail "[get_full_name $object] has no $edge slew"
+        }
+        set slew [expr {max($slew, $value)}]
+    }
+    return $slew
+}
+set clock_pins [dict create]
+set nets {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set name [get_full_name $source]
+        dict set clock_pins $name [pin_slew $source]
+        set net [get_nets -quiet $name]
+        if {$net eq ""} {
+            fail "clock source $name has no net"
+        }
+        lappend nets $net
+    }
+}
+set walked [dict create]
+while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $walked [get_full_name $net]]} continue
+    dict set walked [get_full_name $net] 1
+    # The pins of the whole flat net, across the partitions' boundaries
+    set connected {}
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {![get_property $pin is_hierarchical]} {
+            lappend connected $pin
+        }
+    }
+    $iterator finish
+    foreach pin $connected {
+        set name [get_full_name $pin]
+        if {[dict exists $clock_pins $name]} continue
+        dict set clock_pins $name [pin_slew $pin]
+        if {[get_property $pin direction] ne "input"} continue
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        set ref [get_property $cell ref_name]
+        if {[dict exists $registers [get_full_name $cell]] && ![string match *lgcp* $ref]} continue
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            set next [get_nets -quiet -of_objects $output]
+            if {$next ne "" && $next ne "NULL"} {
+                lappend nets $next
+            }
+        }
+    }
+}
+set clock_over {}
+dict for {name slew} $clock_pins {
+    if {$slew > $clock_limit} {
+        lappend clock_over [list $slew $name]
+    }
+}
+set clock_over [lsort -real -decreasing -index 0 $clock_over]
+set clock_file [open ${prefix}_clock_slew.rpt w]
+puts $clock_file [format "Slew (ns) along the clock networks, %d pins against the clock-path limit of %.3f ns" \
+    [dict size $clock_pins] $clock_limit]
+puts $clock_file "[llength $clock_over] pins over"
+foreach entry [lrange $clock_over 0 19] {
+    puts $clock_file [format "%8.4f  %s" {*}$entry]
+}
+set slowest [lindex [lsort -real -decreasing -index 1 [lmap {name slew} $clock_pins {list $name $slew}]] 0]
+puts $clock_file [format "slowest %s at %.4f ns" {*}$slowest]
+close $clock_file
+if {[dict size $clock_pins] < 1000} {
+    fail "the clock networks reach only [dict size $clock_pins] pins"
+}
+
+# -----------------------------------------------------------------------------
 # clk_smp skew across the hierarchy
 # -----------------------------------------------------------------------------
 
@@ -188,12 +287,14 @@ close $skew_file
 # Verdict
 # -----------------------------------------------------------------------------
 
-set figures [format "setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses, clk_smp skew %.3f ns over %d sinks (%s to %s), target %.1f ns" \
-    $setup $hold $slew_misses $cap_misses $skew [llength $arrivals] [lindex $earliest 1] [lindex $latest 1] $skew_target]
+set figures [format "setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses, %d of %d clock-network pins over %.3f ns (slowest %s at %.4f ns), clk_smp skew %.3f ns over %d sinks (%s to %s), target %.1f ns" \
+    $setup $hold $slew_misses $cap_misses [llength $clock_over] [dict size $clock_pins] $clock_limit {*}$slowest \
+    $skew [llength $arrivals] [lindex $earliest 1] [lindex $latest 1] $skew_target]
 if {[llength $bare] > 0} {
     append figures "; [llength $bare] loaded nets without parasitics ([join [lrange $bare 0 2] {, }])"
 }
-set verdict [expr {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0 && $skew <= $skew_target &&
+set verdict [expr {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0 && [llength $clock_over] == 0 &&
+    $skew <= $skew_target &&
     [llength $bare] == 0 ? "PASS" : "FAIL"}]
 puts "$verdict $label: $figures"
 if {$verdict ne "PASS"} {

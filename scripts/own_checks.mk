@@ -252,7 +252,9 @@ check-flat-timing: $(call PLACED_VIEWS,$(FLAT_VIEWS))
 	done; \
 	exit $$failed
 
-# A missing SPEF and a partition instance left unlinked must both stop it
+# A missing SPEF, a partition instance left unlinked, a clock-path limit
+# that every clock pin breaks and a load on the clock port that only the
+# clock-network pass sees must each stop it
 FLAT_TEST := $(OWN)/flat/selftest
 check-flat-timing-selftest: $(call PLACED_VIEWS,$(TOP_NETLIST) $(PART_NETLIST) $(TOP_SPEF_slow) $(PART_SPEF_slow))
 	@mkdir -p $(FLAT_TEST)
@@ -268,7 +270,12 @@ check-flat-timing-selftest: $(call PLACED_VIEWS,$(TOP_NETLIST) $(PART_NETLIST) $
 	if $(call FLAT_RUN,func,slow,$(TOP_NETLIST),$(PART_NETLIST),$(TOP_SPEF_slow),$(PART_SPEF_slow),$(FLAT_TEST)/tight_clock_slew.sdc) \
 	    > $(FLAT_TEST)/tight_clock_slew.log 2>&1; then echo "selftest: clock slews over 0.02 ns were not caught"; exit 1; fi
 	grep -E '^FAIL flat timing func slow: .* [1-9][0-9]* slew and ' $(FLAT_TEST)/tight_clock_slew.log
-	@echo "selftest: missing SPEF, unlinked partition and clock slews over a limit caught"
+	printf '%s\n' 'set_load 0.08 [get_ports clk_smp]' > $(FLAT_TEST)/loaded_clock_port.sdc
+	if $(call FLAT_RUN,func,slow,$(TOP_NETLIST),$(PART_NETLIST),$(TOP_SPEF_slow),$(PART_SPEF_slow),$(FLAT_TEST)/loaded_clock_port.sdc) \
+	    > $(FLAT_TEST)/loaded_clock_port.log 2>&1; then echo "selftest: a loaded clock port was not caught"; exit 1; fi
+	grep -E '^FAIL flat timing func slow: .* 0 slew and .* [1-9][0-9]* of [0-9]+ clock-network pins over .*slowest clk_smp ' \
+	    $(FLAT_TEST)/loaded_clock_port.log
+	@echo "selftest: missing SPEF, unlinked partition, clock slews over a limit and a loaded clock port caught"
 
 # -----------------------------------------------------------------------------
 # Clock trunks
