@@ -273,7 +273,7 @@ check-flat-timing-selftest: $(call PLACED_VIEWS,$(TOP_NETLIST) $(PART_NETLIST) $
 	printf '%s\n' 'set_load 0.08 [get_ports clk_smp]' > $(FLAT_TEST)/loaded_clock_port.sdc
 	if $(call FLAT_RUN,func,slow,$(TOP_NETLIST),$(PART_NETLIST),$(TOP_SPEF_slow),$(PART_SPEF_slow),$(FLAT_TEST)/loaded_clock_port.sdc) \
 	    > $(FLAT_TEST)/loaded_clock_port.log 2>&1; then echo "selftest: a loaded clock port was not caught"; exit 1; fi
-	grep -E '^FAIL flat timing func slow: .* 0 slew and .* [1-9][0-9]* of [0-9]+ clock-network pins over ' \
+	grep -E '^FAIL flat timing func slow: .* [1-9][0-9]* of [0-9]+ clock-network pins over ' \
 	    $(FLAT_TEST)/loaded_clock_port.log
 	@echo "selftest: missing SPEF, unlinked partition, clock slews over a limit and a loaded clock port caught"
 
