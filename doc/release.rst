@@ -1326,3 +1326,30 @@ stand where this section does not replace them.
 - ``flow/diodes.tcl`` keeps its own box-overlap procedure (section 13).
 - The top's setup slack at slow and the SRAM output load are in the table
   above; the power bar of 1.1 (300.0 mW) stays missed.
+- Known issues of 1.8 outside sign-off's own report, by their names in the
+  customer's sign-off report on ``b7c6cf0``:
+  ``xpi_top:electrical:slew/func/slow_1p08V_125C`` and
+  ``xpi_top:electrical:slew/shift/slow_1p08V_125C``. With
+  ``sg13g2_buf_2`` on the ``clk_smp`` port, the port and
+  ``clk_trunk_root_buffer/A`` read 0.3815 ns at slow in both modes,
+  against the SDC's clock-path limit of 0.3 ns, because the port's net is
+  the trunk down the centre channel. The installed sign-off command judges
+  the 0.6 ns limit there, and 1.8's flat timing held the clock-path limit
+  at register clock pins only, so neither reported them.
+
+15. After 1.8, on main (not released)
+=====================================
+
+The top's flow puts a buffer, ``clk_trunk_port_buffer``, in a clock bay of
+two rows at the north end of the centre channel, 55 um below the
+``clk_smp`` pin; it takes the port's net and drives the trunk net
+``clk_trunk_port`` down the channel to the root buffer. Flat timing holds
+every pin of each clock network, from its port, to the clock-path limit.
+In working run K1 (the top laid out again from its floorplan, on the
+partition built at ``b7c6cf0``) the port read 0.1047 ns and the root
+buffer's input 0.0688 ns at slow, sign-off's electrical group passed, and
+no clock-network pin of 28,435 was over 0.3 ns at func slow and fast and
+shift slow. K1's top misses setup at slow by 0.087 ns (TNS -0.192 ns) on
+``g_lane[0].u_lane.digits_s0[54]`` to ``det_rows_s1[145]``, which the ECO
+stage did not close; the views, pictures and hand-off on main stay 1.8's,
+and no release run was made.
