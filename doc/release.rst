@@ -1343,7 +1343,10 @@ stand where this section does not replace them.
 The top's flow puts a buffer, ``clk_trunk_port_buffer``, in a clock bay of
 two rows at the north end of the centre channel, 55 um below the
 ``clk_smp`` pin; it takes the port's net and drives the trunk net
-``clk_trunk_port`` down the channel to the root buffer. Flat timing holds
+``clk_trunk_port`` down the channel to the root buffer. The bay's rows
+(``CLOCK_BAY_*``) are left out of the spare pitch, as the outer stream
+bays are: no group fits there, and the nearest other rows lie 650 um
+south. Flat timing holds
 every pin of each clock network, from its port, to the clock-path limit.
 In working run K1 (the top laid out again from its floorplan, on the
 partition built at ``b7c6cf0``) the port read 0.1047 ns and the root
