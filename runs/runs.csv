@@ -192,3 +192,4 @@ top_R13,2026-12-27,2b6e1cd,xpi_top,signoff,0.036,0.000,0.040,0,0,537489,"same ru
 own_R13,2026-12-27,2b6e1cd,all,own,0.036,,0.063,,,,"same run, own checks as R12's: all pass but the top's strict antenna count; flat skew 0.575 ns (slow) and 0.228 ns (fast)"
 top_K1,2026-12-28,478c46f,xpi_top,final,-0.087,-0.192,0.087,0,,,"working run of the clock port buffer: make route-top and gds-top in the working checkout, top from the floorplan on the partition built at b7c6cf0 (views equal to the committed ones but their first line), 8 threads; clk_trunk_port_buffer 55.06 um below the pin; routed slow SPEF with sg13g2_buf_2 on the port: clk_smp 0.1047 ns, clk_trunk_root_buffer/A 0.0688 ns (1.8: 0.3815 ns); signoff --only timing,electrical: electrical 19 of 19, slack FAIL setup -0.087 ns on g_lane[0] digits_s0[54] to det_rows_s1[145], hold +0.055 ns"
 own_K1,2026-12-28,478c46f,all,own,-0.087,,0.087,,,,"same run, flat timing only (scripts/flat_timing.tcl by hand on final.v and final SPEF): func slow FAIL on setup -0.087 ns, skew 0.604 ns; func fast PASS (hold +0.045, skew 0.250 ns); shift slow PASS; clock-network pass 0 of 28,435 pins over 0.3 ns, slowest clkbuf_3_1_3_clk_smp_span1/A at 0.2826 ns (slow); with 0.08 pF on clk_smp 3 pins over and 0 OpenSTA slew misses; other own checks not run"
+ci_39c5b4d,2026-12-28,39c5b4d,all,ci,,,,,,,"bash .ci/run on a clean clone with an empty HOME: 22 steps passed in 26 minutes, the top placed with the clock bay (check-floorplan of the top passed in the working checkout)"
