@@ -35,9 +35,10 @@ in normal operation, and medium where a corner case or a budget fails.
      - Top testbench run ``workload``: all 1,024 result valid bits set within
        five frames of 256 cycles (1,280 cycles) of the first take, with one
        lane and every slot in order (the model puts it at 1,105 cycles).
-       Over 33 stream phases the model puts it at 1,042 to 1,289 cycles,
-       since every take falls within the five frames and its result is
-       written 10 cycles later (``model/latency.py``).
+       Over every stream phase, the model's figures are those of the
+       integration notes, section 9 (report engine lanes): every take falls
+       within the five frames, and its result is written 10 cycles later
+       (``model/latency.py``).
    * - R2
      - A first-visit carrier returning at distance 7 reads the SRAM before its
        own write-back, but a first-visit bit read one cycle late is already

@@ -648,11 +648,11 @@ Partitions served           partition p when the turn is p      lane 0 serves pa
 Table SRAM order            engine write, engine read, host     engine write, host, engine read
 Engine read meeting a       never happens                       read not made, export dropped
 write or a waiting host                                         and counted
-First result of a carrier,  1,042 to 1,289 cycles after the     3,047 to 3,321 cycles after the
-every slot in order         first take                          first take, up to 404 carriers
-                                                                later than 1,280
-First result of the later   25 cycles after its first symbol    up to 62,231 cycles after its
-of two carriers 10 slots                                        first symbol, refused until the
+First result of a carrier,  1,035 to 1,289 cycles after the     3,046 to 3,321 cycles after the
+every slot in order         first take, up to 3 carriers later  first take, up to 404 carriers
+                            than 1,280                          later than 1,280
+First result of the later   25 to 28 cycles after its first     up to 63,255 cycles after its
+of two carriers 10 slots    symbol                              first symbol, refused until the
 apart on a stream                                               turn's extra step falls between
                                                                 the two takes
 Top cells, ports, pins      as built                            ports, pins and registers
@@ -663,11 +663,13 @@ Reference model and cases   ``expect.hex`` of each top case     ``expect_two_lan
 ==========================  ==================================  ==================================
 
 The latency rows come from the reference model (``model/latency.py``),
-with the streams started at 33 and 24 offsets from the end of the sweep
-spread over the turn's 257-cycle step. With two lanes, a lane's take and its
-result write ten edges later fall on the same partition's turn, so a take
-that meets the write of the export ten slots ahead on its stream is refused
-in every frame until the extra step moves them apart.
+with the streams started at every offset from 0 to 256 after the end of the
+sweep, which covers the turn's 257-cycle step. With two lanes, a lane's take
+and its result write ten edges later fall on the same partition's turn, so a
+take that meets the write of the export ten slots ahead on its stream is
+refused in every frame until the extra step moves them apart; how long that
+takes depends on the stream's offset against the turn. With one lane, the
+extra step costs the later carrier up to 3 cycles at some offsets.
 
 The cell counts of both choices are given in the specification, section 6.
 Every run of the top bench is repeated with two lanes outside sign-off

@@ -794,8 +794,8 @@ stand where this section does not replace them. Nothing stands in
   come up to 9 cycles after five frames of the first take at some stream
   phases, since a result is written 10 cycles after its take
   (``model/latency.py``). With two lanes, the later of two carriers ten
-  slots apart on a stream can wait up to 62,231 cycles (integration notes,
-  section 9).
+  slots apart on a stream can wait for tens of thousands of cycles; the
+  figures are in the integration notes, section 9.
 - The rounded update moves a tap only where the gradient reaches half an
   LSB of the step, so steps 10 to 15 leave the taps unchanged, and at step
   8 noisy QPSK at +-64 settles the diagonal taps up to 225 LSB low, a level

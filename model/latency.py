@@ -13,9 +13,8 @@ GAP      = 10
 LIMIT    = 80000
 DEADLINE = 1280
 
-# Stream starts after the sweep, spread over the turn's 257-cycle step
-PAIR_PHASES    = range(0, 257, 11)
-ORDERED_PHASES = range(0, 257, 8)
+# Stream starts after the sweep, at every offset of the turn's 257-cycle step
+PHASES = range(0, 257)
 
 
 def settle(top):
@@ -47,9 +46,12 @@ def pair_waits(lanes, phase, first_slot=0):
             top.clock([None] * xm.PARTITIONS)
         if all(carrier in top.first_valid for carrier in carriers):
             break
-    waits = [top.first_valid.get(carrier, top.edge) - presented[carrier] for carrier in carriers]
+    waits = {carrier: top.first_valid.get(carrier, top.edge) - presented[carrier]
+             for carrier in carriers}
+    later = [waits[p * xm.SLOTS + slots[1]] for p in range(xm.PARTITIONS)]
+    earlier = [waits[p * xm.SLOTS + slots[0]] for p in range(xm.PARTITIONS)]
     missing = sum(1 for carrier in carriers if carrier not in top.first_valid)
-    return max(waits), missing
+    return max(later), max(earlier), missing
 
 
 def ordered_slots(lanes, phase):
@@ -70,15 +72,23 @@ def ordered_slots(lanes, phase):
 
 def main():
     for lanes in (1, 2):
-        pairs = [pair_waits(lanes, phase) for phase in PAIR_PHASES]
-        print("lanes %d, two carriers %d slots apart on each stream, %d phases: longest wait "
-              "for a first result %d cycles, %d carriers unserved after %d cycles"
-              % (lanes, GAP, len(pairs), max(wait for wait, _ in pairs),
-                 sum(missing for _, missing in pairs), LIMIT))
-        ordered = [ordered_slots(lanes, phase) for phase in ORDERED_PHASES]
-        print("lanes %d, every slot in order, %d phases: every result valid %d to %d cycles "
-              "after the first take, at most %d of 1024 carriers later than %d, %d never served"
-              % (lanes, len(ordered), min(last for last, _, _ in ordered),
+        pairs = [pair_waits(lanes, phase) for phase in PHASES]
+        for index, carrier in ((0, "later"), (1, "earlier")):
+            waits = [pair[index] for pair in pairs]
+            longest = max(waits)
+            print("lanes %d, two carriers %d slots apart on each stream, phases %d to %d: "
+                  "the %s carrier's first result %d to %d cycles after its first symbol "
+                  "(longest at phase %s)"
+                  % (lanes, GAP, PHASES[0], PHASES[-1], carrier, min(waits), longest,
+                     ", ".join(str(phase) for phase, wait in zip(PHASES, waits)
+                               if wait == longest)))
+        print("lanes %d, two carriers %d slots apart: %d carriers unserved after %d cycles"
+              % (lanes, GAP, sum(pair[2] for pair in pairs), LIMIT))
+        ordered = [ordered_slots(lanes, phase) for phase in PHASES]
+        print("lanes %d, every slot in order, phases %d to %d: every result valid %d to %d "
+              "cycles after the first take, at most %d of 1024 carriers later than %d, "
+              "%d never served"
+              % (lanes, PHASES[0], PHASES[-1], min(last for last, _, _ in ordered),
                  max(last for last, _, _ in ordered), max(late for _, late, _ in ordered),
                  DEADLINE, max(missing for _, _, missing in ordered)))
     return 0
