@@ -178,8 +178,9 @@ build/%/route.odb: build/%/drt.inputs
 # Slew and capacitance repair on the extracted route, with an incremental
 # route of the changed nets
 # Further rounds, up to four in all, repair the pins that the round before
-# took over their limits: in run W13 the second round's route and hold cells
-# left an SRAM data input of the top 4 ps over its limit.
+# took over their limits (in run W13 the second round's route and hold cells
+# left an SRAM data input of the top 4 ps over its limit), and, at a level
+# with setup repair, a setup miss on the round's extracted route (FLW-0221).
 ECO_ROUNDS := 4
 
 # Other nets are held clear of the fixed trunk wires after the ECO stage and
@@ -209,7 +210,8 @@ build/%/repaired.odb: build/%/eco.inputs
 	@rm -f build/$*/eco_[0-9].log
 	log=build/$*/eco.log; \
 	for round in $$(seq 2 $(ECO_ROUNDS)); do \
-	    grep -q '\[INFO FLW-0099\] 0 pins over their limits after repair' $$log && break; \
+	    grep -q '\[INFO FLW-0099\] 0 pins over their limits after repair' $$log && \
+	        ! grep -q '\[WARNING FLW-0221\]' $$log && break; \
 	    log=build/$*/eco_$$round.log; \
 	    ECO_ROUND=$$round LEVEL=$* $(RUN_ROAD) flow/eco.tcl $(call RUN_LOGGED,$$log); \
 	    grep -E 'FLW-009[0-9]|ANT-000[12]' $$log; \

@@ -23,6 +23,13 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top \
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# Nets that the extraction read, so that the nets this session makes can be
+# told apart from them
+set extracted_nets [dict create]
+foreach net [$block getNets] {
+    dict set extracted_nets [$net getName] 1
+}
+
 # -----------------------------------------------------------------------------
 # Limit violations on the extracted route
 # -----------------------------------------------------------------------------
@@ -501,6 +508,45 @@ utl::info FLW 87 "$split nets over their fanout limit split"
 # route can end up ahead of a whole fanout. Only moves that leave every
 # touched net on a changed cell are allowed, so that each one is rerouted.
 if {[info exists eco_setup_repair] && $eco_setup_repair} {
+    # A net that this session's buffers made has no extracted parasitics, and
+    # the repair would read its load as pins alone. Each such net gets a wire
+    # load from its instances' half perimeter, at the signal wire capacitance
+    # of set_parasitic_estimates (load.tcl).
+    set wire_cap_per_um 1.73072e-4
+    set loaded 0
+    set total 0.0
+    foreach net [$block getNets] {
+        if {[dict exists $extracted_nets [$net getName]]} continue
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        if {[llength $xs] < 2} continue
+        set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+        set sta_net [get_nets -quiet [$net getName]]
+        if {[llength $sta_net] != 1} {
+            set sta_net [get_nets -quiet [pattern [$net getName]]]
+        }
+        if {[llength $sta_net] != 1} {
+            utl::error FLW 222 "new net [$net getName] not found in timing"
+        }
+        set cap [expr {$length * $wire_cap_per_um}]
+        set_load $cap $sta_net
+        incr loaded
+        set total [expr {$total + $cap}]
+    }
+    utl::info FLW 220 [format "%d nets made in this session given wire loads, %.4f pF in all" \
+        $loaded $total]
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
         -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 }
@@ -634,3 +680,17 @@ set after [limit_violations $out/eco_limits_after.rpt]
 utl::info FLW 99 "[llength $after] pins over their limits after repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# A level with setup repair takes another round while the extracted route
+# misses setup (Makefile). A net given a wire load above keeps it over its
+# extracted parasitics in this session (OpenSTA has no command to drop it), so
+# these last figures read such nets at that estimate; the next round and the
+# final report read the extraction alone.
+if {[info exists eco_setup_repair] && $eco_setup_repair} {
+    set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$setup_wns < 0} {
+        utl::warn FLW 221 [format "setup worst slack %.3f ns on the extracted route" $setup_wns]
+    } else {
+        utl::info FLW 223 [format "setup worst slack %.3f ns on the extracted route" $setup_wns]
+    }
+}
