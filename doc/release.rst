@@ -1337,22 +1337,111 @@ stand where this section does not replace them.
   the 0.6 ns limit there, and 1.8's flat timing held the clock-path limit
   at register clock pins only, so neither reported them.
 
-15. After 1.8, on main (not released)
-=====================================
+15. Release 1.9
+===============
 
-The top's flow puts a buffer, ``clk_trunk_port_buffer``, in a clock bay of
-two rows at the north end of the centre channel, 55 um below the
-``clk_smp`` pin; it takes the port's net and drives the trunk net
-``clk_trunk_port`` down the channel to the root buffer. The bay's rows
-(``CLOCK_BAY_*``) are left out of the spare pitch, as the outer stream
-bays are: no group fits there, and the nearest other rows lie 650 um
-south. Flat timing holds
-every pin of each clock network, from its port, to the clock-path limit.
-In working run K1 (the top laid out again from its floorplan, on the
-partition built at ``b7c6cf0``) the port read 0.1047 ns and the root
-buffer's input 0.0688 ns at slow, sign-off's electrical group passed, and
-no clock-network pin of 28,435 was over 0.3 ns at func slow and fast and
-shift slow. K1's top misses setup at slow by 0.087 ns (TNS -0.192 ns) on
-``g_lane[0].u_lane.digits_s0[54]`` to ``det_rows_s1[145]``, which the ECO
-stage did not close; the views, pictures and hand-off on main stay 1.8's,
-and no release run was made.
+Release 1.9 of Amiensel-XPI mends the known issues of 1.8 named
+``xpi_top:electrical:slew/func/slow_1p08V_125C`` and
+``xpi_top:electrical:slew/shift/slow_1p08V_125C`` in the customer's
+sign-off report on ``b7c6cf0``: the ``clk_smp`` port and
+``clk_trunk_root_buffer/A`` at 0.3815 ns at slow against the SDC's
+clock-path limit of 0.3 ns. Its code is commit ``ec6816f``, with the top's
+views in ``b4b15b4``. The RTL, both levels' outlines, pins and LEF abstracts
+are those of 1.8, and so is the partition's layout, byte for byte; the
+top's layout is new.
+
+- The top's floorplan has a clock bay of two rows (``CLOCK_BAY_*``) at the
+  north end of the centre channel, west of ``u_part2``, under a soft
+  blockage (``flow/xpi_top_floorplan.tcl``). The tree stage puts
+  ``clk_trunk_port_buffer`` (``sg13g2_buf_16``, fixed) on the bay's top
+  row, 55 um below the ``clk_smp`` pin; it takes the port's net and drives
+  the trunk net ``clk_trunk_port`` down the channel to the root buffer
+  (``flow/xpi_top_clock.tcl``). The bay's rows are left out of the spare
+  pitch, as the outer stream bays are: no group fits there, and the nearest
+  other rows lie 650 um south.
+- Flat timing (``scripts/flat_timing.tcl``) holds every pin of each clock
+  network, from its port through buffers and clock gates to the register
+  clock pins, to the clock-path limit of the long-life constraints, and
+  fails on fewer than 1,000 such pins.
+- At a level with setup repair in its ECO stage (the top), each net that the
+  stage's own buffers made before the repair (fanout splits, slew and load
+  repair, clock delay cells) gets a wire load from its instances' half
+  perimeter, since it has no extracted parasitics (FLW-0220); each round
+  ends with the worst setup slack on its extracted route, and another
+  round, up to four in all, follows while that is negative (FLW-0221,
+  ``flow/eco.tcl``, Makefile). In working run K1, built without them, a
+  fanout split's ``sg13g2_buf_4`` on a lane path was read as pin loads
+  alone, and the top missed setup at slow by 0.087 ns on
+  ``g_lane[0].u_lane.digits_s0[54]`` to ``det_rows_s1[145]``; working run
+  L1, with them, met it by 0.015 ns.
+
+Run R14a was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+``ec6816f`` with an empty build folder, at 8 threads. It rebuilt the
+partition byte for byte as the committed views and the top's routed and
+repaired databases as L1's; its top sign-off failed the rebuilt check on
+1.8's committed top views alone, and every other check passed. Commit
+``b4b15b4`` took R14a's top views, and run R14b was the same command on a
+clean clone of it. The following table gives R14a's results.
+
+=====================================  ===========================================
+Step                                   Result
+=====================================  ===========================================
+``xpi_part`` sign-off                  SIGNOFF PASS, 31 checks under the release
+                                       bars (record compared); setup +0.098 ns,
+                                       hold +0.045 ns, 74.23 mW, IR 0.18%
+``xpi_top`` sign-off                   rebuilt FAIL on 1.8's committed views; 31
+                                       other checks passed under the release
+                                       bars (record compared): routing and DRC
+                                       with no marker, electrical 19 of 19,
+                                       setup +0.015 ns at slow, hold +0.055 ns,
+                                       314.51 mW, IR 1.32%, SRAM load 58.0 fF,
+                                       data slew 0.5741 ns
+``clk_smp`` port at slow               0.1047 ns at the port and
+                                       ``clk_trunk_port_buffer/A``, 0.0688 ns at
+                                       ``clk_trunk_root_buffer/A``, with
+                                       ``sg13g2_buf_2`` on the port
+                                       (``constraints/clock_driver.sdc``) and the
+                                       routed slow parasitics (1.8: 0.3815 ns)
+Flat timing (own check)                pass in all four runs: func slow setup
+                                       +0.015 ns, hold +0.086 ns; func fast hold
+                                       +0.045 ns; ``clk_smp`` skew 0.604 ns at
+                                       slow and 0.250 ns at fast over 11,525
+                                       sinks; 0 of 28,435 clock-network pins
+                                       over 0.3 ns (slowest
+                                       ``clkbuf_3_1_3_clk_smp_span1/A``, inside a
+                                       partition, 0.2826 ns at slow); 0 slew and
+                                       0 capacitance misses
+Strict antenna check (own check)       partition pass (4 gate polygons from 200
+                                       to 220 stand); **top FAIL**: the input of
+                                       ``hold19938`` on ``exp_slot[9]`` at 248 on
+                                       Metal2 (2 polygons); 6 from 200 to 220
+                                       stand
+Other own checks                       pass: four-state RTL and netlists, scan
+                                       flush (20 chains, 11,563 flops),
+                                       geometry, current density (17.4% and
+                                       41.3%), trunks (top 19 runs, partition 5,
+                                       all on the rule), spares, Liberty lists,
+                                       self-tests, hand-off (34 files), the
+                                       partition's extra DRC rules (0 failed
+                                       items)
+=====================================  ===========================================
+
+What 1.9 leaves open, and its weaknesses. The items of sections 6 to 14
+stand where this section does not replace them.
+
+- **The design is not signed off**: the strict antenna check fails at the
+  top, and ``signoff/pending`` lists it. As in 1.8, the ECO stage's hold
+  repair put a hold buffer, ``hold19938``, on a net that a partition drives
+  (``exp_slot[9]``, from ``u_part1``'s pin ``exp_slot[1]``), ahead of the
+  register whose gate has the diode that global routing put there, and the
+  net's diodes join the buffer's Metal2 only through higher metal. The ECO
+  stage gives such a gate no diode of its own.
+- The end-of-round figures of an ECO round read each net given a wire load
+  at that estimate, over its extraction, since OpenSTA has no command to
+  drop a net's load; the next round and the final report read the
+  extraction alone.
+- The flat timing self-test's clock-network case, run on the placed views
+  that CI builds, fails on the clean input too, so on CI it shows only
+  that the check can fail.
+- The slowest clock-network pin, inside a partition, has 0.0174 ns left at
+  slow.
