@@ -1381,7 +1381,10 @@ partition byte for byte as the committed views and the top's routed and
 repaired databases as L1's; its top sign-off failed the rebuilt check on
 1.8's committed top views alone, and every other check passed. Commit
 ``b4b15b4`` took R14a's top views, and run R14b was the same command on a
-clean clone of it. The following table gives R14a's results.
+clean clone of it, at 8 threads. R14b rebuilt R14a's final databases, GDS,
+netlists and SPEF byte for byte, and both its sign-offs passed. ``signoff
+run --only lock`` in the working checkout compared both levels' limits and
+passed. The following table gives R14b's results.
 
 =====================================  ===========================================
 Step                                   Result
@@ -1389,19 +1392,22 @@ Step                                   Result
 ``xpi_part`` sign-off                  SIGNOFF PASS, 31 checks under the release
                                        bars (record compared); setup +0.098 ns,
                                        hold +0.045 ns, 74.23 mW, IR 0.18%
-``xpi_top`` sign-off                   rebuilt FAIL on 1.8's committed views; 31
-                                       other checks passed under the release
-                                       bars (record compared): routing and DRC
-                                       with no marker, electrical 19 of 19,
+``xpi_top`` sign-off                   SIGNOFF PASS, 32 checks under the release
+                                       bars (record compared); routing and DRC
+                                       with no marker, electrical 19 of 19;
                                        setup +0.015 ns at slow, hold +0.055 ns,
                                        314.51 mW, IR 1.32%, SRAM load 58.0 fF,
-                                       data slew 0.5741 ns
+                                       data slew 0.5741 ns (R14a: the same
+                                       figures, and rebuilt FAIL on 1.8's
+                                       committed top views alone)
 ``clk_smp`` port at slow               0.1047 ns at the port and
                                        ``clk_trunk_port_buffer/A``, 0.0688 ns at
                                        ``clk_trunk_root_buffer/A``, with
                                        ``sg13g2_buf_2`` on the port
                                        (``constraints/clock_driver.sdc``) and the
-                                       routed slow parasitics (1.8: 0.3815 ns)
+                                       routed slow parasitics, read by OpenSTA
+                                       on R14a's final database, which R14b's
+                                       equals (1.8: 0.3815 ns)
 Flat timing (own check)                pass in all four runs: func slow setup
                                        +0.015 ns, hold +0.086 ns; func fast hold
                                        +0.045 ns; ``clk_smp`` skew 0.604 ns at
