@@ -229,10 +229,11 @@ parent that adds long runs to these pins can run it on its own GDS.
 
 A gate that the ECO stage adds on a net that a partition drives, after
 global routing has placed these diodes, gets no diode of its own. In
-R13 the hold buffer ``hold19687``, 52 um south of ``u_part1``'s pin
-``exp_slot[2]`` on the top's net ``exp_slot[10]``, reads 255 on Metal2 on
+R14b (1.9) the hold buffer ``hold19938``, 49 um south of ``u_part1``'s pin
+``exp_slot[1]`` on the top's net ``exp_slot[9]``, reads 248 on Metal2 on
 the strict count against the 220 that may stand, since the net's diodes
 join its Metal2 only through higher metal; ``signoff/pending`` lists it.
+In R13 (1.8) it was ``hold19687`` on ``exp_slot[10]``, at 255.
 
 5. Clocks
 =========
@@ -240,8 +241,15 @@ join its Metal2 only through higher metal; ``signoff/pending`` lists it.
 5.1 Entry and structure
 -----------------------
 
-``clk_smp`` enters the top on TopMetal1 and drops down its channel to a root
-buffer. A balanced tree of ``sg13g2_buf_16`` runs along the band's top row
+``clk_smp`` enters the top on TopMetal1 at the north end of the centre
+channel. From release 1.9 the pin drives a port buffer,
+``clk_trunk_port_buffer`` (``sg13g2_buf_16``), in a clock bay of two rows
+at the channel's north end, 55 um below the pin, with a diode beside its
+input; a parent's driver sees that buffer's input and the diode alone (in
+R14b, 0.1047 ns of slew at slow with ``sg13g2_buf_2`` on the port). The
+buffer drives the trunk net ``clk_trunk_port`` down the channel on
+TopMetal1 to a root buffer. Up to 1.8 the port's net was that whole run,
+and read 0.3815 ns at slow against the clock-path limit of 0.3 ns. A balanced tree of ``sg13g2_buf_16`` runs along the band's top row
 (the spine, at y = 442.26 um in runs W4 to R1) on Metal5 to one riser buffer
 under each channel (the west margin for ``u_part0``), and each riser climbs on
 TopMetal1 to its partition's ``clk_smp`` pin. A tap buffer on the root's output
@@ -339,7 +347,11 @@ route at slow and adds delay cells the same way until it is within
 registers 0.39 ns late in release 1.7's layout. In R13 the ECO stage read
 -0.321 ns and ended at -0.039 ns, with two ``sg13g2_dlygate4sd1_1`` pairs
 ahead of the pair buffers and one ``sg13g2_buf_4`` ahead of the tap buffer
-(``clk_smp_recentre*`` in the final netlist).
+(``clk_smp_recentre*`` in the final netlist). In R14b (1.9) its first round
+read -0.285 ns and ended at -0.042 ns, with a ``sg13g2_dlygate4sd1_1`` and a
+``sg13g2_buf_4`` ahead of each pair buffer, and its second round read
++0.085 ns and ended at -0.040 ns, with a ``sg13g2_buf_4`` ahead of the tap
+buffer.
 
 The following table gives the late and early ``clk_smp`` arrival at the four
 partition pins, the latency inside a partition, and the late arrival at the
@@ -397,10 +409,14 @@ Top port registers, ``clk_smp``        W13       0.129 ns    0.049 ns    0.5 ns
 Top port registers, ``clk_host``       W13       0.036 ns    0.010 ns    0.6 ns
 ``clk_smp`` skew across the hierarchy  W6 (1.0)  0.681 ns    0.301 ns    0.7 ns
 ``clk_smp`` skew across the hierarchy  R13       0.575 ns    0.228 ns    0.7 ns
+``clk_smp`` skew across the hierarchy  R14b      0.604 ns    0.250 ns    0.7 ns
 =====================================  ========  ==========  ==========  ==========
 
 In R13 (1.8) the earliest sink at slow is the top register
 ``g_lane[0].u_lane.slot_s0[4]`` and the latest ``u_part2/u_loop.visited[219]``.
+In R14b (1.9) the earliest sink at slow is the partition register
+``u_part0/u_row2.tap_co_s5[12]`` and the latest
+``u_part3/u_loop.visited[219]``.
 
 In run W13 the skew across the hierarchy passes at both corners. At the slow
 corner the earliest sink is ``u_part0/u_loop.visited[252]`` at 3.887 ns, and
@@ -458,6 +474,8 @@ xpi_top     R10 (1.5)   311.9       259.9         15.7 mV (1.31%)   15.1 mV (1.2
 xpi_top     R11 (1.6)   311.9       259.9         16.7 mV (1.39%)   15.1 mV (1.26%)   2.5%
 xpi_part    R13 (1.8)   74.2        61.9          1.58 mV (0.13%)   2.16 mV (0.18%)   0.5%
 xpi_top     R13 (1.8)   314.2       261.8         15.7 mV (1.31%)   15.2 mV (1.27%)   2.5%
+xpi_part    R14b (1.9)  74.2        61.9          1.58 mV (0.13%)   2.16 mV (0.18%)   0.5%
+xpi_top     R14b (1.9)  314.5       262.1         15.8 mV (1.32%)   15.2 mV (1.27%)   2.5%
 ==========  ==========  ==========  ============  ================  ================  ======
 
 In R8 the top's worst drops were over the partitions, 2.3 mm or more from
@@ -468,7 +486,10 @@ R11 the worst VDD drop is again at ``clk_trunk_east_buffer``, now clear of
 the stripe pair at x 3,911 um. With the partition's 0.26% the design reads
 1.65% of the 3% limit in R11 (1.57% in R10). In R13 (1.8) the top's
 worst drops are over ``u_part1`` (VDD) and ``u_part2`` (VSS), and with the
-partition's 0.18% the design reads 1.49%. Releases 1.0 to 1.3 held every pin shape of the top at the supply,
+partition's 0.18% the design reads 1.49%. In R14b (1.9) the top's worst
+VDD drop is at ``clk_trunk_port_buffer`` in the clock bay (x 3,115 um,
+y 1,187 um) and the worst VSS drop over ``u_part2``; the design reads
+1.50%. Releases 1.0 to 1.3 held every pin shape of the top at the supply,
 and the LEF gives each strap whole as a pin, so their top figures (0.80% to
 0.82%) left out the drop along the straps.
 
@@ -484,7 +505,7 @@ the rail to 76% of its current limit and the VDD drop to 2.01%.
 
 The project's current density script reads the worst grid segment at
 18.7% of the technology LEF's limit in the partition and 41.0% in the top
-(runs R10 and R11; 40.9% in R8), and 17.4% and 41.3% in R13 (1.8),
+(runs R10 and R11; 40.9% in R8), and 17.4% and 41.3% in R13 (1.8) and R14b (1.9),
 against a limit of 70%. The top's worst segment is
 on a TopMetal1 VSS stripe beside the west feed, at (47.68, 837.27) um, and
 its worst Metal1 segment reads 25.9% in R11, at (1495.28, 434.7) um
@@ -712,37 +733,42 @@ long-life set (``build/longlife/longlife.tcl``) and the sign-off command's
 11. Open items at the boundary
 ==============================
 
-Release 1.8 lays out both levels again, on the RTL of 1.5, with the
-antenna diodes and the ``clk_host`` root buffer of 1.7, the trunk check
-after the ECO and spare stages, the ECO stage's clock centring and a diode
-beside each gate that an input without one at its pin drives. The LEF
-abstracts of both levels are those of release 1.3, so a parent's
-floorplan, pins and supply connections stay as they were, while the timing
-models, netlists, SPEF, GDS and spare inventories are new. In its release
-run R13, from a clean clone, both levels read SIGNOFF PASS under the
-release bars, with setup slack +0.036 ns at the slow corner and hold slack
-+0.040 ns at the top. Flat timing of the final netlists passes at both
-corners (setup +0.036 ns and hold +0.063 ns at slow, hold +0.045 ns at
-fast, skew 0.575 ns against 0.7), and the trunk check passes at both
-levels. The design draws 314.22 mW on the workload. The strict antenna
-check fails at the top on one hold buffer's input (255 against 220,
-section 4.5), which ``signoff/pending`` lists: the design is not signed
-off.
+Release 1.9 lays out the top again, with a port buffer for ``clk_smp`` in a
+clock bay at the north end of the centre channel (section 5.1); the
+partition's layout is 1.8's, byte for byte. Release 1.8 laid out both
+levels again, on the RTL of 1.5, with the antenna diodes and the
+``clk_host`` root buffer of 1.7, the trunk check after the ECO and spare
+stages, the ECO stage's clock centring and a diode beside each gate that an
+input without one at its pin drives. The LEF abstracts of both levels are
+those of release 1.3, so a parent's floorplan, pins and supply connections
+stay as they were, while the top's timing models, netlist, SPEF, GDS and
+spare inventory are new. In its release run R14b, from a clean clone, both
+levels read SIGNOFF PASS under the release bars, with setup slack
++0.015 ns at the slow corner and hold slack +0.055 ns at the top. Flat
+timing of the final netlists passes at both corners (setup +0.015 ns and
+hold +0.086 ns at slow, hold +0.045 ns at fast, skew 0.604 ns against 0.7,
+and no clock-network pin over the clock-path limit of 0.3 ns), and the trunk
+check passes at both levels. The design draws 314.51 mW on the workload.
+The strict antenna check fails at the top on one hold buffer's input (248
+against 220, section 4.5), which ``signoff/pending`` lists: the design is
+not signed off.
 
 The following table lists what a parent should know is near its limit,
-with R13's figures.
+with R14b's figures.
 
 ==================================  ================================================
 Item                                State
 ==================================  ================================================
-Setup at the top, slow              +0.036 ns
-Skew across the hierarchy, slow     0.575 ns against 0.7 ns
-Data slew at the top, slow          0.5743 ns against 0.6 ns
-SRAM output load at the top, slow   61.0 fF against 64 fF
-IR drop, straps fed at their ends   1.31% at the top and 0.18% in the partition,
-                                    1.49% against 3% (section 6.2)
-Strict antenna count at the top     ``hold19687``'s input on ``exp_slot[10]``
-                                    at 255 on Metal2 against 220 (section 4.5)
+Setup at the top, slow              +0.015 ns
+Skew across the hierarchy, slow     0.604 ns against 0.7 ns
+Data slew at the top, slow          0.5741 ns against 0.6 ns
+Clock slew inside a partition,      0.2826 ns against 0.3 ns
+slow (flat)                         (``clkbuf_3_1_3_clk_smp_span1/A``)
+SRAM output load at the top, slow   58.0 fF against 64 fF
+IR drop, straps fed at their ends   1.32% at the top and 0.18% in the partition,
+                                    1.50% against 3% (section 6.2)
+Strict antenna count at the top     ``hold19938``'s input on ``exp_slot[9]``
+                                    at 248 on Metal2 against 220 (section 4.5)
 Spine row's upper rail              meets the grid only in the channels
                                     (section 6.2)
 Stale window around ``rst_smp_n``   holds for ``clk_host`` from 18 MHz; after

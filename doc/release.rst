@@ -1,10 +1,10 @@
 .. ===========================================================================
 .. release.rst
-.. Releases 1.0 to 1.8: what they are, how they were run, what they leave open
+.. Releases 1.0 to 1.9: what they are, how they were run, what they leave open
 .. ===========================================================================
 
 =========================================
-Amiensel-XPI releases 1.0 to 1.8
+Amiensel-XPI releases 1.0 to 1.9
 =========================================
 
 1. Release
