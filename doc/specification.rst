@@ -438,9 +438,11 @@ top) is read as follows. TopMetal1 runs vertically and TopMetal2 carries power
 only, so the top's trunk drops from the ``clk_smp`` pin down the channel
 between ``u_part1`` and ``u_part2`` on TopMetal1, risers climb each channel
 (and the west margin for ``u_part0``) on TopMetal1 to the partition's pin on
-its west edge, and the horizontal spine that joins them runs on Metal5. The
-spine is a balanced tree of five buffer stages from the port to each
-partition. The top's own tree is fed beside the trunk's root, and its
+its west edge, and the horizontal spine that joins them runs on Metal5. From
+release 1.9 the pin drives a port buffer in a clock bay of two rows at the
+channel's north end, 55 um below the pin, and the port buffer drives the
+drop, so that the port's own net is short. The spine is a balanced tree of
+five buffer stages from the port buffer to each partition. The top's own tree is fed beside the trunk's root, and its
 registers are centred on the partitions' clock latency window at the slow
 corner, which each partition's hand-off views give, first on placement
 estimates in the tree stage and again on the extracted route in the ECO
