@@ -442,8 +442,8 @@ its west edge, and the horizontal spine that joins them runs on Metal5. From
 release 1.9 the pin drives a port buffer in a clock bay of two rows at the
 channel's north end, 55 um below the pin, and the port buffer drives the
 drop, so that the port's own net is short. The spine is a balanced tree of
-five buffer stages between the port buffer and each partition. The top's own tree is fed beside the trunk's root, and its
-registers are centred on the partitions' clock latency window at the slow
+five buffer stages between the port buffer and each partition. The top's
+own tree is fed beside the trunk's root, and its registers are centred on the partitions' clock latency window at the slow
 corner, which each partition's hand-off views give, first on placement
 estimates in the tree stage and again on the extracted route in the ECO
 stage. In the partition the
