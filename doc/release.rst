@@ -1384,7 +1384,9 @@ repaired databases as L1's; its top sign-off failed the rebuilt check on
 clean clone of it, at 8 threads. R14b rebuilt R14a's final databases, GDS,
 netlists and SPEF byte for byte, and both its sign-offs passed. ``signoff
 run --only lock`` in the working checkout compared both levels' limits and
-passed. The following table gives R14b's results.
+passed. R14b's build, sign-offs and own checks ended within 100 minutes,
+and its top's extra DRC step within 140; it reported 1 failed step, the
+top's strict antenna check. The following table gives R14b's results.
 
 =====================================  ===========================================
 Step                                   Result
@@ -1428,8 +1430,8 @@ Other own checks                       pass: four-state RTL and netlists, scan
                                        41.3%), trunks (top 19 runs, partition 5,
                                        all on the rule), spares, Liberty lists,
                                        self-tests, hand-off (34 files), the
-                                       partition's extra DRC rules (0 failed
-                                       items)
+                                       kit's extra DRC rules on both GDS files
+                                       (0 failed items)
 =====================================  ===========================================
 
 What 1.9 leaves open, and its weaknesses. The items of sections 6 to 14
