@@ -1369,11 +1369,9 @@ top's layout is new.
   perimeter, since it has no extracted parasitics (FLW-0220); each round
   ends with the worst setup slack on its extracted route, and another
   round, up to four in all, follows while that is negative (FLW-0221,
-  ``flow/eco.tcl``, Makefile). In working run K1, built without them, a
-  fanout split's ``sg13g2_buf_4`` on a lane path was read as pin loads
-  alone, and the top missed setup at slow by 0.087 ns on
-  ``g_lane[0].u_lane.digits_s0[54]`` to ``det_rows_s1[145]``; working run
-  L1, with them, met it by 0.015 ns.
+  ``flow/eco.tcl``, Makefile). Working run K1, built without them, missed
+  setup at slow by 0.087 ns; working run L1, with them, met it by
+  0.015 ns (``runs/runs.csv``).
 
 Run R14a was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
 ``ec6816f`` with an empty build folder, at 8 threads. It rebuilt the
